@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan. Each row below is a fault that was shown with a concrete failing case, the fix
+that the plan and the specification (doc/interface.rst) took, and the test or run that
+must show the fix holds. A second round of cases, found by reading the plan and the
+requirements, follows in the second table. Runs named ``test=...`` are runs of the
+top-level testbench.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At T = 4.0 the four UIs of a cycle sit at 0.05, 4.05, 8.05 and 12.05. A backward
+       step of 0.1 sample puts the next UI at -0.05 of the following cycle, where no slot
+       takes it, so one UI is lost. A forward step with a wrapped base counts one UI twice.
+     - high
+     - UIs are handed to cycles by count. The base recursion carries a fifth UI into the
+       next cycle with a negative position, down to -8 samples, and beyond that skips one
+       UI and flags a slip in the record.
+     - ``test=workload`` at 4 Gbaud with sinusoidal jitter, every UI compared with the
+       model, ``FIGURE ui_per_sclk`` at least 3.99
+   * - 2
+     - At power-up the run gates are closed while ``RUN`` = 0, so the synchronous resets
+       of the integrator, accumulator and loop delay never see a clock, and once ``RUN``
+       rises every phase, address and record is unknown.
+     - high
+     - Each run gate is open while its domain is in reset. The integrator starts from
+       ``INT_START``. SRAM clocks are not behind the run gates.
+     - four-state reset simulation, ``test=resets`` (``RUN`` set right after reset)
+   * - 3
+     - ``cfg_rst_n`` alone mid-traffic flips the configuration-load toggle, so the data
+       path reloads cleared registers, or the table guard sees ``RUN`` = 0 and lets a
+       coefficient write hit a running table. A status read during ``rst_n`` hangs the
+       port or returns stale data.
+     - high
+     - ``RUN`` crosses as a level, and the configuration is loaded only at a start, while
+       configuration writes are refused. The table guard uses ``RUN`` and the running
+       and reset status synchronized back from the data path, and the data path checks
+       again. Either reset clears both ends of each handshake. Refused accesses
+       complete at once with read data 0 and a sticky bit.
+     - ``test=resets``, ``test=tables``
+   * - 4
+     - ``rst_n`` clears the divider counter at an arbitrary sclk phase. Arriving in the
+       third state it gives a 3 ns qclk period on paths timed for 4 ns, and moves qclk
+       away from the neighbour's in-phase qclk.
+     - high
+     - No reset touches the counter. Its next-state decode defaults to the start state,
+       and only ``div_sync`` realigns it, by delaying pulses only.
+     - assertions on the hclk and qclk periods in the clock and reset unit, run in every
+       testbench run; ``test=div_sync`` checks every qclk period on ``rec_phase``
+   * - 5
+     - A ``div_sync`` pulse that moves the phase stretches an hclk period by k sclk
+       cycles, but the accumulator advances a fixed 32 samples, so at T = 4.5 and k = 3
+       the phase is 3 samples off and about 48 records of bad decisions follow, unflagged.
+     - medium
+     - The time base lives in the sclk domain. The base recursion advances 16 samples for
+       every sclk cycle, and the hclk loop sends only steps, so a stretched hclk period
+       cannot shift the UIs. The record cut short by the pulse is dropped and the next
+       one is flagged.
+     - ``test=div_sync`` at T = 4.5, each sclk phase and after reset, every record
+       compared with the model and the same latency every time
+   * - 6
+     - hclk and qclk roots pass a divider flop and a buffer that sclk does not, about 110
+       to 130 ps, which exceeds the 80 ps skew limit before any tree. qclk from a west
+       root to east registers takes 300 to 430 ps against 420 ps, and the crossings lose
+       common-path credit.
+     - high
+     - The clock root sits at the centre at the end of one sclk trunk. Three root gates
+       of one cell pass every, every second and every fourth pulse, so no divider
+       register is in a clock path and the trunk is common.
+     - clock-tree run with the project's insertion and skew scripts, skew reported per
+       clock pair of crossing registers
+   * - 7
+     - Every pin of the coefficient table macro is on its short west edge on M4. Tables
+       flush with the north edge cannot face south to their interpolators, and in a row
+       of four each faces its neighbour's side, so the 250 ps read detours on a 1 ns path.
+     - medium
+     - The tables stand in facing pairs (MY beside R0) around a shared pin channel of
+       about 6 um, with the product stage at the channel's mouth. Orientation and pin
+       side are floorplan targets.
+     - floorplan target check in CI, placed timing of the product stage
+
+Also noted in the first round: the loop latency is about 15 sclk edges to the table
+address and tap select registers, and more if counted to the interpolator sum. The
+specification fixes the end of the count at the table address register.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With ``RUN`` set, ``rst_n`` is released near an edge common to the three clocks.
+       Each domain has its own reset release, ``RUN`` synchronizer and configuration
+       load, so qclk can start one record later than sclk depending on the release
+       phase and on metastability, and the number of records lost at start varies.
+     - high
+     - One synchronizer on sclk releases all three data-path resets, and the hclk and
+       qclk resets follow over timed synchronous crossings. ``RUN`` is synchronized once,
+       in sclk, and the run starts at a cycle of quarter 0. The other domains take the
+       start from the records and the loop edge numbering, never from a synchronizer of
+       their own.
+     - ``test=start_phase``: ``rst_n`` released at each sclk phase with ``RUN`` set, same
+       latency constant every time
+   * - 2
+     - ``RUN`` stays 1 during ``rst_n`` and software writes a new ``UI_PERIOD``. When
+       ``rst_n`` ends, the data domains load the configuration at an edge that nothing
+       keeps stable, so sclk can take a mixture of old and new bits.
+     - high
+     - A configuration write while ``RUN`` or ``RUNNING`` is 1 is refused with a sticky
+       bit, so the configuration is stable whenever a start can load it.
+     - ``test=restart``: write during ``rst_n`` with ``RUN`` set is refused and the run
+       after the reset uses the old period
+   * - 3
+     - Software sets ``RUN`` and writes a coefficient in the next request. The running
+       status has not yet crossed back, so a guard that looks at it alone lets the
+       write hit a table that is being read.
+     - high
+     - Table access is refused when ``RUN`` = 1, and when the synchronized status shows
+       running or reset. The data path checks again before the SRAM access.
+     - ``test=tables``: table write in the request after ``RUN`` is set is refused and
+       the table is unchanged
+   * - 4
+     - With a delay of 256 and a full line, ``RUN`` falls and is set again with a delay of
+       10 before the line drains. The new delay is loaded at once, about 200 packed
+       records are skipped, and with the opposite change stale entries are presented
+       again.
+     - high
+     - ``RUNNING`` stays 1 until the last record of the run has been presented, the next
+       start waits for it, and configuration writes are refused meanwhile. The delay line
+       tracks which entries hold records of the current run.
+     - ``test=restart``: restart before the drain, every record once, none stale
+   * - 5
+     - The east edge has no qclk or qclk phase, and the plan does not say at which sclk
+       edge after ``div_sync`` qclk rises, so a neighbour whose divider takes the pulse
+       one edge earlier is 1 ns early and the 4 ns record path keeps 3 ns, of which
+       1.8 ns is output delay.
+     - medium
+     - ``rec_phase`` toggles at every qclk edge and is timed like the other record
+       outputs. The specification states that qclk rises at the 12th sclk edge after
+       the edge that registers ``div_sync``.
+     - ``test=div_sync``: edge count from the pulse to the ``rec_phase`` toggle
+   * - 6
+     - ``smp_valid`` is low for one cycle during a run. A window that shifts only on
+       valid data moves the phase 16 samples against the data, and one that shifts
+       always sends false votes. Whether a record covers four sclk cycles or 64 valid
+       samples is open.
+     - medium
+     - Time and the window advance every sclk cycle. A slot whose taps use an invalid
+       cycle is not valid and casts no vote, the record flags it, and records stay four
+       sclk cycles long.
+     - ``test=invalid``: single invalid cycles during a run, compared with the model

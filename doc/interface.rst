@@ -1,0 +1,335 @@
+Bobwhite-CDR interface specification
+====================================
+
+Bobwhite-CDR recovers the clock of a serial stream from the 16 GS/s digitizer of the
+trigger channel. Each sclk cycle it takes 16 eight-bit samples on the west edge, places
+up to four unit intervals (UIs) in them, interpolates a data and an edge sample for each,
+and hands one 256-bit record per qclk cycle to acquisition memory on the east edge,
+after a programmed delay of 0 to 256 records. A register port on the north edge sets it
+up. This document states what is seen at the ports and registers, exactly enough to
+build a cycle-level model from it.
+
+Notation
+--------
+
+* Edges are rising sclk edges, numbered by integers. "X(e)" is the value that register X
+  holds after edge e.
+* Input cycle m is the sclk cycle whose samples are registered at edge m.
+* Positions and periods are in samples, in fixed point with 16 fractional bits
+  ("phase units", 1/65536 of a sample). ``floor`` and ``>>>`` round towards minus
+  infinity.
+* ``sat_n(x)`` clamps x to the range of an n-bit two's complement number.
+
+Ports
+-----
+
+=====  ============  ===  =====  ========  ==============================================
+edge   port          dir  width  clock     function
+=====  ============  ===  =====  ========  ==============================================
+west   ``sclk``      in   1                sample clock, 1.0 GHz
+west   ``rst_n``     in   1      async     data-path reset, active low
+west   ``div_sync``  in   1      sclk      divider-sync pulse from the chip
+west   ``smp_valid`` in   1      sclk      the samples of this cycle are valid
+west   ``smp_data``  in   128    sclk      16 samples, two's complement, earliest in 7:0
+north  ``cfg_clk``   in   1                register clock, 100 MHz, asynchronous
+north  ``cfg_rst_n`` in   1      async     register-domain reset, active low
+north  ``cfg_req``   in   1      cfg_clk   request, held until acknowledged
+north  ``cfg_we``    in   1      cfg_clk   1 for a write
+north  ``cfg_addr``  in   16     cfg_clk   byte address, word aligned
+north  ``cfg_wdata`` in   32     cfg_clk   write data
+north  ``cfg_ack``   out  1      cfg_clk   one-cycle acknowledge
+north  ``cfg_rdata`` out  32     cfg_clk   read data, valid with ``cfg_ack``, else 0
+east   ``rec_valid`` out  1      qclk      ``rec_data`` holds a record
+east   ``rec_data``  out  256    qclk      record
+east   ``rec_phase`` out  1      qclk      toggles at every qclk edge
+south  ``scan_mode`` in   1      static    test mode
+south  ``scan_en``   in   1      sclk      scan shift enable
+south  ``scan_in``   in   8      sclk      scan chain inputs
+south  ``scan_out``  out  8      sclk      scan chain outputs
+=====  ============  ===  =====  ========  ==============================================
+
+Sample i of a cycle (0 to 15) is ``smp_data[8i+7:8i]``, and sample 0 is the earliest.
+There is no back-pressure. ``scan_mode`` and ``scan_en`` are 0 in functional operation.
+
+Clocks and the divider
+----------------------
+
+hclk and qclk are made from sclk inside the block. Their rising edges are sclk edges
+(each is an sclk pulse that a clock gate lets through), so a qclk edge is also an hclk
+edge and an sclk edge.
+
+A 2-bit counter ``ec`` on sclk sets the schedule. It has no reset and runs from power-up.
+With ``ds(e)`` the value of ``div_sync`` registered at edge e::
+
+    ec(e+1) = 1                  if ds(e) = 1
+    ec(e+1) = (ec(e) + 1) mod 4  otherwise
+
+Edge e is a *schedule* qclk edge when ec(e) = 0, and a schedule hclk edge when ec(e) is
+0 or 2. The clocks follow the schedule eight sclk edges later: edge e is a qclk edge
+exactly when e-8 is a schedule qclk edge, and an hclk edge exactly when e-8 is a schedule
+hclk edge. So a ``div_sync`` pulse registered at edge s gives qclk edges at s+12, s+16
+and so on, and hclk edges at s+10, s+12, s+14 and so on.
+
+A pulse at the phase already held (ec(s) = 0) changes nothing. Any other pulse delays the
+next schedule qclk edge, never brings it closer, and so stretches one qclk period by
+k = ec(s) sclk cycles, and one hclk period by one sclk cycle when k is odd. Every hclk period is at least two and every qclk period at least four sclk
+cycles, through resets and ``div_sync`` at any phase, because neither ``rst_n`` nor
+``cfg_rst_n`` touches the counter.
+
+``rec_phase`` toggles at every qclk edge once the data-path reset has ended and is 0
+during it, so the neighbour can see the block's qclk phase on the east edge.
+
+The chip's other dividers must be synchronized by the same pulse so that the neighbour's
+qclk is in phase: its qclk edge must be the 12th sclk edge after the edge that registers
+``div_sync`` in this block.
+
+Timing of a UI
+--------------
+
+The programmed UI period ``T`` lies between 4.0 and 8.0 samples (4 to 2 Gbaud). Each
+input cycle m that the data path runs on (an *active* cycle, see Run control) has a
+base position ``base(m)``: the position of its first UI, relative to its sample 0. Slot
+k (0 to 3) of the cycle sits at::
+
+    p(m,k) = base(m) + k*T
+
+and is *taken* when ``p(m,k) < 16``. The number of taken slots ``n(m)`` is the number of
+k in 0 to 3 with p(m,k) < 16. Slots are taken in order, so the taken slots are 0 to
+n(m)-1. The next cycle's base is::
+
+    b = base(m) + n(m)*T - 16 + step(m+1)
+    base(m+1) = b + T, and cycle m+1 has a slip,  if b < -8
+    base(m+1) = b                                 otherwise
+
+where ``step(m+1)`` is the loop step applied to cycle m+1 (0 in most cycles, see Loop).
+``base`` is 22 bits (6 integer bits, signed), ``T`` is 20 bits (4 integer bits,
+unsigned). With T at least 4.0, a UI that would fall in cycle m beyond the fourth slot
+is carried into cycle m+1 with a negative position, so every UI is handed to exactly one
+cycle, and a backward step of up to 8 samples below the cycle start is held. Only a
+further step causes a slip, which skips one UI and is flagged in the record.
+
+The first active cycle of a run, m_s, has base(m_s) = ``PHASE_START``.
+
+Interpolation
+-------------
+
+Each slot has a data sample at p(m,k) and an edge sample at ``e(m,k) = p(m,k) - T2``,
+with ``T2 = T >> 1``. Interpolators 0 to 3 make the data samples of slots 0 to 3, and
+interpolators 4 to 7 the edge samples of slots 0 to 3. For a position x::
+
+    i = x >>> 16          (integer part)
+    f = x[15:10]          (table address, 64 phases)
+
+The sample window of cycle m is the 48 samples of input cycles m-1, m and m+1, indexed
+-16 to 31, so that index 0 is sample 0 of cycle m. Interpolator j reads word f of its
+own coefficient table (table j), whose tap t (0 to TAPS-1) is the signed 7-bit field
+``word[7t+6:7t]``, and computes::
+
+    acc = sum over t of tap_t * window[i - 1 + t]
+    y   = sat_8((acc + 16) >>> 5)
+
+so a table whose taps sum to 32 has unit gain. The decision of a sample is 1 when y is
+0 or more. TAPS is 4 in this design (tables of 64 words of 28 bits). For a taken slot
+the indices used lie in -13 to 17.
+
+A taken slot is *valid* when every window index that its data and edge taps use lies
+in an input cycle that was registered with ``smp_valid`` = 1 and outside the data-path
+reset. Time and the window advance every sclk cycle whatever ``smp_valid`` is, so a
+cycle of invalid samples only clears the valid bits of the slots that use it, and
+records stay aligned to sclk cycles.
+
+Phase detector
+--------------
+
+The UIs of a run form one sequence in order of cycle and slot. For each taken slot u
+with a valid predecessor u-1 (the previous taken slot, in this or an earlier cycle of the
+same run) and with u itself valid, the data decisions d(u-1), d(u) and the edge decision
+of u, ed(u), give an Alexander vote::
+
+    d(u-1) = d(u):            no vote
+    ed(u) = d(u-1):           early (the sampling phase is early, move it later)
+    ed(u) = d(u):             late
+
+The first UI of a run has no predecessor and casts no vote.
+
+Loop
+----
+
+Votes are summed per hclk period. Let E and L be the early and late votes of the
+active cycles m whose votes are counted at edge m+8. The hclk edge H takes the votes
+counted at edges H_prev to H-1 (H_prev is the hclk edge before H), that is of cycles
+H_prev-8 to H-9, and forms the majority ``M = sign(E - L)`` (-1, 0 or +1).
+
+The loop's hclk edges of a run are numbered h = 0, 1, 2 and so on, where edge 0 is the
+first hclk edge at or after m_s + 9. With ``D_L`` the loop delay, ``KP`` and ``KI`` the
+gains and ``J_h`` the jitter offset::
+
+    u_h        = M_(h - D_L)  for h >= D_L, else 0
+    I_0        = INT_START
+    I_(h+1)    = sat_16(I_h + KI * u_h)
+    step_(h+1) = sat_19(KP * u_h + I_(h+1) + J_(h+1) - J_h)
+    J_h        = sign-extended bits 19:0 of jitter table word (h * JIT_STEP) mod 256,
+                 or 0 when jitter is disabled
+
+All are in phase units. step_0 is 0. The step made at hclk edge H is applied to the
+cycle H+1, that is step(H+1) = step_h in the base recursion above, and every other
+cycle has step 0. A positive step moves the UIs later. The integrator I is a frequency
+term, since it is added at every hclk edge.
+
+Loop latency. From the input register edge of cycle m to the edge at which the step
+that includes cycle m's vote is in the interpolators' table address and tap select
+registers, the count is 14 or 15 sclk edges (at most 7.5 hclk cycles) at zero loop
+delay, plus two sclk edges for each cycle of ``LOOP_DELAY``, and one more for each sclk
+cycle by which ``div_sync`` stretches the hclk period in between. The limit is 9 hclk
+cycles at zero delay. The count ends at the table address register, which is loaded at
+edge m'+2 for cycle m'.
+
+Records
+-------
+
+Each input cycle carries a quarter tag ``q(m)``, from the schedule::
+
+    q(m) = 0            if ds(m) = 1
+    q(m) = ec(m)        otherwise
+
+so that the cycle with q = 3 is the last before a schedule qclk edge. A record is made
+of four consecutive active cycles tagged 0, 1, 2 and 3. Cycles of a record that a
+``div_sync`` pulse cuts short (tags 0 to k-1 followed by a new 0) form no record, and
+their UIs are dropped, and the next record has the realign flag.
+
+======== ========== =====================================================
+bits     field      content
+======== ========== =====================================================
+15:0     decision   data decision of slot s (bit s)
+31:16    valid      slot s valid (bit 16+s)
+159:32   sample     data sample y of slot s in bits 32+8s+7 to 32+8s
+191:160  vote       slot s: bit 160+2s early, bit 161+2s late
+223:192  phase      base of the record's first cycle, sign-extended to 32 bits
+239:224  sequence   record number in the run, from 0, wrapping
+240      slip       a cycle of the record had a slip
+241      realign    ``div_sync`` moved the divider phase at its first cycle
+242      invalid    a cycle of the record was registered with ``smp_valid`` = 0
+243      first      first record of the run
+255:244  zero
+======== ========== =====================================================
+
+Slot s of a record is slot s mod 4 of the record's cycle s/4. A slot that is not taken,
+or not valid, has its decision, sample and vote bits 0.
+
+Record latency. Let Q_a be the qclk edge at or before the edge that registers the
+record's first cycle, and Q_(a+j) the j-th qclk edge after it. The record is presented
+on ``rec_data`` with ``rec_valid`` = 1 from qclk edge Q_(a+D+5) until the next qclk
+edge, where D is ``RECORD_DELAY`` (0 to 256). The constant 5 is the same after every
+reset, every restart and every ``div_sync``, including the realigned record. In every
+other qclk cycle ``rec_valid`` is 0 and ``rec_data`` holds 0. Each record of a run is
+presented exactly once, and no record of an earlier run or stale delay-line entry is
+ever presented.
+
+Throughput. At T = 4.0 every sclk cycle hands four UIs to the records, so the records
+carry 4.0 UIs per sclk cycle in the long run, apart from cycles dropped by a
+``div_sync`` realignment and UIs skipped by slips.
+
+Run control
+-----------
+
+The data path runs while ``RUN`` is set. Its configuration (``UI_PERIOD``,
+``PHASE_START``, ``LOOP_GAIN``, ``INT_START``, ``LOOP_DELAY``, ``RECORD_DELAY``,
+``JITTER``) is loaded when a run starts and held until the next start. A run starts
+when every one of these holds: ``RUN`` = 1 as seen through its synchronizer, the data
+path is out of reset, and the previous run has fully drained (its last record has been
+presented). The first active cycle m_s is then the next input cycle tagged 0. The number
+of sclk cycles from the ``RUN`` write to m_s is not fixed, because ``RUN`` crosses from
+cfg_clk, but every latency is counted from m_s and does not move.
+
+When ``RUN`` is cleared, the run ends at the next record boundary: the last record that
+was begun is completed, and no cycle after it is active. Its records are delivered
+through the delay line as usual. The run's status (``RUNNING``) stays 1 until its last
+record has been presented.
+
+Resets
+------
+
+``rst_n`` resets the sclk, hclk and qclk domains. Their resets assert at once and are
+released together, from one synchronizer on sclk, so the three domains always leave reset
+in the same order. ``cfg_rst_n`` resets the register domain alone. The clocks run through
+both resets, and neither touches the divider counter.
+
+========================= ==================================================================
+event                     behaviour
+========================= ==================================================================
+``rst_n`` low             the run stops at once, records in flight are lost, ``rec_valid``
+                          and ``rec_data`` are 0, samples are dropped; the register port
+                          keeps answering, with ``DP_RESET`` = 1 and table and data-path
+                          status accesses refused
+``rst_n`` released        if ``RUN`` = 1 a new run starts with the programmed
+                          configuration, as after any start
+``cfg_rst_n`` low         every register goes to its reset value (``RUN`` = 0), requests
+                          are ignored and ``cfg_ack`` stays 0 until the reset has ended
+                          and two cfg_clk edges have passed
+``cfg_rst_n`` alone       the data path sees ``RUN`` fall, ends the run at the next record
+mid-run                   boundary and delivers the records already begun
+========================= ==================================================================
+
+Register port
+-------------
+
+A request is made by raising ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+and holding them until ``cfg_ack`` is sampled 1. ``cfg_ack`` is 1 for exactly one
+cfg_clk cycle, with ``cfg_rdata`` for a read. The requester lowers ``cfg_req`` after the
+acknowledge, and the port takes a new request only after it has sampled ``cfg_req`` low.
+Requests are served one at a time in order.
+
+Local registers acknowledge within 3 cfg_clk cycles. Table and ``DP_STATUS`` accesses that
+are allowed cross to the data path and back and acknowledge within 24 cfg_clk cycles.
+Refused accesses acknowledge within 3 cycles.
+
+======== ================= ===== ============ =========================================
+address  register          bits  reset        function
+======== ================= ===== ============ =========================================
+0x0000   ``CTRL``          0     0            ``RUN``
+0x0004   ``STATUS``        0     0            ``RUNNING`` (read only)
+                           1     1            ``DP_RESET``, data path in reset (read only)
+                           2     0            ``REFUSED``, sticky, write 1 to clear
+                           3     0            ``ADDR_ERROR``, sticky, write 1 to clear
+0x0008   ``UI_PERIOD``     19:0  0x40000      T, 4.16 unsigned, 0x40000 to 0x80000
+0x000C   ``PHASE_START``   21:0  0            base of the first cycle, 6.16 signed
+0x0010   ``LOOP_GAIN``     11:0  0x200        ``KP``
+                           23:16 0x02         ``KI``
+0x0014   ``INT_START``     15:0  0            integrator start, signed
+0x0018   ``LOOP_DELAY``    4:0   0            ``D_L``, 0 to 16, larger writes store 16
+0x001C   ``RECORD_DELAY``  8:0   0            D, 0 to 256, larger writes store 256
+0x0020   ``JITTER``        7:0   0            ``JIT_STEP``
+                           8     0            jitter enable
+0x0024   ``DP_STATUS``     15:0               records made in the last run
+                           31:16              slips in the last run, saturating
+0x1000   coefficient       27:0               table j at 0x1000 + 0x100*j + 4*f,
+         tables                               j = 0 to 7, f = 0 to 63
+0x2000   jitter table      31:0               word w at 0x2000 + 4*w, w = 0 to 255
+======== ================= ===== ============ =========================================
+
+Bits that a register does not hold read as 0 and are ignored on write. ``DP_STATUS``
+is read from the data path. Tables and ``DP_STATUS`` have no reset value.
+
+Rules where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A write to a configuration register (0x0008 to 0x0020) while ``RUN`` = 1 or
+  ``RUNNING`` = 1 has no effect, is acknowledged and sets ``REFUSED``. So the
+  configuration never changes while the data path can load it.
+* A table access or a ``DP_STATUS`` read while ``RUN`` = 1, ``RUNNING`` = 1 or
+  ``DP_RESET`` = 1 has no effect, is acknowledged at once with read data 0 and sets
+  ``REFUSED``. The data path checks again before it touches the table, and refuses in the
+  same way if it has started or is in reset by then.
+* An access that is in flight to the data path when ``rst_n`` asserts completes with
+  ``REFUSED`` set and read data 0. A write in flight may or may not have been performed:
+  the order of the two is free.
+* ``cfg_rst_n`` during an access in flight clears both ends of the handshake. A write in
+  flight may or may not have been performed, and nothing is acknowledged.
+* An access in the first cfg_clk cycle after ``rst_n`` ends is refused, because
+  ``DP_RESET`` stays 1 until the data path's release has crossed back (at most 4 cfg_clk
+  cycles after ``rst_n`` rises). An access in the first cycle after ``cfg_rst_n`` ends is
+  held until the port leaves reset two cycles later and is then served normally.
+* ``CTRL`` is always writable. Setting ``RUN`` while the previous run still drains
+  starts the new run once it has drained. Clearing ``RUN`` while a table access is
+  in flight cannot happen, because requests are served one at a time.
+* Any other address acknowledges with read data 0, has no effect and sets ``ADDR_ERROR``.

@@ -1,0 +1,166 @@
+Bobwhite-CDR plan
+=================
+
+Bobwhite-CDR recovers the clock of a serial stream on the trigger channel of the scope's
+acquisition ASIC. The digitizer delivers 16 eight-bit samples per sclk cycle (16 GS/s)
+on the west edge. Eight four-tap polyphase interpolators rebuild a data and an edge sample
+for up to four UIs per cycle (4 Gbaud), an Alexander phase detector votes on each
+transition, and a proportional-integral loop on hclk moves the sampling phase. A packer
+builds one 256-bit record per qclk cycle, and a delay line of 256 records hands it to
+acquisition memory on the east edge. The block is one flat level, ``bobwhite_cdr``, on
+ASAP7, with 17 SRAMs. What is seen at the ports and registers is specified in
+doc/interface.rst; this note covers how the block is built and the sizes and margins
+behind it.
+
+Data flow
+---------
+
+=================== ===== ============================================================
+unit                clock job
+=================== ===== ============================================================
+input stage         sclk  registers ``smp_*`` at the west edge
+sample window       sclk  three input cycles (48 samples), indices -16 to 31
+phase distribution  sclk  base recursion, slot positions, table addresses and tap
+                          selects, one copy of the base at each interpolator row
+interpolator (x8)   sclk  tap select, coefficient table read, four 8x7 products, sum,
+                          round and saturate, decision
+phase detector      sclk  Alexander votes, across the cycle boundary too
+vote collector      sclk  early and late counts since the last hclk edge
+loop                hclk  majority, loop delay 0 to 16, PI filter, jitter table, step
+packer              sclk  four record quarters loaded one sclk cycle in four
+record crossing     qclk  captures the record one sclk period after its last quarter
+delay line          qclk  256 records in eight two-port SRAMs, delay 0 to 256
+output stage        qclk  ``rec_*`` registers at the east edge, ``rec_phase``
+register block      cfg   registers, table access, status, handshakes
+clock and reset     sclk  divider schedule, three root gates, reset synchronizers
+=================== ===== ============================================================
+
+The hclk loop sends only steps. The time base (16 samples per sclk cycle) lives in the
+sclk base recursion, so a stretched hclk period after ``div_sync`` cannot move the UIs,
+and a record that ``div_sync`` cuts short is dropped whole.
+
+Pipeline and latencies
+----------------------
+
+For input cycle m, registered at edge m, the sclk pipeline is:
+
+===== =================================================================
+edge  register
+===== =================================================================
+m     input register
+m+1   base(m), run control tags of cycle m
+m+2   window holds cycles m-1 to m+1, table address and tap select
+m+3   selected taps, SRAM read
+m+4   coefficients
+m+5   products
+m+6   sum
+m+7   rounded samples and decisions
+m+8   votes into the packer quarter and the vote collector
+===== =================================================================
+
+Loop latency. The votes of cycle m are counted at edge m+8 and taken by the first hclk
+edge H at or after m+9 (m+9 or m+10). The step made at the next hclk edge H+2 is taken
+by sclk at H+3, enters base(H+3) at H+4, and the table address of that cycle is loaded
+at H+5. So a vote reaches the table address 14 or 15 sclk edges after its input
+register, which is 7 to 7.5 hclk cycles against the limit of 9 at zero loop delay. The
+margin of three sclk edges is kept for stages that placement may ask for.
+
+Record latency. A record's last quarter is loaded at edge m3+8, and m3+9 is a qclk edge by
+construction, because the clocks follow the divider schedule eight sclk edges late and
+the quarter tag of each input cycle is taken from that schedule. With the record's
+first cycle registered in qclk period a, the record crossing captures it at Q(a+3), the
+delay line writes it at Q(a+4), reads it D records later, and the output register
+presents it at Q(a+D+5). The constant is 5 qclk cycles against the limit of 8. It holds
+for the realigned record too, since the schedule delay stretches the same qclk periods
+that the cut-short record spans.
+
+Clocks
+------
+
+sclk enters at the middle of the west edge and runs as one trunk to the clock and reset
+unit at the centre. There the 2-bit schedule counter, delayed by eight edges, drives the
+registered enables of three root clock gates of one cell type. The sclk gate passes every
+pulse, the hclk gate every second and the qclk gate every fourth, so hclk and qclk are
+sclk pulses, high for 0.5 ns, whose rising edges are sclk edges. The constraints define
+hclk and qclk as generated clocks of sclk on the gate outputs by edges, so every path
+among the three is timed at its real edge relation at both corners. No path among them is
+cut and no multicycle path is needed. The crossings sclk to hclk, hclk to sclk, sclk to
+qclk and qclk to sclk have one sclk period, so each launch register is placed beside its
+capture register.
+
+=============== ========= ========== ========== ==========
+clock           period    insertion  trunk      gate
+=============== ========= ========== ========== ==========
+sclk            1.0 ns    350 ps     60 ps      40 ps
+hclk            2.0 ns    420 ps     60 ps      40 ps
+qclk            4.0 ns    420 ps     60 ps      40 ps
+cfg_clk         10 ns     not bound
+=============== ========= ========== ========== ==========
+
+The trunk and gate figures are the plan's budget; the rest of each insertion limit is
+for the tree. Skew is at most 80 ps within each domain and between crossing registers.
+The register domain is asynchronous to the other three, so its skew against them has no
+meaning and is not balanced (Zero-Skew Clock Trees, chapter "Applications and
+Interdisciplinary Connections", on asynchronous clock domains). ``RUN`` crosses as a level, status and table data by toggle handshakes with
+two-stage synchronizers.
+
+Run gates (clock gates behind a wrapper) stop the sample path and the loop while the data
+path is stopped, and load the packer's quarters. Each is open while its domain is in
+reset, so synchronous resets take effect. In ``scan_mode`` the hclk and qclk root gates
+are open and a clock mux puts the register domain on sclk, so every chain shifts on the
+sclk pin.
+
+Memories
+--------
+
+============== ====================== ===== ===== ================================
+use            macro                  count clock size (um)
+============== ====================== ===== ===== ================================
+coefficients   ``fakeram7_64x28``     8     sclk  14.63 x 6.00
+delay line     ``fakeregfile_128x64`` 8     qclk  8.36 x 33.60
+jitter table   ``fakeram7_256x32``    1     hclk  8.36 x 42.00
+============== ====================== ===== ===== ================================
+
+Every SRAM stands behind a wrapper with our own behavioural model, because the kit ships
+an empty stub or a model with the wrong ports for these macros. Two delay-line address
+collisions are designed out: a delay of 0 uses a register bypass of the same latency as
+the SRAM path, and a delay of 256 reads the entry one cycle early and adds one register.
+
+Floorplan
+---------
+
+The macros take 8 x 87.8 + 8 x 280.9 + 351.1 = 3,300 um2. With the plan's estimate of
+7,000 um2 of standard cells, 54% starting utilization gives a core of
+(7,000 + 3,300) / 0.54 = 19,100 um2, about 169 by 113 um at 3:2. The outline is set
+from the first synthesis and then fixed.
+
+* The input stage sits at the west edge, with ``smp_*``, ``sclk``, ``rst_n`` and
+  ``div_sync`` in the middle of that edge. The clock and reset unit sits at the centre.
+* The coefficient tables stand in rows flush with the north and south edges of the west
+  half. Every pin is on the short west edge on M4, so they stand in facing pairs (MY
+  beside R0) around a shared pin channel of about 6 um, and each interpolator's product
+  stage sits at the mouth of its channel. A row of four is about 71 um long.
+* The phase detector, the loop and the jitter table (flush south) sit at the centre.
+* The delay line stands in four columns of two in the east half, as two facing pairs
+  with a logic channel between each pair. The packer and record crossing are west of
+  them, and the output registers in a strip along the east edge.
+* ``cfg_*`` pins are on the north edge over the register block and ``scan_*`` on the
+  south edge.
+
+Power
+-----
+
+M1 and M2 carry the rails, M3 to M7 signals with straps where the cells need them, and
+M8 and M9 the power mesh. The block is fed at the mesh points that the chip's grid
+gives it, not over every strap. Static IR drop is at most 3% of the supply on each rail
+at the block level, taking 2 mW for each coefficient table and 1 mW for each other
+macro, so the macros add 25 mW to the logic's own power. The share of the chip-level
+drop that the top keeps is on top of this.
+
+Test
+----
+
+Eight scan chains are stitched by location after the first global placement. Each chain
+stays in one functional clock domain, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. In ``shift`` every clock is sclk at 10 ns with the dividers
+bypassed.
