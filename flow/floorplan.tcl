@@ -1,0 +1,316 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build $::env(FLOW_BUILD)
+file mkdir $build/reports
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+set netlist_file [open $::env(NETLIST)]
+set netlist_text [read $netlist_file]
+close $netlist_file
+set flavors [lsort -unique [regexp -all -inline {_ASAP7_75t_(?:SL|L|R)\M} $netlist_text]]
+set flavors [lmap suffix $flavors {string range $suffix 11 end}]
+unset netlist_text
+
+read_lef $TECH_LEF
+foreach flavor $flavors {
+    read_lef [cell_lef_file $flavor]
+}
+foreach lef $MACRO_LEF_FILES {
+    read_lef $lef
+}
+foreach flavor $flavors {
+    foreach lib [cell_liberty_files $flavor $SETUP_CORNER] {
+        read_liberty $lib
+    }
+}
+foreach lib $MACRO_LIB_FILES {
+    read_liberty $lib
+}
+
+read_verilog $::env(NETLIST)
+link_design $DESIGN_NAME
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# MACROS BY QUERY
+set tables {}
+set banks {}
+set jitter_tables {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch $master {
+        fakeram7_64x28 {
+            regexp {u_interp_(\d+)} $name -> index
+            dict set tables $index $inst
+        }
+        fakeregfile_128x64 {
+            regexp {u_bank_(\d+)} $name -> index
+            dict set banks $index $inst
+        }
+        fakeram7_256x32 {
+            lappend jitter_tables $inst
+        }
+    }
+}
+if {[dict size $tables] != 8 || [dict size $banks] != 8 || [llength $jitter_tables] != 1} {
+    utl::error FLW 1 "Expected 8 coefficient tables, 8 delay banks and 1 jitter table,\
+        found [dict size $tables], [dict size $banks] and [llength $jitter_tables]."
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $PLACE_SITE]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+set core_height [expr {round(sqrt($core_area / $CORE_ASPECT_RATIO) / $CORE_HEIGHT_STEP) * $CORE_HEIGHT_STEP}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# MACRO FIT
+# The south edge holds the longest line of macros: the table row, the jitter table, the
+# delay line and the output strip. The core is not grown to fit them, since it would then
+# miss its utilization.
+lassign [macro_size [dict get $tables 0]] table_width table_height
+lassign [macro_size [dict get $banks 0]] bank_width bank_height
+lassign [macro_size [lindex $jitter_tables 0]] jitter_width jitter_height
+set pair_width [expr {2 * $table_width + $TABLE_CHANNEL}]
+set table_row_width [expr {2 * $pair_width}]
+set delay_width [expr {4 * $bank_width + 2 * $DELAY_PIN_CHANNEL + $DELAY_LOGIC_CHANNEL}]
+set delay_height [expr {2 * $bank_height + $DELAY_SPINE}]
+set south_width [expr {$table_row_width + $JITTER_GAP + $jitter_width + $delay_width + $OUTPUT_STRIP}]
+
+if {$south_width > $core_width} {
+    utl::error FLW 2 "The south edge needs [format %.2f $south_width] um (table row\
+        [format %.2f $table_row_width], jitter gap $JITTER_GAP, jitter table $jitter_width,\
+        delay line [format %.2f $delay_width], output strip $OUTPUT_STRIP), but the core at\
+        $CORE_UTILIZATION% is [format %.2f $core_width] um wide."
+}
+if {$delay_height > $core_height} {
+    utl::error FLW 3 "The delay line is [format %.2f $delay_height] um high, but the core at\
+        $CORE_UTILIZATION% is [format %.2f $core_height] um high."
+}
+
+set core_x0 $CORE_MARGIN
+set core_y0 $CORE_MARGIN
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set core_xc [expr {($core_x0 + $core_x1) / 2.0}]
+set core_yc [expr {($core_y0 + $core_y1) / 2.0}]
+set die_x1 [expr {$core_x1 + $CORE_MARGIN}]
+set die_y1 [expr {$core_y1 + $CORE_MARGIN}]
+
+initialize_floorplan -site $PLACE_SITE \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $PLATFORM_DIR/openRoad/make_tracks.tcl
+
+# MACRO PLACEMENT
+# All three macros have their signal pins on M4, a whole number of track pitches apart,
+# so a macro is on track when its first pin is. place_on_track moves the origin up or
+# down to the nearest such position and rounds x to the manufacturing grid.
+set m4_tracks [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridY]
+set track_origin [lindex $m4_tracks 0]
+set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+
+proc place_on_track {inst x y orientation direction} {
+    global dbu track_origin track_pitch
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set pin_y [[$mterm getBBox] yCenter]
+            break
+        }
+    }
+    if {$orientation in {MX R180}} {
+        set pin_y [expr {[$master getHeight] - $pin_y}]
+    }
+    set y_dbu [expr {round($y * $dbu)}]
+    set miss [expr {($y_dbu + $pin_y - $track_origin) % $track_pitch}]
+    if {$miss != 0} {
+        incr y_dbu [expr {$direction > 0 ? $track_pitch - $miss : -$miss}]
+    }
+    place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+        -location [list [expr {round($x * $dbu) / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
+}
+
+# Coefficient tables: tables 0-3 run west to east in the north row and 4-7 in the south
+# row. The first table of a pair is mirrored so that both pin edges face the channel.
+dict for {index inst} $tables {
+    set slot [expr {$index % 4}]
+    set x [expr {$core_x0 + ($slot / 2) * $pair_width}]
+    if {$slot % 2} {
+        set x [expr {$x + $table_width + $TABLE_CHANNEL}]
+        set orientation R0
+    } else {
+        set orientation MY
+    }
+    if {$index < 4} {
+        place_on_track $inst $x [expr {$core_y1 - $table_height}] $orientation -1
+    } else {
+        place_on_track $inst $x $core_y0 $orientation 1
+    }
+}
+
+# Jitter table: flush south just east of the table row, pins west towards the loop
+set jitter_table [lindex $jitter_tables 0]
+set jitter_x [expr {$core_x0 + $table_row_width + $JITTER_GAP}]
+place_on_track $jitter_table $jitter_x $core_y0 R0 1
+
+# Delay line: bank = 4 * row + column, row 0 north of the spine. Columns 0-1 and 2-3
+# face each other across a pin channel, and the logic channel lies between the pairs.
+# The north row stands upright and the south row is flipped, so that the read data pins
+# of both rows face the spine, where the mux between the rows sits.
+set column_x3 [expr {$core_x1 - $OUTPUT_STRIP - $bank_width}]
+set column_x2 [expr {$column_x3 - $DELAY_PIN_CHANNEL - $bank_width}]
+set column_x1 [expr {$column_x2 - $DELAY_LOGIC_CHANNEL - $bank_width}]
+set column_x0 [expr {$column_x1 - $DELAY_PIN_CHANNEL - $bank_width}]
+set column_x [list $column_x0 $column_x1 $column_x2 $column_x3]
+set row_y [list [expr {$core_yc + $DELAY_SPINE / 2.0}] \
+    [expr {$core_yc - $DELAY_SPINE / 2.0 - $bank_height}]]
+set bank_orientation {{MY R0 MY R0} {R180 MX R180 MX}}
+dict for {index inst} $banks {
+    set row [expr {$index / 4}]
+    set column [expr {$index % 4}]
+    place_on_track $inst [lindex $column_x $column] [lindex $row_y $row] \
+        [lindex $bank_orientation $row $column] [expr {$row == 0 ? 1 : -1}]
+}
+
+# PINS
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# sclk sits exactly mid-way up the west edge, at the root of the trunk.
+place_pin -pin_name sclk -layer $IO_PLACER_H -location [list 0 $core_yc] -force_to_die_boundary
+
+set west_y0 [expr {$core_yc - $WEST_PIN_SPAN / 2.0}]
+set west_y1 [expr {$core_yc + $WEST_PIN_SPAN / 2.0}]
+set_io_pin_constraint -pin_names [port_names {rst_n div_sync smp_valid smp_data*}] \
+    -region left:$west_y0-$west_y1
+
+set_io_pin_constraint -pin_names [port_names {rec_*}] \
+    -region right:[expr {$core_y0 + $PIN_CORNER_AVOIDANCE}]-[expr {$core_y1 - $PIN_CORNER_AVOIDANCE}]
+
+set_io_pin_constraint -pin_names [port_names {cfg_*}] \
+    -region top:[expr {$core_xc + $jitter_width}]-[expr {$core_x1 - $PIN_CORNER_AVOIDANCE}]
+
+set scan_ports {scan_mode scan_en}
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names [port_names {scan_*}] \
+    -region bottom:[expr {$jitter_x + $jitter_width + $MACRO_ROWS_HALO_X}]-[expr {$core_x1 - $PIN_CORNER_AVOIDANCE}]
+set_io_pin_constraint -group -order -pin_names $scan_ports
+
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $PIN_CORNER_AVOIDANCE
+
+# TAPS
+# The tap cell is also the end cap, so each row piece in a channel or strip beside a
+# macro has a tap at both ends, however short it is.
+set tap_master TAPCELL_ASAP7_75t_[lindex $flavors 0]
+tapcell -distance $TAPCELL_DISTANCE \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x $MACRO_ROWS_HALO_X \
+    -halo_width_y $MACRO_ROWS_HALO_Y
+
+# Short rows beside macros can come out of tap insertion with no tap, so each row is
+# checked.
+set taps_of_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_of_row $y $x
+    }
+}
+set short_rows 0
+set untapped_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box getDX] < 14 * $dbu} {
+        incr short_rows
+    }
+    set tapped 0
+    if {[dict exists $taps_of_row [$box yMin]]} {
+        foreach x [dict get $taps_of_row [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set tapped 1
+                break
+            }
+        }
+    }
+    if {!$tapped} {
+        lappend untapped_rows [$row getName]
+    }
+}
+if {[llength $untapped_rows] > 0} {
+    utl::error FLW 6 "[llength $untapped_rows] rows have no tap, such as [lindex $untapped_rows 0]."
+}
+
+# REPORT
+proc macro_box {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+lassign [macro_box $jitter_table] jitter_x0 - jitter_x1
+lassign [macro_box [dict get $banks 0]] - spine_y1
+lassign [macro_box [dict get $banks 4]] bank_x0 - - spine_y0
+
+set report [open $build/reports/floorplan.txt w]
+puts $report "cell flavors        [join $flavors { }]"
+puts $report "scan flops          $scan_swapped"
+puts $report "cell area           [format %.1f $cell_area] um2"
+puts $report "macro area          [format %.1f $macro_area] um2"
+puts $report "core                [format {%.3f x %.3f} $core_width $core_height] um"
+puts $report "die                 [format {%.3f x %.3f} $die_x1 $die_y1] um"
+puts $report "utilization         [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
+puts $report "south edge          [format {%.2f of %.2f} $south_width $core_width] um"
+puts $report "jitter table        [format {%+.2f} [expr {($jitter_x0 + $jitter_x1) / 2.0 - $core_xc}]] um from the centre line"
+puts $report "west of delay line  [format %.2f [expr {$bank_x0 - $jitter_x1}]] um"
+puts $report "spine               [format %.3f [expr {$spine_y1 - $spine_y0}]] um"
+puts $report "rows                [llength [$block getRows]], $short_rows under 14 um, all tapped"
+close $report
+report_design_area
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

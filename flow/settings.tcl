@@ -1,0 +1,87 @@
+# PLATFORM
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set DESIGN_NAME bobwhite_cdr
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set PLACE_SITE asap7sc7p5t
+set MACRO_MASTERS {fakeram7_64x28 fakeregfile_128x64 fakeram7_256x32}
+set MACRO_LEF_FILES [lmap master $MACRO_MASTERS {file join $PLATFORM_DIR lef $master.lef}]
+# The kit has typical views only for these macros, so they serve the slow corner too.
+set MACRO_LIB_FILES [lmap master $MACRO_MASTERS {file join $PLATFORM_DIR lib NLDM $master.lib}]
+
+# Cell flavors are the suffixes of the kit's names (R, L, SL); each stage takes those
+# that the netlist uses.
+proc cell_lef_file {flavor} {
+    return [file join $::PLATFORM_DIR lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+}
+
+proc cell_liberty_files {flavor corner} {
+    set dir [file join $::PLATFORM_DIR lib NLDM]
+    set files [glob -directory $dir asap7sc7p5t_*_${flavor}VT_${corner}_nldm_*.lib*]
+    return [lsort [lsearch -all -inline -not -regexp $files {DFFHQN.*FAKE}]]
+}
+
+# LIBRARIES
+set SETUP_CORNER SS
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# FLOORPLAN
+# Utilization counts cells and macros over the core, after the scan swap.
+set CORE_UTILIZATION 54
+set CORE_ASPECT_RATIO 1.5 ;# width over height
+set CORE_MARGIN 2.16
+# Eight rows are also 45 M4 tracks, so a macro flush with the north edge stays on track.
+set CORE_HEIGHT_STEP 2.16
+set TABLE_CHANNEL 6.0
+# The jitter table's lowest pins leave through this gap beside the south table row. At
+# 1.08 um the rails in front of the jitter table end under an M5 strap and lose their vias.
+set JITTER_GAP 1.5
+# Two facing banks put 13 pins on each micron of a pin channel, and a 3.24 um channel
+# overflowed in the trial route.
+set DELAY_PIN_CHANNEL 4.32
+set DELAY_LOGIC_CHANNEL 4.32
+set DELAY_SPINE 3.24
+set OUTPUT_STRIP 4.32
+set MACRO_ROWS_HALO_X 1.08
+set MACRO_ROWS_HALO_Y 0.54
+set TAPCELL_DISTANCE 25
+
+# PINS
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set WEST_PIN_SPAN 40.0
+set PIN_CORNER_AVOIDANCE 3.0
+
+# SCAN
+set SCAN_CHAINS 8
+set SCAN_SWAP {DFFHQN SDFH DFFLQN SDFL}
+# Root gates and clock ports that name each functional domain
+set SCAN_DOMAIN_GATES {sclk u_gate_sclk hclk u_gate_hclk qclk u_gate_qclk register u_cfg_mux}
+set SCAN_DOMAIN_PORTS {sclk sclk cfg_clk register}
+set SYNC_FIRST_STAGE_PATTERN {*stage1*}
+
+# POWER GRID
+set PDN_RAIL_WIDTH 0.018
+# Layer, width, spacing, pitch and offset
+set PDN_STRAPS {
+    M5 0.12  0.072 5.4  0.300
+    M6 0.288 0.096 5.4  0.513
+    M7 0.544 0.192 10.8 1.000
+    M8 1.6   2.4   8.0  1.200
+    M9 1.6   2.4   8.0  1.200
+}
+# The chip's bump grid feeds the block: a square grid of 30 um pitch, VDD and VSS in a
+# checkerboard, each bump a 16 um pad. The block is fed at the M9 mesh points under the
+# pads, so each rail has a feed every 42 um (diagonal) rather than on every strap.
+set PDN_BUMP_PITCH 30.0
+set PDN_BUMP_SIZE 16.0
+set PDN_BUMP_OFFSET 15.0
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values.
+set PDN_LAYER_RESISTANCE {M8 8.4e-3 M9 8.9e-3}
+
+# PLACEMENT
+set PLACE_DENSITY 0.62
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
+set POWER_MESH_LAYERS {M8 M9}
+set ROUTING_LAYER_ADJUSTMENT 0.25
