@@ -1,0 +1,31 @@
+# SYNTHESIS
+SYNTH_TOOL    := gatesyn
+SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_VERSION  = $(shell $(SYNTH_TOOL) --version)
+
+# Word-level reference of the RTL for the equivalence check
+EQ_REFERENCE   = $(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS)
+
+# LAYOUT
+PNR_TOOL      := laypnr
+PNR_RUN        = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+PNR_VERSION    = $(shell $(PNR_TOOL) --version)
+
+# Netlist of a layout database, with taps and fill left out
+PNR_EXPORT     = $(PNR_RUN) tools/export_netlist.tcl
+
+# SIMULATION
+SIM_TOOL      := poppy
+SIM_RUN        = $(SIM_TOOL) sim --threads $(THREADS)
+
+# EQUIVALENCE
+EQ_TOOL       := eqcheck
+EQ_RUN         = $(EQ_TOOL) --config
+EQ_JOB         = tools/eqcheck/job.yaml.in
+EQ_BUDGET_S   := 1800
+
+TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
+
+# Files whose content changes what synthesis and layout produce
+SYNTH_FILES   := tools/tools.mk tools/synth.tcl
+PNR_FILES     := tools/tools.mk
