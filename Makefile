@@ -1,0 +1,157 @@
+include tools/tools.mk
+
+TOP     := bobwhite_cdr
+TAPS    ?= 4
+THREADS ?= 8
+PYTHON  ?= python3
+
+SYNTH := build/synth
+PNR   := build/pnr
+EQ    := build/eqcheck
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES    := $(shell sed -e 's/#.*//' rtl/files.f)
+
+# LIBRARIES
+# Synthesis maps at the slow corner. SLVT stays out, which holds its share
+# under the 32% limit whatever the later steps swap in.
+LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_VT ?= LVT RVT
+CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+COEF_TABLE := $(if $(filter 3,$(TAPS)),fakeram7_64x21,fakeram7_64x28)
+MACROS     := $(COEF_TABLE) fakeregfile_128x64 fakeram7_256x32
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+
+# STAGE ENVIRONMENT
+export TOP TAPS THREADS PLATFORM_DIR
+export FLOW_BUILD := $(PNR)
+export NETLIST    := $(SYNTH)/$(TOP).v
+export SDC_FUNC   := constraints/func.sdc
+export SDC_SHIFT  := constraints/shift.sdc
+
+.PHONY: all synth floorplan pdn place cts route finish counts equivalence equivalence-synth \
+	early check-targets design-files tools-check signoff-quick signoff test clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the digest of its inputs or settings
+# changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(SDC_FUNC) $(SYNTH_FILES) $(CELL_LIBS) $(MACRO_LIBS)
+
+$(SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT))
+
+$(NETLIST): $(SYNTH)/inputs.sha
+	SYNTH_DIR=$(SYNTH) RTL_LIST=rtl/files.f CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+		$(SYNTH_RUN) > $(SYNTH)/synth.log 2>&1 || { tail -n 40 $(SYNTH)/synth.log; exit 1; }
+
+synth: $(NETLIST)
+
+# Cell counts at both tap counts, each in a folder of its own
+counts:
+	$(MAKE) --no-print-directory synth TAPS=4 SYNTH=$(SYNTH)/taps4
+	$(MAKE) --no-print-directory synth TAPS=3 SYNTH=$(SYNTH)/taps3
+	cat $(SYNTH)/taps4/cell_counts.txt $(SYNTH)/taps3/cell_counts.txt > $(SYNTH)/counts.txt
+	@cat $(SYNTH)/counts.txt
+
+# LAYOUT STAGES
+# Each stage reads the previous database and writes NAME.odb and NAME.def.
+STAGE_SCRIPTS := $(foreach name,floorplan pdn place cts route finish,flow/$(name).tcl)
+FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*.tcl))
+
+define layout_stage
+$(PNR)/$(2).sha: $(3) FORCE
+	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$$(PNR_VERSION) THREADS=$(THREADS))
+
+$(PNR)/$(2).odb: $(PNR)/$(2).sha
+	@mkdir -p $(PNR)/logs
+	$$(PNR_RUN) flow/$(1).tcl > $(PNR)/logs/$(2).log 2>&1 || { tail -n 40 $(PNR)/logs/$(2).log; exit 1; }
+
+$(1): $(PNR)/$(2).odb
+endef
+
+$(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST)))
+$(eval $(call layout_stage,pdn,3_pdn,$(PNR)/2_floorplan.odb))
+$(eval $(call layout_stage,place,4_place,$(PNR)/3_pdn.odb))
+$(eval $(call layout_stage,cts,5_cts,$(PNR)/4_place.odb))
+$(eval $(call layout_stage,route,6_route,$(PNR)/5_cts.odb))
+$(eval $(call layout_stage,finish,7_finish,$(PNR)/6_route.odb))
+
+# EQUIVALENCE
+# The checker refuses linked paths and inputs in its own folder, so it runs
+# in the real folder with its inputs one level below.
+comma := ,
+space := $() $()
+EQ_REFERENCE_ARGS = $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G TAPS=$(TAPS) \
+	--findings $(EQ)/in/reference.findings -o $(EQ)/in/reference.v
+EQ_LIBERTY = '$(subst $(space),'$(comma) ',$(strip $(CELL_LIBS) $(MACRO_LIBS)))'
+
+define run_equivalence
+	cp -r $(SYNTH)/stages $(EQ)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@NETLIST@|in/$(1)|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
+		-e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" $(EQ_JOB) > $(EQ)/job.yaml
+	cd $(EQ) && cd "$$(pwd -P)" && $(EQ_RUN) job.yaml
+endef
+
+# Placed netlist, scan chains stitched. The scan outputs leave both sides
+# and the job holds scan_en and scan_mode at 0.
+equivalence: $(PNR)/4_place.odb $(NETLIST)
+	rm -rf $(EQ) && mkdir -p $(EQ)/in
+	$(EQ_REFERENCE) $(EQ_REFERENCE_ARGS) --remove-port scan_out $(RTL_FILES) \
+		> $(EQ)/reference.log 2>&1 || { tail -n 40 $(EQ)/reference.log; exit 1; }
+	ODB=$(PNR)/4_place.odb OUT=$(EQ)/in/placed.v DROP_PORTS='scan_out*' \
+		$(PNR_EXPORT) > $(EQ)/export.log 2>&1 || { tail -n 40 $(EQ)/export.log; exit 1; }
+	$(call run_equivalence,placed.v)
+
+# Synthesized netlist, before scan
+equivalence-synth: $(NETLIST)
+	rm -rf $(EQ) && mkdir -p $(EQ)/in
+	$(EQ_REFERENCE) $(EQ_REFERENCE_ARGS) $(RTL_FILES) \
+		> $(EQ)/reference.log 2>&1 || { tail -n 40 $(EQ)/reference.log; exit 1; }
+	cp $(NETLIST) $(EQ)/in/synth.v
+	$(call run_equivalence,synth.v)
+
+# SIGN-OFF
+early: $(PNR)/4_place.odb
+	signoff run signoff/$(TOP).toml --early $(PNR)/4_place.def
+
+check-targets: $(PNR)/4_place.odb
+	$(PYTHON) flow/check_targets.py
+
+# design.json lists the RTL for sign-off and must follow rtl/files.f
+design-files:
+	@$(PYTHON) -c "import json, sys; \
+	listed = [line.split('#')[0].strip() for line in open('rtl/files.f')]; \
+	named = json.load(open('design.json'))['files']; \
+	sys.exit(0 if named == [name for name in listed if name] else 'design.json files differ from rtl/files.f')"
+
+signoff-quick: design-files
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+signoff: $(PNR)/7_finish.odb
+	signoff run signoff/$(TOP).toml
+
+# Every installed program that the flow calls
+tools-check:
+	@for tool in $(TOOL_COMMANDS) signoff; do \
+		command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
+	done
+
+test: tools-check signoff-quick place equivalence early check-targets
+
+clean:
+	rm -rf $(SYNTH) $(PNR) $(EQ)

@@ -1,0 +1,130 @@
+include = "signoff/bobwhite_cdr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bobwhite_cdr.v"
+def = "build/pnr/7_finish.def"
+gds = "build/pnr/7_finish.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The scan ports are sclk ports. In function they carry no data, and they get
+# the budget of the other sclk inputs so that every port stays timed.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# POWER
+# The chip's bumps sit on a 30 um pitch with 16 um pads, VDD and VSS in a
+# checkerboard. Each feed point is an M9 strap crossing under a bump of its
+# net, as the power-grid stage finds them in build/pnr/reports.
+[power]
+sources.VDD = [
+    ["M9", 7.360, 7.360], ["M9", 7.360, 15.360], ["M9", 15.360, 7.360],
+    ["M9", 15.360, 15.360], ["M9", 7.360, 71.360], ["M9", 7.360, 79.360],
+    ["M9", 15.360, 71.360], ["M9", 15.360, 79.360], ["M9", 39.360, 39.360],
+    ["M9", 39.360, 47.360], ["M9", 47.360, 39.360], ["M9", 47.360, 47.360],
+    ["M9", 39.360, 103.360], ["M9", 47.360, 103.360], ["M9", 71.360, 7.360],
+    ["M9", 71.360, 15.360], ["M9", 79.360, 7.360], ["M9", 79.360, 15.360],
+    ["M9", 71.360, 71.360], ["M9", 71.360, 79.360], ["M9", 79.360, 71.360],
+    ["M9", 79.360, 79.360], ["M9", 103.360, 39.360], ["M9", 103.360, 47.360],
+    ["M9", 111.360, 39.360], ["M9", 111.360, 47.360], ["M9", 103.360, 103.360],
+    ["M9", 111.360, 103.360], ["M9", 127.360, 7.360], ["M9", 127.360, 15.360],
+    ["M9", 135.360, 7.360], ["M9", 135.360, 15.360], ["M9", 127.360, 71.360],
+    ["M9", 127.360, 79.360], ["M9", 135.360, 71.360], ["M9", 135.360, 79.360],
+]
+sources.VSS = [
+    ["M9", 11.360, 43.360], ["M9", 11.360, 51.360], ["M9", 19.360, 43.360],
+    ["M9", 19.360, 51.360], ["M9", 11.360, 99.360], ["M9", 19.360, 99.360],
+    ["M9", 43.360, 11.360], ["M9", 43.360, 19.360], ["M9", 51.360, 11.360],
+    ["M9", 51.360, 19.360], ["M9", 43.360, 67.360], ["M9", 43.360, 75.360],
+    ["M9", 51.360, 67.360], ["M9", 51.360, 75.360], ["M9", 67.360, 43.360],
+    ["M9", 67.360, 51.360], ["M9", 75.360, 43.360], ["M9", 75.360, 51.360],
+    ["M9", 67.360, 99.360], ["M9", 75.360, 99.360], ["M9", 99.360, 11.360],
+    ["M9", 99.360, 19.360], ["M9", 107.360, 11.360], ["M9", 107.360, 19.360],
+    ["M9", 99.360, 67.360], ["M9", 99.360, 75.360], ["M9", 107.360, 67.360],
+    ["M9", 107.360, 75.360], ["M9", 131.360, 43.360], ["M9", 131.360, 51.360],
+    ["M9", 139.360, 43.360], ["M9", 139.360, 51.360], ["M9", 131.360, 99.360],
+    ["M9", 139.360, 99.360],
+]
+
+[power.macro_mw]
+fakeram7_64x28 = 2.0
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rec_data[244]", "rec_data[245]", "rec_data[246]", "rec_data[247]", "rec_data[248]", "rec_data[249]", "rec_data[250]", "rec_data[251]", "rec_data[252]", "rec_data[253]", "rec_data[254]", "rec_data[255]"]
+reason = "record bits 255 to 244 are zero by the record format"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are outside pins that release through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every synchronizer output inactive, so the resets reach no data register while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock.u_cfg_reset.stage2", "u_run.dp_ready"]
+reason = "the register-domain reset and the data path's ready level enter the other domain through a reset synchronizer or a level synchronizer that only drives resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.run", "u_registers.request_toggle", "u_run.run_busy", "u_table_access.ack_toggle"]
+reason = "RUN and RUNNING are slow levels, and the request and acknowledge toggles start and end each table or status access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ui_period", "u_registers.record_delay", "u_registers.phase_start", "u_registers.loop_kp", "u_registers.loop_ki", "u_registers.loop_delay", "u_registers.jitter_step", "u_registers.jitter_enable", "u_registers.int_start"]
+reason = "the data path loads its copy of the configuration on the synchronized rising edge of RUN, and the register port refuses writes while it runs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.request_status", "u_registers.request_table", "u_registers.request_jitter", "u_registers.request_write", "u_registers.request_word", "u_registers.request_wdata"]
+reason = "the request fields are held from before the request toggle until its acknowledge returns, and the data path reads them only after the toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_access.response_data", "u_table_access.response_refused"]
+reason = "the response is held from before the acknowledge toggle until the next request, and the register port reads it only after the toggle is synchronized"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after the floorplan"
