@@ -1,0 +1,172 @@
+# Included anywhere in the Makefile, this file leaves its default goal alone.
+checks_default_goal := $(.DEFAULT_GOAL)
+
+ifndef PNR_RUN
+include tools/tools.mk
+endif
+
+PNR          ?= build/pnr
+THREADS      ?= 8
+PYTHON       ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_FUNC     ?= constraints/func.sdc
+export PLATFORM_DIR
+
+CHECKS        := build/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_CORNERS ?= SS FF
+
+.PHONY: checks check-clock-tree check-clock-relations check-scan-shift check-control-known check-cases FORCE
+
+checks: check-clock-tree check-clock-relations check-scan-shift check-control-known
+
+# RESULTS
+# Shell text that runs command $(3) into log $(1), shows its figures and verdict, and is
+# true only when the command exits 0 with a PASS line and no FAIL line.
+judge = mkdir -p $(dir $(1)); status=0; timeout $(CHECK_TIMEOUT) $(3) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL)' $(1); \
+	if [ $$status -eq 0 ] && grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1); then true; \
+	else grep -q '^FAIL' $(1) || echo "FAIL $(2): exit $$status without a verdict, see $(1)"; false; fi
+
+# The same for a bad input, which must end in a FAIL line and a non-zero exit
+expect_fail = mkdir -p $(dir $(1)); status=0; timeout $(CHECK_TIMEOUT) $(3) > $(1) 2>&1 || status=$$?; \
+	grep -m 4 '^FAIL' $(1); \
+	if [ $$status -ne 0 ] && grep -q '^FAIL' $(1); then echo "caught: $(2) (exit $$status)"; \
+	else echo "FAIL $(2): the bad input was not caught, see $(1)"; false; fi
+
+# LAYOUT UNDER CHECK
+# The latest stage that exists. A routed layout is timed with the router's SPEF where it left
+# one and is extracted otherwise, a clock tree with placement estimates, a placement with
+# ideal wires.
+CHECK_LAYOUT ?= $(firstword $(wildcard $(PNR)/7_finish.odb $(PNR)/6_final.odb $(PNR)/6_route.odb \
+	$(PNR)/5_cts.odb $(PNR)/4_place.odb))
+CHECK_STAGE  := $(basename $(notdir $(CHECK_LAYOUT)))
+ifneq ($(filter 6_% 7_%,$(CHECK_STAGE)),)
+CHECK_PARASITICS ?= $(or $(wildcard $(PNR)/$(CHECK_STAGE).spef),$(CHECKS)/$(CHECK_STAGE).spef)
+else ifneq ($(filter 5_%,$(CHECK_STAGE)),)
+CHECK_PARASITICS ?= placement
+else
+CHECK_PARASITICS ?= ideal
+endif
+
+# openroad 26Q2 crashed on a pin's arrival property, so laypnr times every layout, a DEF too.
+CHECK_TIMER ?= $(PNR_RUN)
+TIMING_SCRIPTS := checks/read_layout.tcl checks/timing_setup.tcl flow/settings.tcl
+TIMING_INPUTS  := $(filter %.spef,$(CHECK_PARASITICS)) $(TIMING_SCRIPTS)
+TIMING_ENV      = LAYOUT=$(CHECK_LAYOUT) PARASITICS=$(CHECK_PARASITICS)
+
+# The checks take the layout as it stands and never start a layout stage. What they derive
+# from a database is written again whenever the database is newer.
+$(CHECKS)/%.spef: FORCE
+	@mkdir -p $(@D)
+	@if [ ! $@ -nt $(PNR)/$*.odb ]; then \
+		echo "extracting $(PNR)/$*.odb"; \
+		LAYOUT=$(PNR)/$*.odb SPEF=$@ timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/extract.tcl \
+			> $(CHECKS)/$*_extract.log 2>&1 || { tail -n 20 $(CHECKS)/$*_extract.log; rm -f $@; exit 1; }; \
+	fi
+
+# CLOCK TREE
+CLOCK_LIMITS ?= checks/clock_limits.tcl
+
+check-clock-tree: $(TIMING_INPUTS) checks/clock_tree.tcl $(CLOCK_LIMITS)
+	@echo "clock tree of $(CHECK_LAYOUT), parasitics $(CHECK_PARASITICS)"
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		{ $(call judge,$(CHECKS)/clock_tree/$$corner.log,clock tree $$corner,\
+			env $(TIMING_ENV) CORNER=$$corner SDC=$(SDC_FUNC) LIMITS=$(CLOCK_LIMITS) \
+			$(CHECK_TIMER) checks/clock_tree.tcl); } || failed=1; \
+	done; exit $$failed
+
+# CLOCK RELATIONS
+check-clock-relations: $(TIMING_INPUTS) checks/clock_relations.tcl $(SDC_FUNC)
+	@echo "clock relations of $(CHECK_LAYOUT), constraints $(SDC_FUNC)"
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		{ $(call judge,$(CHECKS)/clock_relations/$$corner.log,clock relations $$corner,\
+			env $(TIMING_ENV) CORNER=$$corner SDC=$(SDC_FUNC) REPORT_DIR=$(CHECKS)/clock_relations \
+			$(CHECK_TIMER) checks/clock_relations.tcl); } || failed=1; \
+	done; exit $$failed
+
+# CELL MODELS
+# The kit models its RVT cells only. The other flavors are run-time copies under their own
+# names, without the primitives, which the RVT files already define.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS_R  := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
+CELL_MODELS    := $(CELL_MODELS_R) $(foreach flavor,L SL,\
+	$(patsubst %.v,$(CHECKS)/cells/%_$(flavor).v,$(notdir $(CELL_MODELS_R))))
+
+$(CHECKS)/cells/%_L.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< \
+		| sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+
+$(CHECKS)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< \
+		| sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
+
+SRAM_MODELS := $(wildcard models/*.sv)
+SIM_CHECK    = $(SIM_RUN) -nospecify --timescale 1ns/1ps --seed 1
+
+# SCAN SHIFT
+# The final netlist where the router wrote one, else the netlist of the latest database.
+SCAN_NETLIST ?= $(or $(wildcard $(PNR)/$(CHECK_STAGE).v),$(CHECKS)/scan_shift/$(CHECK_STAGE).v)
+
+$(CHECKS)/scan_shift/%.v: FORCE
+	@mkdir -p $(@D)
+	@if [ ! $@ -nt $(PNR)/$*.odb ]; then \
+		echo "writing the netlist of $(PNR)/$*.odb"; \
+		ODB=$(PNR)/$*.odb OUT=$@ $(PNR_EXPORT) > $(@D)/export.log 2>&1 \
+			|| { tail -n 20 $(@D)/export.log; rm -f $@; exit 1; }; \
+	fi
+
+# Takes the netlist, the folder, the label, and judge or expect_fail for the simulation. The
+# chains of a bad netlist are traced as usual, since the fault must show in the shift.
+define scan_shift
+	@mkdir -p $(2)
+	@{ $(call judge,$(2)/chains.log,$(3) chains,$(PYTHON) checks/scan_chains.py $(1) $(2)/chains.f); } \
+		&& { $(call $(4),$(2)/shift.log,$(3),$(SIM_CHECK) $(CELL_MODELS) $(SRAM_MODELS) $(1) \
+			checks/scan_shift_tb.sv -f $(2)/chains.f --top scan_shift_tb); }
+endef
+
+check-scan-shift: $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) checks/scan_chains.py checks/scan_shift_tb.sv
+	@echo "scan shift of $(SCAN_NETLIST)"
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan_shift,scan shift,judge)
+
+# CONTROL OUTPUTS FROM X
+CONTROL_CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+RTL_FILES ?= $(shell sed -e 's/#.*//' rtl/files.f)
+
+# Takes the file list, the log, the label, and judge or expect_fail
+define control_known
+	@{ $(call $(4),$(2),$(3),$(SIM_CHECK) $(CONTROL_CELL_MODELS) $(SRAM_MODELS) -f $(1) \
+		checks/control_known_tb.sv --top control_known_tb); }
+endef
+
+check-control-known: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,rtl/files.f,$(CHECKS)/control_known/run.log,control known,judge)
+
+# BAD INPUTS
+# Each check runs once on its bad input under tests/cases and must fail.
+CASES := $(CHECKS)/cases
+
+check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS)
+	@echo "clock tree against tests/cases/clock_tree/tight_limits.tcl"
+	@{ $(call expect_fail,$(CASES)/clock_tree.log,clock tree tight limits,\
+		env $(TIMING_ENV) CORNER=SS SDC=$(SDC_FUNC) LIMITS=tests/cases/clock_tree/tight_limits.tcl \
+		$(CHECK_TIMER) checks/clock_tree.tcl); }
+	@echo "clock relations with tests/cases/clock_relations/multicycle.sdc"
+	@{ $(call expect_fail,$(CASES)/clock_relations.log,clock relations multicycle,\
+		env $(TIMING_ENV) CORNER=SS SDC=tests/cases/clock_relations/multicycle.sdc \
+		REPORT_DIR=$(CASES)/clock_relations $(CHECK_TIMER) checks/clock_relations.tcl); }
+	@echo "scan shift of tests/cases/scan_shift/broken_enable.v"
+	$(call scan_shift,tests/cases/scan_shift/broken_enable.v,$(CASES)/scan_shift,scan shift broken enable,expect_fail)
+	@echo "control known with tests/cases/control_known/rec_phase_without_reset.patch"
+	@rm -rf $(CASES)/control_known && mkdir -p $(CASES)/control_known
+	@cp -r rtl $(CASES)/control_known/
+	@cd $(CASES)/control_known && patch -s -p1 < $(CURDIR)/tests/cases/control_known/rec_phase_without_reset.patch
+	@sed 's|^rtl/|$(CASES)/control_known/rtl/|' rtl/files.f > $(CASES)/control_known/files.f
+	$(call control_known,$(CASES)/control_known/files.f,$(CASES)/control_known/run.log,control known rec_phase without reset,expect_fail)
+
+FORCE:
+
+.DEFAULT_GOAL := $(checks_default_goal)
