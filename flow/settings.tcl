@@ -85,3 +85,32 @@ set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 set POWER_MESH_LAYERS {M8 M9}
 set ROUTING_LAYER_ADJUSTMENT 0.25
+
+# CLOCK TREE
+set HOLD_CORNER FF
+set ROOT_GATES {u_clock.u_gate_sclk.u_icg u_clock.u_gate_hclk.u_icg u_clock.u_gate_qclk.u_icg}
+set ROOT_GATE_PITCH 1.5
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+set CLOCK_WIRE_LAYER M5
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_MAX_SKEW 50
+set SETUP_MARGIN 10
+set HOLD_MARGIN 15
+
+# ROUTING
+set ROUTER_SEED 0
+set UPPER_ROUTING_LAYERS M6-M7
+set UPPER_LAYER_ADJUSTMENT 0.15
+set ROUTED_SETUP_MARGIN 10
+set ROUTED_HOLD_MARGIN 10
+
+# FINISH
+set FILL_CELLS {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# The kit has no layout for these macros, so they stay empty cells in the GDS.
+set GDS_EMPTY_MACROS {fakeram7_* fakeregfile_*}
+set LAYER_TECHNOLOGY $PLATFORM_DIR/KLayout/asap7.lyt
+
+proc cell_gds_file {flavor} {
+    return [file join $::PLATFORM_DIR gds asap7sc7p5t_28_${flavor}_220121a.gds]
+}
