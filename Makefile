@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 TOP     := bobwhite_cdr
 TAPS    ?= 4
@@ -71,7 +72,7 @@ counts:
 # LAYOUT STAGES
 # Each stage reads the previous database and writes NAME.odb and NAME.def.
 STAGE_SCRIPTS := $(foreach name,floorplan pdn place cts route finish,flow/$(name).tcl)
-FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*.tcl)) flow/merge_gds.py
 
 define layout_stage
 $(PNR)/$(2).sha: $(3) FORCE
@@ -89,7 +90,7 @@ $(eval $(call layout_stage,pdn,3_pdn,$(PNR)/2_floorplan.odb))
 $(eval $(call layout_stage,place,4_place,$(PNR)/3_pdn.odb))
 $(eval $(call layout_stage,cts,5_cts,$(PNR)/4_place.odb))
 $(eval $(call layout_stage,route,6_route,$(PNR)/5_cts.odb))
-$(eval $(call layout_stage,finish,7_finish,$(PNR)/6_route.odb))
+$(eval $(call layout_stage,finish,6_final,$(PNR)/6_route.odb))
 
 # EQUIVALENCE
 # The checker refuses linked paths and inputs in its own folder, so it runs
@@ -142,7 +143,7 @@ design-files:
 signoff-quick: design-files
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
-signoff: $(PNR)/7_finish.odb
+signoff: $(PNR)/6_final.odb
 	signoff run signoff/$(TOP).toml
 
 # Every installed program that the flow calls

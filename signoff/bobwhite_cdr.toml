@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bobwhite_cdr.v"
-def = "build/pnr/7_finish.def"
-gds = "build/pnr/7_finish.gds"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
 
 # MODES
 [[mode]]
