@@ -79,6 +79,10 @@ cycles, through resets and ``div_sync`` at any phase, because neither ``rst_n`` 
 ``rec_phase`` toggles at every qclk edge once the data-path reset has ended and is 0
 during it, so the neighbour can see the block's qclk phase on the east edge.
 
+``div_sync`` pulses must be at least 16 sclk cycles apart. The chip sends one after
+power-up and after each change of its clock plan, so this costs nothing, and the record
+latency constant below holds for every record under it.
+
 The chip's other dividers must be synchronized by the same pulse so that the neighbour's
 qclk is in phase: its qclk edge must be the 12th sclk edge after the edge that registers
 ``div_sync`` in this block.
@@ -134,7 +138,10 @@ the indices used lie in -13 to 17.
 
 A taken slot is *valid* when every window index that its data and edge taps use lies
 in an input cycle that was registered with ``smp_valid`` = 1 and outside the data-path
-reset. Time and the window advance every sclk cycle whatever ``smp_valid`` is, so a
+reset. The data-path reset ends at the second or third sclk edge after ``rst_n`` rises,
+and a run's first active cycle comes at least four sclk edges after that, so the window
+of a run never reaches a cycle registered in reset. Time and the window advance every
+sclk cycle whatever ``smp_valid`` is, so a
 cycle of invalid samples only clears the valid bits of the slots that use it, and
 records stay aligned to sclk cycles.
 
@@ -213,6 +220,9 @@ bits     field      content
 255:244  zero
 ======== ========== =====================================================
 
+Cycles that a ``div_sync`` pulse cuts short are active. Their votes reach the loop and
+their slips count in ``DP_STATUS``, and only their UIs are missing from the records.
+
 Slot s of a record is slot s mod 4 of the record's cycle s/4. A slot that is not taken,
 or not valid, has its decision, sample and vote bits 0.
 
@@ -257,8 +267,9 @@ both resets, and neither touches the divider counter.
 ========================= ==================================================================
 event                     behaviour
 ========================= ==================================================================
-``rst_n`` low             the run stops at once, records in flight are lost, ``rec_valid``
-                          and ``rec_data`` are 0, samples are dropped; the register port
+``rst_n`` low             the run stops at once, records in flight are lost, from the
+                          first qclk edge after ``rst_n`` falls ``rec_valid``, ``rec_data``
+                          and ``rec_phase`` are 0, samples are dropped; the register port
                           keeps answering, with ``DP_RESET`` = 1 and table and data-path
                           status accesses refused
 ``rst_n`` released        if ``RUN`` = 1 a new run starts with the programmed
@@ -292,12 +303,15 @@ address  register          bits  reset        function
                            2     0            ``REFUSED``, sticky, write 1 to clear
                            3     0            ``ADDR_ERROR``, sticky, write 1 to clear
 0x0008   ``UI_PERIOD``     19:0  0x40000      T, 4.16 unsigned, 0x40000 to 0x80000
-0x000C   ``PHASE_START``   21:0  0            base of the first cycle, 6.16 signed
+0x000C   ``PHASE_START``   21:0  0            base of the first cycle, 6.16 signed,
+                                              -8.0 up to 12.0
 0x0010   ``LOOP_GAIN``     11:0  0x200        ``KP``
                            23:16 0x02         ``KI``
 0x0014   ``INT_START``     15:0  0            integrator start, signed
-0x0018   ``LOOP_DELAY``    4:0   0            ``D_L``, 0 to 16, larger writes store 16
-0x001C   ``RECORD_DELAY``  8:0   0            D, 0 to 256, larger writes store 256
+0x0018   ``LOOP_DELAY``    4:0   0            ``D_L``, 0 to 16, a field value above 16
+                                              stores 16
+0x001C   ``RECORD_DELAY``  8:0   0            D, 0 to 256, a field value above 256
+                                              stores 256
 0x0020   ``JITTER``        7:0   0            ``JIT_STEP``
                            8     0            jitter enable
 0x0024   ``DP_STATUS``     15:0               records made in the last run
@@ -307,7 +321,10 @@ address  register          bits  reset        function
 0x2000   jitter table      31:0               word w at 0x2000 + 4*w, w = 0 to 255
 ======== ================= ===== ============ =========================================
 
-Bits that a register does not hold read as 0 and are ignored on write. ``DP_STATUS``
+Bits that a register does not hold read as 0 and are ignored on write. While the data
+path is in reset, ``RUNNING`` reads 0 and ``DP_RESET`` 1. ``RUNNING`` rises within a few
+sclk cycles of ``RUN`` being seen and falls within four cfg_clk cycles of the last record's
+presentation. ``DP_STATUS``
 is read from the data path. Tables and ``DP_STATUS`` have no reset value.
 
 Rules where requests meet

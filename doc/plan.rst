@@ -129,10 +129,17 @@ the SRAM path, and a delay of 256 reads the entry one cycle early and adds one r
 Floorplan
 ---------
 
-The macros take 8 x 87.8 + 8 x 280.9 + 351.1 = 3,300 um2. With the plan's estimate of
-7,000 um2 of standard cells, 54% starting utilization gives a core of
-(7,000 + 3,300) / 0.54 = 19,100 um2, about 169 by 113 um at 3:2. The outline is set
-from the first synthesis and then fixed.
+The macros take 8 x 87.8 + 8 x 280.9 + 351.1 = 3,300 um2. The plan's first estimate was
+7,000 um2 of standard cells, but the first synthesis (TAPS = 4, 20,380 instances) gives
+3,354 um2 after the scan swap. At 54% starting utilization the core is
+(3,354 + 3,300) / 0.54 = 12,320 um2, which at 3:2 is 135.9 by 90.7 um (die 140.2 by
+95.0 um). The outline is fixed from that synthesis.
+
+The longest line of macros runs along the south edge: the table row (70.5 um), a gap of
+1.5 um, the jitter table (8.4 um), the delay line with its pin and logic channels
+(46.4 um) and the output strip (4.3 um), 131.1 um in all against 135.9 um of core. So
+the floorplan holds up to about 58% before the macros stop fitting, which bounds how far
+the outline could shrink.
 
 * The input stage sits at the west edge, with ``smp_*``, ``sclk``, ``rst_n`` and
   ``div_sync`` in the middle of that edge. The clock and reset unit sits at the centre.
