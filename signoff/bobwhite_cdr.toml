@@ -44,35 +44,32 @@ model = ["models/fakeram7_256x32.sv"]
 # POWER
 # The chip's bumps sit on a 30 um pitch with 16 um pads, VDD and VSS in a
 # checkerboard. Each feed point is an M9 strap crossing under a bump of its
-# net, as the power-grid stage finds them in build/pnr/reports.
+# net, copied from build/pnr/reports/power_sources.toml, which the power-grid
+# stage writes; copy them again whenever the die or the mesh changes.
 [power]
 sources.VDD = [
     ["M9", 7.360, 7.360], ["M9", 7.360, 15.360], ["M9", 15.360, 7.360],
     ["M9", 15.360, 15.360], ["M9", 7.360, 71.360], ["M9", 7.360, 79.360],
     ["M9", 15.360, 71.360], ["M9", 15.360, 79.360], ["M9", 39.360, 39.360],
     ["M9", 39.360, 47.360], ["M9", 47.360, 39.360], ["M9", 47.360, 47.360],
-    ["M9", 39.360, 103.360], ["M9", 47.360, 103.360], ["M9", 71.360, 7.360],
-    ["M9", 71.360, 15.360], ["M9", 79.360, 7.360], ["M9", 79.360, 15.360],
-    ["M9", 71.360, 71.360], ["M9", 71.360, 79.360], ["M9", 79.360, 71.360],
-    ["M9", 79.360, 79.360], ["M9", 103.360, 39.360], ["M9", 103.360, 47.360],
-    ["M9", 111.360, 39.360], ["M9", 111.360, 47.360], ["M9", 103.360, 103.360],
-    ["M9", 111.360, 103.360], ["M9", 127.360, 7.360], ["M9", 127.360, 15.360],
-    ["M9", 135.360, 7.360], ["M9", 135.360, 15.360], ["M9", 127.360, 71.360],
-    ["M9", 127.360, 79.360], ["M9", 135.360, 71.360], ["M9", 135.360, 79.360],
+    ["M9", 71.360, 7.360], ["M9", 71.360, 15.360], ["M9", 79.360, 7.360],
+    ["M9", 79.360, 15.360], ["M9", 71.360, 71.360], ["M9", 71.360, 79.360],
+    ["M9", 79.360, 71.360], ["M9", 79.360, 79.360], ["M9", 103.360, 39.360],
+    ["M9", 103.360, 47.360], ["M9", 111.360, 39.360], ["M9", 111.360, 47.360],
+    ["M9", 127.360, 7.360], ["M9", 127.360, 15.360], ["M9", 135.360, 7.360],
+    ["M9", 135.360, 15.360], ["M9", 127.360, 71.360], ["M9", 127.360, 79.360],
+    ["M9", 135.360, 71.360], ["M9", 135.360, 79.360],
 ]
 sources.VSS = [
     ["M9", 11.360, 43.360], ["M9", 11.360, 51.360], ["M9", 19.360, 43.360],
-    ["M9", 19.360, 51.360], ["M9", 11.360, 99.360], ["M9", 19.360, 99.360],
-    ["M9", 43.360, 11.360], ["M9", 43.360, 19.360], ["M9", 51.360, 11.360],
-    ["M9", 51.360, 19.360], ["M9", 43.360, 67.360], ["M9", 43.360, 75.360],
-    ["M9", 51.360, 67.360], ["M9", 51.360, 75.360], ["M9", 67.360, 43.360],
-    ["M9", 67.360, 51.360], ["M9", 75.360, 43.360], ["M9", 75.360, 51.360],
-    ["M9", 67.360, 99.360], ["M9", 75.360, 99.360], ["M9", 99.360, 11.360],
-    ["M9", 99.360, 19.360], ["M9", 107.360, 11.360], ["M9", 107.360, 19.360],
-    ["M9", 99.360, 67.360], ["M9", 99.360, 75.360], ["M9", 107.360, 67.360],
-    ["M9", 107.360, 75.360], ["M9", 131.360, 43.360], ["M9", 131.360, 51.360],
-    ["M9", 139.360, 43.360], ["M9", 139.360, 51.360], ["M9", 131.360, 99.360],
-    ["M9", 139.360, 99.360],
+    ["M9", 19.360, 51.360], ["M9", 43.360, 11.360], ["M9", 43.360, 19.360],
+    ["M9", 51.360, 11.360], ["M9", 51.360, 19.360], ["M9", 43.360, 67.360],
+    ["M9", 43.360, 75.360], ["M9", 51.360, 67.360], ["M9", 51.360, 75.360],
+    ["M9", 67.360, 43.360], ["M9", 67.360, 51.360], ["M9", 75.360, 43.360],
+    ["M9", 75.360, 51.360], ["M9", 99.360, 11.360], ["M9", 99.360, 19.360],
+    ["M9", 107.360, 11.360], ["M9", 107.360, 19.360], ["M9", 99.360, 67.360],
+    ["M9", 99.360, 75.360], ["M9", 107.360, 67.360], ["M9", 107.360, 75.360],
+    ["M9", 131.360, 43.360], ["M9", 131.360, 51.360],
 ]
 
 [power.macro_mw]
@@ -121,6 +118,15 @@ reason = "the request fields are held from before the request toggle until its a
 scheme = "qualified"
 from = ["u_table_access.response_data", "u_table_access.response_refused"]
 reason = "the response is held from before the acknowledge toggle until the next request, and the register port reads it only after the toggle is synchronized"
+
+# The register-domain chain ends at one of the scan outputs, which function mode
+# times against sclk like the other scan ports. The port carries test data only.
+[[crossing]]
+scheme = "other"
+from = ["u_registers.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the register-domain scan chain reaches its scan output, a test port that carries no data in function"
 
 # SCAN
 [[inserted]]

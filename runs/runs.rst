@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that reached a stage worth comparing. Setup WNS is the worst setup
+slack at SS in function mode, hold the worst hold slack at FF, both in ps; TNS is the
+total negative setup slack. Overflow is that of the last global placement or global
+route, DRC the router's markers (and the deck's, once sign-off ran). Area is standard
+cells after the stage, in um2, at the stated utilization.
+
+========================= ======= ========= ======= ===== ====== ======== ===== =====================
+run                       commit  stage     WNS     TNS   hold   overflow DRC   area (util.)
+========================= ======= ========= ======= ===== ====== ======== ===== =====================
+floorplan_41pct           (none)  placed    +60.3   0     n/r    0.099    n/r   3,354 (41.6%)
+floorplan_54pct           ae2fb2c placed    +56.3   0     n/r    0.0995   n/r   3,354 (54.0%)
+first_route               5db5426 routed    +26.7   0     +13.7  0        0     3,745 (57.2%)
+first_signoff             c35d829 sign-off  +39.3   0     +13.1  0        0     3,745 (58.0%)
+========================= ======= ========= ======= ===== ====== ======== ===== =====================
+
+n/r: not reported at that stage; (none): a script that was replaced before it landed. The sign-off figures are the sign-off command's, the
+others the flow's own reports.
