@@ -141,10 +141,22 @@ design-files:
 	sys.exit(0 if named == [name for name in listed if name] else 'design.json files differ from rtl/files.f')"
 
 signoff-quick: design-files
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/quick
 
+# SLVT share of the final layout, and the check on its bad case
+check-slvt: $(PNR)/6_final.odb
+	$(PYTHON) checks/slvt_share.py $(PNR)/6_final.def
+
+check-slvt-case:
+	! $(PYTHON) checks/slvt_share.py tests/cases/slvt/over_limit.def
+
+checks: check-slvt
+check-cases: check-slvt-case
+
+# The whole sign-off, then the project's own checks on the same layout
 signoff: $(PNR)/6_final.odb
 	signoff run signoff/$(TOP).toml
+	$(MAKE) --no-print-directory checks check-cases
 
 # Every installed program that the flow calls
 tools-check:

@@ -73,8 +73,9 @@ set core [$block getCoreArea]
 
 # PORT BUFFERS
 # An input that reaches logic or a register straight from its pin gets a buffer beside
-# the pin, since sign-off wants a buffer at every port that switches. Clock ports keep
-# their trees and outputs already leave from a buffer or an inverter.
+# the pin, since sign-off wants a buffer at every port that switches. An inverter at the
+# pin does not count as one. Clock ports keep their trees and outputs already leave from
+# a buffer or an inverter.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -88,7 +89,7 @@ foreach bterm [$block getBTerms] {
     }
     set bare 0
     foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
             set bare 1
         }
     }

@@ -82,6 +82,15 @@ names = ["rec_data[244]", "rec_data[245]", "rec_data[246]", "rec_data[247]", "re
 reason = "record bits 255 to 244 are zero by the record format"
 
 # CROSSINGS
+# The register-domain chain ends at one of the scan outputs, which function mode
+# times against sclk like the other scan ports. The port carries test data only.
+[[crossing]]
+scheme = "other"
+from = ["u_registers.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the register-domain scan chain reaches its scan output, a test port that carries no data in function"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
@@ -118,15 +127,6 @@ reason = "the request fields are held from before the request toggle until its a
 scheme = "qualified"
 from = ["u_table_access.response_data", "u_table_access.response_refused"]
 reason = "the response is held from before the acknowledge toggle until the next request, and the register port reads it only after the toggle is synchronized"
-
-# The register-domain chain ends at one of the scan outputs, which function mode
-# times against sclk like the other scan ports. The port carries test data only.
-[[crossing]]
-scheme = "other"
-from = ["u_registers.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the register-domain scan chain reaches its scan output, a test port that carries no data in function"
 
 # SCAN
 [[inserted]]
