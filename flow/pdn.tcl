@@ -31,6 +31,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 # The macros' supply pins are M4 bars across the whole outline; the core's M5 straps
 # cross them.
+# A coefficient table is only 6 um tall but draws 2 mW, while one core M6 strap of each
+# rail and one M7 strap every 10.8 um cross it. Its own denser M5 to M7 straps spread the
+# current over many vias up to the M8 strap that passes over it.
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells $TABLE_MASTER \
+    -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
+foreach {layer width spacing pitch offset} $PDN_TABLE_STRAPS {
+    add_pdn_stripe -grid tables -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tables -layers {M7 M8}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
 add_pdn_connect -grid macros -layers {M4 M5}

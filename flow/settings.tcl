@@ -3,7 +3,8 @@ set PLATFORM_DIR $::env(PLATFORM_DIR)
 set DESIGN_NAME bobwhite_cdr
 set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
 set PLACE_SITE asap7sc7p5t
-set MACRO_MASTERS {fakeram7_64x28 fakeregfile_128x64 fakeram7_256x32}
+set TABLE_MASTER [expr {$::env(TAPS) == 3 ? "fakeram7_64x21" : "fakeram7_64x28"}]
+set MACRO_MASTERS [list $TABLE_MASTER fakeregfile_128x64 fakeram7_256x32]
 set MACRO_LEF_FILES [lmap master $MACRO_MASTERS {file join $PLATFORM_DIR lef $master.lef}]
 # The kit has typical views only for these macros, so they serve the slow corner too.
 set MACRO_LIB_FILES [lmap master $MACRO_MASTERS {file join $PLATFORM_DIR lib NLDM $master.lib}]
@@ -66,8 +67,14 @@ set PDN_STRAPS {
     M5 0.12  0.072 5.4  0.300
     M6 0.288 0.096 5.4  0.513
     M7 0.544 0.192 10.8 1.000
-    M8 1.6   2.4   8.0  1.200
-    M9 1.6   2.4   8.0  1.200
+    M8 2.0   1.0   6.0  1.200
+    M9 2.0   1.0   6.0  1.200
+}
+# Coefficient table straps: layer, width, spacing, pitch and offset
+set PDN_TABLE_STRAPS {
+    M5 0.12  0.072 1.08  0.300
+    M6 0.288 0.096 1.536 0.384
+    M7 0.544 0.192 2.16  0.300
 }
 # The chip's bump grid feeds the block: a square grid of 30 um pitch, VDD and VSS in a
 # checkerboard, each bump a 16 um pad. The block is fed at the M9 mesh points under the

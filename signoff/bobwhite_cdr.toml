@@ -48,28 +48,38 @@ model = ["models/fakeram7_256x32.sv"]
 # stage writes; copy them again whenever the die or the mesh changes.
 [power]
 sources.VDD = [
-    ["M9", 7.360, 7.360], ["M9", 7.360, 15.360], ["M9", 15.360, 7.360],
-    ["M9", 15.360, 15.360], ["M9", 7.360, 71.360], ["M9", 7.360, 79.360],
-    ["M9", 15.360, 71.360], ["M9", 15.360, 79.360], ["M9", 39.360, 39.360],
-    ["M9", 39.360, 47.360], ["M9", 47.360, 39.360], ["M9", 47.360, 47.360],
-    ["M9", 71.360, 7.360], ["M9", 71.360, 15.360], ["M9", 79.360, 7.360],
-    ["M9", 79.360, 15.360], ["M9", 71.360, 71.360], ["M9", 71.360, 79.360],
-    ["M9", 79.360, 71.360], ["M9", 79.360, 79.360], ["M9", 103.360, 39.360],
-    ["M9", 103.360, 47.360], ["M9", 111.360, 39.360], ["M9", 111.360, 47.360],
-    ["M9", 127.360, 7.360], ["M9", 127.360, 15.360], ["M9", 135.360, 7.360],
-    ["M9", 135.360, 15.360], ["M9", 127.360, 71.360], ["M9", 127.360, 79.360],
-    ["M9", 135.360, 71.360], ["M9", 135.360, 79.360],
+    ["M9", 12.360, 12.360], ["M9", 12.360, 18.360], ["M9", 18.360, 12.360],
+    ["M9", 18.360, 18.360], ["M9", 12.360, 72.360], ["M9", 12.360, 78.360],
+    ["M9", 18.360, 72.360], ["M9", 18.360, 78.360], ["M9", 42.360, 42.360],
+    ["M9", 42.360, 48.360], ["M9", 48.360, 42.360], ["M9", 48.360, 48.360],
+    ["M9", 72.360, 12.360], ["M9", 72.360, 18.360], ["M9", 78.360, 12.360],
+    ["M9", 78.360, 18.360], ["M9", 72.360, 72.360], ["M9", 72.360, 78.360],
+    ["M9", 78.360, 72.360], ["M9", 78.360, 78.360], ["M9", 102.360, 42.360],
+    ["M9", 102.360, 48.360], ["M9", 108.360, 42.360], ["M9", 108.360, 48.360],
+    ["M9", 132.360, 12.360], ["M9", 132.360, 18.360], ["M9", 132.360, 72.360],
+    ["M9", 132.360, 78.360],
 ]
 sources.VSS = [
-    ["M9", 11.360, 43.360], ["M9", 11.360, 51.360], ["M9", 19.360, 43.360],
-    ["M9", 19.360, 51.360], ["M9", 43.360, 11.360], ["M9", 43.360, 19.360],
-    ["M9", 51.360, 11.360], ["M9", 51.360, 19.360], ["M9", 43.360, 67.360],
-    ["M9", 43.360, 75.360], ["M9", 51.360, 67.360], ["M9", 51.360, 75.360],
-    ["M9", 67.360, 43.360], ["M9", 67.360, 51.360], ["M9", 75.360, 43.360],
-    ["M9", 75.360, 51.360], ["M9", 99.360, 11.360], ["M9", 99.360, 19.360],
-    ["M9", 107.360, 11.360], ["M9", 107.360, 19.360], ["M9", 99.360, 67.360],
-    ["M9", 99.360, 75.360], ["M9", 107.360, 67.360], ["M9", 107.360, 75.360],
-    ["M9", 131.360, 43.360], ["M9", 131.360, 51.360],
+    ["M9", 9.360, 39.360], ["M9", 9.360, 45.360], ["M9", 9.360, 51.360],
+    ["M9", 15.360, 39.360], ["M9", 15.360, 45.360], ["M9", 15.360, 51.360],
+    ["M9", 21.360, 39.360], ["M9", 21.360, 45.360], ["M9", 21.360, 51.360],
+    ["M9", 39.360, 9.360], ["M9", 39.360, 15.360], ["M9", 39.360, 21.360],
+    ["M9", 45.360, 9.360], ["M9", 45.360, 15.360], ["M9", 45.360, 21.360],
+    ["M9", 51.360, 9.360], ["M9", 51.360, 15.360], ["M9", 51.360, 21.360],
+    ["M9", 39.360, 69.360], ["M9", 39.360, 75.360], ["M9", 39.360, 81.360],
+    ["M9", 45.360, 69.360], ["M9", 45.360, 75.360], ["M9", 45.360, 81.360],
+    ["M9", 51.360, 69.360], ["M9", 51.360, 75.360], ["M9", 51.360, 81.360],
+    ["M9", 69.360, 39.360], ["M9", 69.360, 45.360], ["M9", 69.360, 51.360],
+    ["M9", 75.360, 39.360], ["M9", 75.360, 45.360], ["M9", 75.360, 51.360],
+    ["M9", 81.360, 39.360], ["M9", 81.360, 45.360], ["M9", 81.360, 51.360],
+    ["M9", 99.360, 9.360], ["M9", 99.360, 15.360], ["M9", 99.360, 21.360],
+    ["M9", 105.360, 9.360], ["M9", 105.360, 15.360], ["M9", 105.360, 21.360],
+    ["M9", 111.360, 9.360], ["M9", 111.360, 15.360], ["M9", 111.360, 21.360],
+    ["M9", 99.360, 69.360], ["M9", 99.360, 75.360], ["M9", 99.360, 81.360],
+    ["M9", 105.360, 69.360], ["M9", 105.360, 75.360], ["M9", 105.360, 81.360],
+    ["M9", 111.360, 69.360], ["M9", 111.360, 75.360], ["M9", 111.360, 81.360],
+    ["M9", 129.360, 39.360], ["M9", 129.360, 45.360], ["M9", 129.360, 51.360],
+    ["M9", 135.360, 39.360], ["M9", 135.360, 45.360], ["M9", 135.360, 51.360],
 ]
 
 [power.macro_mw]
