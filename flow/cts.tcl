@@ -82,6 +82,7 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
@@ -99,9 +100,12 @@ foreach bterm [$block getBTerms] {
     set pin_box [$bterm getBBox]
     set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
-    insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name port_buffer
+    set buffer [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name port_buffer]
+    lappend port_buffers $buffer
 }
+# Timing repair removes buffers that it finds idle, and it took the one on cfg_rst_n.
+set_dont_touch $port_buffers
 
 # ROOT GATES
 # Placement leaves the root gates where their enables pull them, 35 um north of the
