@@ -10,19 +10,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # LIBRARIES
-# The cell LEFs that the floorplan read name the flavors in use.
-set flavors {}
-foreach lib [$db getLibs] {
-    if {[regexp {_28_(SL|L|R)_} [$lib getName] -> flavor]} {
-        lappend flavors $flavor
-    }
-}
-foreach flavor $flavors {
-    foreach lib [cell_liberty_files $flavor $SETUP_CORNER] {
-        read_liberty $lib
-    }
-}
-foreach lib $MACRO_LIB_FILES {
+foreach lib [concat [corner_cell_liberty_files $SETUP_CORNER] $MACRO_LIB_FILES] {
     read_liberty $lib
 }
 
@@ -59,7 +47,7 @@ global_placement -incremental -timing_driven -routability_driven -density $PLACE
 
 # REPAIR
 estimate_parasitics -placement
-foreach flavor $flavors {
+foreach flavor [flavors_in_use] {
     repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_$flavor/H
     repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_$flavor/L
 }

@@ -9,18 +9,7 @@ read_db $build/4_place.odb
 set db [ord::get_db]
 
 # LIBRARIES
-set flavors {}
-foreach lib [$db getLibs] {
-    if {[regexp {_28_(SL|L|R)_} [$lib getName] -> flavor]} {
-        lappend flavors $flavor
-    }
-}
-foreach flavor $flavors {
-    foreach lib [cell_liberty_files $flavor $SETUP_CORNER] {
-        read_liberty $lib
-    }
-}
-foreach lib $MACRO_LIB_FILES {
+foreach lib [concat [corner_cell_liberty_files $SETUP_CORNER] $MACRO_LIB_FILES] {
     read_liberty $lib
 }
 

@@ -1,27 +1,7 @@
 # LIBRARIES
-# The cell LEFs that the floorplan read name the flavors in use.
-set flavors {}
-foreach lib [[ord::get_db] getLibs] {
-    if {[regexp {_28_(SL|L|R)_} [$lib getName] -> flavor]} {
-        lappend flavors $flavor
-    }
-}
-
-# The kit ships SIMPLE_RVT_FF twice, in two files of one library name and equal content,
-# so only the first file of each library kind is read.
 set corner_libraries {}
 foreach corner [list $SETUP_CORNER $HOLD_CORNER] {
-    set files {}
-    foreach flavor $flavors {
-        set kinds {}
-        foreach file [cell_liberty_files $flavor $corner] {
-            regexp {asap7sc7p5t_(\w+?)_nldm} [file tail $file] -> kind
-            if {$kind ni $kinds} {
-                lappend kinds $kind
-                lappend files $file
-            }
-        }
-    }
+    set files [corner_cell_liberty_files $corner]
     foreach file $files {
         read_liberty $file
     }

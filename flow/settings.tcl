@@ -15,10 +15,41 @@ proc cell_lef_file {flavor} {
     return [file join $::PLATFORM_DIR lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
 }
 
+# The kit ships SIMPLE_RVT_FF twice, in two files of one library name and equal content,
+# so only the first file of each library kind is taken.
 proc cell_liberty_files {flavor corner} {
     set dir [file join $::PLATFORM_DIR lib NLDM]
     set files [glob -directory $dir asap7sc7p5t_*_${flavor}VT_${corner}_nldm_*.lib*]
-    return [lsort [lsearch -all -inline -not -regexp $files {DFFHQN.*FAKE}]]
+    set kinds {}
+    set taken {}
+    foreach file [lsort [lsearch -all -inline -not -regexp $files {DFFHQN.*FAKE}]] {
+        regexp {asap7sc7p5t_(\w+?)_nldm} [file tail $file] -> kind
+        if {$kind ni $kinds} {
+            lappend kinds $kind
+            lappend taken $file
+        }
+    }
+    return $taken
+}
+
+# Flavors whose cell LEFs the database holds, as the floorplan read them
+proc flavors_in_use {} {
+    set flavors {}
+    foreach lib [[ord::get_db] getLibs] {
+        if {[regexp {_28_(SL|L|R)_} [$lib getName] -> flavor]} {
+            lappend flavors $flavor
+        }
+    }
+    return $flavors
+}
+
+# Cell Liberty of one corner for the flavors in use
+proc corner_cell_liberty_files {corner} {
+    set files {}
+    foreach flavor [flavors_in_use] {
+        lappend files {*}[cell_liberty_files $flavor $corner]
+    }
+    return $files
 }
 
 # LIBRARIES
