@@ -35,7 +35,7 @@ export NETLIST    := $(SYNTH)/$(TOP).v
 export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
-.PHONY: all synth floorplan pdn place cts route finish counts equivalence equivalence-synth \
+.PHONY: all synth floorplan pdn place cts route finish route-trial views picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -72,7 +72,8 @@ counts:
 # LAYOUT STAGES
 # Each stage reads the previous database and writes NAME.odb and NAME.def.
 STAGE_SCRIPTS := $(foreach name,floorplan pdn place cts route finish,flow/$(name).tcl)
-FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*.tcl)) flow/merge_gds.py
+FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/views.tcl flow/route_trial.tcl, \
+	$(wildcard flow/*.tcl)) flow/merge_gds.py
 
 define layout_stage
 $(PNR)/$(2).sha: $(3) FORCE
@@ -91,6 +92,31 @@ $(eval $(call layout_stage,place,4_place,$(PNR)/3_pdn.odb))
 $(eval $(call layout_stage,cts,5_cts,$(PNR)/4_place.odb))
 $(eval $(call layout_stage,route,6_route,$(PNR)/5_cts.odb))
 $(eval $(call layout_stage,finish,6_final,$(PNR)/6_route.odb))
+
+# Global route of the placed layout alone, to judge a floorplan before the clock tree
+route-trial: $(PNR)/4_place.odb
+	$(PNR_RUN) flow/route_trial.tcl > $(PNR)/logs/route_trial.log 2>&1 || { tail -n 40 $(PNR)/logs/route_trial.log; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and DEF of the final layout, the constraints of both modes, an
+# abstract LEF and a Liberty model for each corner.
+VIEWS := build/views
+
+views: $(PNR)/6_final.odb
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	sed -e '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEWS)/$(TOP)_view.sdc
+	for corner in SS FF; do \
+		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/$(TOP)_view.sdc \
+			$(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for kind in gds v spef def; do cp $(PNR)/6_final.$$kind $(VIEWS)/$(TOP).$$kind; done
+	cp $(SDC_FUNC) $(VIEWS)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
+
+# The README's layout picture, from the finish stage's full-size picture
+picture: $(PNR)/6_final.odb
+	convert $(PNR)/reports/6_final.png -resize 640x -colors 64 PNG8:doc/images/layout.png
 
 # EQUIVALENCE
 # The checker refuses linked paths and inputs in its own folder, so it runs
@@ -154,7 +180,7 @@ checks: check-slvt
 check-cases: check-slvt-case
 
 # The whole sign-off, then the project's own checks on the same layout
-signoff: $(PNR)/6_final.odb
+signoff: $(PNR)/6_final.odb views
 	signoff run signoff/$(TOP).toml
 	$(MAKE) --no-print-directory checks check-cases
 
