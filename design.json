@@ -74,7 +74,8 @@
       "+test=config_in_reset",
       "+test=table_after_run",
       "+test=restart_drain",
-      "+test=invalid_samples"
+      "+test=invalid_samples",
+      "+test=short_runs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -229,7 +229,7 @@ module bobwhite_cdr_tb;
       end
     end
     if (chosen == null) begin
-      fail($sformatf("first record at qclk edge %0d (sclk edge %0d) found_count no run start; %s", target, e,
+      fail($sformatf("first record at qclk edge %0d (sclk edge %0d) matches no run start; %s", target, e,
                      first_difference));
       return;
     end
@@ -240,7 +240,8 @@ module bobwhite_cdr_tb;
       fail($sformatf("run started at cycle %0d, allowed %0d to %0d", chosen.start_cycle, start_lower, start_upper));
     current = chosen;
     current.advance(e);
-    stopping = 0;
+    // RUN may already have been cleared before the first record came out
+    stopping = stopping && !run_bit;
     run_count++;
     run_records = 0;
     run_slips = 0;
@@ -371,7 +372,10 @@ module bobwhite_cdr_tb;
     end
 
     if (rec_valid === 1'b1) begin
-      if (current == null && rec_data[243] === 1'b1) align_run(e);
+      if (current == null && !run_bit && !stopping)
+        fail($sformatf("record at sclk edge %0d with no run begun: sequence %0d, first %0b, phase 0x%08h", e,
+                       rec_data[239:224], rec_data[243], rec_data[223:192]));
+      else if (current == null && rec_data[243] === 1'b1) align_run(e);
       else fail($sformatf("unexpected record at sclk edge %0d: sequence %0d, first %0b", e, rec_data[239:224],
                           rec_data[243]));
       if (current != null && first_presentation == e) begin
@@ -655,6 +659,11 @@ module bobwhite_cdr_tb;
 
   task automatic register_reset(int cycles);
     @(negedge cfg_clk);
+    register_reset_now(cycles);
+  endtask
+
+  // cfg_rst_n falls at once, wherever the sclk and cfg_clk edges are, and rises at a cfg_clk negedge
+  task automatic register_reset_now(int cycles);
     cfg_rst_n = 0;
     if (run_bit) begin
       stopping = 1;
@@ -740,9 +749,10 @@ module bobwhite_cdr_tb;
     load_coefficients();
   endtask
 
-  // PRBS sender, offset from the programmed UI
-  task automatic prbs_source(real unit_interval_samples, real offset_ppm);
+  // PRBS sender, offset from the programmed UI, with a UI boundary at sample time first_boundary
+  task automatic prbs_source(real unit_interval_samples, real offset_ppm, real first_boundary = -64.0);
     source.unit_interval = unit_interval_samples * (1.0 + offset_ppm * 1e-6);
+    source.start_time = first_boundary;
     source.triangle = 0;
   endtask
 
@@ -773,6 +783,7 @@ module bobwhite_cdr_tb;
   endtask
 
   task automatic test_low_rate();
+    int slips;
     // 6.4 samples per UI with the loop tracking a frequency offset
     prbs_source(6.4, 150.0);
     configure(32'h0006_6666, 32'h0004_8000, 1024, 4, 0, 3, 5, 32'h0);
@@ -806,6 +817,30 @@ module bobwhite_cdr_tb;
     stop_run();
     check_dp_status();
     if (slip_records == 0) fail("no record carried a slip");
+
+    // base on the slip limit, then one phase unit below it
+    // The base holds at exactly -8.0 until the integrator's first step of -1, which slips once and
+    // leaves the base near -4.0 for the rest of the run.
+    slips = slip_records;
+    prbs_source(4.0, 0.0);
+    configure(32'h0004_0000, 32'h0038_0000, 0, 0, -1, 0, 2, 32'h0);
+    write_register(CTRL, 1);
+    wait_records(60, 800);
+    stop_run();
+    check_dp_status();
+    if (slip_records - slips != 1)
+      fail($sformatf("%0d records slipped from a base of -8.0 samples and one step of -1, 1 expected",
+                     slip_records - slips));
+
+    // edge taps of slot 2 in the previous cycle
+    // At a base of -7.25 the edge of slot 2 sits at -1.25. The sender's UI boundaries are put on the
+    // edge positions, so those samples stay near zero and their decisions can turn.
+    prbs_source(4.0, 0.0, -61.25);
+    configure(32'h0004_0000, 32'h0038_C000, 0, 0, 0, 0, 2, 32'h0);
+    write_register(CTRL, 1);
+    wait_records(100, 800);
+    stop_run();
+    check_dp_status();
   endtask
 
   task automatic test_div_sync();
@@ -1126,6 +1161,7 @@ module bobwhite_cdr_tb;
   task automatic test_table_after_run();
     logic [31:0] value;
     logic [15:0] probe;
+    int read_phases [7] = '{0, 11, 21, 32, 43, 54, 63};
     prbs_source(4.0, 100.0);
     configure(32'h0004_0000, 32'h0003_4000, 1024, 4, 200, 0, 1, 32'h0);
     // word 16 of table 0 serves slot 0 at the start phase of 3.25 samples
@@ -1138,6 +1174,11 @@ module bobwhite_cdr_tb;
     check_dp_status();
     read_register(probe, value);
     write_register(STATUS, 32'h4);
+    check_status();
+
+    // every table read back at phases spread over its words
+    for (int j = 0; j < INTERPOLATORS; j++)
+      foreach (read_phases[k]) read_register(COEFFICIENTS + 16'(256 * j + 4 * read_phases[k]), value);
     check_status();
   endtask
 
@@ -1181,6 +1222,68 @@ module bobwhite_cdr_tb;
     if (invalid_records < 30) fail($sformatf("only %0d records flagged invalid", invalid_records));
   endtask
 
+  // The access that follows raises its request at the next cfg_clk negedge, so every RUN write
+  // found this way meets the divider at the same phase.
+  task automatic wait_divider_phase(int phase);
+    do @(negedge cfg_clk); while (history.counter[edge_count] != phase);
+  endtask
+
+  // RUN is set and, delay sclk cycles after the write, cleared again by cfg_rst_n
+  task automatic pulse_run(int delay, output int records);
+    int runs;
+    runs = run_count;
+    wait_divider_phase(0);
+    write_register(CTRL, 1);
+    wait_sclk(delay);
+    register_reset_now(3);
+    wait_cfg(3);
+    wait_sclk(48);
+    wait_run_end(200);
+    wait_idle();
+    records = run_count == runs ? 0 : last_run_records;
+  endtask
+
+  // The delay grows one sclk cycle at a time, so the run's length passes through one record.
+  task automatic single_record_run(inout int delay);
+    int records;
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      pulse_run(delay, records);
+      if (records == 1) return;
+      delay++;
+    end
+    fail("no RUN pulse gave a run of one record");
+  endtask
+
+  task automatic test_short_runs();
+    int delay;
+    prbs_source(4.0, 100.0);
+
+    // run of one record, then rst_n
+    delay = 0;
+    single_record_run(delay);
+    $display("RUN cleared %0d sclk cycles after its write gives a run of one record", delay);
+    check_dp_status();
+    data_reset(1);
+    wait_sclk(12);
+    data_reset(0);
+    wait_sclk(80);
+    check_status();
+
+    // restart at another record delay
+    // A long run leaves records in every delay-line entry. A run of one record at delay 0 comes next,
+    // and the run at delay 256 after it must present none of the old entries.
+    write_register(CTRL, 1);
+    wait_records(280, 1600);
+    stop_run();
+    single_record_run(delay);
+    write_register(RECORD_DELAY, 256);
+    write_register(CTRL, 1);
+    wait_records(1, 1400);
+    wait_records(20, 200);
+    stop_run();
+    check_dp_status();
+  endtask
+
   // WATCHDOG
   initial begin
     wait (started);
@@ -1205,6 +1308,7 @@ module bobwhite_cdr_tb;
       "table_after_run": test_table_after_run();
       "restart_drain": test_restart_drain();
       "invalid_samples": test_invalid_samples();
+      "short_runs": test_short_runs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_sclk(16);
