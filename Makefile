@@ -167,7 +167,7 @@ design-files:
 	sys.exit(0 if named == [name for name in listed if name] else 'design.json files differ from rtl/files.f')"
 
 signoff-quick: design-files
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/quick
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 # SLVT share of the final layout, and the check on its bad case
 check-slvt: $(PNR)/6_final.odb
