@@ -164,6 +164,28 @@ at the block level, taking 2 mW for each coefficient table and 1 mW for each oth
 macro, so the macros add 25 mW to the logic's own power. The share of the chip-level
 drop that the top keeps is on top of this.
 
+The grid as built:
+
+======================= ========================================================
+layer                   straps (width / pitch of one rail, um)
+======================= ========================================================
+M1, M2                  rails on every row, 0.018
+M5, M6                  0.12 / 5.4 and 0.288 / 5.4
+M7                      0.544 / 10.8
+M8, M9                  2.0 / 6.0, the layers' widest strap
+coefficient tables      own M5 (0.12 / 1.08), M6 (0.288 / 1.536) and M7
+                        (0.544 / 2.16) straps, joined up to M8
+other macros            core M5 straps over their M4 supply bars
+======================= ========================================================
+
+We take the chip's bumps as a 30 um grid of 16 um pads, VDD and VSS in a checkerboard,
+and feed each rail at the M9 crossings under its pads. A coefficient table packs its
+2 mW into 14.6 by 6 um, so without its own straps its current rose through a single M7
+strap and the drop at the tables was 4.6%. With the straps above, the worst drop is
+1.73% on VDD and 1.76% on VSS, both at tables on the north edge (sign-off run
+``second_signoff``). Both figures are estimates, because the macros' power is only what
+their Liberty and these figures state.
+
 Test
 ----
 
