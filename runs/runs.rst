@@ -14,6 +14,7 @@ floorplan_41pct           (none)  placed    +60.3   0     n/r    0.099    n/r   
 floorplan_54pct           ae2fb2c placed    +56.3   0     n/r    0.0995   n/r   3,354 (54.0%)
 first_route               5db5426 routed    +26.7   0     +13.7  0        0     3,745 (57.2%)
 first_signoff             c35d829 sign-off  +39.3   0     +13.1  0        0     3,745 (58.0%)
+second_signoff            00a7055 sign-off  +47.9   0     +13.3  0        0     3,751 (58.1%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script that was replaced before it landed. The sign-off figures are the sign-off command's, the
