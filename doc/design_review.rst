@@ -49,7 +49,7 @@ First round
        and reset status synchronized back from the data path, and the data path checks
        again. Either reset clears both ends of each handshake. Refused accesses
        complete at once with read data 0 and a sticky bit.
-     - ``test=resets``, ``test=tables``
+     - ``test=resets``, ``test=table_after_run``
    * - 4
      - ``rst_n`` clears the divider counter at an arbitrary sclk phase. Arriving in the
        third state it gives a 3 ns qclk period on paths timed for 4 ns, and moves qclk
@@ -118,7 +118,7 @@ Second round
        in sclk, and the run starts at a cycle of quarter 0. The other domains take the
        start from the records and the loop edge numbering, never from a synchronizer of
        their own.
-     - ``test=start_phase``: ``rst_n`` released at each sclk phase with ``RUN`` set, same
+     - ``test=reset_phase``: ``rst_n`` released at each sclk phase with ``RUN`` set, same
        latency constant every time
    * - 2
      - ``RUN`` stays 1 during ``rst_n`` and software writes a new ``UI_PERIOD``. When
@@ -127,8 +127,8 @@ Second round
      - high
      - A configuration write while ``RUN`` or ``RUNNING`` is 1 is refused with a sticky
        bit, so the configuration is stable whenever a start can load it.
-     - ``test=restart``: write during ``rst_n`` with ``RUN`` set is refused and the run
-       after the reset uses the old period
+     - ``test=config_in_reset``: writes during ``rst_n`` with ``RUN`` set are refused and
+       the run after the reset keeps the old period, delay and start phase
    * - 3
      - Software sets ``RUN`` and writes a coefficient in the next request. The running
        status has not yet crossed back, so a guard that looks at it alone lets the
@@ -136,8 +136,8 @@ Second round
      - high
      - Table access is refused when ``RUN`` = 1, and when the synchronized status shows
        running or reset. The data path checks again before the SRAM access.
-     - ``test=tables``: table write in the request after ``RUN`` is set is refused and
-       the table is unchanged
+     - ``test=table_after_run``: table write in the request after ``RUN`` is set is
+       refused and the table is unchanged
    * - 4
      - With a delay of 256 and a full line, ``RUN`` falls and is set again with a delay of
        10 before the line drains. The new delay is loaded at once, about 200 packed
@@ -147,7 +147,8 @@ Second round
      - ``RUNNING`` stays 1 until the last record of the run has been presented, the next
        start waits for it, and configuration writes are refused meanwhile. The delay line
        tracks which entries hold records of the current run.
-     - ``test=restart``: restart before the drain, every record once, none stale
+     - ``test=restart_drain``: restart before the drain, every record once, none stale;
+       ``test=short_runs``: a run at delay 256 after a long run presents no old entry
    * - 5
      - The east edge has no qclk or qclk phase, and the plan does not say at which sclk
        edge after ``div_sync`` qclk rises, so a neighbour whose divider takes the pulse
@@ -167,4 +168,5 @@ Second round
      - Time and the window advance every sclk cycle. A slot whose taps use an invalid
        cycle is not valid and casts no vote, the record flags it, and records stay four
        sclk cycles long.
-     - ``test=invalid``: single invalid cycles during a run, compared with the model
+     - ``test=invalid_samples``: single invalid cycles during a run, compared with the
+       model
