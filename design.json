@@ -75,7 +75,8 @@
       "+test=table_after_run",
       "+test=restart_drain",
       "+test=invalid_samples",
-      "+test=short_runs"
+      "+test=short_runs",
+      "+test=access_after_reset"
     ]
   },
   "spec": "doc/interface.rst",

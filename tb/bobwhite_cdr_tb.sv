@@ -1284,6 +1284,53 @@ module bobwhite_cdr_tb;
     check_dp_status();
   endtask
 
+  // The read is raised one cfg_clk cycle later after each release, so the first one served meets
+  // the earliest cycle with DP_RESET clear. The access before each release reads another word,
+  // and its data must not stand in for the probe's.
+  task automatic test_access_after_reset();
+    logic [31:0] value;
+    logic [15:0] probe;
+    logic [15:0] other;
+    int raise_cfg;
+    bit served;
+    prbs_source(4.0, 100.0);
+    probe = COEFFICIENTS + 16'h0010;
+    other = COEFFICIENTS + 16'h0414;
+    served = 0;
+    for (int delay = 0; delay < 8 && !served; delay++) begin
+      read_register(other, value);
+      data_reset(1);
+      wait_cfg(4);
+      @(negedge cfg_clk);
+      data_reset(0);
+      wait_cfg(delay);
+      raise_cfg = cfg_edge + 1;
+      access(0, probe, 0, CROSSING_LIMIT, value);
+      if (value === '0) begin
+        if (raise_cfg - reset_rise_cfg >= 5)
+          fail($sformatf("table read raised %0d cfg_clk cycles after rst_n refused", raise_cfg - reset_rise_cfg));
+        expect_refused = 1;
+      end else begin
+        served = 1;
+        $display("table read raised %0d cfg_clk cycles after rst_n served", raise_cfg - reset_rise_cfg);
+        check_coefficient(probe, value);
+      end
+      check_status();
+      write_register(STATUS, 32'h4);
+      wait_cfg(8);
+    end
+    if (!served) fail("no table read served after rst_n");
+
+    // a run after the last release
+    read_register(other, value);
+    read_register(probe, value);
+    configure(32'h0004_0000, 32'h0003_4000, 1024, 4, 200, 0, 2, 32'h0);
+    write_register(CTRL, 1);
+    wait_records(30, 400);
+    stop_run();
+    check_dp_status();
+  endtask
+
   // WATCHDOG
   initial begin
     wait (started);
@@ -1309,6 +1356,7 @@ module bobwhite_cdr_tb;
       "restart_drain": test_restart_drain();
       "invalid_samples": test_invalid_samples();
       "short_runs": test_short_runs();
+      "access_after_reset": test_access_after_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_sclk(16);
