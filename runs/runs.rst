@@ -15,7 +15,13 @@ floorplan_54pct           ae2fb2c placed    +56.3   0     n/r    0.0995   n/r   
 first_route               5db5426 routed    +26.7   0     +13.7  0        0     3,745 (57.2%)
 first_signoff             c35d829 sign-off  +39.3   0     +13.1  0        0     3,745 (58.0%)
 second_signoff            00a7055 sign-off  +47.9   0     +13.3  0        0     3,751 (58.1%)
+third_signoff             56b1703 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
+fourth_signoff            1da6140 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script that was replaced before it landed. The sign-off figures are the sign-off command's, the
 others the flow's own reports.
+
+``third_signoff`` failed only ``record``, and ``fourth_signoff`` gave SIGNOFF PASS and wrote
+runs/signoff.csv; runs/fourth_signoff.txt holds its summary. The two differ only in the
+testbench (runs/03_mutants.rst).

@@ -1,0 +1,32 @@
+name,figure,value
+bobwhite_cdr,bench_cycles,47395
+bobwhite_cdr,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr,bench_loop_latency_sclk_max,15
+bobwhite_cdr,bench_loop_latency_sclk_min,14
+bobwhite_cdr,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr,bench_record_latency_qclk,5
+bobwhite_cdr,bench_record_latency_qclk_delay256,261
+bobwhite_cdr,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr,bench_ui_per_sclk,3.9996
+bobwhite_cdr,cell_area_um2,3751.55
+bobwhite_cdr,core_area_um2,12325.6
+bobwhite_cdr,die_area_um2,13323.1
+bobwhite_cdr,excepted_endpoints,476
+bobwhite_cdr,exceptions,12
+bobwhite_cdr,hold_slack_ns,0.011996
+bobwhite_cdr,max_delays_ns,1
+bobwhite_cdr,period_ns,1
+bobwhite_cdr,power_mw,66.918
+bobwhite_cdr,setup_slack_ns,0.046897
+bobwhite_cdr,synth_cells,20287
+bobwhite_cdr,timed_endpoints,25154
+bobwhite_cdr,wire_length_um,177886
