@@ -17,6 +17,7 @@ first_signoff             c35d829 sign-off  +39.3   0     +13.1  0        0     
 second_signoff            00a7055 sign-off  +47.9   0     +13.3  0        0     3,751 (58.1%)
 third_signoff             56b1703 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 fourth_signoff            1da6140 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
+release_signoff           4883812 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script that was replaced before it landed. The sign-off figures are the sign-off command's, the
@@ -24,4 +25,6 @@ others the flow's own reports.
 
 ``third_signoff`` failed only ``record``, and ``fourth_signoff`` gave SIGNOFF PASS and wrote
 runs/signoff.csv; runs/fourth_signoff.txt holds its summary. The two differ only in the
-testbench (runs/03_mutants.rst).
+testbench (runs/03_mutants.rst). ``release_signoff`` is ``make signoff`` from a clean clone:
+it rebuilt every stage, passed 29 checks with the record check, ran the own checks and
+their failing cases, and wrote the hand-off views (runs/release_signoff.txt).
