@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 41000
 
 [limits]
 ir_drop_pct = 3
@@ -73,3 +73,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_ui_per_sclk"
 min = 3.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 13330
