@@ -8,7 +8,7 @@ PYTHON  ?= python3
 
 SYNTH := build/synth
 PNR   := build/pnr
-EQ    := build/eqcheck
+EQ    := build/equivalence
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES    := $(shell sed -e 's/#.*//' rtl/files.f)
