@@ -3,6 +3,9 @@ SYNTH_TOOL    := gatesyn
 SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_VERSION  = $(shell $(SYNTH_TOOL) --version)
 
+# Cells by module, with every module kept as a level
+SYNTH_UNITS_RUN = $(SYNTH_TOOL) tools/unit_counts.tcl
+
 # Word-level reference of the RTL for the equivalence check
 EQ_REFERENCE   = $(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS)
 
