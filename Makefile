@@ -35,7 +35,7 @@ export NETLIST    := $(SYNTH)/$(TOP).v
 export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
-.PHONY: all synth floorplan pdn place cts route finish route-trial views picture counts equivalence equivalence-synth \
+.PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -68,6 +68,15 @@ counts:
 	$(MAKE) --no-print-directory synth TAPS=3 SYNTH=$(SYNTH)/taps3
 	cat $(SYNTH)/taps4/cell_counts.txt $(SYNTH)/taps3/cell_counts.txt > $(SYNTH)/counts.txt
 	@cat $(SYNTH)/counts.txt
+
+# Cells of each unit. Keeping every module as a level costs about 1% over the
+# flat netlist, and the table in the plan comes from this count.
+unit-counts: $(SYNTH)/inputs.sha
+	@mkdir -p $(SYNTH)/units
+	SYNTH_DIR=$(SYNTH)/units RTL_LIST=rtl/files.f CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+		$(SYNTH_UNITS_RUN) > $(SYNTH)/units/synth.log 2>&1 || { tail -n 40 $(SYNTH)/units/synth.log; exit 1; }
+	$(PYTHON) flow/unit_counts.py $(SYNTH)/units/cells_by_module.rpt > $(SYNTH)/units/unit_counts.txt
+	cat $(SYNTH)/units/unit_counts.txt
 
 # LAYOUT STAGES
 # Each stage reads the previous database and writes NAME.odb and NAME.def.
