@@ -39,6 +39,44 @@ The hclk loop sends only steps. The time base (16 samples per sclk cycle) lives 
 sclk base recursion, so a stretched hclk period after ``div_sync`` cannot move the UIs,
 and a record that ``div_sync`` cuts short is dropped whole.
 
+Size
+----
+
+The customer estimated 21,000 instances in the interpolators and 48,000 in all. The
+table below counts each unit with every module kept as a level of its own
+(``make unit-counts``, commit 38d4059, RTL of the freeze). Keeping the levels stops a
+little optimization across them, so the count is 1% above the flat synthesis, which
+gives 20,287 cells and 17 macros.
+
+=================================== ========= ========================================
+unit                                instances note
+=================================== ========= ========================================
+interpolators (8) and their tables  10,708    1,306 to 1,364 cells each, 8 tables
+input stage                         260
+sample window                       726
+phase distribution                  2,540     base recursion, 8 address and tap copies
+phase detector and vote collector   104
+loop and jitter table               947
+packer                              727
+record crossing                     500
+delay line                          1,612     8 banks, bypass and early-read registers
+output stage                        709
+register block and table access     1,038
+run control                         391
+clock and reset                     56
+run gates and synchronizers         47
+top and path wrappers               150
+total                               20,515    flat synthesis: 20,287 cells + 17 macros
+=================================== ========= ========================================
+
+The interpolators come to half of the customer's estimate. Each interpolator forms one
+sample a cycle from four 8 by 7 bit products, their sum, rounding and a decision, which
+synthesis maps to about 1,340 cells, 210 of them registers. The planned size
+is therefore about 20,300 cells at synthesis and 25,000 instances placed, after the
+scan swap, taps, port buffers and the repair and clock-tree buffers (25,004 in the
+release layout of commit 4883812). Nothing was added or cut to move the count. The
+locked ceiling of 41,000 cells is twice the first synthesis.
+
 Pipeline and latencies
 ----------------------
 
