@@ -1,0 +1,369 @@
+Bobwhite-CDR integration notes
+==============================
+
+Bobwhite-CDR is one flat hard block, ``bobwhite_cdr``, placed in the acquisition ASIC
+between the trigger channel's digitizer on its west edge and acquisition memory on its
+east edge. The top gives it sclk at 1.0 GHz and cfg_clk at 100 MHz, and the block makes
+hclk and qclk from sclk itself. What the ports and registers do is specified in the
+Bobwhite-CDR interface specification, and the floorplan, clocking and power grid are
+derived in the Bobwhite-CDR plan. These notes add the figures and rules that the top
+needs.
+
+Figures come from two runs. ``fourth_signoff`` (commit 1da6140) is the whole sign-off
+that passed and wrote the run record, with the testbench figures. ``release_signoff`` is
+``make signoff`` from a clean clone of commit 4883812. It rebuilt the layout, passed the
+sign-off including the comparison of 33 figures with the run record, and wrote the
+hand-off views. The layout reports and views quoted here are from ``release_signoff``.
+Each table names its run, so a later run's figures can replace them.
+
+Abstract
+--------
+
+============================ ============================================ ===============
+item                         value                                        run
+============================ ============================================ ===============
+die                          140.184 x 95.040 um (13,323 um2)             release_signoff
+core                         135.864 x 90.720 um, 2.16 um margin          release_signoff
+instances                    25,004 cells besides taps and fill, 17 SRAMs release_signoff
+signal pins                  493, each 0.024 um wide and 0.084 um deep    release_signoff
+blockage in the LEF          M1 to M9 over the whole outline              release_signoff
+supply pins in the LEF       VDD and VSS straps on M9                     release_signoff
+============================ ============================================ ===============
+
+Signals are routed on M1 to M7 (clocks from M4 up), and M8 and M9 carry the power mesh.
+The abstract blocks every metal layer over the whole outline, so the top routes nothing
+across the block and reaches each pin from outside the edge on the pin's layer.
+
+===== ======================================================= ===== ===== =================
+edge  ports                                                   count layer span (um)
+===== ======================================================= ===== ===== =================
+west  ``sclk``, ``rst_n``, ``div_sync``, ``smp_valid``,       132   M4    y 27.552 to 64.536
+      ``smp_data``
+north ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,    85    M5    x 78.528 to 86.616
+      ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+east  ``rec_valid``, ``rec_data``, ``rec_phase``              258   M4    y 31.872 to 71.160
+south ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``   18    M5    x 122.112 to 123.768
+===== ======================================================= ===== ===== =================
+
+Pin positions are from the release LEF (``release_signoff``). ``sclk`` sits at
+y = 47.52 um, midway up the west edge, where the block's clock trunk starts.
+
+Power and IR drop
+-----------------
+
+The M8 straps run east to west and the M9 straps north to south, both 2.0 um wide with
+VDD and VSS alternating every 3 um (6 um pitch for each rail). The LEF gives the M9
+straps as supply pins, 22 of VDD (x = 6.36 to 132.36 um) and 23 of VSS
+(x = 3.36 to 135.36 um), each running from y = 2.151 to 92.889 um.
+
+The IR analysis assumes the chip's bumps on a square 30 um grid of 16 um pads with VDD
+and VSS in a checkerboard. In the block's coordinates the pad centres are at
+x = 15 + 30i and y = 15 + 30j um, with VDD where i + j is even, so the block's origin lies
+15 um west and 15 um south of a VDD bump. Each rail is fed only where one of its M9
+straps crosses an M8 strap of the same net under one of its own pads. That gives 28 feed
+points on VDD and 60 on VSS (``release_signoff``, the power-grid stage's list, which the
+sign-off configuration copies). If the top places the block elsewhere on its bump grid,
+the feed points move and IR drop must be run again. Feeding more M9 straps can only
+lower the drop.
+
+============================= ======================================== ==============
+figure                        value                                    run
+============================= ======================================== ==============
+static IR drop, VDD           1.73% (12.1 mV), coefficient table 2     fourth_signoff
+static IR drop, VSS           1.76% (12.3 mV), coefficient table 0     fourth_signoff
+specification's limit         3% of the supply on each rail
+power, function mode, SS      66.9 mW                                  fourth_signoff
+============================= ======================================== ==============
+
+``release_signoff`` passed the same IR check (2 of 2 items), but its excerpt does not
+record the figures. Power and drop are estimates, because the SRAMs' power is their
+Liberty's plus the specification's 2 mW for each coefficient table and 1 mW for each
+other macro.
+
+The drops of the two levels add. The block's 3% is counted from its own feed points, so
+the top must keep its drop from the supply to those points within the chip's budget less
+3%. The specification states the block's share only, and the chip's budget is for the top
+to set. We suggest that the top counts the full 3% rather than the measured 1.76%,
+because the measured figure rests on estimated macro power.
+
+Clocks
+------
+
+Only ``sclk`` and ``cfg_clk`` enter the block. Three root clock gates of one cell type at
+the centre pass every, every second and every fourth sclk pulse, so hclk and qclk are sclk
+pulses whose rising edges are sclk edges (Bobwhite-CDR plan, section Clocks). The
+constraints take sclk with a 50% duty cycle, which sets the 0.5 ns high time of hclk and
+qclk. cfg_clk is asynchronous to the other three and is not balanced against them.
+
+Insertion delay runs from the clock pin to the register clock pins, in ps. The latest
+figure is the project's own clock-tree check and the earliest the flow's clock report,
+both on the release layout.
+
+======== ============ ============== ============ ============== ===============
+clock    SS, latest   SS, earliest   FF, latest   limit, SS      run
+======== ============ ============== ============ ============== ===============
+sclk     264.5        212.4          147.6        350            release_signoff
+hclk     265.1        217.8          144.5        420            release_signoff
+qclk     263.1        214.0          145.1        420            release_signoff
+cfg_clk  147.7        115.2          84.9         none           release_signoff
+======== ============ ============== ============ ============== ===============
+
+The limits are the specification's, and the earliest arrival at FF is not reported.
+The sample and record budgets below are counted from the clock at the block's
+registers, so the top balances the digitizer's launch registers and the neighbour's
+capture registers to the block's sclk sinks, that is, to the sclk pin plus the insertion
+above. The Liberty models also carry the tree as minimum and maximum clock-tree paths
+against the transition at the pin, for a top-level tree that balances on them. The sclk
+pin loads the top with 11.4 fF at SS and 11.9 fF at FF (Liberty models,
+``release_signoff``).
+
+div_sync
+~~~~~~~~
+
+``div_sync`` is an sclk input with the budget of the sample inputs. When the block
+registers a pulse at sclk edge s, qclk rises at edge s + 12 and every fourth edge after
+it, and hclk at s + 10, s + 12 and every second edge after (Bobwhite-CDR interface
+specification, section Clocks and the divider). The chip sends a pulse after power-up and
+after each change of its clock plan, at least 16 sclk cycles apart. Neither reset moves
+the divider, so only ``div_sync`` aligns it.
+
+The testbench's ``test=div_sync`` sends a pulse at each of the four divider phases and
+one right after ``rst_n``. Each time it checks that the first qclk edge, seen as the
+``rec_phase`` toggle, is at s + 12 with none between s + 9 and s + 11, and that the
+record latency stays at 5 qclk cycles (figures in the Latency table).
+
+The neighbour's divider takes the same pulse, so that its qclk also rises at the 12th
+sclk edge after the edge at which the block registers the pulse. ``rec_phase`` toggles at
+every qclk edge of the block and holds 0 during ``rst_n``, and it is timed like the rest
+of the record. Captured with the record on the neighbour's qclk, it toggles at every
+edge whatever the sclk offset, so it shows that the block's qclk runs but not that the
+phases match. The phase is checked by comparing the sclk edge at which ``rec_phase``
+changes with the neighbour's own qclk edges, in the chip's simulation or in a test mode
+of the neighbour. A mismatch is corrected by a new ``div_sync`` pulse to both dividers,
+never by the neighbour alone.
+
+Port budgets
+------------
+
+Each budget is an external delay in the block's constraints against the clock as it
+reaches the block's registers (the constraints take the register nearest the clock's
+mean insertion as reference). At the clock pin the insertion above adds to it. Every
+input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded with
+10 fF. Each switching input pin drives a single buffer beside the pin.
+
+====================================== ========= ============= ======= ========
+ports                                  clock     max           min     mode
+====================================== ========= ============= ======= ========
+``smp_valid``, ``smp_data``,           sclk      400 ps in     0       func
+``div_sync``
+``scan_in``                            sclk      400 ps in     0       func
+``scan_out``                           sclk      400 ps out    0       func
+``rec_valid``, ``rec_data``,           qclk      1.8 ns out    0       func
+``rec_phase``
+``cfg_req``, ``cfg_we``, ``cfg_addr``, cfg_clk   5 ns in       0       func
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``             cfg_clk   5 ns out      0       func
+every data input and output            sclk      4 ns in, out  0       shift
+====================================== ========= ============= ======= ========
+
+The clock uncertainty in the constraints is 30, 60, 120 and 300 ps for setup on sclk,
+hclk, qclk and cfg_clk, and 10 ps for hold. In shift mode every clock is sclk at 10 ns
+with 300 ps.
+
+* The sample inputs must settle within 400 ps after sclk reaches the block's registers
+  and must not change before it.
+* The record outputs leave 1.8 ns for the top's wires and the neighbour's setup against
+  its in-phase qclk. With a minimum of 0 the block only holds them to its own qclk edge,
+  so the neighbour's hold is the top's to meet.
+* The register port has half a cfg_clk period each way.
+* ``rst_n`` and ``cfg_rst_n`` have no budget. Inside the block each reaches its
+  synchronizers within 1 ns, and no hold is timed from them.
+
+A weaker driver or a heavier load than the ones above is outside what the block was
+timed for, and the block must then be timed again with the top's figures.
+
+Latency
+-------
+
+A record is presented on ``rec_data`` with ``rec_valid`` = 1 at qclk edge Q(a + D + 5),
+where D is ``RECORD_DELAY`` and Q(a) is the qclk edge at or before the edge that
+registers the record's first input cycle (Bobwhite-CDR interface specification, section
+Records). With no ``div_sync`` pulse in between, this is 4(D + 5) sclk edges from the
+edge that registers the first cycle. The constant 5 does not move between resets,
+restarts or ``div_sync`` phases. Every testbench run checks the first record of each run
+against D + 5, and the runs below record the figure.
+
+==================== ========================================== ============ ==============
+testbench run        condition                                  latency      run
+==================== ========================================== ============ ==============
+``test=delays``      D = 0                                      5 qclk       fourth_signoff
+``test=delays``      D = 256                                    261 qclk     fourth_signoff
+``test=reset_phase`` D = 2, ``rst_n`` released at each of the   7 qclk each  fourth_signoff
+                     four divider phases
+``test=div_sync``    D = 0, a pulse at each of the four phases  20 sclk each fourth_signoff
+                     and one right after ``rst_n``              (5 qclk)
+==================== ========================================== ============ ==============
+
+The loop latency runs from the input register of a cycle to the table address register
+that first holds a step including that cycle's vote (Bobwhite-CDR interface
+specification, section Loop).
+
+==================== ========================================== ============ ==============
+testbench run        condition                                  latency      run
+==================== ========================================== ============ ==============
+``test=delays``      ``LOOP_DELAY`` = 0                         14 to 15     fourth_signoff
+                                                                sclk edges
+                                                                (7 to 7.5
+                                                                hclk)
+``test=delays``      ``LOOP_DELAY`` = 16                        46 to 47     fourth_signoff
+                                                                sclk edges
+==================== ========================================== ============ ==============
+
+The specification's limit is 9 hclk cycles at zero loop delay.
+
+Resets
+------
+
+Both resets are active low, asserted without a clock and released through synchronizers
+in their own domains. Each works alone, and no order between them is needed. What each
+does is specified in the Bobwhite-CDR interface specification, section Resets. The top
+must keep sclk and cfg_clk running through both, because the record outputs clear at the
+first qclk edge after ``rst_n`` falls and each release needs clock edges.
+
+======================= ======================================================
+reset                   ends for the logic
+======================= ======================================================
+``rst_n``               at the second or third sclk edge after it rises, for
+                        the sclk, hclk and qclk domains together
+``cfg_rst_n``           two cfg_clk edges after it rises, for the register
+                        port
+======================= ======================================================
+
+At power-up we expect this order. sclk and cfg_clk start with both resets low, both
+resets are released, the chip sends ``div_sync``, software loads the tables and the
+configuration with ``RUN`` = 0 and then sets ``RUN``. The tables can only be loaded once
+``DP_RESET`` reads 0, since a table access is refused while the data path is in reset.
+
+For the register port at a reset (Bobwhite-CDR interface specification, section Rules
+where requests meet):
+
+* During ``rst_n`` the port keeps answering. Table and ``DP_STATUS`` accesses are refused
+  with read data 0 and ``REFUSED`` set.
+* ``DP_RESET`` stays 1 for up to 4 cfg_clk cycles after ``rst_n`` rises, and an access
+  in the first cycle is refused. Software must wait for ``DP_RESET`` = 0.
+* An access in flight when ``rst_n`` falls completes as refused, and a write may or may
+  not have been done, so software repeats it.
+* ``cfg_rst_n`` during an access clears both ends of the handshake and acknowledges
+  nothing. The top's requester must therefore be reset with ``cfg_rst_n`` or drop its
+  request, or it waits for an acknowledge that never comes.
+* A request raised in the first cycle after ``cfg_rst_n`` ends is held and served two
+  cycles later.
+
+Scan
+----
+
+The block has eight scan chains, each in one functional clock domain. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+====== ========== ======= ===============
+chain  domain     length  run
+====== ========== ======= ===============
+0      sclk       808     release_signoff
+1      sclk       809     release_signoff
+2      sclk       809     release_signoff
+3      register   192     release_signoff
+4      hclk       132     release_signoff
+5      sclk       809     release_signoff
+6      qclk       490     release_signoff
+7      qclk       490     release_signoff
+====== ========== ======= ===============
+
+The 4,539 scan flops have a QN output only, so every stage inverts and a chain of odd
+length delivers its data inverted. The SRAMs are outside the chains. The coefficient and
+jitter tables can be written and read back through the register port.
+
+* ``scan_mode`` is held at 1 for the whole test. It opens the hclk and qclk root gates,
+  puts the register domain on sclk through the clock mux and holds the reset
+  synchronizers' outputs inactive, so the resets reach no data register.
+* ``scan_en`` is an sclk input and selects shift.
+* Every chain shifts on the ``sclk`` pin. The shift mode times shift and capture at
+  10 ns on sclk with ``scan_mode`` = 1. At-speed capture is not constrained.
+* In function mode ``scan_mode`` and ``scan_en`` must be 0.
+
+The project's own scan checks passed on the release layout (``release_signoff``). They
+check the stitching and shift a pattern through every chain in simulation.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views`` from the routed layout.
+
+============================ ================================================================
+file                         content
+============================ ================================================================
+``bobwhite_cdr.gds``         merged layout, with the SRAMs as empty cells because the kit has
+                             no layout for them
+``bobwhite_cdr.lef``         abstract, as in the Abstract section
+``bobwhite_cdr_ss.lib``,     timing model of function mode at SS and FF, with ``sclk`` and
+``bobwhite_cdr_ff.lib``      ``cfg_clk`` as its clocks and no power data
+``bobwhite_cdr.v``           routed netlist
+``bobwhite_cdr.spef``        parasitics for both corners, since the kit has one set of
+                             extraction rules
+``bobwhite_cdr.def``         routed DEF
+``bobwhite_cdr_func.sdc``,   the block's constraints of both modes as they stand
+``bobwhite_cdr_shift.sdc``
+``bobwhite_cdr_view.sdc``    the function constraints without the port driver, used to
+                             write the Liberty models
+============================ ================================================================
+
+The routed database is ``build/pnr/6_final.odb``, which ``make views`` does not copy.
+
+The SDC files are not resolved to plain numbers. Their port delays name the reference
+register through the sign-off command's SDC procedure ``at_mean_arrival``, so they read
+only where the routed block and that procedure are loaded. The budgets in plain numbers
+are those of the Port budgets table.
+
+The layout behind these views has the following slack.
+
+=============================== =============== ==============================
+figure                          value           run
+=============================== =============== ==============================
+setup slack, function, SS       +46.9 ps        fourth_signoff, release_signoff
+hold slack, function, FF        +12.0 ps        fourth_signoff, release_signoff
+setup slack, shift, SS          +971.7 ps       fourth_signoff
+hold slack, shift, FF           +12.0 ps        fourth_signoff
+=============================== =============== ==============================
+
+What the views leave out or estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAMs have typical timing views only. They serve both corners with twice the
+  derate (10% instead of 5%), and the Liberty models of the block inherit that.
+* The SRAMs' power is abstract, so the power and IR figures are estimates.
+* The model writer leaves out path exceptions with ``-through`` or ``-to``, and it warned
+  of this at both corners in ``release_signoff``. In the function constraints these are
+  the four that bound the crossings between cfg_clk and the data clocks. The models may
+  therefore be tighter than the block where such a path reaches a port. This was not
+  checked.
+* In the Liberty models the record outputs are launched by ``sclk``, because qclk is
+  made inside the block. The top must give them the qclk relation, for example a start
+  multicycle path of 4 for setup and 3 for hold on ``rec_*``, or time the block from its
+  netlist, SPEF and constraints.
+* Shift mode has no Liberty model. It is timed from the netlist, SPEF and shift
+  constraints.
+* The kit has no LVS deck. The sign-off traced the GDS metal to the cells' pins and took
+  the SRAMs as black boxes.
+* The kit has no antenna rules, so antennas were not checked.
+
+What the top must check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* IR drop with its own bump map and feed points, keeping its share within the chip's
+  budget less the block's 3%.
+* sclk balance between the digitizer, the block and the neighbour, and the port timing
+  with its real drivers, loads and wires, including hold at the block's edges.
+* The qclk alignment of the neighbour after ``div_sync``, in the chip's simulation.
+* Shift timing from the netlist and SPEF, and the chains' order and inversion in the
+  test patterns.
+* DRC, LVS and antennas of the merged chip once the SRAM layouts are in, and SRAM timing
+  and power once their corner views exist.
