@@ -144,3 +144,54 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains after the floorplan"
+
+# FAULTS
+[[fault]]
+name = "divider_reset"
+patch = "tests/faults/divider_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "record_capture_early"
+patch = "tests/faults/record_capture_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "table_write_while_run"
+patch = "tests/faults/table_write_while_run.patch"
+fails = "bench"
+
+[[fault]]
+name = "run_gate_closed_in_reset"
+patch = "tests/faults/run_gate_closed_in_reset.patch"
+command = "make check-control-known THREADS=4"
+says = "unknown values after reset"
+
+# The crossings check reads only the netlist, so these two are judged on the
+# floorplan stage's DEF, before scan stitching and placement.
+[[fault]]
+name = "reset_synchronizer_bypass"
+patch = "tests/faults/reset_synchronizer_bypass.patch"
+build = "make floorplan THREADS=4 && cp build/pnr/2_floorplan.def build/pnr/6_final.def"
+fails = "crossings:reset/rst_n"
+
+[[fault]]
+name = "run_synchronizer_one_stage"
+patch = "tests/faults/run_synchronizer_one_stage.patch"
+build = "make floorplan THREADS=4 && cp build/pnr/2_floorplan.def build/pnr/6_final.def"
+fails = "crossings:synchroniser/u_registers.run"
+
+[[fault]]
+name = "step_word_multicycle"
+patch = "tests/faults/step_word_multicycle.patch"
+command = "make check-clock-relations THREADS=4"
+says = "off their relation"
+release = true
+
+[[fault]]
+name = "table_unmirrored"
+patch = "tests/faults/table_unmirrored.patch"
+build = "make place THREADS=4"
+command = "make check-targets"
+says = "pins not facing"
+release = true
