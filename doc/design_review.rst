@@ -170,3 +170,65 @@ Second round
        sclk cycles long.
      - ``test=invalid_samples``: single invalid cycles during a run, compared with the
        model
+
+Planted faults
+--------------
+
+The sign-off's faults check plants each fault below in a copy of the project and its
+build. A fault counts as caught only when the named check passes on the clean copy and
+fails on the planted one. Each fault undoes one of the fixes above in the way that a later
+change is most likely to. The last two need the layout and are planted only in a release
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - fault
+     - guards
+     - planted change
+     - caught by
+   * - ``divider_reset``
+     - first round 4
+     - ``rst_n`` clears the divider counter
+     - testbench, the hclk period assertion in every run
+   * - ``record_capture_early``
+     - second round 5
+     - qclk is taken one stage early from the schedule, so the record crossing captures
+       before the last quarter is loaded
+     - testbench, ``rec_phase`` off the qclk edge in every run
+   * - ``table_write_while_run``
+     - first round 3, second round 3
+     - neither the register port nor the data path refuses a table access once ``RUN``
+       is set
+     - testbench, ``test=table_after_run`` and ``test=config_in_reset``
+   * - ``run_gate_closed_in_reset``
+     - first round 2
+     - the run gates are closed while the data path is in reset
+     - four-state reset check (``make check-control-known``)
+   * - ``reset_synchronizer_bypass``
+     - second round 1
+     - ``rst_n`` drives the sclk reset without its synchronizer
+     - crossings check, item ``reset/rst_n``
+   * - ``run_synchronizer_one_stage``
+     - second round 1
+     - ``RUN`` enters sclk through a single flip-flop
+     - crossings check, item ``synchroniser/u_registers.run``
+   * - ``step_word_multicycle``
+     - first round 6
+     - a multicycle path gives the loop step two sclk cycles from hclk to sclk
+     - clock relations check (``make check-clock-relations``), release only
+   * - ``table_unmirrored``
+     - first round 7
+     - the first table of each pair is placed unmirrored, so no pair faces its channel
+     - floorplan target check (``make check-targets``), release only
+
+The fault on the table guard removes both ends. With only the data path's check removed,
+every testbench run still passes in the simulator, because the register port refuses the
+access first.
+
+The six quick faults were caught in sign-off run ``faults_1`` (5.6 minutes at four
+threads, of which 2.7 minutes are the clean testbench). A release run cannot be limited to
+one check, so the two release faults were planted through a copy of the configuration
+without their release flag, in run ``faults_3`` (33 seconds). Both runs used the routed
+release layout.
