@@ -16,9 +16,10 @@ CHECKS        := build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_CORNERS ?= SS FF
 
-.PHONY: checks check-clock-tree check-clock-relations check-scan-shift check-control-known check-cases FORCE
+.PHONY: checks check-clock-tree check-clock-relations check-path-classes check-scan-shift check-control-known \
+	check-cases FORCE
 
-checks: check-clock-tree check-clock-relations check-scan-shift check-control-known
+checks: check-clock-tree check-clock-relations check-path-classes check-scan-shift check-control-known
 
 # RESULTS
 # Shell text that runs command $(3) into log $(1), shows its figures and verdict, and is
@@ -85,6 +86,19 @@ check-clock-relations: $(TIMING_INPUTS) checks/clock_relations.tcl $(SDC_FUNC)
 			$(CHECK_TIMER) checks/clock_relations.tcl); } || failed=1; \
 	done; exit $$failed
 
+# RISK CLASSES
+# Setup at the slow corner and hold at the fast one, each in a session of its own
+RISK_CLASSES    ?= checks/risk_classes.tcl
+PATH_CLASS_RUNS ?= SS:setup FF:hold
+
+check-path-classes: $(TIMING_INPUTS) checks/path_classes.tcl $(RISK_CLASSES) $(SDC_FUNC)
+	@echo "risk classes of $(CHECK_LAYOUT), parasitics $(CHECK_PARASITICS)"
+	@failed=0; for run in $(PATH_CLASS_RUNS); do corner=$${run%:*}; check=$${run#*:}; \
+		{ $(call judge,$(CHECKS)/path_classes/$${check}_$$corner.log,path classes $$check $$corner,\
+			env $(TIMING_ENV) CORNER=$$corner CHECK=$$check SDC=$(SDC_FUNC) CLASSES=$(RISK_CLASSES) \
+			REPORT_DIR=$(CHECKS)/path_classes $(CHECK_TIMER) checks/path_classes.tcl); } || failed=1; \
+	done; exit $$failed
+
 # CELL MODELS
 # The kit models its RVT cells only. The other flavors are run-time copies under their own
 # names, without the primitives, which the RVT files already define.
@@ -149,7 +163,8 @@ check-control-known: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/control_know
 # Each check runs once on its bad input under tests/cases and must fail.
 CASES := $(CHECKS)/cases
 
-check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS)
+check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS) checks/path_classes.tcl \
+	tests/cases/path_classes/renamed_votes.tcl
 	@echo "clock tree against tests/cases/clock_tree/tight_limits.tcl"
 	@{ $(call expect_fail,$(CASES)/clock_tree.log,clock tree tight limits,\
 		env $(TIMING_ENV) CORNER=SS SDC=$(SDC_FUNC) LIMITS=tests/cases/clock_tree/tight_limits.tcl \
@@ -158,6 +173,10 @@ check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS)
 	@{ $(call expect_fail,$(CASES)/clock_relations.log,clock relations multicycle,\
 		env $(TIMING_ENV) CORNER=SS SDC=tests/cases/clock_relations/multicycle.sdc \
 		REPORT_DIR=$(CASES)/clock_relations $(CHECK_TIMER) checks/clock_relations.tcl); }
+	@echo "path classes with tests/cases/path_classes/renamed_votes.tcl"
+	@{ $(call expect_fail,$(CASES)/path_classes.log,path classes renamed votes,\
+		env $(TIMING_ENV) CORNER=SS CHECK=setup SDC=$(SDC_FUNC) CLASSES=tests/cases/path_classes/renamed_votes.tcl \
+		REPORT_DIR=$(CASES)/path_classes $(CHECK_TIMER) checks/path_classes.tcl); }
 	@echo "scan shift of tests/cases/scan_shift/broken_enable.v"
 	$(call scan_shift,tests/cases/scan_shift/broken_enable.v,$(CASES)/scan_shift,scan shift broken enable,expect_fail)
 	@echo "control known with tests/cases/control_known/rec_phase_without_reset.patch"
