@@ -18,6 +18,7 @@ second_signoff            00a7055 sign-off  +47.9   0     +13.3  0        0     
 third_signoff             56b1703 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 fourth_signoff            1da6140 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 release_signoff           4883812 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
+path_classes              4883812 routed    +31.1   0     +12.5  n/r      n/r   3,752 (58.1%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script that was replaced before it landed. The sign-off figures are the sign-off command's, the
@@ -28,3 +29,8 @@ runs/signoff.csv; runs/fourth_signoff.txt holds its summary. The two differ only
 testbench (runs/03_mutants.rst). ``release_signoff`` is ``make signoff`` from a clean clone:
 it rebuilt every stage, passed 29 checks with the record check, ran the own checks and
 their failing cases, and wrote the hand-off views (runs/release_signoff.txt).
+
+``path_classes`` timed the release layout again with the project's own check of the risk
+classes, at SS for setup and at FF for hold, with the router's timer and SPEF
+(record "Risk classes at SS setup and FF hold"). Its setup figure is 15.8 ps below the sign-off's, for the
+reasons traced there.
