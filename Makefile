@@ -35,7 +35,7 @@ export NETLIST    := $(SYNTH)/$(TOP).v
 export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
-.PHONY: all synth floorplan pdn place cts route finish route-trial views picture counts equivalence equivalence-synth \
+.PHONY: all synth floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -98,21 +98,75 @@ route-trial: $(PNR)/4_place.odb
 	$(PNR_RUN) flow/route_trial.tcl > $(PNR)/logs/route_trial.log 2>&1 || { tail -n 40 $(PNR)/logs/route_trial.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and DEF of the final layout, the constraints of both modes, an
-# abstract LEF and a Liberty model for each corner.
-VIEWS := build/views
+# The routed database and its GDS, netlist, SPEF and DEF, the constraints of both modes
+# with every figure written out, an abstract LEF and a Liberty model for each corner.
+VIEWS      := build/views
+VIEWS_WORK := build/views_work
+VIEW_CORNERS := SS FF
 
 views: $(PNR)/6_final.odb
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	sed -e '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEWS)/$(TOP)_view.sdc
-	for corner in SS FF; do \
-		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/$(TOP)_view.sdc \
-			$(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-			|| { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS)/source $(VIEWS_WORK)
+	sed -e '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_WORK)/model.sdc
+	for part in constraints $(VIEW_CORNERS); do \
+		VIEWS_DIR=$(VIEWS) VIEW_PART=$$part VIEW_SDC=$(VIEWS_WORK)/model.sdc \
+			$(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/$$part.log 2>&1 \
+			|| { tail -n 20 $(VIEWS_WORK)/$$part.log; exit 1; }; \
 	done
-	for kind in gds v spef def; do cp $(PNR)/6_final.$$kind $(VIEWS)/$(TOP).$$kind; done
-	cp $(SDC_FUNC) $(VIEWS)/$(TOP)_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
+	for kind in odb gds v spef def; do cp $(PNR)/6_final.$$kind $(VIEWS)/$(TOP).$$kind; done
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/source/
+	$(MAKE) --no-print-directory check-views
+
+# VIEW CHECKS
+# Each SDC is read back at each corner into the netlist. The resets are bounded by a
+# maximum delay instead of an input delay, and in shift cfg_clk only reaches the closed
+# leg of the register clock mux, so these inputs may go without one.
+VIEW_FREE_INPUTS_func  := rst_n cfg_rst_n
+VIEW_FREE_INPUTS_shift := rst_n cfg_rst_n cfg_clk
+
+# Case analysis holds scan_en and scan_mode in func, the record's top 12 bits are tied to
+# 0, and the resets have no hold relation, so the Liberty check leaves those arcs out.
+VIEW_CONSTANT   := scan_en scan_mode rec_data[255:244]
+VIEW_SETUP_ONLY := rst_n cfg_rst_n
+
+view_sdc_check = env NETLIST=$(1) SDC=$(2) CORNER=$(3) $(4) $(PNR_RUN) checks/view_sdc.tcl
+view_lef_check = $(PYTHON) checks/view_lef.py $(1) --cell $(TOP) --netlist $(VIEWS)/$(TOP).v
+view_lib_check = $(PYTHON) checks/view_liberty.py $(1) --cell $(TOP) \
+	--constant $(VIEW_CONSTANT) --setup-only $(VIEW_SETUP_ONLY)
+
+check-views:
+	@failed=0; \
+	$(foreach mode,func shift,for corner in $(VIEW_CORNERS); do \
+		{ $(call judge,$(VIEWS_WORK)/sdc_$(mode)_$$corner.log,view SDC $(mode) $$corner,\
+			$(call view_sdc_check,$(VIEWS)/$(TOP).v,$(VIEWS)/$(TOP)_$(mode).sdc,$$corner,\
+			SPEF=$(VIEWS)/$(TOP).spef FREE_INPUTS='$(VIEW_FREE_INPUTS_$(mode))')); } || failed=1; \
+	done;) \
+	{ $(call judge,$(VIEWS_WORK)/lef.log,view LEF,$(call view_lef_check,$(VIEWS)/$(TOP).lef)); } || failed=1; \
+	for corner in $(VIEW_CORNERS); do \
+		lower=$$(echo $$corner | tr A-Z a-z); \
+		{ $(call judge,$(VIEWS_WORK)/lib_$$corner.log,view Liberty $$corner,\
+			$(call view_lib_check,$(VIEWS)/$(TOP)_$$lower.lib)); } || failed=1; \
+	done; \
+	cmp $(PNR)/6_final.odb $(VIEWS)/$(TOP).odb || failed=1; \
+	exit $$failed
+
+# Each bad case must fail, and for the reasons that its FAIL lines name.
+expect_named = { $(call expect_fail,$(1),$(2),$(3)); } && \
+	for reason in $(4); do \
+		grep '^FAIL' $(1) | grep -q -- "$$reason" || { echo "FAIL $(2): no FAIL line names $$reason"; exit 1; }; \
+	done
+
+check-views-cases:
+	@echo "view SDC with tests/cases/views/open_port.sdc"
+	@$(call expect_named,$(CASES)/views/sdc.log,view SDC open port,\
+		$(call view_sdc_check,$(VIEWS)/$(TOP).v,tests/cases/views/open_port.sdc,SS,\
+		FREE_INPUTS='$(VIEW_FREE_INPUTS_func)'),rec_ready rec_valid)
+	@echo "view LEF tests/cases/views/open_supply.lef"
+	@$(call expect_named,$(CASES)/views/lef.log,view LEF open supply,\
+		$(PYTHON) checks/view_lef.py tests/cases/views/open_supply.lef --cell $(TOP),'VDD has no shape on M8' 'on M7')
+	@echo "view Liberty tests/cases/views/missing_arcs.lib"
+	@$(call expect_named,$(CASES)/views/lib.log,view Liberty missing arcs,\
+		$(PYTHON) checks/view_liberty.py tests/cases/views/missing_arcs.lib --cell $(TOP),\
+		'smp_valid has no hold' 'rec_valid has no clock-to-output')
 
 # The README's layout picture, from the finish stage's full-size picture
 picture: $(PNR)/6_final.odb
@@ -177,7 +231,7 @@ check-slvt-case:
 	! $(PYTHON) checks/slvt_share.py tests/cases/slvt/over_limit.def
 
 checks: check-slvt
-check-cases: check-slvt-case
+check-cases: check-slvt-case check-views-cases
 
 # The whole sign-off, then the project's own checks on the same layout
 signoff: $(PNR)/6_final.odb views
