@@ -168,9 +168,14 @@ check-views-cases:
 		$(PYTHON) checks/view_liberty.py tests/cases/views/missing_arcs.lib --cell $(TOP),\
 		'smp_valid has no hold' 'rec_valid has no clock-to-output')
 
-# The README's layout picture, from the finish stage's full-size picture
+# The README's layout picture: macros and standard cells coloured by unit, without the
+# routing. The router draws no pictures, so OpenROAD's viewer draws the final DEF.
 picture: $(PNR)/6_final.odb
-	convert $(PNR)/reports/6_final.png -resize 640x -colors 64 PNG8:doc/images/layout.png
+	@mkdir -p $(PNR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR)/6_final.def PICTURE_FILE=doc/images/layout.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(PNR)/logs/picture.log; exit 1; }
+	@sed -n '/^[a-z][a-z ]* [0-9]* cells$$/p' $(PNR)/logs/picture.log
 
 # EQUIVALENCE
 # The checker refuses linked paths and inputs in its own folder, so it runs

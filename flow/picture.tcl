@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-set build $::env(FLOW_BUILD)
-set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "4_place"}]
-
 read_lef $TECH_LEF
 foreach flavor {R L SL} {
     read_lef [cell_lef_file $flavor]
@@ -10,18 +7,146 @@ foreach flavor {R L SL} {
 foreach lef $MACRO_LEF_FILES {
     read_lef $lef
 }
-read_def $build/$stage.def
+read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-set image [file normalize $build/reports/[string map {4_place placed} $stage].png]
+# UNITS
+# Unit, highlight group, the group's colour in the viewer, and the register names of
+# the unit, first match wins. The colours were read off a picture of the viewer's groups.
+set units {
+    "input stage"        8  #d88c00 {u_samples.u_input.*}
+    "window"             10 #b6f200 {u_samples.u_window.*}
+    "phase distribution" 12 #f7bac6 {u_samples.u_distribution.*}
+    "clock and reset"    13 #844111 {u_clock.* u_run.* *.u_run_gate.*}
+    "interpolators"      1  #f2f200 {u_samples.*}
+    "phase detector"     6  #800880 {u_records.u_detector.* u_records.u_votes.*}
+    "loop"               4  #f70000 {u_loop.*}
+    "packer"             2  #05fafa {u_records.u_packer.*}
+    "record crossing"    3  #f809f8 {u_records.u_crossing.*}
+    "delay line"         0  #00f100 {u_records.u_delay.*}
+    "output stage"       15 #3dd5c7 {u_records.u_output.*}
+    "register block"     7  #0000f1 {u_registers.* u_table_access.*}
+}
 
-# Display controls work only inside the GUI, which runs the view and closes again.
-# The M8 and M9 mesh would hide the cells, so only the lower layers are drawn.
-gui::show [subst -nocommands {
-    gui::set_display_controls "Layers/*" visible false
-    foreach layer {M1 M2 M3 M4 M5} {
-        gui::set_display_controls "Layers/\$layer" visible true
+proc unit_of_name {name} {
+    foreach {unit group color patterns} $::units {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $unit
+            }
+        }
     }
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
-    save_image -width 800 $image
-}] false
+    return ""
+}
+
+# Synthesis flattened the design, so only registers keep their RTL names. Every other
+# cell takes the unit that most of its loads belong to, else that of its drivers. The
+# clock tree is left out, since it would take the unit of the registers that it clocks.
+set unit {}
+set open {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    }
+    set name [$inst getName]
+    set found [unit_of_name $name]
+    if {$found ne ""} {
+        dict set unit $inst $found
+    } elseif {![string match clkbuf_* $name]} {
+        lappend open $inst
+    }
+}
+
+proc neighbour_units {inst direction} {
+    set counts {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getIoType] ne $direction} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst ne $inst && [dict exists $::unit $other_inst]} {
+                dict incr counts [dict get $::unit $other_inst]
+            }
+        }
+    }
+    return $counts
+}
+
+foreach direction {OUTPUT INPUT} {
+    for {set pass 0} {$pass < 50 && [llength $open]} {incr pass} {
+        set still_open {}
+        set taken {}
+        foreach inst $open {
+            set counts [neighbour_units $inst $direction]
+            if {[dict size $counts]} {
+                dict set taken $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+            } else {
+                lappend still_open $inst
+            }
+        }
+        if {![dict size $taken]} {
+            break
+        }
+        set unit [dict merge $unit $taken]
+        set open $still_open
+    }
+}
+
+# LABELS
+# Each unit is named at the middle of its cells.
+set sums {}
+foreach {name group color patterns} $units {
+    dict set sums $name {0 0 0}
+}
+dict for {inst name} $unit {
+    set box [$inst getBBox]
+    lassign [dict get $sums $name] x y count
+    dict set sums $name [list [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}] \
+        [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}] [expr {$count + 1}]]
+}
+dict for {name sum} $sums {
+    puts [format "%-20s %6d cells" $name [lindex $sum 2]]
+}
+puts [format "%-20s %6d cells" "no unit" [llength $open]]
+
+# PICTURE
+# Routing, supplies, fill and taps are hidden. The view runs past the east edge of the
+# die to leave room for the legend.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set legend_x [expr {$die_width + 3.0}]
+set legend_step [expr {$die_height / 15.0}]
+
+proc draw {} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Misc/*" visible false
+    gui::set_display_controls "Misc/Labels" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    set groups {}
+    foreach {name group color patterns} $::units {
+        dict set groups $name $group
+    }
+    dict for {inst name} $::unit {
+        gui::highlight_inst [$inst getName] [dict get $groups $name]
+    }
+
+    set y [expr {$::die_height - $::legend_step}]
+    foreach {name group color patterns} $::units {
+        add_label -position [list $::legend_x $y] -anchor "left center" -color $color -size 10 "\u2588\u2588"
+        add_label -position [list [expr {$::legend_x + 7.0}] $y] -anchor "left center" -color white -size 10 $name
+        set y [expr {$y - $::legend_step}]
+    }
+    add_label -position [list $::legend_x $y] -anchor "left center" -color white -size 10 "hatched: SRAMs"
+    set y [expr {$y - $::legend_step}]
+    add_label -position [list $::legend_x $y] -anchor "left center" -color white -size 10 "grey: clock tree"
+
+    save_image -area [list -2 -2 [expr {$::die_width + 52.0}] [expr {$::die_height + 2}]] \
+        -width 640 $::env(PICTURE_FILE)
+}
+gui::show draw false
