@@ -98,8 +98,9 @@ route-trial: $(PNR)/4_place.odb
 	$(PNR_RUN) flow/route_trial.tcl > $(PNR)/logs/route_trial.log 2>&1 || { tail -n 40 $(PNR)/logs/route_trial.log; exit 1; }
 
 # HAND-OFF VIEWS
-# The routed database and its GDS, netlist, SPEF and DEF, the constraints of both modes
-# with every figure written out, an abstract LEF and a Liberty model for each corner.
+# The routed database and its GDS, netlist, SPEF and DEF, a copy of the database that
+# OpenROAD reads, the constraints of both modes with every figure written out, an
+# abstract LEF and a Liberty model for each corner.
 VIEWS      := build/views
 VIEWS_WORK := build/views_work
 VIEW_CORNERS := SS FF
@@ -112,6 +113,8 @@ views: $(PNR)/6_final.odb
 			$(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/$$part.log 2>&1 \
 			|| { tail -n 20 $(VIEWS_WORK)/$$part.log; exit 1; }; \
 	done
+	VIEWS_DIR=$(VIEWS) VIEW_PART=database openroad -no_init -no_splash -threads $(THREADS) -exit \
+		flow/views.tcl > $(VIEWS_WORK)/database.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/database.log; exit 1; }
 	for kind in odb gds v spef def; do cp $(PNR)/6_final.$$kind $(VIEWS)/$(TOP).$$kind; done
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/source/
 	$(MAKE) --no-print-directory check-views
@@ -146,6 +149,9 @@ check-views:
 		{ $(call judge,$(VIEWS_WORK)/lib_$$corner.log,view Liberty $$corner,\
 			$(call view_lib_check,$(VIEWS)/$(TOP)_$$lower.lib)); } || failed=1; \
 	done; \
+	{ $(call judge,$(VIEWS_WORK)/database_check.log,view OpenROAD database,\
+		env DATABASE=$(VIEWS)/$(TOP)_openroad.odb DEF=$(VIEWS)/$(TOP).def \
+		openroad -no_init -no_splash -exit checks/view_database.tcl); } || failed=1; \
 	cmp $(PNR)/6_final.odb $(VIEWS)/$(TOP).odb || failed=1; \
 	exit $$failed
 

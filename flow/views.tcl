@@ -6,6 +6,22 @@ set part $::env(VIEW_PART)
 file mkdir $views
 set_thread_count $::env(THREADS)
 
+if {$part eq "database"} {
+    # OPENROAD DATABASE
+    # OpenROAD refuses the flow's database for its newer schema, so a top that works in
+    # OpenROAD gets a database read from the final DEF as well.
+    read_lef $TECH_LEF
+    foreach flavor {R L SL} {
+        read_lef [cell_lef_file $flavor]
+    }
+    foreach lef $MACRO_LEF_FILES {
+        read_lef $lef
+    }
+    read_def $build/6_final.def
+    write_db $views/${DESIGN_NAME}_openroad.odb
+    exit
+}
+
 read_db $build/6_final.odb
 set block [ord::get_db_block]
 set cell [$block getName]
