@@ -120,11 +120,14 @@ views: $(PNR)/6_final.odb
 	$(MAKE) --no-print-directory check-views
 
 # VIEW CHECKS
-# Each SDC is read back at each corner into the netlist. The resets are bounded by a
-# maximum delay instead of an input delay, and in shift cfg_clk only reaches the closed
-# leg of the register clock mux, so these inputs may go without one.
+# Each SDC is read back at each corner into the netlist, and with the SPEF it must give
+# the slack of the layout's own report. The resets are bounded by a maximum delay instead
+# of an input delay, and in shift cfg_clk only reaches the closed leg of the register
+# clock mux, so these inputs may go without one.
 VIEW_FREE_INPUTS_func  := rst_n cfg_rst_n
 VIEW_FREE_INPUTS_shift := rst_n cfg_rst_n cfg_clk
+VIEW_SOURCE_func       := $(SDC_FUNC)
+VIEW_SOURCE_shift      := $(SDC_SHIFT)
 
 # Case analysis holds scan_en and scan_mode in func, the record's top 12 bits are tied to
 # 0, and the resets have no hold relation, so the Liberty check leaves those arcs out.
@@ -141,7 +144,8 @@ check-views:
 	$(foreach mode,func shift,for corner in $(VIEW_CORNERS); do \
 		{ $(call judge,$(VIEWS_WORK)/sdc_$(mode)_$$corner.log,view SDC $(mode) $$corner,\
 			$(call view_sdc_check,$(VIEWS)/$(TOP).v,$(VIEWS)/$(TOP)_$(mode).sdc,$$corner,\
-			SPEF=$(VIEWS)/$(TOP).spef FREE_INPUTS='$(VIEW_FREE_INPUTS_$(mode))')); } || failed=1; \
+			MODE=$(mode) SOURCE=$(VIEW_SOURCE_$(mode)) SPEF=$(VIEWS)/$(TOP).spef \
+			SLACK_REPORT=$(PNR)/reports/6_final_slack.txt FREE_INPUTS='$(VIEW_FREE_INPUTS_$(mode))')); } || failed=1; \
 	done;) \
 	{ $(call judge,$(VIEWS_WORK)/lef.log,view LEF,$(call view_lef_check,$(VIEWS)/$(TOP).lef)); } || failed=1; \
 	for corner in $(VIEW_CORNERS); do \
@@ -165,7 +169,8 @@ check-views-cases:
 	@echo "view SDC with tests/cases/views/open_port.sdc"
 	@$(call expect_named,$(CASES)/views/sdc.log,view SDC open port,\
 		$(call view_sdc_check,$(VIEWS)/$(TOP).v,tests/cases/views/open_port.sdc,SS,\
-		FREE_INPUTS='$(VIEW_FREE_INPUTS_func)'),rec_ready rec_valid)
+		MODE=func SOURCE=$(SDC_FUNC) SPEF=$(VIEWS)/$(TOP).spef SLACK_REPORT=$(PNR)/reports/6_final_slack.txt \
+		FREE_INPUTS='$(VIEW_FREE_INPUTS_func)'),rec_ready rec_valid 'no set_load' "the layout's report")
 	@echo "view LEF tests/cases/views/open_supply.lef"
 	@$(call expect_named,$(CASES)/views/lef.log,view LEF open supply,\
 		$(PYTHON) checks/view_lef.py tests/cases/views/open_supply.lef --cell $(TOP),'VDD has no shape on M8' 'on M7')

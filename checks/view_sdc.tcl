@@ -29,8 +29,29 @@ if {[catch {tee -quiet -variable messages [list read_sdc $sdc]} error]} {
     set messages ""
 }
 foreach line [split $messages \n] {
-    if {[regexp {^\[(WARNING|ERROR)} $line]} {
+    if {[regexp {^(\[(WARNING|ERROR)|Warning|Error)} $line]} {
         fail "$sdc: $line"
+    }
+}
+
+# Every kind of command of the source SDC must be in the written one.
+proc command_kinds {file_name} {
+    set channel [open $file_name]
+    set kinds {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*((create|set)_\w+)} $line -> kind]} {
+            dict set kinds $kind 1
+        }
+    }
+    close $channel
+    return [dict keys $kinds]
+}
+if {[info exists ::env(SOURCE)]} {
+    set written [command_kinds $sdc]
+    foreach kind [command_kinds $::env(SOURCE)] {
+        if {$kind ni $written} {
+            fail "$sdc: no $kind, which $::env(SOURCE) has"
+        }
     }
 }
 
@@ -62,20 +83,43 @@ foreach line [split "$report\n" \n] {
 }
 
 # SLACK
-# With the block's own parasitics the figures can be set beside the layout's reports.
+# With the block's own parasitics the worst slack of each clock must equal the layout's
+# report, rounded as the report gives it.
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
+    set scene $::env(MODE)_[string tolower $corner]
+    set reported {}
+    set channel [open $::env(SLACK_REPORT)]
+    foreach line [lrange [split [read $channel] \n] 1 end] {
+        if {[llength $line] == 4 && [lindex $line 0] eq $scene} {
+            dict set reported [lindex $line 1] [lrange $line 2 3]
+        }
+    }
+    close $channel
+    if {![dict size $reported]} {
+        fail "$::env(SLACK_REPORT) has no line of $scene"
+    }
     foreach clock [all_clocks] {
+        set name [get_name $clock]
         set figures {}
         foreach delay {max min} {
-            set paths [find_timing_paths -path_group [get_name $clock] -path_delay $delay]
+            set paths [find_timing_paths -path_group $name -path_delay $delay]
             lappend figures [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
         }
-        puts "FIGURE $sdc $corner [get_name $clock]: setup [lindex $figures 0] hold [lindex $figures 1]"
+        puts "FIGURE $sdc $corner $name: setup [lindex $figures 0] hold [lindex $figures 1]"
+        if {![dict exists $reported $name]} {
+            fail "$name is not in $::env(SLACK_REPORT) for $scene"
+        } elseif {[dict get $reported $name] ne $figures} {
+            fail "$name: setup and hold $figures, the layout's report $scene gives [dict get $reported $name]"
+        }
+        dict unset reported $name
+    }
+    if {[dict size $reported]} {
+        fail "clocks of $scene missing from $sdc: [dict keys $reported]"
     }
 }
 
 if {$failures} {
     exit 1
 }
-puts "PASS $sdc $corner: read back without a message, nothing unconstrained"
+puts "PASS $sdc $corner: read back without a message, nothing unconstrained[expr {[info exists ::env(SPEF)] ? ", the layout's slack" : ""}]"

@@ -6,6 +6,7 @@ create_generated_clock -name qclk -source [get_ports sclk] -edges {1 2 9} \
     [get_pins u_clock.u_gate_qclk.u_icg/GCLK]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
+# Uncertainty, derates, driving cells and loads are left out.
 
 # MODE
 set_case_analysis 0 [get_ports scan_mode]
