@@ -62,18 +62,21 @@ tee -quiet -variable report {check_setup -verbose -no_input_delay -no_output_del
     -no_clock -unconstrained_endpoints -loops -generated_clocks}
 puts $report
 set warning ""
+set named 0
 set listed {}
 foreach line [split "$report\n" \n] {
     if {[regexp {^\s+(\S+)$} $line -> name] && $warning ne ""} {
+        incr named
         if {!([string match "*input ports missing set_input_delay*" $warning] && $name in $free_inputs)} {
             lappend listed $name
         }
         continue
     }
-    if {$warning ne "" && [llength $listed]} {
+    if {$warning ne "" && ([llength $listed] || !$named)} {
         fail "check_setup: $warning [join [lrange $listed 0 19] { }][expr {[llength $listed] > 20 ? { ...} : {}}]"
     }
     set warning ""
+    set named 0
     set listed {}
     if {[regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]} {
         set warning $line
