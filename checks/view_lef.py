@@ -19,6 +19,8 @@ def parse_macro(text, cell):
     for number, line in enumerate(lines, 1):
         if not line:
             continue
+        if line.count(";") > 1:
+            raise ValueError(f"line {number}: several statements on one line")
         words = line.replace(";", " ; ").split()
         keyword = words[0]
         if macro is None:

@@ -96,20 +96,16 @@ foreach direction {OUTPUT INPUT} {
     }
 }
 
-# LABELS
-# Each unit is named at the middle of its cells.
-set sums {}
+# COUNTS
+set counts {}
 foreach {name group color patterns} $units {
-    dict set sums $name {0 0 0}
+    dict set counts $name 0
 }
 dict for {inst name} $unit {
-    set box [$inst getBBox]
-    lassign [dict get $sums $name] x y count
-    dict set sums $name [list [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}] \
-        [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}] [expr {$count + 1}]]
+    dict incr counts $name
 }
-dict for {name sum} $sums {
-    puts [format "%-20s %6d cells" $name [lindex $sum 2]]
+dict for {name count} $counts {
+    puts [format "%-20s %6d cells" $name $count]
 }
 puts [format "%-20s %6d cells" "no unit" [llength $open]]
 
