@@ -246,7 +246,7 @@ design-files:
 	sys.exit(0 if named == [name for name in listed if name] else 'design.json files differ from rtl/files.f')"
 
 signoff-quick: design-files
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,faults --out build/signoff/quick
 
 # SLVT share of the final layout, and the check on its bad case
 check-slvt: $(PNR)/6_final.odb
@@ -259,8 +259,12 @@ checks: check-slvt
 check-cases: check-slvt-case check-views-cases
 
 # The whole sign-off, then the project's own checks on the same layout
+# A release passes SIGNOFF_ARGS='--release --record', which also runs the slow faults
+# and writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(PNR)/6_final.odb views
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks check-cases
 
 # Every installed program that the flow calls
