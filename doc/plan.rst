@@ -129,17 +129,26 @@ the SRAM path, and a delay of 256 reads the entry one cycle early and adds one r
 Floorplan
 ---------
 
-The macros take 8 x 87.8 + 8 x 280.9 + 351.1 = 3,300 um2. The plan's first estimate was
-7,000 um2 of standard cells, but the first synthesis (TAPS = 4, 20,380 instances) gives
-3,354 um2 after the scan swap. At 54% starting utilization the core is
-(3,354 + 3,300) / 0.54 = 12,320 um2, which at 3:2 is 135.9 by 90.7 um (die 140.2 by
-95.0 um). The outline is fixed from that synthesis.
+The macros take 3,300.5 um2 (eight tables of 87.8, eight banks of 280.9 and the jitter
+table of 351.1 um2). The plan's first estimate was 7,000 um2 of standard cells, but the
+first synthesis (TAPS = 4, 20,380 instances) gave 3,354 um2 after the scan swap. At 54%
+starting utilization the core is (3,354 + 3,300.5) / 0.54 = 12,323 um2. At an aspect of
+1.5 its height is 90.6 um, which we rounded to 42 steps of 2.16 um, or 90.720 um. A step
+is eight rows of 0.27 um and also 45 M4 tracks of 48 nm, so a macro flush with the north
+edge stays on its track. The width is then 12,323 / 90.72 = 135.84 um, which rounds to
+2,516 sites of 0.054 um, or 135.864 um. A margin of 2.16 um on every side gives a die of
+140.184 by 95.040 um, which is 13,323 um2 against the specification's limit of
+13,330 um2.
+
+The outline is now frozen. The flow settings give the die and core as fixed figures
+(``DIE_AREA``, ``CORE_AREA``), so a later netlist changes only the utilization, which the
+floorplan report states as it comes. The current netlist gives 54.0% at the floorplan.
 
 The longest line of macros runs along the south edge: the table row (70.5 um), a gap of
 1.5 um, the jitter table (8.4 um), the delay line with its pin and logic channels
-(46.4 um) and the output strip (4.3 um), 131.1 um in all against 135.9 um of core. So
-the floorplan holds up to about 58% before the macros stop fitting, which bounds how far
-the outline could shrink.
+(46.4 um) and the output strip (4.3 um), 131.1 um in all against 135.9 um of core. The
+delay line's two rows and spine are 70.4 um high against 90.7 um. The floorplan stops
+with an error that names the dimension if either no longer fits the fixed core.
 
 * The input stage sits at the west edge, with ``smp_*``, ``sclk``, ``rst_n`` and
   ``div_sync`` in the middle of that edge. The clock and reset unit sits at the centre.
@@ -153,6 +162,12 @@ the outline could shrink.
   them, and the output registers in a strip along the east edge.
 * ``cfg_*`` pins are on the north edge over the register block and ``scan_*`` on the
   south edge.
+
+Every macro is placed in the floorplan with its M4 signal pins on M4 tracks and with an
+M5 track through the gap between those pins and the ends of its M4 supply bars. Without
+that track the router dropped its vias onto the pins next to the bars and did not
+converge (1,369 markers along two columns of delay banks). The rule moves four banks
+(columns 1 and 2) 16 or 24 nm west of their nominal places.
 
 Power
 -----

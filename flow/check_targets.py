@@ -23,13 +23,14 @@ JITTER_MASTER = "fakeram7_256x32"
 PINS_EAST = {"FN", "S"}
 PINS_WEST = {"N", "FS"}
 SETTINGS = [
-    "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "TABLE_CHANNEL", "MACRO_ROWS_HALO_X",
+    "DIE_AREA", "CORE_AREA", "TABLE_CHANNEL", "MACRO_ROWS_HALO_X",
     "MACRO_ROWS_HALO_Y", "SCAN_CHAINS", "SCAN_DOMAIN_GATES", "SCAN_DOMAIN_PORTS",
     "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "POWER_MESH_LAYERS",
     "PDN_STRAPS", "IO_PLACER_H", "IO_PLACER_V", "MACRO_MASTERS", "SYNC_FIRST_STAGE_PATTERN",
     "TECH_LEF",
 ]
-UTILIZATION_TOLERANCE = 2.0
+OUTLINE_TOLERANCE = 0.001
+OUTLINE_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.1
 CHANNEL_TOLERANCE = 1.0
 FLUSH_TOLERANCE = 0.05
@@ -49,7 +50,7 @@ def read_settings(path):
         raise Failure(f"settings file {path} is missing")
     script = (
         "if {![info exists ::env(PLATFORM_DIR)]} {set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7}\n"
-        f"source {{{path}}}\n"
+        f"if {{[catch {{source {{{path}}}}} message]}} {{puts stderr $message; exit 1}}\n"
         f"foreach name {{{' '.join(SETTINGS)}}} {{\n"
         "    if {[info exists $name]} {puts \"$name\\t[string map {\\n { }} [set $name]]\"}\n"
         "}\n"
@@ -222,8 +223,20 @@ def macros_of(design, settings):
 # CHECKS
 def check_outline(design, settings, sizes, result):
     units = design["units"]
-    x0, y0, x1, y1 = [value / units for value in core_box(design)]
+    core = [value / units for value in core_box(design)]
+    if design["die"] is None:
+        raise Failure("the DEF has no die area")
+    die = [value / units for value in design["die"]]
+    for label, box, name in (("die", die, "DIE_AREA"), ("core", core, "CORE_AREA")):
+        fixed = setting(settings, name, float)
+        result.check("outline", all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(box, fixed)),
+                     f"{label} ({' '.join(f'{value:.3f}' for value in box)}) is the fixed"
+                     f" {name} ({' '.join(f'{value:.3f}' for value in fixed)})")
+    x0, y0, x1, y1 = core
     width, height = x1 - x0, y1 - y0
+    result.check("outline", abs(width / height - OUTLINE_ASPECT) <= ASPECT_TOLERANCE,
+                 f"core {width:.3f} x {height:.3f} um, width over height {width / height:.2f}"
+                 f" against {OUTLINE_ASPECT:.2f}")
     area = 0.0
     for name, (master, place) in design["components"].items():
         if master.startswith("TAPCELL"):
@@ -231,14 +244,7 @@ def check_outline(design, settings, sizes, result):
         if master not in sizes:
             raise Failure(f"no LEF size for {master}")
         area += sizes[master][0] * sizes[master][1]
-    utilization = 100.0 * area / (width * height)
-    target = setting(settings, "CORE_UTILIZATION", float)
-    result.check("outline", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.1f}% against {target:.0f}%")
-    aspect = setting(settings, "CORE_ASPECT_RATIO", float)
-    result.check("outline", abs(width / height - aspect) <= ASPECT_TOLERANCE,
-                 f"core {width:.2f} x {height:.2f} um, width over height {width / height:.2f}"
-                 f" against {aspect:.2f}")
+    result.note("outline", f"utilization {100.0 * area / (width * height):.1f}% of the fixed core")
 
 
 def check_halos(design, settings, sizes, result):
@@ -549,6 +555,10 @@ class Result:
             self.failures.append((group, message))
         if not self.quiet:
             print(f"{'PASS' if condition else 'FAIL'}  {group:8s} {message}")
+
+    def note(self, group, message):
+        if not self.quiet:
+            print(f"NOTE  {group:8s} {message}")
 
 
 def run(groups, settings_path, floorplan_path, placed_path, platform_dir, result):

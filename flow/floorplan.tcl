@@ -70,7 +70,7 @@ proc macro_size {inst} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# CORE SIZE
+# OUTLINE
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -90,15 +90,27 @@ foreach lib [$db getLibs] {
     }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set core_height [expr {round(sqrt($core_area / $CORE_ASPECT_RATIO) / $CORE_HEIGHT_STEP) * $CORE_HEIGHT_STEP}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+lassign $DIE_AREA die_x0 die_y0 die_x1 die_y1
+lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_xc [expr {($core_x0 + $core_x1) / 2.0}]
+set core_yc [expr {($core_y0 + $core_y1) / 2.0}]
+
+# The floorplan would snap a core of part rows or sites, and every macro position
+# below is measured from its edges.
+foreach {size step what} [list $core_width $site_width sites $core_height $row_height rows] {
+    set count [expr {$size / $step}]
+    if {abs($count - round($count)) > 1e-6} {
+        utl::error FLW 4 "The core is [format %.3f $count] $what across, not a whole number."
+    }
+}
 
 # MACRO FIT
 # The south edge holds the longest line of macros: the table row, the jitter table, the
-# delay line and the output strip. The core is not grown to fit them, since it would then
-# miss its utilization.
+# delay line and the output strip.
 lassign [macro_size [dict get $tables 0]] table_width table_height
 lassign [macro_size [dict get $banks 0]] bank_width bank_height
 lassign [macro_size [lindex $jitter_tables 0]] jitter_width jitter_height
@@ -111,38 +123,57 @@ set south_width [expr {$table_row_width + $JITTER_GAP + $jitter_width + $delay_w
 if {$south_width > $core_width} {
     utl::error FLW 2 "The south edge needs [format %.2f $south_width] um (table row\
         [format %.2f $table_row_width], jitter gap $JITTER_GAP, jitter table $jitter_width,\
-        delay line [format %.2f $delay_width], output strip $OUTPUT_STRIP), but the core at\
-        $CORE_UTILIZATION% is [format %.2f $core_width] um wide."
+        delay line [format %.2f $delay_width], output strip $OUTPUT_STRIP), but the core\
+        is [format %.2f $core_width] um wide."
 }
 if {$delay_height > $core_height} {
-    utl::error FLW 3 "The delay line is [format %.2f $delay_height] um high, but the core at\
-        $CORE_UTILIZATION% is [format %.2f $core_height] um high."
+    utl::error FLW 3 "The delay line is [format %.2f $delay_height] um high, but the core\
+        is [format %.2f $core_height] um high."
 }
 
-set core_x0 $CORE_MARGIN
-set core_y0 $CORE_MARGIN
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set core_xc [expr {($core_x0 + $core_x1) / 2.0}]
-set core_yc [expr {($core_y0 + $core_y1) / 2.0}]
-set die_x1 [expr {$core_x1 + $CORE_MARGIN}]
-set die_y1 [expr {$core_y1 + $CORE_MARGIN}]
-
-initialize_floorplan -site $PLACE_SITE \
-    -die_area [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA -core_area $CORE_AREA
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
 
 # MACRO PLACEMENT
 # All three macros have their signal pins on M4, a whole number of track pitches apart,
 # so a macro is on track when its first pin is. place_on_track moves the origin up or
-# down to the nearest such position and rounds x to the manufacturing grid.
-set m4_tracks [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridY]
+# down to the nearest such position.
+set tech [$db getTech]
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set track_origin [lindex $m4_tracks 0]
 set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
 
+# Gap between the right edge of a master's M4 signal pins and the left ends of its M4
+# supply bars, in the master's own frame
+proc m4_pin_gap {master} {
+    set pin_edge 0
+    set bar_edge [$master getWidth]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    set bar_edge [expr {min($bar_edge, [$box xMin])}]
+                } else {
+                    set pin_edge [expr {max($pin_edge, [$box xMax])}]
+                }
+            }
+        }
+    }
+    return [list $pin_edge $bar_edge]
+}
+
+# Where no M5 track passes between a macro's M4 signal pins and the ends of its M4 supply
+# bars, the router drops its vias onto the pins next to the bars and never converges
+# (1,369 markers along two columns of delay banks). Such a macro moves in x by at most
+# half an M5 pitch, so that a track runs through the middle of that gap.
 proc place_on_track {inst x y orientation direction} {
-    global dbu track_origin track_pitch
+    global dbu track_origin track_pitch m5_origin m5_pitch
     set master [$inst getMaster]
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] eq "SIGNAL"} {
@@ -158,8 +189,25 @@ proc place_on_track {inst x y orientation direction} {
     if {$miss != 0} {
         incr y_dbu [expr {$direction > 0 ? $track_pitch - $miss : -$miss}]
     }
+
+    lassign [m4_pin_gap $master] pin_edge bar_edge
+    set x_dbu [expr {round($x * $dbu)}]
+    if {$orientation in {MY R180}} {
+        set gap_x0 [expr {$x_dbu + [$master getWidth] - $bar_edge}]
+    } else {
+        set gap_x0 [expr {$x_dbu + $pin_edge}]
+    }
+    set gap_width [expr {$bar_edge - $pin_edge}]
+    set first_track [expr {$gap_x0 + $m5_pitch - ($gap_x0 - $m5_origin) % $m5_pitch}]
+    if {$first_track >= $gap_x0 + $gap_width} {
+        set miss [expr {($gap_x0 + $gap_width / 2 - $m5_origin) % $m5_pitch}]
+        set shift [expr {$miss <= $m5_pitch / 2 ? -$miss : $m5_pitch - $miss}]
+        incr x_dbu $shift
+        utl::info FLW 7 "[$inst getName] moves [expr {double($shift) / $dbu}] um in x for pin access."
+    }
+
     place_macro -macro_name [$inst getName] -orientation $orientation -exact \
-        -location [list [expr {round($x * $dbu) / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
+        -location [list [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
 }
 
 # Coefficient tables: tables 0-3 run west to east in the north row and 4-7 in the south
@@ -301,8 +349,8 @@ puts $report "cell flavors        [join $flavors { }]"
 puts $report "scan flops          $scan_swapped"
 puts $report "cell area           [format %.1f $cell_area] um2"
 puts $report "macro area          [format %.1f $macro_area] um2"
-puts $report "core                [format {%.3f x %.3f} $core_width $core_height] um"
-puts $report "die                 [format {%.3f x %.3f} $die_x1 $die_y1] um"
+puts $report "core                [format {%.3f x %.3f} $core_width $core_height] um, fixed"
+puts $report "die                 [format {%.3f x %.3f} [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]] um, fixed"
 puts $report "utilization         [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
 puts $report "south edge          [format {%.2f of %.2f} $south_width $core_width] um"
 puts $report "jitter table        [format {%+.2f} [expr {($jitter_x0 + $jitter_x1) / 2.0 - $core_xc}]] um from the centre line"

@@ -57,12 +57,10 @@ set SETUP_CORNER SS
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # FLOORPLAN
-# Utilization counts cells and macros over the core, after the scan swap.
-set CORE_UTILIZATION 54
-set CORE_ASPECT_RATIO 1.5 ;# width over height
-set CORE_MARGIN 2.16
-# Eight rows are also 45 M4 tracks, so a macro flush with the north edge stays on track.
-set CORE_HEIGHT_STEP 2.16
+# The outline is frozen. It came from 54% utilization at aspect 1.5 at the first
+# synthesis, and a later netlist changes only the utilization.
+set DIE_AREA {0 0 140.184 95.040}
+set CORE_AREA {2.16 2.16 138.024 92.880}
 set TABLE_CHANNEL 6.0
 # The jitter table's lowest pins leave through this gap beside the south table row. At
 # 1.08 um the rails in front of the jitter table end under an M5 strap and lose their vias.

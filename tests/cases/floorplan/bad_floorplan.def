@@ -3,7 +3,7 @@
 # expect: scan the chain mixes domains
 # expect: macros u_delay.u_bank_0.u_sram pins on M4 tracks: 0 of 210
 # expect: macros u_jitter_table.u_sram orientation E is legal
-# expect: outline utilization
+# expect: outline die (0.000 0.000 174.420 116.640) is the fixed DIE_AREA
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
