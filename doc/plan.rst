@@ -79,14 +79,16 @@ Clocks
 
 sclk enters at the middle of the west edge and runs as one trunk to the clock and reset
 unit at the centre. There the 2-bit schedule counter, delayed by eight edges, drives the
-registered enables of three root clock gates of one cell type. The sclk gate passes every
-pulse, the hclk gate every second and the qclk gate every fourth, so hclk and qclk are
-sclk pulses, high for 0.5 ns, whose rising edges are sclk edges. The constraints define
-hclk and qclk as generated clocks of sclk on the gate outputs by edges, so every path
-among the three is timed at its real edge relation at both corners. No path among them is
-cut and no multicycle path is needed. The crossings sclk to hclk, hclk to sclk, sclk to
-qclk and qclk to sclk have one sclk period, so each launch register is placed beside its
-capture register.
+registered enables of three root clock gates of one cell type. The gates are fixed side
+by side in the row through the core centre before global placement, so that the enable
+registers and the counter are placed around them and every branch of the tree starts at
+one point. The sclk gate passes every pulse, the hclk gate every second and the qclk
+gate every fourth, so hclk and qclk are sclk pulses, high for 0.5 ns, whose rising edges
+are sclk edges. The constraints define hclk and qclk as generated clocks of sclk on the
+gate outputs by edges, so every path among the three is timed at its real edge relation
+at both corners. No path among them is cut and no multicycle path is needed. The
+crossings sclk to hclk, hclk to sclk, sclk to qclk and qclk to sclk have one sclk
+period, so each launch register is placed beside its capture register.
 
 =============== ========= ========== ========== ==========
 clock           period    insertion  trunk      gate
@@ -168,6 +170,13 @@ M5 track through the gap between those pins and the ends of its M4 supply bars. 
 that track the router dropped its vias onto the pins next to the bars and did not
 converge (1,369 markers along two columns of delay banks). The rule moves four banks
 (columns 1 and 2) 16 or 24 nm west of their nominal places.
+
+Placement fixes the three root gates side by side at the core centre before global
+placement (see Clocks), and gives every input port that reaches logic or a register
+without a buffer a BUFx2 beside its pin before timing repair. The port buffers are
+dont_touch, because repair removes a buffer that it finds idle. From then on the
+macros and root gates stay where they are, and the clock-tree stage builds the tree and
+repairs timing only.
 
 Power
 -----

@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-GROUPS = ["outline", "halos", "pins", "macros", "scan", "layers"]
+GROUPS = ["outline", "halos", "pins", "macros", "roots", "scan", "layers"]
 
 PIN_SIDES = [
     (["smp_*", "sclk", "rst_n", "div_sync"], "west"),
@@ -23,7 +23,7 @@ JITTER_MASTER = "fakeram7_256x32"
 PINS_EAST = {"FN", "S"}
 PINS_WEST = {"N", "FS"}
 SETTINGS = [
-    "DIE_AREA", "CORE_AREA", "TABLE_CHANNEL", "MACRO_ROWS_HALO_X",
+    "DIE_AREA", "CORE_AREA", "ROOT_GATES", "TABLE_CHANNEL", "MACRO_ROWS_HALO_X",
     "MACRO_ROWS_HALO_Y", "SCAN_CHAINS", "SCAN_DOMAIN_GATES", "SCAN_DOMAIN_PORTS",
     "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "POWER_MESH_LAYERS",
     "PDN_STRAPS", "IO_PLACER_H", "IO_PLACER_V", "MACRO_MASTERS", "SYNC_FIRST_STAGE_PATTERN",
@@ -32,6 +32,9 @@ SETTINGS = [
 OUTLINE_TOLERANCE = 0.001
 OUTLINE_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.1
+# The root gates sit side by side in the row through the core centre, their span
+# centred within this many um of it
+ROOT_SPAN = 3.0
 CHANNEL_TOLERANCE = 1.0
 FLUSH_TOLERANCE = 0.05
 CENTRE_TOLERANCE = 0.1
@@ -245,6 +248,35 @@ def check_outline(design, settings, sizes, result):
             raise Failure(f"no LEF size for {master}")
         area += sizes[master][0] * sizes[master][1]
     result.note("outline", f"utilization {100.0 * area / (width * height):.1f}% of the fixed core")
+
+
+def check_root_gates(design, settings, sizes, result):
+    units = design["units"]
+    x0, y0, x1, y1 = core_box(design)
+    names = setting(settings, "ROOT_GATES")
+    names = names if isinstance(names, list) else [names]
+    components = design["components"]
+    missing = [name for name in names if name not in components or components[name][1] is None]
+    result.check("roots", not missing, f"{len(names) - len(missing)} of {len(names)} root gates placed"
+                 + (f", missing {' '.join(missing)}" if missing else ""))
+    places = [components[name][1] for name in names if name not in missing]
+    for name in names:
+        if name not in missing:
+            status = components[name][1][3]
+            result.check("roots", status == "FIXED", f"{name} is {status}, expected FIXED")
+    if not places:
+        return
+    row = row_height(design)
+    boxes = [placed_box(components[name], sizes, units) for name in names if name not in missing]
+    if None in boxes:
+        raise Failure("a root gate has no LEF size")
+    same_row = len({place[1] for place in places}) == 1
+    centre_x, centre_y = (x0 + x1) / 2.0 / units, (y0 + y1) / 2.0 / units
+    off_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0 - centre_x
+    off_y = boxes[0][1] - centre_y
+    result.check("roots", same_row and abs(off_x) <= ROOT_SPAN and -row / units < off_y <= 0,
+                 f"root gates {'in one row' if same_row else 'in several rows'},"
+                 f" {off_x:+.3f} um and {off_y:+.3f} um from the core centre")
 
 
 def check_halos(design, settings, sizes, result):
@@ -591,6 +623,8 @@ def run(groups, settings_path, floorplan_path, placed_path, platform_dir, result
                 check_pins(load(placed_path), result)
             elif group == "macros":
                 check_macros(load(placed_path), settings, lef, result)
+            elif group == "roots":
+                check_root_gates(load(placed_path), settings, sizes, result)
             elif group == "scan":
                 check_scan(load(placed_path), settings, directions, result)
             elif group == "layers":

@@ -38,12 +38,102 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 
+# ROOT GATES
+# The three root gates stand side by side in the row at the core centre and are fixed
+# before global placement, so that the sclk trunk from the west pin is short, every
+# branch starts at one point, and their enables and the schedule counter gather there.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set centre_row NULL
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $centre_y && $centre_y < [$box yMax]
+        && [$box xMin] <= $centre_x && $centre_x < [$box xMax]} {
+        set centre_row $row
+        break
+    }
+}
+if {$centre_row eq "NULL"} {
+    utl::error FLW 43 "No row passes through the core centre."
+}
+set row_box [$centre_row getBBox]
+set row_y [$row_box yMin]
+set row_orientation [$centre_row getOrient]
+set site_width [[$centre_row getSite] getWidth]
+
+set gates {}
+set gates_width 0
+foreach name $ROOT_GATES {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 41 "Root gate $name is missing."
+    }
+    lappend gates $inst
+    incr gates_width [[$inst getMaster] getWidth]
+}
+
+set x [expr {$centre_x - $gates_width / 2}]
+set x [expr {$x - ($x - [$row_box xMin]) % $site_width}]
+set root_gate_places {}
+foreach inst $gates {
+    set width [[$inst getMaster] getWidth]
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {[$other isPlaced] && [$box xMin] < $x + $width && $x < [$box xMax]
+            && [$box yMin] < [$row_box yMax] && $row_y < [$box yMax]} {
+            utl::error FLW 42 "Root gate [$inst getName] would overlap [$other getName]."
+        }
+    }
+    $inst setOrient $row_orientation
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    dict set root_gate_places [$inst getName] [list $x $row_y $row_orientation]
+    incr x $width
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $PLACE_DENSITY
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY
+
+# PORT BUFFERS
+# An input that reaches logic or a register straight from its pin gets a buffer beside
+# the pin, since sign-off wants a buffer at every port that switches. An inverter at the
+# pin does not count as one. Clock ports keep their trees and outputs already leave from
+# a buffer or an inverter.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    lappend port_buffers [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name port_buffer]
+}
+# Repair removes buffers that it finds idle, and it took the one on cfg_rst_n.
+set_dont_touch $port_buffers
 
 # REPAIR
 estimate_parasitics -placement
@@ -71,8 +161,16 @@ if {[catch {check_placement -verbose -report_file_name $reports/4_place_check.tx
 
 fail_on func unconstrained {check_setup -verbose -unconstrained_endpoints}
 
+# Root gates where they were fixed
+dict for {name place} $root_gate_places {
+    set inst [$block findInst $name]
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place || [$inst getPlacementStatus] ne "FIRM"} {
+        lappend failures "root gate: $name is at [$inst getLocation] [$inst getOrient]\
+            ([$inst getPlacementStatus]), not at $place (FIRM)"
+    }
+}
+
 # Macros in the core and clear of each other
-set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

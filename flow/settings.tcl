@@ -116,6 +116,8 @@ set PDN_LAYER_RESISTANCE {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set PLACE_DENSITY 0.62
+set ROOT_GATES {u_clock.u_gate_sclk.u_icg u_clock.u_gate_hclk.u_icg u_clock.u_gate_qclk.u_icg}
+set PORT_BUFFER BUFx2_ASAP7_75t_R
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
@@ -124,9 +126,6 @@ set ROUTING_LAYER_ADJUSTMENT 0.25
 
 # CLOCK TREE
 set HOLD_CORNER FF
-set ROOT_GATES {u_clock.u_gate_sclk.u_icg u_clock.u_gate_hclk.u_icg u_clock.u_gate_qclk.u_icg}
-set ROOT_GATE_PITCH 1.5
-set PORT_BUFFER BUFx2_ASAP7_75t_R
 set CLOCK_WIRE_LAYER M5
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -4,6 +4,9 @@
 # expect: macros u_delay.u_bank_0.u_sram pins on M4 tracks: 0 of 210
 # expect: macros u_jitter_table.u_sram orientation E is legal
 # expect: outline die (0.000 0.000 174.420 116.640) is the fixed DIE_AREA
+# expect: roots 2 of 3 root gates placed
+# expect: roots u_clock.u_gate_sclk.u_icg is PLACED, expected FIXED
+# expect: roots root gates in several rows
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
