@@ -18,6 +18,7 @@ second_signoff            00a7055 sign-off  +47.9   0     +13.3  0        0     
 third_signoff             56b1703 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 fourth_signoff            1da6140 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 release_signoff           4883812 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
+stage_ownership           4625544 routed    +50.4   0     +11.0  0        0     3,760 (58.1%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script that was replaced before it landed. The sign-off figures are the sign-off command's, the
@@ -28,3 +29,9 @@ runs/signoff.csv; runs/fourth_signoff.txt holds its summary. The two differ only
 testbench (runs/03_mutants.rst). ``release_signoff`` is ``make signoff`` from a clean clone:
 it rebuilt every stage, passed 29 checks with the record check, ran the own checks and
 their failing cases, and wrote the hand-off views (runs/release_signoff.txt).
+
+``stage_ownership`` takes the macro pin access, the root gates and the port buffers out of
+the clock-tree stage and fixes the outline in the settings. Only the timing and layout
+groups of the sign-off were run on it, and both passed with setup +60.5 ps and hold
++10.6 ps. The record Stage ownership in the layout flow compares it with the release
+layout.

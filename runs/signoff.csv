@@ -17,16 +17,16 @@ bobwhite_cdr,bench_reset_release_phase1_record_latency_qclk,7
 bobwhite_cdr,bench_reset_release_phase2_record_latency_qclk,7
 bobwhite_cdr,bench_reset_release_phase3_record_latency_qclk,7
 bobwhite_cdr,bench_ui_per_sclk,3.9996
-bobwhite_cdr,cell_area_um2,3751.55
+bobwhite_cdr,cell_area_um2,3760.24
 bobwhite_cdr,core_area_um2,12325.6
 bobwhite_cdr,die_area_um2,13323.1
 bobwhite_cdr,excepted_endpoints,476
 bobwhite_cdr,exceptions,12
-bobwhite_cdr,hold_slack_ns,0.011996
+bobwhite_cdr,hold_slack_ns,0.010633
 bobwhite_cdr,max_delays_ns,1
 bobwhite_cdr,period_ns,1
-bobwhite_cdr,power_mw,66.918
-bobwhite_cdr,setup_slack_ns,0.046897
+bobwhite_cdr,power_mw,66.8967
+bobwhite_cdr,setup_slack_ns,0.060486
 bobwhite_cdr,synth_cells,20287
 bobwhite_cdr,timed_endpoints,25154
-bobwhite_cdr,wire_length_um,177886
+bobwhite_cdr,wire_length_um,172287
