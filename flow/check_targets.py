@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-GROUPS = ["outline", "halos", "pins", "macros", "scan", "layers"]
+GROUPS = ["outline", "halos", "pins", "macros", "roots", "scan", "layers"]
 
 PIN_SIDES = [
     (["smp_*", "sclk", "rst_n", "div_sync"], "west"),
@@ -23,14 +23,18 @@ JITTER_MASTER = "fakeram7_256x32"
 PINS_EAST = {"FN", "S"}
 PINS_WEST = {"N", "FS"}
 SETTINGS = [
-    "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "TABLE_CHANNEL", "MACRO_ROWS_HALO_X",
+    "DIE_AREA", "CORE_AREA", "ROOT_GATES", "TABLE_CHANNEL", "MACRO_ROWS_HALO_X",
     "MACRO_ROWS_HALO_Y", "SCAN_CHAINS", "SCAN_DOMAIN_GATES", "SCAN_DOMAIN_PORTS",
     "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "POWER_MESH_LAYERS",
     "PDN_STRAPS", "IO_PLACER_H", "IO_PLACER_V", "MACRO_MASTERS", "SYNC_FIRST_STAGE_PATTERN",
     "TECH_LEF",
 ]
-UTILIZATION_TOLERANCE = 2.0
+OUTLINE_TOLERANCE = 0.001
+OUTLINE_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.1
+# The root gates sit side by side in the row through the core centre, their span
+# centred within this many um of it
+ROOT_SPAN = 3.0
 CHANNEL_TOLERANCE = 1.0
 FLUSH_TOLERANCE = 0.05
 CENTRE_TOLERANCE = 0.1
@@ -49,7 +53,7 @@ def read_settings(path):
         raise Failure(f"settings file {path} is missing")
     script = (
         "if {![info exists ::env(PLATFORM_DIR)]} {set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7}\n"
-        f"source {{{path}}}\n"
+        f"if {{[catch {{source {{{path}}}}} message]}} {{puts stderr $message; exit 1}}\n"
         f"foreach name {{{' '.join(SETTINGS)}}} {{\n"
         "    if {[info exists $name]} {puts \"$name\\t[string map {\\n { }} [set $name]]\"}\n"
         "}\n"
@@ -222,8 +226,20 @@ def macros_of(design, settings):
 # CHECKS
 def check_outline(design, settings, sizes, result):
     units = design["units"]
-    x0, y0, x1, y1 = [value / units for value in core_box(design)]
+    core = [value / units for value in core_box(design)]
+    if design["die"] is None:
+        raise Failure("the DEF has no die area")
+    die = [value / units for value in design["die"]]
+    for label, box, name in (("die", die, "DIE_AREA"), ("core", core, "CORE_AREA")):
+        fixed = setting(settings, name, float)
+        result.check("outline", all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(box, fixed)),
+                     f"{label} ({' '.join(f'{value:.3f}' for value in box)}) is the fixed"
+                     f" {name} ({' '.join(f'{value:.3f}' for value in fixed)})")
+    x0, y0, x1, y1 = core
     width, height = x1 - x0, y1 - y0
+    result.check("outline", abs(width / height - OUTLINE_ASPECT) <= ASPECT_TOLERANCE,
+                 f"core {width:.3f} x {height:.3f} um, width over height {width / height:.2f}"
+                 f" against {OUTLINE_ASPECT:.2f}")
     area = 0.0
     for name, (master, place) in design["components"].items():
         if master.startswith("TAPCELL"):
@@ -231,14 +247,36 @@ def check_outline(design, settings, sizes, result):
         if master not in sizes:
             raise Failure(f"no LEF size for {master}")
         area += sizes[master][0] * sizes[master][1]
-    utilization = 100.0 * area / (width * height)
-    target = setting(settings, "CORE_UTILIZATION", float)
-    result.check("outline", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.1f}% against {target:.0f}%")
-    aspect = setting(settings, "CORE_ASPECT_RATIO", float)
-    result.check("outline", abs(width / height - aspect) <= ASPECT_TOLERANCE,
-                 f"core {width:.2f} x {height:.2f} um, width over height {width / height:.2f}"
-                 f" against {aspect:.2f}")
+    result.note("outline", f"utilization {100.0 * area / (width * height):.1f}% of the fixed core")
+
+
+def check_root_gates(design, settings, sizes, result):
+    units = design["units"]
+    x0, y0, x1, y1 = core_box(design)
+    names = setting(settings, "ROOT_GATES")
+    names = names if isinstance(names, list) else [names]
+    components = design["components"]
+    missing = [name for name in names if name not in components or components[name][1] is None]
+    result.check("roots", not missing, f"{len(names) - len(missing)} of {len(names)} root gates placed"
+                 + (f", missing {' '.join(missing)}" if missing else ""))
+    places = [components[name][1] for name in names if name not in missing]
+    for name in names:
+        if name not in missing:
+            status = components[name][1][3]
+            result.check("roots", status == "FIXED", f"{name} is {status}, expected FIXED")
+    if not places:
+        return
+    row = row_height(design)
+    boxes = [placed_box(components[name], sizes, units) for name in names if name not in missing]
+    if None in boxes:
+        raise Failure("a root gate has no LEF size")
+    same_row = len({place[1] for place in places}) == 1
+    centre_x, centre_y = (x0 + x1) / 2.0 / units, (y0 + y1) / 2.0 / units
+    off_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0 - centre_x
+    off_y = boxes[0][1] - centre_y
+    result.check("roots", same_row and abs(off_x) <= ROOT_SPAN and -row / units < off_y <= 0,
+                 f"root gates {'in one row' if same_row else 'in several rows'},"
+                 f" {off_x:+.3f} um and {off_y:+.3f} um from the core centre")
 
 
 def check_halos(design, settings, sizes, result):
@@ -550,6 +588,10 @@ class Result:
         if not self.quiet:
             print(f"{'PASS' if condition else 'FAIL'}  {group:8s} {message}")
 
+    def note(self, group, message):
+        if not self.quiet:
+            print(f"NOTE  {group:8s} {message}")
+
 
 def run(groups, settings_path, floorplan_path, placed_path, platform_dir, result):
     try:
@@ -581,6 +623,8 @@ def run(groups, settings_path, floorplan_path, placed_path, platform_dir, result
                 check_pins(load(placed_path), result)
             elif group == "macros":
                 check_macros(load(placed_path), settings, lef, result)
+            elif group == "roots":
+                check_root_gates(load(placed_path), settings, sizes, result)
             elif group == "scan":
                 check_scan(load(placed_path), settings, directions, result)
             elif group == "layers":

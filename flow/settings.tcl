@@ -57,12 +57,10 @@ set SETUP_CORNER SS
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # FLOORPLAN
-# Utilization counts cells and macros over the core, after the scan swap.
-set CORE_UTILIZATION 54
-set CORE_ASPECT_RATIO 1.5 ;# width over height
-set CORE_MARGIN 2.16
-# Eight rows are also 45 M4 tracks, so a macro flush with the north edge stays on track.
-set CORE_HEIGHT_STEP 2.16
+# The outline is frozen. It came from 54% utilization at aspect 1.5 at the first
+# synthesis, and a later netlist changes only the utilization.
+set DIE_AREA {0 0 140.184 95.040}
+set CORE_AREA {2.16 2.16 138.024 92.880}
 set TABLE_CHANNEL 6.0
 # The jitter table's lowest pins leave through this gap beside the south table row. At
 # 1.08 um the rails in front of the jitter table end under an M5 strap and lose their vias.
@@ -118,6 +116,8 @@ set PDN_LAYER_RESISTANCE {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set PLACE_DENSITY 0.62
+set ROOT_GATES {u_clock.u_gate_sclk.u_icg u_clock.u_gate_hclk.u_icg u_clock.u_gate_qclk.u_icg}
+set PORT_BUFFER BUFx2_ASAP7_75t_R
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
@@ -126,9 +126,6 @@ set ROUTING_LAYER_ADJUSTMENT 0.25
 
 # CLOCK TREE
 set HOLD_CORNER FF
-set ROOT_GATES {u_clock.u_gate_sclk.u_icg u_clock.u_gate_hclk.u_icg u_clock.u_gate_qclk.u_icg}
-set ROOT_GATE_PITCH 1.5
-set PORT_BUFFER BUFx2_ASAP7_75t_R
 set CLOCK_WIRE_LAYER M5
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
