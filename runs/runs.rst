@@ -20,9 +20,10 @@ fourth_signoff            1da6140 sign-off  +46.9   0     +12.0  0        0     
 release_signoff           4883812 sign-off  +46.9   0     +12.0  0        0     3,752 (58.1%)
 path_classes              4883812 routed    +31.1   0     +12.5  n/r      n/r   3,752 (58.1%)
 stage_ownership           4625544 routed    +50.4   0     +11.0  0        0     3,760 (58.1%)
+hold_margin_20            (none)  routed    +51.8   0     +20.4  0        0     3,949 (60%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
-n/r: not reported at that stage; (none): a script that was replaced before it landed. The sign-off figures are the sign-off command's, the
+n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
 others the flow's own reports.
 
 ``third_signoff`` failed only ``record``, and ``fourth_signoff`` gave SIGNOFF PASS and wrote
@@ -41,3 +42,7 @@ the clock-tree stage and fixes the outline in the settings. Only the timing and 
 groups of the sign-off were run on it, and both passed with setup +60.5 ps and hold
 +10.6 ps. The record Stage ownership in the layout flow compares it with the release
 layout.
+
+``hold_margin_20`` doubled the hold repair margins on the layout of 4c1bf50. It gained
+9.4 ps of hold at FF for 2,534 more cells, and the margins were kept (record Hold repair
+margin).
