@@ -160,32 +160,34 @@ classes of paths, each named by its start and end registers or ports and its clo
 ============ ================================================= ======== ======== ======== ==============
 class        paths                                             period   setup SS hold FF  limit (setup)
 ============ ================================================= ======== ======== ======== ==============
-sample       sclk in the input stage, window, interpolators    1.0 ns   +43.7    +14.8    logic depth
+sample       sclk in the input stage, window, interpolators    1.0 ns   +55.0    +14.9    logic depth
              and phase detector
-phase        ``loop_step`` from hclk to sclk, the base         1.0 ns   +31.1    +30.2    logic depth
+phase        ``loop_step`` from hclk to sclk, the base         1.0 ns   +50.4    +21.8    logic depth
              recursion, table addresses and tap selects
-votes        vote counts from sclk to hclk                     1.0 ns   +522.8   +45.2    logic depth
-record       packer to record crossing, sclk to qclk           1.0 ns   +544.1   +17.1    logic depth
-delay        qclk in the delay line and to ``rec_*``           4.0 ns   +1,796.4 +17.3    port budget
-register     ``cfg_*`` ports, cfg_clk and its crossings        10 ns    +435.5   +19.3    logic depth
+votes        vote counts from sclk to hclk                     1.0 ns   +526.6   +41.8    logic depth
+record       packer to record crossing, sclk to qclk           1.0 ns   +544.7   +11.0    logic depth
+delay        qclk in the delay line and to ``rec_*``           4.0 ns   +1,787.3 +12.6    port budget
+register     ``cfg_*`` ports, cfg_clk and its crossings        10 ns    +443.1   +19.4    logic depth
 ============ ================================================= ======== ======== ======== ==============
 
-Slack is in ps, from run ``path_classes`` on the release layout (commit 4883812) with the
-router's timer and SPEF. ``make check-path-classes`` lists the five worst paths of each
-class with the stage that limits them, and fails on a class that finds no path. The
-register class's setup figure is a cfg_clk to sclk crossing against its 1,000 ps bound.
-Scan stitches are timed in function mode too but are counted apart, and the worst of
-them (+12.5 ps, in the delay line) is the block's worst hold path.
+Slack is in ps, from ``make check-path-classes`` on the layout of commit 4c1bf50 with the
+router's timer and SPEF (record "Risk classes at SS setup and FF hold"). The check lists
+the five worst paths of each class with the stage that limits them, and fails on a class
+that finds no path. The register class's setup figure is a cfg_clk to sclk crossing
+against its 1,000 ps bound. Scan stitches are timed in function mode too but are counted
+apart (worst +12.4 ps hold at FF).
 
-We take 5% of the period (50 ps at sclk) as the setup slack a class should keep for the
-rework. Sample and phase are below it, both set by logic depth in one sclk cycle: the
-interpolator's products and sum, and the base recursion. The phase class also pays
-27 ps of skew, because its offset registers sit behind the distribution's setup gate.
-The crossings themselves have more than half their cycle left. The sign-off's own timer
-reads the sclk setup 15.8 ps higher on the same layout (+46.9 ps), for reasons traced in
-the run record "Risk classes at SS setup and FF hold". Hold slack stays near the
-repair margin (10 ps after routing) in every class, which is expected and does not scale
-with the period.
+We take 5% of the period (50 ps at sclk) as the setup slack a class should keep. Sample
+and phase are set by logic depth in one sclk cycle, the interpolator's products and sum
+and the base recursion, and both now keep at least 5%. On the release layout they kept
++43.7 and +31.1 ps. With the root gates fixed at the centre before placement, timing
+repair works on the positions that the tree is built from, and the phase class's skew
+fell from 27.4 to 23.7 ps. The crossings
+themselves have more than half their cycle left. The sign-off's own timer reads sclk
+setup about 10 ps higher than ours on these paths, because our timer switches a gate's
+joined inputs together. Hold slack stays near the repair margin (10 ps after routing) in
+every class and does not scale with the period. Doubling the margin cost 10% more cells
+for 9 ps, so it was not kept.
 
 Memories
 --------

@@ -230,5 +230,38 @@ Not checked
   zero.
 * The SRAMs have typical views only, with twice the derate, so the SRAM figures are
   estimates.
-* The figures are those of the release layout. The layout now being reworked must be
-  timed again with ``make check-path-classes``.
+* The tables above are those of the release layout. The reworked layout's figures follow.
+
+Reworked layout
+---------------
+
+The same check ran on the layout of commit 4c1bf50 (run ``stage_ownership``: root gates
+fixed at the centre before placement, port buffers in placement, macros on track from the
+floorplan), built with ``THREADS=8``. Both corners passed and the bad case still failed.
+Worst slack of each class, in ps:
+
+========== ============ ============ ======== ========== =====================================
+class      setup SS     (release)    hold FF  (release)  worst setup path now
+========== ============ ============ ======== ========== =====================================
+sample     +55.0 (5.5%) +43.7        +14.9    +14.8      ``u_interp_0.coefficients[14]`` to
+                                                         ``product[2][13]``
+phase      +50.4 (5.0%) +31.1        +21.8    +30.2      ``slot_offset[2][1]`` to
+                                                         ``edge_base[2]``
+votes      +526.6       +522.8       +41.8    +45.2      ``count_early[3]`` to
+                                                         ``u_loop.early_delay[0]``
+record     +544.7       +544.1       +11.0    +17.1      ``record_ready`` to ``capture_valid``
+delay      +1,787.3     +1,796.4     +12.6    +17.3      ``u_output.record[213]`` to
+                                                         ``rec_data[219]``
+register   +443.1       +435.5       +19.4    +19.3      ``request_status`` to
+                                                         ``response_data[23]``
+========== ============ ============ ======== ========== =====================================
+
+With the root gates fixed at the centre before placement, placement and repair work on
+the positions that the tree is then built from. The phase class's skew fell from 27.4 to
+23.7 ps, the phase class gained 19 ps and the sample class 11 ps. The distribution's
+setup gate was not moved (it stands about 30 um north-west of the sclk root gate in both
+layouts), so the first proposal above is still open and worth a few picoseconds. Both now keep at least 5% of the sclk period in our
+timer, which reads about 10 ps below the sign-off's on these paths, so the proposals
+above were not taken. SLVT stays unused. The hold figures sit at the repair
+margin as before, and doubling that margin was tried and not kept (record "Hold repair
+margin"). The worst scan stitch is +12.4 ps at FF and +610.0 ps at SS.
