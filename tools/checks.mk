@@ -167,6 +167,39 @@ check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS)
 	@sed 's|^rtl/|$(CASES)/control_known/rtl/|' rtl/files.f > $(CASES)/control_known/files.f
 	$(call control_known,$(CASES)/control_known/files.f,$(CASES)/control_known/run.log,control known rec_phase without reset,expect_fail)
 
+# TESTBENCH
+# Every run of tb/runs.txt on the RTL with the SRAM probes. A run passes when its last line
+# is BENCH PASS and no line says BENCH FAIL.
+BENCH       := build/bench
+BENCH_TOP   := bobwhite_cdr_probed_tb
+BENCH_FILES := tb/cdr_model.sv tb/bobwhite_cdr_tb.sv tb/sram_probes.sv
+BENCH_SIM    = $(SIM_CHECK) $(CONTROL_CELL_MODELS) $(SRAM_MODELS) -f $(1) $(BENCH_FILES) --top $(BENCH_TOP)
+
+.PHONY: bench check-bench-cases
+
+bench: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tb/runs.txt
+	@mkdir -p $(BENCH)
+	@failed=0; while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/[^A-Za-z0-9_]/_/g'); \
+		$(call BENCH_SIM,rtl/files.f) $$plusargs > $(BENCH)/$$name.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH)/$$name.log)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $(BENCH)/$$name.log; then echo "pass $$plusargs"; \
+		else echo "FAIL $$plusargs (exit $$status), see $(BENCH)/$$name.log"; failed=1; fi; \
+	done < tb/runs.txt; exit $$failed
+
+# Each line of tests/cases/bench/cases.txt names an RTL patch, the run that must catch it and
+# the start of the failure it must print.
+check-bench-cases: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tests/cases/bench/cases.txt
+	@failed=0; while read -r patch run message; do \
+		case=$(BENCH)/cases/$${patch%.patch}; rm -rf $$case && mkdir -p $$case && cp -r rtl $$case/; \
+		( cd $$case && patch -s -p1 < $(CURDIR)/tests/cases/bench/$$patch ) || { echo "FAIL $$patch does not apply"; failed=1; continue; }; \
+		sed "s|^rtl/|$$case/rtl/|" rtl/files.f > $$case/files.f; \
+		$(call BENCH_SIM,$$case/files.f) +test=$$run > $$case/run.log 2>&1; \
+		if grep -q "^BENCH FAIL at .*: $$message" $$case/run.log && [ "$$(tail -n 1 $$case/run.log)" != "BENCH PASS" ]; \
+		then echo "caught: $$patch in test=$$run"; \
+		else echo "FAIL $$patch: test=$$run did not fail with '$$message', see $$case/run.log"; failed=1; fi; \
+	done < tests/cases/bench/cases.txt; exit $$failed
+
 FORCE:
 
 .DEFAULT_GOAL := $(checks_default_goal)
