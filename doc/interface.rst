@@ -256,6 +256,48 @@ was begun is completed, and no cycle after it is active. Its records are deliver
 through the delay line as usual. The run's status (``RUNNING``) stays 1 until its last
 record has been presented.
 
+SRAM enables
+------------
+
+Every read or write enables a macro and costs its power, whether the data is used or not,
+so the power figure depends on the cycles listed here. In each case no other clock edge of
+the macro enables it. Let m_s be the first and m_e the last active cycle of a run. A table
+access counts as performed when it reaches the data path and is not refused there.
+
+The eight coefficient tables are clocked by sclk.
+
+* For every active cycle m, each of the eight tables is read once, at edge m+3, whether
+  its slot is taken or not.
+* A performed coefficient access enables the addressed table at exactly one edge, at word
+  f, with a write for a write and a read for a read. A refused access enables no table.
+* No table is enabled while the data path is idle, in reset or draining.
+
+The jitter table is clocked by hclk.
+
+* In a run with jitter enabled, the table is read at every hclk edge from m_s to m_e+13.
+  It may also be read at the hclk edges of the run's arming, which begins at most eight
+  sclk edges before m_s, and at the first of these the jitter enable of the previous run
+  may still apply.
+* While the data path is in reset, the table is read at every hclk edge if the last run
+  had jitter enabled. Before the first run this setting is unknown.
+* A performed jitter-table access enables the table at exactly one hclk edge, at word w,
+  with a write for a write and a read for a read.
+
+The delay line consists of eight register files clocked by qclk. An entry is 256 bits in four
+quarters of 64 bits, and banks 0 to 3 hold entries 0 to 127, banks 4 to 7 entries 128 to
+255, with the record's flag in the last quarter (banks 3 and 7). The write entry w is 0
+during the data-path reset and advances by one, modulo 256, at every qclk edge after it.
+
+* At every qclk edge, the flag quarter of entry w is written, also while idle and in
+  reset, so an entry that receives no record is marked empty. The other three quarters
+  are written only when a record enters the line, D+1 qclk edges before its presentation.
+* At every qclk edge, the four banks of entry w-D are read when the held delay D is not 0
+  (entry w-255 when D is 256, which is read one edge early and registered). No bank is
+  read when D is 0.
+* The held delay is the ``RECORD_DELAY`` of the run whose first record entered the line
+  last. It stays after that run ends, so the reads go on while the data path is idle or
+  in reset. Before the first run it is unknown.
+
 Resets
 ------
 
@@ -322,10 +364,19 @@ address  register          bits  reset        function
 ======== ================= ===== ============ =========================================
 
 Bits that a register does not hold read as 0 and are ignored on write. While the data
-path is in reset, ``RUNNING`` reads 0 and ``DP_RESET`` 1. ``RUNNING`` rises within a few
-sclk cycles of ``RUN`` being seen and falls within four cfg_clk cycles of the last record's
-presentation. ``DP_STATUS``
-is read from the data path. Tables and ``DP_STATUS`` have no reset value.
+path is in reset, ``RUNNING`` reads 0 and ``DP_RESET`` 1. ``DP_STATUS`` is read from the
+data path. Tables and ``DP_STATUS`` have no reset value.
+
+A ``STATUS`` read returns the status bits as they stood after the cfg_clk edge before the
+one that accepts the read. ``RUNNING`` rises within a few sclk cycles of ``RUN`` being seen.
+When the run stops, its last record leaves at the qclk edge that ends its presentation,
+where ``rec_valid`` falls. Counting the rising cfg_clk edges after that qclk edge as c1, c2
+and so on, ``RUNNING`` still holds 1 after c1 and holds 0 after c4, so it falls at c2, c3
+or c4. This holds for a stop by a ``CTRL`` write and for a stop by ``cfg_rst_n`` alone. In
+the second case ``RUNNING`` holds its reset value 0 until the fourth cfg_clk edge after
+``cfg_rst_n`` rises (two edges to release the port, two through the synchronizer), and the
+rule applies when c1 is that edge or later. If ``RUN`` is set again before
+the last record leaves, the next run starts when the drain ends and ``RUNNING`` may stay 1.
 
 Rules where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
