@@ -190,7 +190,7 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
 	done
 
-test: tools-check signoff-quick place equivalence early check-targets
+test: tools-check bench check-bench-cases signoff-quick place equivalence early check-targets
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(EQ)

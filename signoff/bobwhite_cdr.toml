@@ -28,6 +28,18 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.4]
 
+# EXTRA BENCH
+# The testbench with pin probes on every SRAM, which check the enables against the
+# specification. It runs the same tests, and it is kept apart from the testbench because
+# that one must stay at the ports for the gate-level runs.
+[[extra_bench]]
+top = "bobwhite_cdr_probed_tb"
+files = ["models/fakeram7_64x28.sv", "models/fakeregfile_128x64.sv", "models/fakeram7_256x32.sv",
+         "tb/cdr_model.sv", "tb/bobwhite_cdr_tb.sv", "tb/sram_probes.sv"]
+plusargs = ["+test=workload", "+test=low_rate", "+test=div_sync", "+test=resets", "+test=delays",
+            "+test=reset_phase", "+test=config_in_reset", "+test=table_after_run", "+test=restart_drain",
+            "+test=invalid_samples", "+test=short_runs", "+test=access_after_reset"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x28"

@@ -20,6 +20,7 @@ module bobwhite_cdr_tb;
   localparam int LOCAL_LIMIT = 3;      // acknowledge limits in cfg_clk cycles
   localparam int CROSSING_LIMIT = 24;
   localparam int DRAIN_MARGIN = 20;    // sclk edges for RUN to cross into the data path
+  localparam int RUNNING_SETTLE = 4;   // cfg_clk edges after cfg_rst_n before RUNNING shows the data path
 
   // CLOCKS AND PORTS
   real sclk_period = 1.0;
@@ -69,6 +70,7 @@ module bobwhite_cdr_tb;
   );
 
   string test_name;
+  event test_done;
   int failures = 0;
   bit started = 0;
 
@@ -146,6 +148,11 @@ module bobwhite_cdr_tb;
   int presented_at [int];
   logic [127:0] observed_samples [int];
   int running_zero_edge = -1;
+  int running_checks = 0;
+  bit running_check_due = 0;
+  int leave_edge = -1;            // the qclk edge at which the last record of the run left
+  real leave_time = 0.0;
+  bit leave_restart = 0;          // RUN was set again before then
 
   bit previous_phase = 0;
   bit phase_running = 0;
@@ -262,6 +269,10 @@ module bobwhite_cdr_tb;
       fail($sformatf("RUNNING read 0 at sclk edge %0d, before the last record at edge %0d", running_zero_edge,
                      last_presentation));
     $display("run %0d: ended after %0d records, last at sclk edge %0d", run_count, run_records, last_presentation);
+    leave_edge = e;
+    leave_time = (real'(e) + 0.5) * sclk_period;
+    leave_restart = run_bit;
+    running_check_due = 1;
     current = null;
     stopping = 0;
   endfunction
@@ -396,6 +407,17 @@ module bobwhite_cdr_tb;
   int access_ack_edge = 0;
   int access_ack_cfg = 0;
 
+  // Every access as made, for the build that checks the SRAM enables against them
+  typedef struct {
+    int raise_edge;
+    int ack_edge;
+    logic [15:0] address;
+    bit write;
+    bit served;                   // expected to reach the data path and be performed
+  } access_entry;
+  access_entry access_log [$];
+  bit access_served = 0;
+
   always @(negedge cfg_clk) begin
     if (cfg_checking) begin
       if (cfg_ack === 1'b1) begin
@@ -436,6 +458,8 @@ module bobwhite_cdr_tb;
     else if (latency > limit)
       fail($sformatf("%s 0x%04h acknowledged after %0d cfg_clk cycles, limit %0d", write ? "write" : "read",
                      address, latency, limit));
+    access_log.push_back('{access_raise_edge, access_ack_edge, address, write, access_served});
+    access_served = 0;
     cfg_req = 0;
     cfg_we = 0;
     cfg_addr = '0;
@@ -504,6 +528,7 @@ module bobwhite_cdr_tb;
         access(1, address, data, LOCAL_LIMIT, value);
         expect_refused = 1;
       end else begin
+        access_served = 1;
         access(1, address, data, CROSSING_LIMIT, value);
         if (address < JITTER_TABLE) begin
           j = (address - COEFFICIENTS) >> 8;
@@ -547,6 +572,7 @@ module bobwhite_cdr_tb;
         expect_refused = 1;
         if (value !== '0) fail($sformatf("refused read of 0x%04h returned 0x%08h", address, value));
       end else begin
+        access_served = !(address == DP_STATUS);
         access(0, address, 0, CROSSING_LIMIT, value);
         if (address >= JITTER_TABLE) begin
           expected = jitter_words[(address - JITTER_TABLE) >> 2];
@@ -615,6 +641,42 @@ module bobwhite_cdr_tb;
     deadline = edge_count + timeout;
     while (current != null && edge_count < deadline) wait_sclk(1);
     if (current != null) fail($sformatf("run still presenting records after %0d sclk cycles", timeout));
+    if (running_check_due) check_running_fall();
+  endtask
+
+  // RUNNING after the last record left at leave_time. A STATUS read returns RUNNING as it stood
+  // after the cfg_clk edge before the one that accepts it, so reads raised after edges c1 and c4
+  // (the first and fourth edges after the record left) sample exactly those edges. RUNNING must
+  // hold 1 after c1 and 0 after c4, unless RUN was set again and the next run follows at once.
+  task automatic check_running_fall();
+    logic [31:0] value;
+    int first;
+    running_check_due = 0;
+    first = $rtoi($floor(leave_time / cfg_period - 0.5)) + 1;
+    if (cfg_rst_n !== 1'b1 || first < cfg_reset_release + RUNNING_SETTLE) begin
+      $display("RUNNING after the run's last record: register port in reset until cfg_clk edge %0d, not checked",
+               cfg_reset_release + RUNNING_SETTLE);
+      return;
+    end
+    if ($realtime >= (first + 1) * cfg_period) begin
+      fail($sformatf("RUNNING check reached the register port after cfg_clk edge %0d", first));
+      return;
+    end
+    while ($realtime < first * cfg_period) @(negedge cfg_clk);
+    read_register(STATUS, value);
+    if (access_ack_cfg - 1 != first)
+      fail($sformatf("STATUS read sampled cfg_clk edge %0d, wanted %0d", access_ack_cfg - 1, first));
+    else if (value[0] !== 1'b1)
+      fail($sformatf("RUNNING was 0 at the first cfg_clk edge after the last record left at sclk edge %0d",
+                     leave_edge));
+    if (leave_restart) return;
+    while ($realtime < (first + 3) * cfg_period) @(negedge cfg_clk);
+    read_register(STATUS, value);
+    if (access_ack_cfg - 1 != first + 3)
+      fail($sformatf("STATUS read sampled cfg_clk edge %0d, wanted %0d", access_ack_cfg - 1, first + 3));
+    else if (value[0] !== 1'b0)
+      fail("RUNNING still 1 at the fourth cfg_clk edge after the last record left");
+    running_checks++;
   endtask
 
   // Poll STATUS until RUNNING falls.
@@ -1231,13 +1293,14 @@ module bobwhite_cdr_tb;
   // RUN is set and, delay sclk cycles after the write, cleared again by cfg_rst_n
   task automatic pulse_run(int delay, output int records);
     int runs;
+    int deadline;
     runs = run_count;
     wait_divider_phase(0);
     write_register(CTRL, 1);
     wait_sclk(delay);
     register_reset_now(3);
-    wait_cfg(3);
-    wait_sclk(48);
+    deadline = edge_count + 200;
+    while (edge_count < deadline && !(run_count > runs && current == null)) wait_sclk(1);
     wait_run_end(200);
     wait_idle();
     records = run_count == runs ? 0 : last_run_records;
@@ -1359,7 +1422,10 @@ module bobwhite_cdr_tb;
       "access_after_reset": test_access_after_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (running_check_due) fail("RUNNING after the last run was not checked");
+    -> test_done;
     wait_sclk(16);
+    $display("%0d stops with RUNNING checked at the first and fourth cfg_clk edges", running_checks);
     $display("FIGURE cycles %0d", edge_count);
     $display("%0d records compared in %0d runs", records_checked, run_count);
     if (records_checked == 0) fail("no record compared");
