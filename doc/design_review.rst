@@ -37,7 +37,9 @@ First round
      - high
      - Each run gate is open while its domain is in reset. The integrator starts from
        ``INT_START``. SRAM clocks are not behind the run gates.
-     - four-state reset simulation, ``test=resets`` (``RUN`` set right after reset)
+     - four-state reset simulation, ``test=resets`` (``RUN`` set right after reset), and in
+       every run the SRAM probes check each macro's enables against the specification's
+       rule (runs/03_mutants.rst)
    * - 3
      - ``cfg_rst_n`` alone mid-traffic flips the configuration-load toggle, so the data
        path reloads cleared registers, or the table guard sees ``RUN`` = 0 and lets a
@@ -148,7 +150,9 @@ Second round
        start waits for it, and configuration writes are refused meanwhile. The delay line
        tracks which entries hold records of the current run.
      - ``test=restart_drain``: restart before the drain, every record once, none stale;
-       ``test=short_runs``: a run at delay 256 after a long run presents no old entry
+       ``test=short_runs``: a run at delay 256 after a long run presents no old entry; after
+       every stop, ``STATUS`` reads show ``RUNNING`` at 1 on the first and 0 on the fourth
+       cfg_clk edge after the last record leaves
    * - 5
      - The east edge has no qclk or qclk phase, and the plan does not say at which sclk
        edge after ``div_sync`` qclk rises, so a neighbour whose divider takes the pulse

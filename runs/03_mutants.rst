@@ -24,7 +24,7 @@ window bit of an edge tap in the older cycle   ``low_rate`` with the edge taps o
                                                reaching into the older cycle
 record crossing valid out of reset inverted    output monitor fails on a record while
                                                no run has begun; ``short_runs``
-a clock gate's test enable stuck at 1         ``short_runs``: delay 256 after a long
+a clock gate's test enable stuck at 1          ``short_runs``: delay 256 after a long
                                                run shows no old entry
 request synchronizer reset value (control)     ``access_after_reset``: table read in the
                                                first register cycle after ``rst_n``
@@ -33,27 +33,179 @@ request synchronizer reset value (control)     ``access_after_reset``: table rea
 Each new check was seen to fail once, on its mutant or on a deliberately wrong
 expectation, and passes on the design. The two runs added take about 0.4 s together.
 
-================= ================== ================== ==================
-figure            ``second_signoff`` ``third_signoff``  ``fourth_signoff``
-================= ================== ================== ==================
-commit            00a7055            56b1703            1da6140
-all               23 of 30 (77%)     28 of 30 (93%)     28 of 30 (93%)
-control           15 of 20 (75%)     16 of 20 (80%)     17 of 20 (85%)
-testbench runs    10                 11                 12
-================= ================== ================== ==================
+================= ================== ================== ================== ==================
+figure            ``second_signoff`` ``third_signoff``  ``fourth_signoff`` ``bench_final``
+================= ================== ================== ================== ==================
+commit            00a7055            56b1703            1da6140            39a0cde
+all               23 of 30 (77%)     28 of 30 (93%)     28 of 30 (93%)     30 of 30 (100%)
+control           15 of 20 (75%)     16 of 20 (80%)     17 of 20 (85%)     17 of 20 (85%)
+testbench runs    10                 11                 12                 12, and the same 12
+                                                                           with SRAM probes
+================= ================== ================== ================== ==================
 
-Five mutants still survive, and none of them changes a port behaviour that the
-specification defines:
+``bench_final`` is ``--only bench,mutants,coverage`` with the probed testbench as an extra
+bench, so its counts include that bench. By the testbench alone, which is what counts at a
+release, the same run catches 28 of 30 (93.3%) and 17 of 20 (85%).
 
-* The jitter table's chip enable and interpolator 4's SRAM enable stuck at 1 only add
-  reads of an idle SRAM, whose data no output uses.
-* ``INT_START`` copied outside the arming state: the copy can differ only when
-  ``cfg_rst_n`` clears the register during the start, and ``cfg_rst_n`` also clears
-  ``RUN``, so the run ends before any step that uses the integrator reaches an active
-  cycle.
-* The loop delay setting copied at every loop edge instead of the first: the value
-  copied is the same constant throughout a run.
-* Interpolator 4's table owner updated on the opposite condition: it differs only
-  between table accesses, and read data is sampled only at the end of one.
+The run's lines:
 
-These were argued from the RTL and the specification, not proved.
+::
+
+    PASS  bench        16 of 16 items passed, 446 s
+    PASS  coverage     3 of 3 items passed, 467 s
+            note: lines: 96.9% by the design's own bench alone, which is what binds at a release
+            note: branches: 95.3% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 568 s
+            pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+            pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Coverage is 96.9% of lines (617 of 637) and 95.3% of branches (262 of 275), against the
+specification's bars of 90% each.
+
+After ``fourth_signoff`` five mutants survived (numbers as in the mutant list):
+
+========== =========================================================================
+mutant     change
+========== =========================================================================
+22 (all)   the jitter table's chip enable stuck at 1 at the macro pin
+28 (all)   interpolator 4's registered SRAM enable stuck at 1
+95         ``state == ARMING`` inverted for the run control's copy of ``INT_START``
+97         ``loop_start`` inverted as the load condition of the loop's delay setting
+102        ``table_mode && table_enable`` inverted as the load condition of
+           interpolator 4's table owner
+========== =========================================================================
+
+SRAM enables
+------------
+
+Mutants 22 and 28 only add reads of an idle SRAM, whose data no output uses, but each read
+costs the macro's power. The specification now states when each SRAM is enabled (SRAM
+enables in the interface specification), and every run checks all 17 macros against it.
+
+The enables cannot be seen at the ports, so they are probed inside the design. The probes
+sit on the pins of each macro model: ``clk``, ``ce_in``, ``we_in`` and ``addr_in`` of the
+coefficient and jitter tables, and ``wclk``, ``wen_in``, ``waddr_in``, ``ren_in`` and
+``raddr_in`` of the eight delay-line banks. They are bound into the models by module name
+in tb/sram_probes.sv, because the models stand as instances of the same modules in the RTL
+and in the flattened netlist that the mutant check simulates, where the RTL's instance
+names are gone. The testbench itself stays at the ports, as the sign-off's bench rules
+require for the gate-level runs. So tb/sram_probes.sv adds a second top,
+``bobwhite_cdr_probed_tb``, which holds the testbench and checks, at the end of each run,
+the probes' record against the runs that the testbench aligned and against its log of
+register accesses. The sign-off runs it as an extra bench with the same 12 runs, so the
+mutant and coverage checks include it and the bench check does not. ``make bench`` runs
+it in the simulator (about 8 s for all 12 runs on four threads).
+
+A record is presented D+1 qclk edges after its write to the delay line. The checker uses
+this figure, which the specification now states and which the RTL was seen to meet in
+every run, to pair writes with presented records.
+
+RUNNING
+-------
+
+The testbench bounded the fall of ``RUNNING`` only loosely before. It is now checked
+through the register port in every run that stops the data path. The port accepts a
+request at the cfg_clk edge after the one at which it is raised, and a ``STATUS`` read
+returns ``RUNNING`` as it stood after the edge before that, so a read can be placed on
+any single cfg_clk edge. After each stop, once the testbench sees the qclk edge at which
+the last record leaves, it reads ``STATUS`` so that one read samples the first cfg_clk edge
+after that qclk edge, which must show 1, and a second read samples the fourth, which must
+show 0. Each read checks that it sampled the edge it was placed on. No internal point is
+probed for ``RUNNING``.
+
+A restart before the drain ends is checked at the first edge only, and a stop by
+``cfg_rst_n`` is checked only where the register port has left reset by then (the
+specification gives both cases). Over the 12 runs, 22 stops were checked at both edges.
+The ``cfg_rst_n`` stop of ``test=resets`` falls within the register port's own reset and
+is reported by the run as not checked.
+
+Seen to fail
+------------
+
+Each new check was seen to fail on a patched RTL, and ``make check-bench-cases`` applies
+each patch to a copy of the RTL and requires the named run to fail with the named message:
+
+=========================== ================ =============================================
+patch (tests/cases/bench)   run              failure
+=========================== ================ =============================================
+jitter_enable_stuck.patch   ``short_runs``   jitter table enabled outside its runs and
+                                             accesses (mutant 22 on all runs)
+table_enable_stuck.patch    ``short_runs``   coefficient table enabled outside every active
+                                             cycle and access (mutant 28, all eight tables)
+running_early.patch         ``short_runs``   ``RUNNING`` 0 at the first cfg_clk edge after
+                                             the last record left (drain ignores the line)
+running_late.patch          ``workload``     ``RUNNING`` still 1 at the fourth cfg_clk edge
+                                             (two more register stages on ``RUNNING``)
+=========================== ================ =============================================
+
+The delay-line and jitter-gate parts were also seen to fail on temporarily wrong edge
+figures in the checker (a coefficient read at m+2, a jitter gate closing at m_e+12 and a
+write D+2 qclk edges before presentation), each in ``test=workload`` and
+``test=short_runs``. Those edits were not kept. The probed bench then catches mutants 22
+and 28 in the sign-off's own mutant runs.
+
+The three other survivors
+-------------------------
+
+No port or register read can show mutants 95, 97 and 102. The reasons below are argued
+from the RTL and the specification, not proved.
+
+* Mutant 95. The run control's copy of ``INT_START`` is taken at every sclk edge outside
+  arming instead of during arming. Configuration writes are refused while ``RUN`` or
+  ``RUNNING`` is 1, so the two copies can differ only when ``cfg_rst_n`` clears the
+  register after arming. The integrator loads the copy at loop edge 0, the first hclk
+  edge at or after m_s+9, so the cleared value is loaded only if the register was cleared
+  at least two sclk edges before that. The same reset clears ``RUN``, which reaches the
+  run control two sclk edges later, and the run then stops at a record boundary no later
+  than m_s+12, so its last active cycle is m_s+11 at the latest. The integrator first
+  enters a step at loop edge 1, no earlier than m_s+11, and that step is applied to the
+  cycle after it, no earlier than m_s+12. So no active cycle, record or ``DP_STATUS``
+  count changes. A simulator experiment that was not kept swept the ``cfg_rst_n`` delay
+  from 0 to 39 sclk cycles after the ``RUN`` write with ``INT_START`` = -30000, and the RTL
+  with the mutant applied gave the same records as the RTL. The argument rests on a margin
+  of about one sclk cycle in the depth of the ``RUN`` synchronizer.
+* Mutant 97. The loop takes its copy of ``LOOP_DELAY`` at every loop edge except edge 0,
+  instead of at edge 0 alone. The run control's value that it copies is loaded during
+  arming and held until the next arming, and the loop clock runs from arming on, so the
+  copy taken at the loop edge before edge 0 already holds the run's value and every later
+  copy equals it. A proof needs the invariant that the run control's value is constant
+  from arming to the next arming, which the sign-off's bounded proof did not reach.
+* Mutant 102. Interpolator 4's owner bit, which gates its table word onto the read-back
+  bus, is loaded at every sclk edge except the access strobe, instead of at the strobe
+  alone. It follows the table select, which is loaded at each new request and held until
+  the next. At the strobe edge the mutant keeps the previous owner, and it takes the new
+  one at the next edge, two edges before the read word is sampled at the third edge after
+  the strobe, so both give the same read data. Between accesses the bus is not sampled.
+
+Not checked
+-----------
+
+* The three-tap build's coefficient macro (``fakeram7_64x21``) has no probe, since the
+  testbench runs with four taps.
+* Reads of the jitter table during a data-path reset are allowed by the checker but not
+  required, because no run resets the data path after a run with jitter.
+* The probed bench does not count at a release, where the testbench alone catches 28 of
+  30 and 17 of 20, as before.
+
+Behaviours found while writing the rule
+---------------------------------------
+
+These are in the RTL and in the specification's SRAM rule as the RTL has them. They were
+left as they are, since the RTL is frozen, and they affect power only.
+
+* The delay line writes the flag quarter of one entry at every qclk edge, also while the
+  data path is idle or in reset, and once a run with a delay other than 0 has begun it
+  reads four banks at every qclk edge until the next run, idle or not.
+* The jitter table is read at every hclk edge of a data-path reset when the last run had
+  jitter enabled.
+* All eight coefficient tables are read in every active cycle, including the tables of
+  slots that the cycle does not take (one or two slots at 8 samples per UI).
+
+One behaviour of the register port was also seen in the experiment above. A ``STATUS``
+read accepted at the third or fourth cfg_clk edge after ``cfg_rst_n`` rises returns
+``DP_RESET`` = 1 and ``RUNNING`` = 0 while the data path runs, because the status
+synchronizer leaves reset with the port and needs two more edges to pass the data path's
+state. The specification says such
+an access is served normally and that ``DP_RESET`` is 1 while the data path is in reset,
+so the two disagree for those two edges. The specification's ``RUNNING`` rule now allows
+for it, and the ``DP_RESET`` part is left open.
