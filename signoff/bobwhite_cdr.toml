@@ -29,9 +29,9 @@ modes = ["func"]
 output_ns = [0.0, 0.4]
 
 # EXTRA BENCH
-# The testbench with pin probes on every SRAM, which check the enables against the
-# specification. It runs the same tests, and it is kept apart from the testbench because
-# that one must stay at the ports for the gate-level runs.
+# The testbench with pin probes on every SRAM, which check the enables against the SRAM
+# rule. It runs the same tests, and it is kept apart from the testbench because that one
+# must stay at the ports for the gate-level runs.
 [[extra_bench]]
 top = "bobwhite_cdr_probed_tb"
 files = ["models/fakeram7_64x28.sv", "models/fakeregfile_128x64.sv", "models/fakeram7_256x32.sv",

@@ -1,9 +1,12 @@
 `timescale 1ns/1ps
 // Testbench top that adds pin probes on every SRAM macro and checks their enables.
 
-// The probes are bound into the macro models, which stand as instances of the same modules in the
-// RTL and in a flattened netlist, so the same probes work on both. The testbench itself stays at
-// the ports, because the sign-off runs it on netlists where no internal name is kept.
+// The enables change no output, so they are probed at the pins of each macro model: clk, ce_in,
+// we_in and addr_in of the coefficient and jitter tables, and wclk, wen_in, waddr_in, ren_in and
+// raddr_in of the delay-line banks. The probes are bound into the models, which stand as instances
+// of the same modules in the RTL and in a flattened netlist, so the same probes work on both. The
+// testbench itself stays at the ports, because the sign-off runs it on netlists where no internal
+// name is kept.
 package sram_pins;
   real sclk_period = 1.0;
   int probes = 0;
@@ -90,8 +93,7 @@ module bobwhite_cdr_probed_tb;
   bobwhite_cdr_tb bench ();
 
   // SRAM RULE
-  // Edge offsets from the specification's rule, in sclk edges
-  localparam int TABLE_READ = 3;          // cycle m reads the coefficient tables at edge m+3
+  localparam int TABLE_READ = 3;          // sclk edges: cycle m reads the coefficient tables at m+3
   localparam int ARMING_MOST = 8;         // the run gate opens at most this many edges before m_s
   localparam int GATE_AFTER = 13;         // and closes this many edges after the last active cycle
   localparam int RESET_SETTLE = 4;        // edges from rst_n to the data-path reset and back
