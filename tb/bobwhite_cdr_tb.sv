@@ -770,6 +770,9 @@ module bobwhite_cdr_tb;
     for (int w = 0; w < 256; w++) begin
       value = $rtoi($floor(peak * $sin(2.0 * 3.14159265358979 * w / 256.0) + 0.5));
       write_register(JITTER_TABLE + 16'(4 * w), {12'(w * 37 + 5), value[19:0]});
+      // A pause of one cfg_clk cycle now and then moves the writes to the other hclk phase,
+      // so that some of them wait for the jitter table's clock
+      if (w % 64 == 63) wait_cfg(1);
     end
   endtask
 
