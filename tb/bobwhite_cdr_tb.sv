@@ -246,6 +246,7 @@ module bobwhite_cdr_tb;
     if (chosen.start_cycle < start_lower || chosen.start_cycle > start_upper)
       fail($sformatf("run started at cycle %0d, allowed %0d to %0d", chosen.start_cycle, start_lower, start_upper));
     current = chosen;
+    run_spans.push_back('{current.start_cycle, -1, -1, current.jitter_enable, current.record_delay});
     current.advance(e);
     // RUN may already have been cleared before the first record came out
     stopping = stopping && !run_bit;
@@ -269,6 +270,7 @@ module bobwhite_cdr_tb;
       fail($sformatf("RUNNING read 0 at sclk edge %0d, before the last record at edge %0d", running_zero_edge,
                      last_presentation));
     $display("run %0d: ended after %0d records, last at sclk edge %0d", run_count, run_records, last_presentation);
+    run_spans[$].last = run_last_cycle;
     leave_edge = e;
     leave_time = (real'(e) + 0.5) * sclk_period;
     leave_restart = run_bit;
@@ -407,7 +409,16 @@ module bobwhite_cdr_tb;
   int access_ack_edge = 0;
   int access_ack_cfg = 0;
 
-  // Every access as made, for the build that checks the SRAM enables against them
+  // Runs as aligned and every access as made, for the build that checks the SRAM enables
+  typedef struct {
+    int start;
+    int last;                     // last active cycle of a stopped run
+    int reset_edge;               // edge at which rst_n ended the run
+    bit jitter;
+    int delay;
+  } run_span;
+  run_span run_spans [$];
+
   typedef struct {
     int raise_edge;
     int ack_edge;
@@ -708,6 +719,7 @@ module bobwhite_cdr_tb;
     if (level_low) begin
       reset_fall_cfg = cfg_edge;
       reset_fall_edge = edge_count;
+      if (current != null) run_spans[$].reset_edge = edge_count;
       current = null;
       stopping = 0;
       last_run_records = -1;

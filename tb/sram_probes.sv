@@ -109,19 +109,9 @@ module bobwhite_cdr_probed_tb;
   } run_span;
 
   run_span runs [$];
-  bit tracking = 0;
   bit presented [int];     // qclk edges with rec_valid
 
   always @(negedge bench.sclk) begin
-    if (bench.current != null && !tracking) begin
-      runs.push_back('{bench.current.start_cycle, -1, -1, bench.current.jitter_enable,
-                       bench.current.record_delay});
-      tracking = 1;
-    end else if (bench.current == null && tracking) begin
-      tracking = 0;
-      if (bench.reset_request) runs[$].reset_edge = bench.reset_fall_edge;
-      else runs[$].last = bench.run_last_cycle;
-    end
     if (bench.edge_count >= 0 && bench.history.edges() > bench.edge_count && bench.history.qclk[bench.edge_count] &&
         bench.rec_valid === 1'b1)
       presented[bench.edge_count] = 1;
@@ -131,6 +121,13 @@ module bobwhite_cdr_probed_tb;
     wait (bench.started);
     sram_pins::sclk_period = bench.sclk_period;
     @(bench.test_done);
+    foreach (bench.run_spans[r])
+      runs.push_back('{bench.run_spans[r].start, bench.run_spans[r].last, bench.run_spans[r].reset_edge,
+                       bench.run_spans[r].jitter, bench.run_spans[r].delay});
+    foreach (runs[r])
+      if (runs[r].last < 0 && runs[r].reset_edge < 0)
+        bench.fail($sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
+                             runs[r].start));
     if (sram_pins::probes != 17) bench.fail($sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
     check_coefficient_tables();
     check_jitter_table();
