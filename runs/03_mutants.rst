@@ -36,7 +36,7 @@ expectation, and passes on the design. The two runs added take about 0.4 s toget
 ================= ================== ================== ================== ==================
 figure            ``second_signoff`` ``third_signoff``  ``fourth_signoff`` ``bench_final``
 ================= ================== ================== ================== ==================
-commit            00a7055            56b1703            1da6140            5f5e1bf
+commit            00a7055            56b1703            1da6140            2076530
 all               23 of 30 (77%)     28 of 30 (93%)     28 of 30 (93%)     30 of 30 (100%)
 control           15 of 20 (75%)     16 of 20 (80%)     17 of 20 (85%)     17 of 20 (85%)
 testbench runs    10                 11                 12                 12, and the same 12
@@ -51,11 +51,11 @@ The run's lines:
 
 ::
 
-    PASS  bench        16 of 16 items passed, 441 s
-    PASS  coverage     3 of 3 items passed, 447 s
+    PASS  bench        16 of 16 items passed, 358 s
+    PASS  coverage     3 of 3 items passed, 442 s
             note: lines: 96.9% by the design's own bench alone, which is what binds at a release
             note: branches: 95.6% by the design's own bench alone, which is what binds at a release
-    PASS  mutants      2 of 2 items passed, 562 s
+    PASS  mutants      2 of 2 items passed, 512 s
             pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
             pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
@@ -64,7 +64,16 @@ specification's bars of 90% each. A first run of the same checks on commit 39a0c
 262 branches: the ``RUNNING`` reads moved the jitter-table writes of ``test=low_rate`` onto
 one hclk phase, so no write waited for the table's clock (table_access.sv line 127). A
 pause of one cfg_clk cycle after every 64 words brought the branch back. The 12 runs take
-2.7 s in the sign-off's build.
+2.5 s in the sign-off's build. Mutants 22 and 28 are caught by the probed bench, first in
+``test=config_in_reset``.
+
+The run on commit 5f5e1bf gave the same counts but showed a fault of the checker itself:
+in the sign-off's build the probed top, which then followed the runs by watching the
+testbench's model handle at every sclk edge, saw two run spans per record (4112 in
+``test=workload``, where the simulator saw one), so the last span stayed open and allowed
+enables after the run. Commit 2076530 has the testbench keep the list of run spans as it
+aligns and ends each run, the check reads that list, and a run left open at the end of a
+test fails. Both builds now see the same runs.
 
 After ``fourth_signoff`` five mutants survived (numbers as in the mutant list):
 
