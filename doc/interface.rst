@@ -396,7 +396,11 @@ Rules where requests meet
 * An access in the first cfg_clk cycle after ``rst_n`` ends is refused, because
   ``DP_RESET`` stays 1 until the data path's release has crossed back (at most 4 cfg_clk
   cycles after ``rst_n`` rises). An access in the first cycle after ``cfg_rst_n`` ends is
-  held until the port leaves reset two cycles later and is then served normally.
+  held until the port leaves reset two cycles later and is then served. The status
+  synchronizer was cleared with the port, so until the fourth cfg_clk edge after
+  ``cfg_rst_n`` rises ``STATUS`` reads ``RUNNING`` = 0 and ``DP_RESET`` = 1 whatever the
+  data path does, and a table access or ``DP_STATUS`` read accepted at the third or
+  fourth edge is refused as during a data-path reset.
 * ``CTRL`` is always writable. Setting ``RUN`` while the previous run still drains
   starts the new run once it has drained. Clearing ``RUN`` while a table access is
   in flight cannot happen, because requests are served one at a time.
