@@ -175,6 +175,51 @@ Second round
      - ``test=invalid_samples``: single invalid cycles during a run, compared with the
        model
 
+Closure
+-------
+
+A reading of the signed-off design at the frozen outline found the cases below. The
+first reads as a fault of the flow's plan, the others as gaps in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The clock-tree stage moved the three root gates towards the centre and four delay
+       banks onto M5 tracks after global placement and repair. The gates still ended 16
+       to 37 um from the centre, with the qclk gate among the delay banks, and sclk lost
+       28 ps of setup between placement and the tree.
+     - medium
+     - The floorplan puts each macro on its M4 and M5 tracks, placement fixes the root
+       gates at the centre before global placement and buffers the ports, and the tree
+       stage stops if a macro or root gate has moved.
+     - floorplan target check (root gates fixed, in one row, at the centre), run
+       ``stage_ownership`` (runs/04_stage_ownership.rst)
+   * - 2
+     - The specification did not say when each SRAM is enabled, so a mutant that reads an
+       idle table every cycle passed every test, and the power figure rested on an
+       unstated activity.
+     - medium
+     - The specification states the enable rule of each SRAM kind, including the delay
+       line's reads while idle.
+     - SRAM probes of the probed testbench in every run, ``make check-bench-cases``
+       (runs/03_mutants.rst)
+   * - 3
+     - ``RUNNING`` falling within four cfg_clk cycles of the last record was bounded only
+       loosely, so a status that fell early or two stages late passed.
+     - low
+     - The specification counts the cfg_clk edges from the qclk edge where ``rec_valid``
+       falls, and after ``cfg_rst_n`` the status reads its reset values until the fourth
+       cfg_clk edge.
+     - ``STATUS`` reads at the first and fourth edge after every stop,
+       ``make check-bench-cases`` (early and late patches)
+
 Planted faults
 --------------
 
