@@ -23,9 +23,9 @@ Notation
 Ports
 -----
 
-=====  ============  ===  =====  ========  ==============================================
+=====  ============= ===  =====  ========  ==============================================
 edge   port          dir  width  clock     function
-=====  ============  ===  =====  ========  ==============================================
+=====  ============= ===  =====  ========  ==============================================
 west   ``sclk``      in   1                sample clock, 1.0 GHz
 west   ``rst_n``     in   1      async     data-path reset, active low
 west   ``div_sync``  in   1      sclk      divider-sync pulse from the chip
@@ -46,7 +46,7 @@ south  ``scan_mode`` in   1      static    test mode
 south  ``scan_en``   in   1      sclk      scan shift enable
 south  ``scan_in``   in   8      sclk      scan chain inputs
 south  ``scan_out``  out  8      sclk      scan chain outputs
-=====  ============  ===  =====  ========  ==============================================
+=====  ============= ===  =====  ========  ==============================================
 
 Sample i of a cycle (0 to 15) is ``smp_data[8i+7:8i]``, and sample 0 is the earliest.
 There is no back-pressure. ``scan_mode`` and ``scan_en`` are 0 in functional operation.
