@@ -1,5 +1,5 @@
 name,figure,value
-bobwhite_cdr,bench_cycles,47395
+bobwhite_cdr,bench_cycles,47465
 bobwhite_cdr,bench_div_sync_after_reset_latency_sclk,20
 bobwhite_cdr,bench_div_sync_phase0_latency_sclk,20
 bobwhite_cdr,bench_div_sync_phase1_latency_sclk,20
@@ -25,7 +25,7 @@ bobwhite_cdr,exceptions,12
 bobwhite_cdr,hold_slack_ns,0.010633
 bobwhite_cdr,max_delays_ns,1
 bobwhite_cdr,period_ns,1
-bobwhite_cdr,power_mw,66.8967
+bobwhite_cdr,power_mw,66.8975
 bobwhite_cdr,setup_slack_ns,0.060486
 bobwhite_cdr,synth_cells,20287
 bobwhite_cdr,timed_endpoints,25154
