@@ -21,6 +21,7 @@ release_signoff           4883812 sign-off  +46.9   0     +12.0  0        0     
 path_classes              4883812 routed    +31.1   0     +12.5  n/r      n/r   3,752 (58.1%)
 stage_ownership           4625544 routed    +50.4   0     +11.0  0        0     3,760 (58.1%)
 hold_margin_20            (none)  routed    +51.8   0     +20.4  0        0     3,949 (60%)
+release_1_0               654b7a7 sign-off  +60.5   0     +10.6  0        0     3,760 (58.2%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -46,3 +47,7 @@ layout.
 ``hold_margin_20`` doubled the hold repair margins on the layout of 4c1bf50. It gained
 9.4 ps of hold at FF for 2,534 more cells, and the margins were kept (record Hold repair
 margin).
+
+``release_1_0`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone: SIGNOFF PASS
+with the release bars, 30 checks and all eight planted faults, and the own checks and
+their failing cases passed (record Release 1.0, runs/release_1_0.txt).
