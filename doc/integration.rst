@@ -9,12 +9,10 @@ Bobwhite-CDR interface specification, and the floorplan, clocking and power grid
 derived in the Bobwhite-CDR plan. These notes add the figures and rules that the top
 needs.
 
-Figures come from two runs. ``fourth_signoff`` (commit 1da6140) is the whole sign-off
-that passed and wrote the run record, with the testbench figures. ``release_signoff`` is
-``make signoff`` from a clean clone of commit 4883812. It rebuilt the layout, passed the
-sign-off including the comparison of 33 figures with the run record, and wrote the
-hand-off views. The layout reports and views quoted here are from ``release_signoff``.
-Each table names its run, so a later run's figures can replace them.
+Figures come from run ``release_1_0``, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone of commit 654b7a7 (record Release 1.0). It rebuilt the layout and the
+hand-off views, passed the whole sign-off with the release bars, and ran the project's
+own checks. Each table names its run, so a later run's figures can replace them.
 
 Abstract
 --------
@@ -22,46 +20,48 @@ Abstract
 ============================ ============================================ ===============
 item                         value                                        run
 ============================ ============================================ ===============
-die                          140.184 x 95.040 um (13,323 um2)             release_signoff
-core                         135.864 x 90.720 um, 2.16 um margin          release_signoff
-instances                    25,004 cells besides taps and fill, 17 SRAMs release_signoff
-signal pins                  493, each 0.024 um wide and 0.084 um deep    release_signoff
-blockage in the LEF          M1 to M9 over the whole outline              release_signoff
-supply pins in the LEF       VDD and VSS straps on M9                     release_signoff
+die                          140.184 x 95.040 um (13,323 um2)             release_1_0
+core                         135.864 x 90.720 um, 2.16 um margin          release_1_0
+instances                    25,093 cells besides taps and fill, 17 SRAMs release_1_0
+signal pins                  493, each 0.024 um wide and 0.084 um deep    release_1_0
+blockage in the LEF          M1 to M7 over the whole outline              release_1_0
+supply pins in the LEF       VDD and VSS straps on M8 and M9              release_1_0
 ============================ ============================================ ===============
 
 Signals are routed on M1 to M7 (clocks from M4 up), and M8 and M9 carry the power mesh.
-The abstract blocks every metal layer over the whole outline, so the top routes nothing
-across the block and reaches each pin from outside the edge on the pin's layer.
+The abstract blocks M1 to M7 over the whole outline, so the top routes no signal across
+the block and reaches each pin from outside the edge on the pin's layer. On M8 and M9 the
+block's mesh straps are its supply pins, which the top's grid joins.
 
 ===== ======================================================= ===== ===== =================
 edge  ports                                                   count layer span (um)
 ===== ======================================================= ===== ===== =================
-west  ``sclk``, ``rst_n``, ``div_sync``, ``smp_valid``,       132   M4    y 27.552 to 64.536
+west  ``sclk``, ``rst_n``, ``div_sync``, ``smp_valid``,       132   M4    y 27.552 to 63.960
       ``smp_data``
 north ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,    85    M5    x 78.528 to 86.616
       ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
-east  ``rec_valid``, ``rec_data``, ``rec_phase``              258   M4    y 31.872 to 71.160
+east  ``rec_valid``, ``rec_data``, ``rec_phase``              258   M4    y 32.160 to 71.064
 south ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``   18    M5    x 122.112 to 123.768
 ===== ======================================================= ===== ===== =================
 
-Pin positions are from the release LEF (``release_signoff``). ``sclk`` sits at
+Pin positions are from the release LEF (``release_1_0``). ``sclk`` sits at
 y = 47.52 um, midway up the west edge, where the block's clock trunk starts.
 
 Power and IR drop
 -----------------
 
 The M8 straps run east to west and the M9 straps north to south, both 2.0 um wide with
-VDD and VSS alternating every 3 um (6 um pitch for each rail). The LEF gives the M9
-straps as supply pins, 22 of VDD (x = 6.36 to 132.36 um) and 23 of VSS
-(x = 3.36 to 135.36 um), each running from y = 2.151 to 92.889 um.
+VDD and VSS alternating every 3 um (6 um pitch for each rail). The LEF gives the M8 and
+M9 straps as supply pins, 15 of each rail on M8, and 22 of VDD (x = 6.36 to 132.36 um)
+and 23 of VSS (x = 3.36 to 135.36 um) on M9, each M9 strap running from y = 2.151 to
+92.889 um.
 
 The IR analysis assumes the chip's bumps on a square 30 um grid of 16 um pads with VDD
 and VSS in a checkerboard. In the block's coordinates the pad centres are at
 x = 15 + 30i and y = 15 + 30j um, with VDD where i + j is even, so the block's origin lies
 15 um west and 15 um south of a VDD bump. Each rail is fed only where one of its M9
 straps crosses an M8 strap of the same net under one of its own pads. That gives 28 feed
-points on VDD and 60 on VSS (``release_signoff``, the power-grid stage's list, which the
+points on VDD and 60 on VSS (``release_1_0``, the power-grid stage's list, which the
 sign-off configuration copies). If the top places the block elsewhere on its bump grid,
 the feed points move and IR drop must be run again. Feeding more M9 straps can only
 lower the drop.
@@ -69,14 +69,13 @@ lower the drop.
 ============================= ======================================== ==============
 figure                        value                                    run
 ============================= ======================================== ==============
-static IR drop, VDD           1.73% (12.1 mV), coefficient table 2     fourth_signoff
-static IR drop, VSS           1.76% (12.3 mV), coefficient table 0     fourth_signoff
+static IR drop, VDD           1.73% (12.1 mV), coefficient table 2     release_1_0
+static IR drop, VSS           1.76% (12.4 mV), coefficient table 0     release_1_0
 specification's limit         3% of the supply on each rail
-power, function mode, SS      66.9 mW                                  fourth_signoff
+power, function mode, SS      66.9 mW                                  release_1_0
 ============================= ======================================== ==============
 
-``release_signoff`` passed the same IR check (2 of 2 items), but its excerpt does not
-record the figures. Power and drop are estimates, because the SRAMs' power is their
+Power and drop are estimates, because the SRAMs' power is their
 Liberty's plus the specification's 2 mW for each coefficient table and 1 mW for each
 other macro.
 
@@ -97,15 +96,15 @@ qclk. cfg_clk is asynchronous to the other three and is not balanced against the
 
 Insertion delay runs from the clock pin to the register clock pins, in ps. The latest
 figure is the project's own clock-tree check and the earliest the flow's clock report,
-both on the release layout.
+both on the layout of ``release_1_0``.
 
 ======== ============ ============== ============ ============== ===============
 clock    SS, latest   SS, earliest   FF, latest   limit, SS      run
 ======== ============ ============== ============ ============== ===============
-sclk     264.5        212.4          147.6        350            release_signoff
-hclk     265.1        217.8          144.5        420            release_signoff
-qclk     263.1        214.0          145.1        420            release_signoff
-cfg_clk  147.7        115.2          84.9         none           release_signoff
+sclk     268.5        215.5          148.1        350            release_1_0
+hclk     268.4        223.2          145.1        420            release_1_0
+qclk     270.1        218.5          147.2        420            release_1_0
+cfg_clk  139.0        114.2          81.2         none           release_1_0
 ======== ============ ============== ============ ============== ===============
 
 The limits are the specification's, and the earliest arrival at FF is not reported.
@@ -114,8 +113,8 @@ registers, so the top balances the digitizer's launch registers and the neighbou
 capture registers to the block's sclk sinks, that is, to the sclk pin plus the insertion
 above. The Liberty models also carry the tree as minimum and maximum clock-tree paths
 against the transition at the pin, for a top-level tree that balances on them. The sclk
-pin loads the top with 11.4 fF at SS and 11.9 fF at FF (Liberty models,
-``release_signoff``).
+pin loads the top with 11.5 fF at SS and 12.0 fF at FF (Liberty models,
+``release_1_0``).
 
 div_sync
 ~~~~~~~~
@@ -196,11 +195,11 @@ against D + 5, and the runs below record the figure.
 ==================== ========================================== ============ ==============
 testbench run        condition                                  latency      run
 ==================== ========================================== ============ ==============
-``test=delays``      D = 0                                      5 qclk       fourth_signoff
-``test=delays``      D = 256                                    261 qclk     fourth_signoff
-``test=reset_phase`` D = 2, ``rst_n`` released at each of the   7 qclk each  fourth_signoff
+``test=delays``      D = 0                                      5 qclk       release_1_0
+``test=delays``      D = 256                                    261 qclk     release_1_0
+``test=reset_phase`` D = 2, ``rst_n`` released at each of the   7 qclk each  release_1_0
                      four divider phases
-``test=div_sync``    D = 0, a pulse at each of the four phases  20 sclk each fourth_signoff
+``test=div_sync``    D = 0, a pulse at each of the four phases  20 sclk each release_1_0
                      and one right after ``rst_n``              (5 qclk)
 ==================== ========================================== ============ ==============
 
@@ -211,11 +210,11 @@ specification, section Loop).
 ==================== ========================================== ============ ==============
 testbench run        condition                                  latency      run
 ==================== ========================================== ============ ==============
-``test=delays``      ``LOOP_DELAY`` = 0                         14 to 15     fourth_signoff
+``test=delays``      ``LOOP_DELAY`` = 0                         14 to 15     release_1_0
                                                                 sclk edges
                                                                 (7 to 7.5
                                                                 hclk)
-``test=delays``      ``LOOP_DELAY`` = 16                        46 to 47     fourth_signoff
+``test=delays``      ``LOOP_DELAY`` = 16                        46 to 47     release_1_0
                                                                 sclk edges
 ==================== ========================================== ============ ==============
 
@@ -268,14 +267,14 @@ The block has eight scan chains, each in one functional clock domain. Chain i ru
 ====== ========== ======= ===============
 chain  domain     length  run
 ====== ========== ======= ===============
-0      sclk       808     release_signoff
-1      sclk       809     release_signoff
-2      sclk       809     release_signoff
-3      register   192     release_signoff
-4      hclk       132     release_signoff
-5      sclk       809     release_signoff
-6      qclk       490     release_signoff
-7      qclk       490     release_signoff
+0      sclk       808     release_1_0
+1      sclk       809     release_1_0
+2      sclk       809     release_1_0
+3      hclk       132     release_1_0
+4      register   192     release_1_0
+5      sclk       809     release_1_0
+6      qclk       490     release_1_0
+7      qclk       490     release_1_0
 ====== ========== ======= ===============
 
 The 4,539 scan flops have a QN output only, so every stage inverts and a chain of odd
@@ -290,48 +289,58 @@ jitter tables can be written and read back through the register port.
   10 ns on sclk with ``scan_mode`` = 1. At-speed capture is not constrained.
 * In function mode ``scan_mode`` and ``scan_en`` must be 0.
 
-The project's own scan checks passed on the release layout (``release_signoff``). They
+The project's own scan checks passed on the release layout (``release_1_0``). They
 check the stitching and shift a pattern through every chain in simulation.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the routed layout.
+``make views`` writes the views into ``build/views`` from the routed layout and reads
+each one back. Sizes are those of ``release_1_0``.
 
-============================ ================================================================
-file                         content
-============================ ================================================================
-``bobwhite_cdr.gds``         merged layout, with the SRAMs as empty cells because the kit has
-                             no layout for them
-``bobwhite_cdr.lef``         abstract, as in the Abstract section
-``bobwhite_cdr_ss.lib``,     timing model of function mode at SS and FF, with ``sclk`` and
-``bobwhite_cdr_ff.lib``      ``cfg_clk`` as its clocks and no power data
-``bobwhite_cdr.v``           routed netlist
-``bobwhite_cdr.spef``        parasitics for both corners, since the kit has one set of
-                             extraction rules
-``bobwhite_cdr.def``         routed DEF
-``bobwhite_cdr_func.sdc``,   the block's constraints of both modes as they stand
-``bobwhite_cdr_shift.sdc``
-``bobwhite_cdr_view.sdc``    the function constraints without the port driver, used to
-                             write the Liberty models
-============================ ================================================================
+================================ ==============================================================
+file                             content
+================================ ==============================================================
+``bobwhite_cdr.gds``             merged layout (45 MB), with the SRAMs as empty cells because
+                                 the kit has no layout for them
+``bobwhite_cdr.lef``             abstract, as in the Abstract section
+``bobwhite_cdr_ss.lib``,         timing model of function mode at SS and FF, each written in a
+``bobwhite_cdr_ff.lib``          session of its own, with ``sclk`` and ``cfg_clk`` as its
+                                 clocks and no power data
+``bobwhite_cdr.v``               routed netlist
+``bobwhite_cdr.spef``            parasitics for both corners, since the kit has one set of
+                                 extraction rules
+``bobwhite_cdr.def``             routed DEF
+``bobwhite_cdr.odb``             the router's final database
+``bobwhite_cdr_openroad.odb``    the same layout for OpenROAD, read from the DEF, because
+                                 OpenROAD cannot read the router's newer database schema
+``bobwhite_cdr_func.sdc``,       the constraints of both modes with every figure in plain
+``bobwhite_cdr_shift.sdc``       numbers (ps and fF), written from the timed layout
+``source/func.sdc``,             the project's constraints as written, which need the
+``source/shift.sdc``             sign-off command's SDC procedures
+================================ ==============================================================
 
-The routed database is ``build/pnr/6_final.odb``, which ``make views`` does not copy.
-
-The SDC files are not resolved to plain numbers. Their port delays name the reference
-register through the sign-off command's SDC procedure ``at_mean_arrival``, so they read
-only where the routed block and that procedure are loaded. The budgets in plain numbers
-are those of the Port budgets table.
+Each written SDC is read back into a fresh session with the views' netlist and the
+corner's Liberty at SS and FF. The read must give no message, leave no endpoint
+unconstrained, keep every kind of command of its source, and give, with the SPEF, the
+slack of the finish stage's report. The written SDCs name a leaf register pin as the
+reference of each port delay, chosen with both corners loaded. ``rst_n`` and
+``cfg_rst_n`` have no input delay in either mode and ``cfg_clk`` none in shift, because
+the source constraints bound them by ``set_max_delay`` alone. The LEF check requires the
+signal pins of the netlist, M8 and M9 supply shapes of both rails and a blockage over the
+whole block on M1 to M7. The Liberty check requires setup and hold arcs on every input
+and a clock-to-output arc on every output, except ``scan_en`` and ``scan_mode``, which
+case analysis holds, and ``rec_data[255:244]``, which are tied low.
 
 The layout behind these views has the following slack.
 
 =============================== =============== ==============================
 figure                          value           run
 =============================== =============== ==============================
-setup slack, function, SS       +46.9 ps        fourth_signoff, release_signoff
-hold slack, function, FF        +12.0 ps        fourth_signoff, release_signoff
-setup slack, shift, SS          +971.7 ps       fourth_signoff
-hold slack, shift, FF           +12.0 ps        fourth_signoff
+setup slack, function, SS       +60.5 ps        release_1_0
+hold slack, function, FF        +10.6 ps        release_1_0
+setup slack, shift, SS          +954.7 ps       release_1_0
+hold slack, shift, FF           +10.6 ps        release_1_0
 =============================== =============== ==============================
 
 What the views leave out or estimate
@@ -341,14 +350,14 @@ What the views leave out or estimate
   derate (10% instead of 5%), and the Liberty models of the block inherit that.
 * The SRAMs' power is abstract, so the power and IR figures are estimates.
 * The model writer leaves out path exceptions with ``-through`` or ``-to``, and it warned
-  of this at both corners in ``release_signoff``. In the function constraints these are
+  of this at both corners in ``release_1_0``. In the function constraints these are
   the four that bound the crossings between cfg_clk and the data clocks. The models may
   therefore be tighter than the block where such a path reaches a port. This was not
   checked.
 * In the Liberty models the record outputs are launched by ``sclk``, because qclk is
   made inside the block. The top must give them the qclk relation, for example a start
-  multicycle path of 4 for setup and 3 for hold on ``rec_*``, or time the block from its
-  netlist, SPEF and constraints.
+  multicycle path of 4 for setup and 3 for hold on ``rec_*`` (not tried in a timing
+  run here), or time the block from its netlist, SPEF and constraints.
 * Shift mode has no Liberty model. It is timed from the netlist, SPEF and shift
   constraints.
 * The kit has no LVS deck. The sign-off traced the GDS metal to the cells' pins and took
