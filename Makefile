@@ -246,7 +246,7 @@ design-files:
 	sys.exit(0 if named == [name for name in listed if name] else 'design.json files differ from rtl/files.f')"
 
 signoff-quick: design-files
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,faults --out build/signoff/quick
 
 # SLVT share of the final layout, and the check on its bad case
 check-slvt: $(PNR)/6_final.odb
@@ -259,9 +259,8 @@ checks: check-slvt
 check-cases: check-slvt-case check-views-cases
 
 # The whole sign-off, then the project's own checks on the same layout
-# A release passes SIGNOFF_ARGS='--release --record', which also plants the faults that
-# need a layout and writes runs/signoff.csv. The faults stay out of CI's quick run,
-# which the probed testbench already takes to about 20 minutes.
+# A release passes SIGNOFF_ARGS=--release, which also plants the faults that need a
+# layout. The record is written in a run of its own (SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS ?=
 
 signoff: $(PNR)/6_final.odb views
