@@ -72,9 +72,9 @@ total                               20,515    flat synthesis: 20,287 cells + 17 
 The interpolators come to half of the customer's estimate. Each interpolator forms one
 sample a cycle from four 8 by 7 bit products, their sum, rounding and a decision, which
 synthesis maps to about 1,340 cells, 210 of them registers. The planned size
-is therefore about 20,300 cells at synthesis and 25,000 instances placed, after the
-scan swap, taps, port buffers and the repair and clock-tree buffers (25,004 in the
-release layout of commit 4883812). Nothing was added or cut to move the count. The
+is therefore about 20,300 cells at synthesis and 25,000 cells placed, with the port
+buffers and the repair and clock-tree buffers but without taps and fill (25,093 in run
+``release_1_0``). Nothing was added or cut to move the count. The
 locked ceiling of 41,000 cells is twice the first synthesis.
 
 Pipeline and latencies
