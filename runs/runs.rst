@@ -22,6 +22,7 @@ path_classes              4883812 routed    +31.1   0     +12.5  n/r      n/r   
 stage_ownership           4625544 routed    +50.4   0     +11.0  0        0     3,760 (58.1%)
 hold_margin_20            (none)  routed    +51.8   0     +20.4  0        0     3,949 (60%)
 release_1_0               654b7a7 sign-off  +60.5   0     +10.6  0        0     3,760 (58.2%)
+record_1_0                4f46f3d sign-off  +60.5   0     +10.6  0        0     3,760 (58.2%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -51,3 +52,7 @@ margin).
 ``release_1_0`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone: SIGNOFF PASS
 with the release bars, 30 checks and all eight planted faults, and the own checks and
 their failing cases passed (record Release 1.0, runs/release_1_0.txt).
+
+``record_1_0`` is the whole sign-off with ``--record`` on the same build, after
+``release_1_0``: SIGNOFF PASS (29 checks, the six quick faults), and the 31 figures it wrote
+left runs/signoff.csv unchanged.
