@@ -246,7 +246,7 @@ design-files:
 	sys.exit(0 if named == [name for name in listed if name] else 'design.json files differ from rtl/files.f')"
 
 signoff-quick: design-files
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,faults --out build/signoff/quick
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 # SLVT share of the final layout, and the check on its bad case
 check-slvt: $(PNR)/6_final.odb
@@ -260,7 +260,9 @@ check-cases: check-slvt-case check-views-cases
 
 # The whole sign-off, then the project's own checks on the same layout
 # A release passes SIGNOFF_ARGS=--release, which also plants the faults that need a
-# layout. The record is written in a run of its own (SIGNOFF_ARGS=--record).
+# layout. The record is written in a run of its own (SIGNOFF_ARGS=--record). The faults
+# stay out of CI's quick run, because two of them are judged by the crossings check,
+# which needs a layout on the clean copy too.
 SIGNOFF_ARGS ?=
 
 signoff: $(PNR)/6_final.odb views
