@@ -56,3 +56,12 @@ their failing cases passed (record Release 1.0, runs/release_1_0.txt).
 ``record_1_0`` is the whole sign-off with ``--record`` on the same build, after
 ``release_1_0``: SIGNOFF PASS (29 checks, the six quick faults), and the 31 figures it wrote
 left runs/signoff.csv unchanged.
+
+``ci_faults`` ran CI's test command from a clean clone of 0eca41e with the planted faults
+added to the quick sign-off. It failed in 6 min 47 s on two faults only::
+
+    ERROR faults       4 of 6 items passed, 140 s
+            error reset_synchronizer_bypass: crossings does not run without the fault either
+
+The crossings check needs a layout in the clean copy, and the quick run comes before any
+layout stage, so the faults stay in ``make signoff`` and out of CI.
