@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check eco1-source signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -230,6 +230,36 @@ equivalence-synth: $(NETLIST)
 		> $(EQ)/reference.log 2>&1 || { tail -n 40 $(EQ)/reference.log; exit 1; }
 	cp $(NETLIST) $(EQ)/in/synth.v
 	$(call run_equivalence,synth.v)
+
+# ECO 1
+# The release 1.0 sources stay as they are. The patches of eco/ are applied to copies in
+# the build folder, which hold the RTL and the testbench of release 1.1.
+ECO1       := build/eco1
+ECO1_SRC   := $(ECO1)/src
+ECO1_LIST  := $(ECO1_SRC)/files.f
+ECO1_TB    := $(ECO1_SRC)/tb
+
+# Takes the folder and its patch
+define apply_patch
+	rm -rf $(ECO1_SRC)/$(1) && mkdir -p $(ECO1_SRC) && cp -r $(1) $(ECO1_SRC)/
+	cd $(ECO1_SRC) && patch -s -p1 < $(CURDIR)/$(2)
+endef
+
+$(ECO1_SRC)/rtl.sha: FORCE
+	$(call stamp,eco/rtl.patch rtl/files.f $(RTL_FILES),)
+
+$(ECO1_SRC)/tb.sha: FORCE
+	$(call stamp,eco/tb.patch $(wildcard tb/*),)
+
+$(ECO1_LIST): $(ECO1_SRC)/rtl.sha
+	$(call apply_patch,rtl,eco/rtl.patch)
+	sed 's|^rtl/|$(ECO1_SRC)/rtl/|' rtl/files.f > $@
+
+$(ECO1_TB)/runs.txt: $(ECO1_SRC)/tb.sha
+	$(call apply_patch,tb,eco/tb.patch)
+	touch $@
+
+eco1-source: $(ECO1_LIST) $(ECO1_TB)/runs.txt
 
 # SIGN-OFF
 early: $(PNR)/4_place.odb

@@ -277,11 +277,12 @@ The jitter table is clocked by hclk.
 * In a run with jitter enabled, the table is read at every hclk edge from m_s to m_e+13.
   It may also be read at the hclk edges of the run's arming, which begins at most eight
   sclk edges before m_s, and at the first of these the jitter enable of the previous run
-  may still apply.
-* While the data path is in reset, the table is read at every hclk edge if the last run
-  had jitter enabled. Before the first run this setting is unknown.
+  may still apply. The first read of a run is therefore at an arming edge or at m_s, and
+  the last at m_e+13.
 * A performed jitter-table access enables the table at exactly one hclk edge, at word w,
   with a write for a write and a read for a read.
+* Apart from performed accesses, the table is not enabled at any hclk edge while the
+  data path is idle or in reset, whatever the jitter enable of the last run.
 
 The delay line consists of eight register files clocked by qclk. An entry is 256 bits in four
 quarters of 64 bits, and banks 0 to 3 hold entries 0 to 127, banks 4 to 7 entries 128 to
@@ -291,12 +292,27 @@ during the data-path reset and advances by one, modulo 256, at every qclk edge a
 * At every qclk edge, the flag quarter of entry w is written, also while idle and in
   reset, so an entry that receives no record is marked empty. The other three quarters
   are written only when a record enters the line, D+1 qclk edges before its presentation.
-* At every qclk edge, the four banks of entry w-D are read when the held delay D is not 0
-  (entry w-255 when D is 256, which is read one edge early and registered). No bank is
-  read when D is 0.
+* The four banks of entry w-D are read at qclk edge t when the held delay D is not 0,
+  the data path is not in reset at t, and a record entered the line at one of the edges
+  t-D-2 to t-1 (entry w-255 when D is 256, which is read one edge early and registered).
+  In a run whose first record enters at edge e_f and last at e_l, the first read is at
+  e_f+1 and the last at e_l+D+2. No bank is read when D is 0.
 * The held delay is the ``RECORD_DELAY`` of the run whose first record entered the line
-  last. It stays after that run ends, so the reads go on while the data path is idle or
-  in reset. Before the first run it is unknown.
+  last.
+
+Between reads a bank holds the last word it read. At the end of a run that is an entry
+written after the run's last record entered, which holds no record, and after a reset
+the output ignores the held word until the next run's first record has been presented.
+
+From the first qclk or hclk edge of the data-path reset until the arming of the first
+run, every macro enable is known. Each is inactive, apart from the flag-quarter write of
+banks 3 and 7, which follows the write entry, and the one enable of each performed table
+access. Accesses during the reset itself are refused.
+
+Release 1.0 read the four delay-line banks of entry w-D at every qclk edge once any run
+with D > 0 had started, also while idle and in reset, and read the jitter table at every
+hclk edge in reset if the last run had jitter enabled, so these enables were unknown
+before the first run.
 
 Resets
 ------
