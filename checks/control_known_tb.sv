@@ -9,6 +9,8 @@ module control_known_tb;
   localparam int  MIN_RECORDS = 16;
   localparam int  ACK_LIMIT = 100;     // cfg_clk cycles
   localparam int  SHOWN_UNKNOWNS = 8;
+  localparam int  MIN_IDLE_NS = 500;   // data path idle before RUN, SRAM enable check
+  localparam int  MACROS = 17;
 
   localparam logic [15:0] CTRL = 16'h0000;
   localparam logic [15:0] STATUS = 16'h0004;
@@ -126,6 +128,140 @@ module control_known_tb;
     end
   end
 
+  // SRAM ENABLES
+  // Checked with +sram_enables only. The watch starts after the first sclk edge that sees
+  // the data-path reset. The coefficient table enables are registers that take their reset
+  // at that edge, so it is left out. Every hclk and qclk edge after it is checked.
+  bit               check_enables;
+  bit               reset_seen;
+  realtime          reset_edge;
+  realtime          reset_release;
+  realtime          run_start;
+  wire [MACROS-1:0] clock_a;
+  wire [MACROS-1:0] clock_b;
+  wire [MACROS-1:0] enable_a;             // ce_in or wen_in
+  wire [MACROS-1:0] enable_b;             // we_in or ren_in
+  string            macro_name[MACROS];
+  string            pin_a[MACROS];
+  string            pin_b[MACROS];
+  int               pin_edges[MACROS][2];
+  int               pin_unknowns[MACROS][2];
+  realtime          pin_first[MACROS][2];
+  int               enable_unknowns;
+  int               enable_edges;
+  bit               enable_failed;
+
+  initial check_enables = $test$plusargs("sram_enables");
+
+  always @(posedge dut.sclk_root) begin
+    if (!reset_seen && dut.sclk_root === 1'b1 && dut.s_rst === 1'b1) begin
+      reset_seen = 1;
+      reset_edge = $realtime;
+    end
+  end
+
+  always @(negedge dut.s_rst) begin
+    if (reset_seen) reset_release = $realtime;
+  end
+
+  `define SRAM_PINS(index, path, first_clock, first, second_clock, second) \
+    assign clock_a[index] = dut.path.first_clock; \
+    assign clock_b[index] = dut.path.second_clock; \
+    assign enable_a[index] = dut.path.first; \
+    assign enable_b[index] = dut.path.second; \
+    initial begin \
+      macro_name[index] = `"dut.path`"; \
+      pin_a[index] = `"first`"; \
+      pin_b[index] = `"second`"; \
+    end
+
+  // Coefficient tables on sclk
+  `SRAM_PINS(0, u_samples.u_interp_0.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+  `SRAM_PINS(1, u_samples.u_interp_1.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+  `SRAM_PINS(2, u_samples.u_interp_2.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+  `SRAM_PINS(3, u_samples.u_interp_3.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+  `SRAM_PINS(4, u_samples.u_interp_4.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+  `SRAM_PINS(5, u_samples.u_interp_5.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+  `SRAM_PINS(6, u_samples.u_interp_6.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+  `SRAM_PINS(7, u_samples.u_interp_7.u_table.gen_macro.u_sram, clk, ce_in, clk, we_in)
+
+  // Delay-line banks on qclk
+  `SRAM_PINS(8, u_records.u_delay.u_bank_0.u_sram, wclk, wen_in, rclk, ren_in)
+  `SRAM_PINS(9, u_records.u_delay.u_bank_1.u_sram, wclk, wen_in, rclk, ren_in)
+  `SRAM_PINS(10, u_records.u_delay.u_bank_2.u_sram, wclk, wen_in, rclk, ren_in)
+  `SRAM_PINS(11, u_records.u_delay.u_bank_3.u_sram, wclk, wen_in, rclk, ren_in)
+  `SRAM_PINS(12, u_records.u_delay.u_bank_4.u_sram, wclk, wen_in, rclk, ren_in)
+  `SRAM_PINS(13, u_records.u_delay.u_bank_5.u_sram, wclk, wen_in, rclk, ren_in)
+  `SRAM_PINS(14, u_records.u_delay.u_bank_6.u_sram, wclk, wen_in, rclk, ren_in)
+  `SRAM_PINS(15, u_records.u_delay.u_bank_7.u_sram, wclk, wen_in, rclk, ren_in)
+
+  // Jitter table on hclk
+  `SRAM_PINS(16, u_loop.u_jitter_table.u_sram, clk, ce_in, clk, we_in)
+
+  `undef SRAM_PINS
+
+  function automatic string pin_name(int index, int pin);
+    return {macro_name[index], ".", pin == 0 ? pin_a[index] : pin_b[index]};
+  endfunction
+
+  task automatic enable_edge(int index, int pin, logic value);
+    if (!check_enables || !reset_seen || $realtime <= reset_edge) return;
+    enable_edges++;
+    pin_edges[index][pin]++;
+    if ($isunknown(value)) begin
+      enable_unknowns++;
+      if (pin_unknowns[index][pin] == 0) pin_first[index][pin] = $realtime;
+      pin_unknowns[index][pin]++;
+      if (enable_unknowns <= SHOWN_UNKNOWNS)
+        $display("%t: %s is unknown (%b)", $realtime, pin_name(index, pin), value);
+    end
+  endtask
+
+  // A rise to X is an edge too, because the macro model acts on it. The hclk and qclk
+  // roots give such pulses in reset until the divider schedule has settled.
+  for (genvar index = 0; index < MACROS; index++) begin : g_macro
+    always @(posedge clock_a[index]) enable_edge(index, 0, enable_a[index]);
+    always @(posedge clock_b[index]) enable_edge(index, 1, enable_b[index]);
+  end
+
+  task automatic enable_result();
+    int idle_ns;
+    int unwatched;
+
+    for (int index = 0; index < MACROS; index++) begin
+      for (int pin = 0; pin < 2; pin++) begin
+        if (pin_edges[index][pin] == 0) unwatched++;
+        if (pin_unknowns[index][pin] > 0)
+          $display("%s unknown at %0d of %0d edges, first at %t", pin_name(index, pin),
+                   pin_unknowns[index][pin], pin_edges[index][pin], pin_first[index][pin]);
+      end
+    end
+    idle_ns = int'(run_start - reset_release);
+    $display("data-path reset from the sclk edge at %t to %t, RUN written at %t", reset_edge,
+             reset_release, run_start);
+
+    $display("FIGURE sram_enable_unknowns %0d", enable_unknowns);
+    $display("FIGURE sram_enable_edges_checked %0d", enable_edges);
+    $display("FIGURE sram_idle_ns %0d", idle_ns);
+    if (unwatched > 0) begin
+      $display("FAIL control known: %0d SRAM enable pins saw no clock edge", unwatched);
+      $error("SRAM enables unchecked");
+      enable_failed = 1;
+    end
+    if (idle_ns < MIN_IDLE_NS) begin
+      $display("FAIL control known: data path idle for %0d ns before RUN, at least %0d needed",
+               idle_ns, MIN_IDLE_NS);
+      $error("idle time too short");
+      enable_failed = 1;
+    end
+    if (enable_unknowns > 0) begin
+      $display("FAIL control known: %0d unknown SRAM enables from the data-path reset on",
+               enable_unknowns);
+      $error("unknown SRAM enables");
+      enable_failed = 1;
+    end
+  endtask
+
   // REGISTER PORT
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] value);
@@ -198,6 +334,7 @@ module control_known_tb;
     write_register(RECORD_DELAY, 32'd3);
     write_register(JITTER, 32'h0);
 
+    run_start = $realtime;
     write_register(CTRL, 32'h1);
     repeat (RUN_CYCLES) @(negedge sclk);
     read_register(STATUS, value);
@@ -216,6 +353,7 @@ module control_known_tb;
     $display("FIGURE control_unknowns %0d", unknowns);
     $display("FIGURE control_records %0d", records);
     $display("FIGURE control_sclk_cycles_checked %0d", samples);
+    if (check_enables) enable_result();
     if (unknowns > 0) begin
       $display("FAIL control known: %0d unknown values after reset", unknowns);
       $error("unknown values");
@@ -225,7 +363,7 @@ module control_known_tb;
     end else if (!loop_loaded) begin
       $display("FAIL control known: the loop never ran");
       $error("no loop run");
-    end else begin
+    end else if (!enable_failed) begin
       $display("PASS control known");
     end
     $finish;
