@@ -150,10 +150,10 @@ CONTROL_CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_INVBUF_RVT_TT_
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 RTL_FILES ?= $(shell sed -e 's/#.*//' rtl/files.f)
 
-# Takes the file list, the log, the label, and judge or expect_fail
+# Takes the file list, the log, the label, judge or expect_fail, and any plusargs
 define control_known
 	@{ $(call $(4),$(2),$(3),$(SIM_CHECK) $(CONTROL_CELL_MODELS) $(SRAM_MODELS) -f $(1) \
-		checks/control_known_tb.sv --top control_known_tb); }
+		checks/control_known_tb.sv --top control_known_tb $(5)); }
 endef
 
 check-control-known: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
@@ -218,6 +218,30 @@ check-bench-cases: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tests/
 		then echo "caught: $$patch in test=$$run"; \
 		else echo "FAIL $$patch: test=$$run did not fail with '$$message', see $$case/run.log"; failed=1; fi; \
 	done < tests/cases/bench/cases.txt; exit $$failed
+
+# ECO 1 CONTROL KNOWN
+# The control check with every SRAM enable pin watched from the data-path reset on, on the
+# patched copy of the RTL. Release 1.0 must fail it, and only on the read enables of the
+# delay-line banks and the enable of the jitter table, which follow registers without reset.
+ECO1_FILES    := build/eco1/src/files.f
+ECO1_KNOWN    := $(CHECKS)/eco1/control_known
+RELEASE_PINS  := dut\.(u_records\.u_delay\.u_bank_[0-7]\.u_sram\.ren_in|u_loop\.u_jitter_table\.u_sram\.ce_in)
+
+.PHONY: check-control-known-eco1 check-control-known-eco1-case
+
+check-control-known-eco1: $(ECO1_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,$(ECO1_FILES),$(ECO1_KNOWN)/run.log,control known ECO 1 SRAM enables,judge,+sram_enables)
+
+check-control-known-eco1-case: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,rtl/files.f,$(ECO1_KNOWN)/release_1_0.log,control known release 1.0 SRAM enables,expect_fail,+sram_enables)
+	@grep ' unknown at ' $(ECO1_KNOWN)/release_1_0.log || true
+	@if grep -q '^FAIL control known: [0-9]* unknown SRAM enables' $(ECO1_KNOWN)/release_1_0.log \
+		&& ! grep '^FAIL' $(ECO1_KNOWN)/release_1_0.log | grep -qv 'unknown SRAM enables' \
+		&& grep -qE '^dut\.u_records\.u_delay\.u_bank_[0-7]\.u_sram\.ren_in unknown' $(ECO1_KNOWN)/release_1_0.log \
+		&& grep -qE '^dut\.u_loop\.u_jitter_table\.u_sram\.ce_in unknown' $(ECO1_KNOWN)/release_1_0.log \
+		&& ! grep ' unknown at ' $(ECO1_KNOWN)/release_1_0.log | grep -qvE '^$(RELEASE_PINS) '; \
+	then echo "release 1.0 fails on the delay-line read enables and the jitter table enable"; \
+	else echo "FAIL control known release 1.0 SRAM enables: failed for another reason, see $(ECO1_KNOWN)/release_1_0.log"; false; fi
 
 FORCE:
 
