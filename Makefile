@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check eco1-source signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check eco1-source eco1-synth eco1 eco1-views signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -114,18 +114,23 @@ VIEWS      := build/views
 VIEWS_WORK := build/views_work
 VIEW_CORNERS := SS FF
 
-views: $(PNR)/6_final.odb
-	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS)/source $(VIEWS_WORK)
-	sed -e '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_WORK)/model.sdc
+# Takes the layout folder, the views folder and a work folder
+define write_views
+	rm -rf $(2) $(3) && mkdir -p $(2)/source $(3)
+	sed -e '/^set_driving_cell/d' $(SDC_FUNC) > $(3)/model.sdc
 	for part in constraints $(VIEW_CORNERS); do \
-		VIEWS_DIR=$(VIEWS) VIEW_PART=$$part VIEW_SDC=$(VIEWS_WORK)/model.sdc \
-			$(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/$$part.log 2>&1 \
-			|| { tail -n 20 $(VIEWS_WORK)/$$part.log; exit 1; }; \
+		FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEW_PART=$$part VIEW_SDC=$(3)/model.sdc \
+			$(PNR_RUN) flow/views.tcl > $(3)/$$part.log 2>&1 \
+			|| { tail -n 20 $(3)/$$part.log; exit 1; }; \
 	done
-	VIEWS_DIR=$(VIEWS) VIEW_PART=database openroad -no_init -no_splash -threads $(THREADS) -exit \
-		flow/views.tcl > $(VIEWS_WORK)/database.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/database.log; exit 1; }
-	for kind in odb gds v spef def; do cp $(PNR)/6_final.$$kind $(VIEWS)/$(TOP).$$kind; done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/source/
+	FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEW_PART=database openroad -no_init -no_splash -threads $(THREADS) -exit \
+		flow/views.tcl > $(3)/database.log 2>&1 || { tail -n 20 $(3)/database.log; exit 1; }
+	for kind in odb gds v spef def; do cp $(1)/6_final.$$kind $(2)/$(TOP).$$kind; done
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(2)/source/
+endef
+
+views: $(PNR)/6_final.odb
+	$(call write_views,$(PNR),$(VIEWS),$(VIEWS_WORK))
 	$(MAKE) --no-print-directory check-views
 
 # VIEW CHECKS
@@ -259,7 +264,48 @@ $(ECO1_TB)/runs.txt: $(ECO1_SRC)/tb.sha
 	$(call apply_patch,tb,eco/tb.patch)
 	touch $@
 
-eco1-source: $(ECO1_LIST) $(ECO1_TB)/runs.txt
+eco1-source: $(ECO1_LIST) $(ECO1_TB)/runs.txt $(ECO1)/design.json
+
+# The sign-off's description of the patched design names the copies
+$(ECO1)/design.json: design.json $(ECO1_LIST)
+	sed -e 's|"rtl/|"$(ECO1_SRC)/rtl/|' -e 's|"tb/|"$(ECO1_SRC)/tb/|' design.json > $@
+
+# Synthesis of the patched RTL, which gives the new cones and the reference of the
+# equivalence check
+ECO1_SYNTH   := $(ECO1)/synth
+ECO1_NETLIST := $(ECO1_SYNTH)/$(TOP).v
+
+$(ECO1_SYNTH)/inputs.sha: $(ECO1_LIST) FORCE
+	$(call stamp,$(ECO1_LIST) $(shell sed -e 's/#.*//' $(ECO1_LIST) 2>/dev/null) $(SDC_FUNC) $(SYNTH_FILES) \
+		$(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT))
+
+$(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha
+	SYNTH_DIR=$(ECO1_SYNTH) RTL_LIST=$(ECO1_LIST) CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+		$(SYNTH_RUN) > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -n 40 $(ECO1_SYNTH)/synth.log; exit 1; }
+
+eco1-synth: $(ECO1_NETLIST)
+
+# The ECO stage on the release 1.0 database. The patch changes the cones of these SRAM
+# pins and no other, which the equivalence check of the result proves.
+ECO1_PNR       := $(ECO1)/pnr
+ECO1_ENDPOINTS := 'u_records.u_delay.u_bank_*.u_sram/ren_in' 'u_loop.u_jitter_table.u_sram/ce_in'
+
+$(ECO1_PNR)/inputs.sha: $(ECO1_NETLIST) $(PNR)/6_final.odb FORCE
+	$(call stamp,eco/eco1.tcl eco/eco1_cones.py $(ECO1_NETLIST) $(PNR)/6_final.sha $(FLOW_COMMON) \
+		$(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) $(ECO1_ENDPOINTS))
+
+$(ECO1_PNR)/6_final.odb: $(ECO1_PNR)/inputs.sha
+	@mkdir -p $(ECO1_PNR)/logs
+	$(PYTHON) eco/eco1_cones.py $(ECO1_NETLIST) $(ECO1_PNR)/cones.tcl $(ECO1_ENDPOINTS) > $(ECO1_PNR)/logs/cones.log
+	BASE_BUILD=$(PNR) FLOW_BUILD=$(ECO1_PNR) ECO_CONES=$(ECO1_PNR)/cones.tcl $(PNR_RUN) eco/eco1.tcl \
+		> $(ECO1_PNR)/logs/7_eco1.log 2>&1 || { tail -n 40 $(ECO1_PNR)/logs/7_eco1.log; exit 1; }
+	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(ECO1_PNR)/reports/7_eco1.txt
+
+eco1: $(ECO1_PNR)/6_final.odb
+
+eco1-views: $(ECO1_PNR)/6_final.odb
+	$(call write_views,$(ECO1_PNR),$(ECO1)/views,$(ECO1)/views_work)
+	$(MAKE) --no-print-directory check-views PNR=$(ECO1_PNR) VIEWS=$(ECO1)/views VIEWS_WORK=$(ECO1)/views_work
 
 # SIGN-OFF
 early: $(PNR)/4_place.odb

@@ -304,10 +304,10 @@ Between reads a bank holds the last word it read. At the end of a run that is an
 written after the run's last record entered, which holds no record, and after a reset
 the output ignores the held word until the next run's first record has been presented.
 
-From the first qclk or hclk edge of the data-path reset until the arming of the first
-run, every macro enable is known. Each is inactive, apart from the flag-quarter write of
-banks 3 and 7, which follows the write entry, and the one enable of each performed table
-access. Accesses during the reset itself are refused.
+Every macro enable is known at each edge of its clock after the first sclk edge of the
+data-path reset. Until the arming of the first run each is inactive, apart from the
+flag-quarter write of banks 3 and 7, which follows the write entry, and the one enable of
+each performed table access. Accesses during the reset itself are refused.
 
 Release 1.0 read the four delay-line banks of entry w-D at every qclk edge once any run
 with D > 0 had started, also while idle and in reset, and read the jitter table at every
