@@ -25,6 +25,8 @@ SIM_RUN        = $(SIM_TOOL) sim --threads $(THREADS)
 EQ_TOOL       := eqcheck
 EQ_RUN         = $(EQ_TOOL) --config
 EQ_JOB         = tools/eqcheck/job.yaml.in
+# Two netlists, such as an ECO's layout against the synthesis of its patched RTL
+EQ_NETLISTS_JOB = tools/eqcheck/netlists_job.yaml.in
 EQ_BUDGET_S   := 1800
 
 TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
