@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check eco1-source eco1-synth eco1 eco1-views signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-views signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -302,6 +302,30 @@ $(ECO1_PNR)/6_final.odb: $(ECO1_PNR)/inputs.sha
 	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(ECO1_PNR)/reports/7_eco1.txt
 
 eco1: $(ECO1_PNR)/6_final.odb
+
+# The ECO layout against the synthesis of the patched RTL. The scan outputs are tied low in
+# the synthesized netlist and stitched in the layout, so both sides leave them out.
+ECO1_EQ        := $(ECO1)/equivalence
+ECO1_EQ_LAYOUT := $(ECO1_PNR)/6_final.odb
+
+eco1-equivalence: $(ECO1_EQ_LAYOUT) $(ECO1_NETLIST)
+	rm -rf $(ECO1_EQ) && mkdir -p $(ECO1_EQ)/in
+	sed -e 's/, scan_out);/);/' -e '/^  output \[7:0\] scan_out;/d' \
+		-e 's/\.Y(scan_out\[\([0-7]\)\])/.Y(scan_out_unused_\1)/' $(ECO1_NETLIST) > $(ECO1_EQ)/in/golden.v
+	ODB=$(ECO1_EQ_LAYOUT) OUT=$(ECO1_EQ)/in/eco.v DROP_PORTS='scan_out*' \
+		$(PNR_EXPORT) > $(ECO1_EQ)/export.log 2>&1 || { tail -n 40 $(ECO1_EQ)/export.log; exit 1; }
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@GOLDEN@|in/golden.v|' -e 's|@CANDIDATE@|in/eco.v|' \
+		-e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
+		$(EQ_NETLISTS_JOB) > $(ECO1_EQ)/job.yaml
+	cd $(ECO1_EQ) && cd "$$(pwd -P)" && $(EQ_RUN) job.yaml
+
+# The release 1.0 layout against the same synthesis must differ
+eco1-equivalence-case: $(PNR)/6_final.odb $(ECO1_NETLIST)
+	@status=0; $(MAKE) --no-print-directory eco1-equivalence ECO1_EQ=$(ECO1)/equivalence_case \
+		ECO1_EQ_LAYOUT=$(PNR)/6_final.odb > $(ECO1)/equivalence_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(ECO1)/equivalence_case.log; then \
+		echo "caught: release 1.0 layout against the patched synthesis"; \
+	else echo "FAIL equivalence case: the release 1.0 layout was not found different, see $(ECO1)/equivalence_case.log"; exit 1; fi
 
 eco1-views: $(ECO1_PNR)/6_final.odb
 	$(call write_views,$(ECO1_PNR),$(ECO1)/views,$(ECO1)/views_work)
