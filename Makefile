@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-views signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-views signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -326,6 +326,21 @@ eco1-equivalence-case: $(PNR)/6_final.odb $(ECO1_NETLIST)
 	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(ECO1)/equivalence_case.log; then \
 		echo "caught: release 1.0 layout against the patched synthesis"; \
 	else echo "FAIL equivalence case: the release 1.0 layout was not found different, see $(ECO1)/equivalence_case.log"; exit 1; fi
+
+# The own checks and their failing cases on the ECO layout, in a folder of their own
+ECO1_CHECK_VARS = CHECK_LAYOUT=$(ECO1_PNR)/6_final.odb CHECK_PARASITICS=$(ECO1_PNR)/6_final.spef \
+	SCAN_NETLIST=$(ECO1_PNR)/6_final.v CHECKS=build/checks/eco1
+
+eco1-checks: $(ECO1_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
+		$(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory check-control-known-eco1
+	$(PYTHON) checks/slvt_share.py $(ECO1_PNR)/6_final.def
+
+eco1-check-cases: $(ECO1_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-cases $(ECO1_CHECK_VARS) PNR=$(ECO1_PNR) VIEWS=$(ECO1)/views \
+		VIEWS_WORK=$(ECO1)/views_work
+	$(MAKE) --no-print-directory check-control-known-eco1-case eco1-equivalence-case
 
 eco1-views: $(ECO1_PNR)/6_final.odb
 	$(call write_views,$(ECO1_PNR),$(ECO1)/views,$(ECO1)/views_work)
