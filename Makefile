@@ -286,9 +286,10 @@ $(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha
 eco1-synth: $(ECO1_NETLIST)
 
 # The ECO stage on the release 1.0 database. The patch changes the cones of these SRAM
-# pins and no other, which the equivalence check of the result proves.
+# and register pins and no other, which the equivalence check of the result proves.
 ECO1_PNR       := $(ECO1)/pnr
-ECO1_ENDPOINTS := 'u_records.u_delay.u_bank_*.u_sram/ren_in' 'u_loop.u_jitter_table.u_sram/ce_in'
+ECO1_ENDPOINTS := 'u_records.u_delay.u_bank_*.u_sram/ren_in' 'u_loop.u_jitter_table.u_sram/ce_in' \
+	'u_records.u_delay.fresh$$_DFF_P_/D' 'u_run.jitter_enable$$_DFFE_PP_/D'
 
 $(ECO1_PNR)/inputs.sha: $(ECO1_NETLIST) $(PNR)/6_final.odb FORCE
 	$(call stamp,eco/eco1.tcl eco/eco1_cones.py $(ECO1_NETLIST) $(PNR)/6_final.sha $(FLOW_COMMON) \

@@ -277,8 +277,8 @@ The jitter table is clocked by hclk.
 * In a run with jitter enabled, the table is read at every hclk edge from m_s to m_e+13.
   It may also be read at the hclk edges of the run's arming, which begins at most eight
   sclk edges before m_s, and at the first of these the jitter enable of the previous run
-  may still apply. The first read of a run is therefore at an arming edge or at m_s, and
-  the last at m_e+13.
+  may still apply (0 after a data-path reset). The first read of a run is therefore at
+  an arming edge or at m_s, and the last at m_e+13.
 * A performed jitter-table access enables the table at exactly one hclk edge, at word w,
   with a write for a write and a read for a read.
 * Apart from performed accesses, the table is not enabled at any hclk edge while the
@@ -287,32 +287,34 @@ The jitter table is clocked by hclk.
 The delay line consists of eight register files clocked by qclk. An entry is 256 bits in four
 quarters of 64 bits, and banks 0 to 3 hold entries 0 to 127, banks 4 to 7 entries 128 to
 255, with the record's flag in the last quarter (banks 3 and 7). The write entry w is 0
-during the data-path reset and advances by one, modulo 256, at every qclk edge after it.
+after the first qclk edge of the data-path reset and advances by one, modulo 256, at
+every qclk edge after the reset. In this section Q_t is the t-th qclk edge.
 
 * At every qclk edge, the flag quarter of entry w is written, also while idle and in
   reset, so an entry that receives no record is marked empty. The other three quarters
   are written only when a record enters the line, D+1 qclk edges before its presentation.
-* The four banks of entry w-D are read at qclk edge t when the held delay D is not 0,
-  the data path is not in reset at t, and a record entered the line at one of the edges
-  t-D-2 to t-1 (entry w-255 when D is 256, which is read one edge early and registered).
-  In a run whose first record enters at edge e_f and last at e_l, the first read is at
-  e_f+1 and the last at e_l+D+2. No bank is read when D is 0.
+* The four banks of entry w-D are read at Q_t when the held delay D is not 0, the data
+  path is not in reset at Q_t, and a record entered the line at one of Q_(t-D-2) to
+  Q_(t-1) with no qclk edge in reset since (entry w-255 when D is 256, which is read one
+  edge early and registered). In a run whose first record enters at Q_f and last at Q_l,
+  the first read is at Q_(f+1) and the last at Q_(l+D+2), or at the last qclk edge before
+  a data-path reset that cuts the run short. No bank is read when D is 0.
 * The held delay is the ``RECORD_DELAY`` of the run whose first record entered the line
   last.
 
-Between reads a bank holds the last word it read. At the end of a run that is an entry
-written after the run's last record entered, which holds no record, and after a reset
-the output ignores the held word until the next run's first record has been presented.
+Between reads each bank holds the last word it read, which in the half not read last can
+be a record of an earlier run. A word from the banks is presented only if the banks were
+read at the qclk edge before its presentation, so a held word is never presented.
 
-Every macro enable is known at each edge of its clock after the first sclk edge of the
-data-path reset. Until the arming of the first run each is inactive, apart from the
+Every macro enable is known at each edge of its clock after that clock's first edge in
+the data-path reset. Until the arming of the first run each is inactive, apart from the
 flag-quarter write of banks 3 and 7, which follows the write entry, and the one enable of
 each performed table access. Accesses during the reset itself are refused.
 
-Release 1.0 read the four delay-line banks of entry w-D at every qclk edge once any run
-with D > 0 had started, also while idle and in reset, and read the jitter table at every
-hclk edge in reset if the last run had jitter enabled, so these enables were unknown
-before the first run.
+Release 1.0 read the four delay-line banks of entry w-D at every qclk edge from the first
+record of a run with D > 0 until the first record of a later run with D = 0, also while
+idle and in reset, and read the jitter table at every hclk edge in reset if the last run
+had jitter enabled, so these enables were unknown before the first run.
 
 Resets
 ------

@@ -48,6 +48,24 @@ proc net_driver {net} {
     return NULL
 }
 
+# An input port is taken after its port buffer
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 99 "Port $name is not in the database."
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        return $net
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        return $net
+    }
+    return [[output_iterm $buffer] getNet]
+}
+
 # Each root must reach exactly the SRAM pins that it reaches in the patched netlist
 set root_nets {}
 set old_drivers {}
@@ -95,11 +113,15 @@ foreach cell $eco_cells {
             set net [dict get $root_nets $cone_net]
         } elseif {[dict exists $eco_inputs $cone_net]} {
             lassign [dict get $eco_inputs $cone_net] register register_pin
-            set register_inst [$block findInst $register]
-            if {$register_inst eq "NULL"} {
-                utl::error FLW 94 "Register $register is not in the database."
+            if {$register eq "PORT"} {
+                set net [port_net $register_pin]
+            } else {
+                set register_inst [$block findInst $register]
+                if {$register_inst eq "NULL"} {
+                    utl::error FLW 94 "Register $register is not in the database."
+                }
+                set net [[$register_inst findITerm $register_pin] getNet]
             }
-            set net [[$register_inst findITerm $register_pin] getNet]
         } else {
             set net [$block findNet eco1_$cone_net]
             if {$net eq "NULL"} {

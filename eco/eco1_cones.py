@@ -13,6 +13,14 @@ def read_netlist(path):
     text = open(path).read()
     instances = {}
     drivers = {}
+    ports = set()
+    for match in re.finditer(r"^\s*input\s+(\[\d+:\d+\]\s+)?(\w+);", text, re.M):
+        width, name = match.groups()
+        if width:
+            high, low = map(int, re.findall(r"\d+", width))
+            ports.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+        else:
+            ports.add(name)
     for match in re.finditer(r"^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\);", text, re.M | re.S):
         master, name, body = match.groups()
         if master in ("module", "input", "output", "wire", "assign"):
@@ -31,15 +39,18 @@ def read_netlist(path):
             if pin in OUTPUT_PINS:
                 for net in nets:
                     drivers[net] = (name, pin)
-    return instances, drivers
+    return instances, drivers, ports
 
 
-def walk_cone(instances, drivers, net, cells, inputs):
+def walk_cone(instances, drivers, ports, net, cells, inputs):
     if net in inputs:
         return
     driver = drivers.get(net)
     if driver is None:
-        sys.exit(f"cone net {net} has no cell driver (a port or a constant)")
+        if net not in ports:
+            sys.exit(f"cone net {net} has no driver")
+        inputs[net] = ("PORT", net)
+        return
     name, pin = driver
     master, pins = instances[name]
     if master.startswith(BOUNDARY_MASTERS):
@@ -51,7 +62,7 @@ def walk_cone(instances, drivers, net, cells, inputs):
     for input_pin, nets in pins.items():
         if input_pin not in OUTPUT_PINS:
             for input_net in nets:
-                walk_cone(instances, drivers, input_net, cells, inputs)
+                walk_cone(instances, drivers, ports, input_net, cells, inputs)
 
 
 def tcl_list(items):
@@ -66,7 +77,7 @@ def main():
     args = parser.parse_args()
 
     sys.setrecursionlimit(100000)
-    instances, drivers = read_netlist(args.netlist)
+    instances, drivers, ports = read_netlist(args.netlist)
 
     # ENDPOINTS
     roots = {}
@@ -85,7 +96,7 @@ def main():
     cells = {}
     inputs = {}
     for net in roots:
-        walk_cone(instances, drivers, net, cells, inputs)
+        walk_cone(instances, drivers, ports, net, cells, inputs)
 
     with open(args.output, "w") as out:
         out.write(f"# Written by eco/eco1_cones.py from {args.netlist}\n")

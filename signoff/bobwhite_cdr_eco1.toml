@@ -10,19 +10,19 @@ gds = "build/eco1/pnr/6_final.gds"
 
 # FROZEN
 # The start is the release 1.0 routed layout as make rebuilds it. The ECO removes the old
-# drivers of the three changed enable nets and the gates that fed only them, as listed in
-# build/eco1/pnr/reports/7_eco1.txt. Fill cells are not compared.
+# drivers of the changed enable and register inputs and the gates that fed only them, as
+# listed in build/eco1/pnr/reports/7_eco1.txt. Fill cells are not compared.
 [frozen]
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_22560_", "_22561_", "_22800_", "_23043_", "hold2796"]
-reason = "the old drivers of the changed enable nets, and the gates and the hold buffer that fed only them, are removed"
+except = ["_22560_", "_22561_", "_22800_", "_23043_", "_37868_", "_37904_", "_37905_", "_37906_", "hold2796"]
+reason = "the old drivers of the changed SRAM enables and register inputs, and the gates and the hold buffer that fed only them, are removed"
 
-# The patch's own synthesis gives 41 cells in the cones of the changed SRAM pins, and the
-# ECO touches 87 nets
+# The patch's own synthesis gives 89 cells in the cones of the changed SRAM and register
+# pins, and the ECO touches 165 nets
 [[goal]]
 figure = "cells_added"
-max = 41
+max = 89
 
 [[goal]]
 figure = "cells_moved"
@@ -30,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 87
+max = 165
 
 # MODES
 [[mode]]
