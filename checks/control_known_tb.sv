@@ -70,7 +70,14 @@ module control_known_tb;
   );
 
   always #(SCLK_NS / 2) sclk = ~sclk;
-  always #(CFG_NS / 2) cfg_clk = ~cfg_clk;
+  // The register clock may start late (+cfg_delay_ps=N), which moves the RUN crossing
+  // against the sclk phases
+  initial begin
+    int cfg_delay_ps;
+    if (!$value$plusargs("cfg_delay_ps=%d", cfg_delay_ps)) cfg_delay_ps = 0;
+    #(cfg_delay_ps * 1ps);
+    forever #(CFG_NS / 2) cfg_clk = ~cfg_clk;
+  end
 
   // Random samples, new every cycle
   always @(negedge sclk) begin
