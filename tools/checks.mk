@@ -229,8 +229,16 @@ RELEASE_PINS  := dut\.(u_records\.u_delay\.u_bank_[0-7]\.u_sram\.ren_in|u_loop\.
 
 .PHONY: check-control-known-eco1 check-control-known-eco1-case
 
+# The register clock starts at four offsets, so that RUN reaches the data path at each of
+# the sclk phases of an hclk and a qclk period.
+known_eco1 = $(call control_known,$(ECO1_FILES),$(ECO1_KNOWN)/run_$(1)ps.log,\
+	control known ECO 1 SRAM enables cfg_clk +$(1) ps,judge,+sram_enables +cfg_delay_ps=$(1))
+
 check-control-known-eco1: $(ECO1_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
-	$(call control_known,$(ECO1_FILES),$(ECO1_KNOWN)/run.log,control known ECO 1 SRAM enables,judge,+sram_enables)
+	$(call known_eco1,0)
+	$(call known_eco1,1000)
+	$(call known_eco1,2000)
+	$(call known_eco1,3000)
 
 check-control-known-eco1-case: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
 	$(call control_known,rtl/files.f,$(ECO1_KNOWN)/release_1_0.log,control known release 1.0 SRAM enables,expect_fail,+sram_enables)
