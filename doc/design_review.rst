@@ -220,6 +220,86 @@ first reads as a fault of the flow's plan, the others as gaps in the specificati
      - ``STATUS`` reads at the first and fourth edge after every stop,
        ``make check-bench-cases`` (early and late patches)
 
+ECO 1
+-----
+
+ECO 1 changes the SRAM enable rule of release 1.0, so the specification's new section and
+the RTL patch were read by a reviewer who had no part in them, working cases edge by edge
+in simulation: a reset in the qclk cycle where a record enters the line and one cycle
+either side at D = 1, 5 and 256, runs with D = 256, 0 and 1 in either order, jitter
+enable changing between runs with and without a reset between, a ``cfg_rst_n``-alone
+stop at D = 5 and 256, and power-up with unknown registers. The faults below were shown
+on the first version of the patch and fixed before the ECO layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - D = 5, one run of 204 records, then idle. Reads stop two edges after the last
+       record's presentation, but the half select still follows the read pointer. When it
+       wraps into banks 0 to 3, which still hold record 195, that record is presented for
+       128 qclk cycles at a time while the data path is idle. After a reset in mid-run a
+       record of the cut run appears after the next run, and banks never read since
+       power-up put unknown values on ``rec_valid``.
+     - high
+     - A word from the banks is presented only if the banks were read at the qclk edge
+       before, so the held word of either half never reaches the output.
+     - the port-level testbench (``test=low_rate``, ``test=resets``, ``test=short_runs``,
+       ``test=table_after_run`` fail on the first patch), ``make check-bench-cases-eco1``
+   * - 2
+     - Power-up, first run, with the register clock started 1 or 3 ns late. The jitter
+       table's enable is unknown at the first hclk edge of the arming, because the run
+       gate is open while the run's copy of the jitter enable has no value yet. The
+       four-state check passed only at the clock phase that it happened to use.
+     - medium
+     - The run's jitter enable is cleared in reset. The four-state check starts the
+       register clock at 0, 1, 2 and 3 ns, which places the ``RUN`` crossing at every
+       sclk phase.
+     - ``make check-control-known-eco1`` (fails at 1 and 3 ns on the first patch)
+   * - 3
+     - Power-up with ``rst_n`` falling one to three sclk edges before a qclk edge. At the
+       first qclk edge of the reset every bank's write enable is unknown, because the
+       write entry resets on that edge. The specification promised known enables after
+       the first sclk edge of the reset.
+     - medium
+     - The specification makes each enable known after its own clock's first edge in the
+       reset.
+     - ``make check-control-known-eco1``, SRAM probes of the probed testbench
+   * - 4
+     - D = 5, ``rst_n`` falls in the cycle after a record enters. Read literally, the read
+       rule gave reads up to D+2 edges after the last entry, across the reset, where the
+       RTL reads none.
+     - medium
+     - The rule counts only entries with no qclk edge in reset since, and a run cut by a
+       reset has its last read at the last qclk edge before the reset.
+     - SRAM probes of the probed testbench (``make bench-eco1``)
+   * - 5
+     - The read edges were given as plain edge numbers, which the notation defines as sclk
+       edges. The sentence on release 1.0 claimed reads from any run with D > 0, where
+       1.0 stopped reading at the first record of a later run with D = 0. The write entry
+       was said to be 0 during the whole reset, where the first qclk edge of the reset
+       still writes the old entry.
+     - low
+     - Reworded with qclk edges Q_t and the exact release 1.0 behaviour.
+     - the specification's SRAM enables section
+
+The review's 30 simulated cases were run again on the fixed patch: every record was
+delivered once, no stale or unknown output appeared after the reset had acted, the bank
+reads matched the rule at every qclk edge, and no enable was unknown after its clock's
+first edge in the reset. These cases covered the reads around a reset at the record
+entry, runs with D = 256, 0, 1 and 5 in either order, the jitter enable changing between
+runs with and without a reset between, a ``cfg_rst_n``-alone stop, and power-up with
+``rst_n`` asserted 0 and 40 to 43 sclk edges after the clocks start. The review testbench
+reaches inside the design and is not kept in the project. Not reviewed: the ECO layout and its
+scripts, the coefficient-table enables beyond the four-state check, an arming cut short by
+``cfg_rst_n``, scan mode and two-state random starts.
+
 Planted faults
 --------------
 
