@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-views signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-views signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -364,6 +364,10 @@ design-files:
 signoff-quick: design-files
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
+# The ECO's configuration on the patched copy
+signoff-quick-eco1: eco1-source
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/quick_eco1
+
 # SLVT share of the final layout, and the check on its bad case
 check-slvt: $(PNR)/6_final.odb
 	$(PYTHON) checks/slvt_share.py $(PNR)/6_final.def
@@ -381,9 +385,11 @@ check-cases: check-slvt-case check-views-cases
 # which needs a layout on the clean copy too.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR)/6_final.odb views
+signoff: $(PNR)/6_final.odb views eco1-source $(ECO1_PNR)/6_final.odb eco1-views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks check-cases
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco1-equivalence eco1-checks eco1-check-cases bench-eco1 check-bench-cases-eco1
 
 # Every installed program that the flow calls
 tools-check:
@@ -391,7 +397,8 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
 	done
 
-test: tools-check bench check-bench-cases signoff-quick place equivalence early check-targets
+test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
+	place equivalence early check-targets
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ)
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1)

@@ -3,10 +3,15 @@ design = "build/eco1/design.json"
 
 # Release 1.1: release 1.0 with ECO 1. The design is the patched copy that make eco1-source
 # writes, and the layout is the ECO stage's result on the release 1.0 database.
+# With -D layout=build/pnr the power check runs the same testbench on the release 1.0
+# layout, which gives the idle power of release 1.0 for the run record.
+[vars]
+layout = "build/eco1/pnr"
+
 [files]
 synth = "build/eco1/synth/bobwhite_cdr.v"
-def = "build/eco1/pnr/6_final.def"
-gds = "build/eco1/pnr/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # FROZEN
 # The start is the release 1.0 routed layout as make rebuilds it. The ECO removes the old
