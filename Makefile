@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-views signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-picture eco1-views signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -342,6 +342,12 @@ eco1-check-cases: $(ECO1_PNR)/6_final.odb
 	$(MAKE) --no-print-directory check-cases $(ECO1_CHECK_VARS) PNR=$(ECO1_PNR) VIEWS=$(ECO1)/views \
 		VIEWS_WORK=$(ECO1)/views_work
 	$(MAKE) --no-print-directory check-control-known-eco1-case eco1-equivalence-case
+
+# Where the new cells stand, for the run record
+eco1-picture: $(ECO1_PNR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_PNR)/6_final.def PICTURE_FILE=doc/images/eco1.png \
+		openroad -no_init -no_splash -exit eco/eco1_picture.tcl > $(ECO1_PNR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(ECO1_PNR)/logs/picture.log; exit 1; }
 
 eco1-views: $(ECO1_PNR)/6_final.odb
 	$(call write_views,$(ECO1_PNR),$(ECO1)/views,$(ECO1)/views_work)
