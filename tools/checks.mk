@@ -192,32 +192,57 @@ check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS) checks/path_classes.
 BENCH       := build/bench
 BENCH_TOP   := bobwhite_cdr_probed_tb
 BENCH_FILES := tb/cdr_model.sv tb/bobwhite_cdr_tb.sv tb/sram_probes.sv
-BENCH_SIM    = $(SIM_CHECK) $(CONTROL_CELL_MODELS) $(SRAM_MODELS) -f $(1) $(BENCH_FILES) --top $(BENCH_TOP)
+BENCH_SIM    = $(SIM_CHECK) $(CONTROL_CELL_MODELS) $(SRAM_MODELS) -f $(1) $(or $(2),$(BENCH_FILES)) --top $(BENCH_TOP)
 
 .PHONY: bench check-bench-cases
 
-bench: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tb/runs.txt
-	@mkdir -p $(BENCH)
+# Takes the RTL list, the testbench files, the list of runs and the log folder
+define bench_runs
+	@mkdir -p $(4)
 	@failed=0; while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/[^A-Za-z0-9_]/_/g'); \
-		$(call BENCH_SIM,rtl/files.f) $$plusargs > $(BENCH)/$$name.log 2>&1; status=$$?; \
-		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH)/$$name.log)" = "BENCH PASS" ] \
-			&& ! grep -q 'BENCH FAIL' $(BENCH)/$$name.log; then echo "pass $$plusargs"; \
-		else echo "FAIL $$plusargs (exit $$status), see $(BENCH)/$$name.log"; failed=1; fi; \
-	done < tb/runs.txt; exit $$failed
+		$(call BENCH_SIM,$(1),$(2)) $$plusargs > $(4)/$$name.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(4)/$$name.log)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $(4)/$$name.log; then echo "pass $$plusargs"; \
+		else echo "FAIL $$plusargs (exit $$status), see $(4)/$$name.log"; failed=1; fi; \
+	done < $(3); exit $$failed
+endef
 
-# Each line of tests/cases/bench/cases.txt names an RTL patch, the run that must catch it and
-# the start of the failure it must print.
-check-bench-cases: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tests/cases/bench/cases.txt
+bench: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tb/runs.txt
+	$(call bench_runs,rtl/files.f,$(BENCH_FILES),tb/runs.txt,$(BENCH))
+
+# Each line of a case list names an RTL patch, the run that must catch it and the start of the
+# failure it must print. Takes the RTL folder, its list, the testbench files, the case folder
+# and the log folder.
+define bench_cases
 	@failed=0; while read -r patch run message; do \
-		case=$(BENCH)/cases/$${patch%.patch}; rm -rf $$case && mkdir -p $$case && cp -r rtl $$case/; \
-		( cd $$case && patch -s -p1 < $(CURDIR)/tests/cases/bench/$$patch ) || { echo "FAIL $$patch does not apply"; failed=1; continue; }; \
-		sed "s|^rtl/|$$case/rtl/|" rtl/files.f > $$case/files.f; \
-		$(call BENCH_SIM,$$case/files.f) +test=$$run > $$case/run.log 2>&1; \
+		case=$(5)/cases/$${patch%.patch}; rm -rf $$case && mkdir -p $$case && cp -r $(1) $$case/; \
+		( cd $$case && patch -s -p1 < $(CURDIR)/$(4)/$$patch ) || { echo "FAIL $$patch does not apply"; failed=1; continue; }; \
+		sed "s|^$(1)/|$$case/rtl/|" $(2) > $$case/files.f; \
+		$(call BENCH_SIM,$$case/files.f,$(3)) +test=$$run > $$case/run.log 2>&1; \
 		if grep -q "^BENCH FAIL at .*: $$message" $$case/run.log && [ "$$(tail -n 1 $$case/run.log)" != "BENCH PASS" ]; \
 		then echo "caught: $$patch in test=$$run"; \
 		else echo "FAIL $$patch: test=$$run did not fail with '$$message', see $$case/run.log"; failed=1; fi; \
-	done < tests/cases/bench/cases.txt; exit $$failed
+	done < $(4)/cases.txt; exit $$failed
+endef
+
+check-bench-cases: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tests/cases/bench/cases.txt
+	$(call bench_cases,rtl,rtl/files.f,$(BENCH_FILES),tests/cases/bench,$(BENCH))
+
+# ECO 1 TESTBENCH
+# The same runs and bad cases on the copies that the ECO 1 patches make of the RTL and the
+# testbench. A bad case patches the patched RTL, so its paths start with rtl/.
+ECO1_SRC         ?= build/eco1/src
+BENCH_ECO1       := build/eco1/bench
+BENCH_ECO1_FILES := $(addprefix $(ECO1_SRC)/,$(BENCH_FILES))
+
+.PHONY: bench-eco1 check-bench-cases-eco1
+
+bench-eco1: eco1-source $(SRAM_MODELS)
+	$(call bench_runs,$(ECO1_SRC)/files.f,$(BENCH_ECO1_FILES),$(ECO1_SRC)/tb/runs.txt,$(BENCH_ECO1))
+
+check-bench-cases-eco1: eco1-source $(SRAM_MODELS) tests/cases/bench_eco1/cases.txt
+	$(call bench_cases,$(ECO1_SRC)/rtl,$(ECO1_SRC)/files.f,$(BENCH_ECO1_FILES),tests/cases/bench_eco1,$(BENCH_ECO1))
 
 FORCE:
 
