@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-picture eco1-views signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -342,6 +342,27 @@ eco1-check-cases: $(ECO1_PNR)/6_final.odb
 	$(MAKE) --no-print-directory check-cases $(ECO1_CHECK_VARS) PNR=$(ECO1_PNR) VIEWS=$(ECO1)/views \
 		VIEWS_WORK=$(ECO1)/views_work
 	$(MAKE) --no-print-directory check-control-known-eco1-case eco1-equivalence-case
+
+# Power of the workload run of the patched testbench on the release 1.0 layout, and of its
+# idle stretch after the run (FIGURE idle_start_ns to idle_end_ns) on both layouts, each by
+# the sign-off's power check.
+ECO1_POWER := $(ECO1)/power
+
+eco1-power: eco1-source $(ECO1_PNR)/6_final.odb $(PNR)/6_final.odb
+	rm -rf $(ECO1_POWER) && mkdir -p $(ECO1_POWER)
+	printf '%s\n' 'include = ["signoff/$(TOP)_eco1.toml"]' 'name = "$(TOP)_eco1"' '[power]' \
+		'from_ns = "idle_start_ns"' 'to_ns = "idle_end_ns"' > $(ECO1_POWER)/idle.toml
+	signoff run signoff/$(TOP)_eco1.toml --only power -D layout=$(PNR) --out $(ECO1_POWER)/workload_1_0 \
+		> $(ECO1_POWER)/workload_1_0.log 2>&1 & \
+	signoff run $(ECO1_POWER)/idle.toml --only power -D layout=$(PNR) --out $(ECO1_POWER)/idle_1_0 \
+		> $(ECO1_POWER)/idle_1_0.log 2>&1 & \
+	signoff run $(ECO1_POWER)/idle.toml --only power --out $(ECO1_POWER)/idle_eco1 \
+		> $(ECO1_POWER)/idle_eco1.log 2>&1 & \
+	wait
+	@for run in workload_1_0 idle_1_0 idle_eco1; do \
+		grep -q '^PASS  power' $(ECO1_POWER)/$$run.log || { echo "FAIL power $$run, see $(ECO1_POWER)/$$run.log"; exit 1; }; \
+		echo "$$run $$(grep -o 'power_mw=[0-9.]*' $(ECO1_POWER)/$$run.log)"; \
+	done
 
 # Where the new cells stand, for the run record
 eco1-picture: $(ECO1_PNR)/6_final.odb

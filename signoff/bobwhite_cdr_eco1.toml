@@ -188,3 +188,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains after the floorplan"
 
+# FAULTS
+# The first two undo part of the RTL patch in eco/, which the probed testbench on the
+# patched copy must catch. The third leaves an enable on its old driver in the ECO stage,
+# which the equivalence with the patched synthesis must catch.
+[[fault]]
+name = "eco1_bank_read_ungated"
+patch = "tests/faults/eco1_bank_read_ungated.patch"
+command = "make bench-eco1 THREADS=4"
+says = "delay bank 5"
+
+[[fault]]
+name = "eco1_jitter_read_in_reset"
+patch = "tests/faults/eco1_jitter_read_in_reset.patch"
+command = "make bench-eco1 THREADS=4"
+says = "jitter table enabled at hclk edge"
+
+[[fault]]
+name = "eco1_jitter_enable_kept"
+patch = "tests/faults/eco1_jitter_enable_kept.patch"
+build = "make eco1"
+fails = "equiv"
