@@ -204,7 +204,8 @@ define bench_runs
 		$(call BENCH_SIM,$(1),$(2)) $$plusargs > $(4)/$$name.log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(4)/$$name.log)" = "BENCH PASS" ] \
 			&& ! grep -q 'BENCH FAIL' $(4)/$$name.log; then echo "pass $$plusargs"; \
-		else echo "FAIL $$plusargs (exit $$status), see $(4)/$$name.log"; failed=1; fi; \
+		else echo "FAIL $$plusargs (exit $$status), see $(4)/$$name.log"; \
+			grep -m 1 'BENCH FAIL' $(4)/$$name.log; failed=1; fi; \
 	done < $(3); exit $$failed
 endef
 
