@@ -292,13 +292,15 @@ ECO1_ENDPOINTS := 'u_records.u_delay.u_bank_*.u_sram/ren_in' 'u_loop.u_jitter_ta
 	'u_records.u_delay.fresh$$_DFF_P_/D' 'u_run.jitter_enable$$_DFFE_PP_/D'
 
 $(ECO1_PNR)/inputs.sha: $(ECO1_NETLIST) $(PNR)/6_final.odb FORCE
-	$(call stamp,eco/eco1.tcl eco/eco1_cones.py $(ECO1_NETLIST) $(PNR)/6_final.sha $(FLOW_COMMON) \
+	$(call stamp,eco/eco1.tcl eco/eco1_cones.py eco/eco1_fill_wires.py $(ECO1_NETLIST) $(PNR)/6_final.sha $(FLOW_COMMON) \
 		$(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) $(ECO1_ENDPOINTS))
 
 $(ECO1_PNR)/6_final.odb: $(ECO1_PNR)/inputs.sha
 	@mkdir -p $(ECO1_PNR)/logs
 	$(PYTHON) eco/eco1_cones.py $(ECO1_NETLIST) $(ECO1_PNR)/cones.tcl $(ECO1_ENDPOINTS) > $(ECO1_PNR)/logs/cones.log
-	BASE_BUILD=$(PNR) FLOW_BUILD=$(ECO1_PNR) ECO_CONES=$(ECO1_PNR)/cones.tcl $(PNR_RUN) eco/eco1.tcl \
+	$(PYTHON) eco/eco1_fill_wires.py $(PNR)/6_final.def $(ECO1_PNR)/covered.tcl > $(ECO1_PNR)/logs/covered.log
+	BASE_BUILD=$(PNR) FLOW_BUILD=$(ECO1_PNR) ECO_CONES=$(ECO1_PNR)/cones.tcl ECO_COVERED=$(ECO1_PNR)/covered.tcl \
+		$(PNR_RUN) eco/eco1.tcl \
 		> $(ECO1_PNR)/logs/7_eco1.log 2>&1 || { tail -n 40 $(ECO1_PNR)/logs/7_eco1.log; exit 1; }
 	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(ECO1_PNR)/reports/7_eco1.txt
 

@@ -237,8 +237,15 @@ dict for {y fillers} $fill_rows {
 }
 
 # Each new cell takes a run of abutting fillers near its start. A run of exactly its
-# width is preferred, since any rest must be filled again.
+# width is preferred, since any rest must be filled again, and a run under signal wires
+# on M1 or M2 is avoided, since the router would move those wires for the cell's pins.
+source $::env(ECO_COVERED)
+set covered {}
+foreach name $covered_fillers {
+    dict set covered $name 1
+}
 set rest_penalty [expr {2 * $dbu}]
+set covered_penalty [expr {10 * $dbu}]
 set removed_fillers {}
 foreach inst $new_insts {
     set width [[$inst getMaster] getWidth]
@@ -261,9 +268,12 @@ foreach inst $new_insts {
             set end $start
             set last $first
             while {$last < $count} {
-                lassign [lindex $fillers $last] x filler_width
+                lassign [lindex $fillers $last] x filler_width filler
                 if {$x != $end} {
                     break
+                }
+                if {[dict exists $covered [$filler getName]]} {
+                    set cost [expr {$cost + $covered_penalty}]
                 }
                 set end [expr {$x + $filler_width}]
                 if {$end - $start >= $width} {
@@ -312,9 +322,26 @@ foreach net [dict values $touched_nets] {
 }
 global_route -end_incremental -congestion_report_file $reports/7_eco1_congestion.rpt
 
+# The router moves the wires of neighbouring nets to make room, three of them in a first
+# trial. Every routed net that the ECO does not touch is held as a special net while it
+# routes, so those wires stay as release 1.0 drew them.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        $net setSpecial
+        lappend held_nets $net
+    }
+}
+
 set violations_report $reports/7_eco1_violations.rpt
 file delete -force $violations_report
 detailed_route -output_drc $violations_report -or_seed $ROUTER_SEED -verbose 1
+foreach net $held_nets {
+    $net clearSpecial
+}
 if {![file exists $violations_report]} {
     utl::error FLW 97 "The router wrote no report of violations."
 }
@@ -338,6 +365,7 @@ puts $summary "cells removed     [llength $removed]"
 puts $summary "fillers removed   [llength $removed_fillers]"
 puts $summary "fillers added     $added_fillers"
 puts $summary "nets touched      [dict size $touched_nets]"
+puts $summary "nets held         [llength $held_nets]"
 puts $summary "router violations $violations"
 foreach item $removed {
     puts $summary "removed [join $item { }]"
