@@ -352,6 +352,32 @@ run.
      - the first table of each pair is placed unmirrored, so no pair faces its channel
      - floorplan target check (``make check-targets``), release only
 
+The ECO's configuration plants three faults of its own in a copy of the project, each
+undoing part of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - fault
+     - guards
+     - planted change
+     - caught by
+   * - ``eco1_bank_read_ungated``
+     - ECO 1
+     - the read enable of delay bank 5 is left as in release 1.0
+     - the probed testbench on the patched copy (``make bench-eco1``), the read enable
+       of bank 5 unknown before the first run
+   * - ``eco1_jitter_read_in_reset``
+     - ECO 1
+     - the jitter table's enable does not hold off in reset
+     - the probed testbench, a jitter-table read at the first hclk edge of a reset
+       in ``test=delays``
+   * - ``eco1_jitter_enable_kept``
+     - ECO 1
+     - the ECO stage leaves the jitter table's enable on its release 1.0 driver
+     - the sign-off's equivalence with the synthesis of the patched RTL
+
 The fault on the table guard removes both ends. With only the data path's check removed,
 every testbench run still passes in the simulator, because the register port refuses the
 access first.

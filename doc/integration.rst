@@ -14,6 +14,33 @@ clean clone of commit 654b7a7 (record Release 1.0). It rebuilt the layout and th
 hand-off views, passed the whole sign-off with the release bars, and ran the project's
 own checks. Each table names its run, so a later run's figures can replace them.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which stops the delay line's and the jitter
+table's reads while the data path is idle or in reset. For a top that already holds
+release 1.0 nothing changes at the block's edge. In run ``release_1_1`` the ECO's LEF
+and both SDCs were equal byte for byte to those of release 1.0, the pins, the outline and
+the clock tree passed the sign-off's frozen check, and the power grid is the same. The
+netlist, SPEF, DEF, GDS and database differ by the ECO's 89 new cells, 9 removed cells and
+162 rerouted nets, and the Liberty models were written again from the ECO layout, so a
+top should take all of these from ``make eco1-views`` (``build/eco1/views``). The
+function seen at the ports is the same, apart from the SRAM reads, which no port shows.
+
+================================= ===================== ==========================
+item                              release 1.0           release 1.1
+================================= ===================== ==========================
+instances besides taps and fill   25,093                25,173
+setup slack, func SS              +60.5 ps              +60.5 ps
+hold slack, func FF               +10.6 ps              +11.0 ps
+insertion sclk / hclk / qclk, SS  268.5 / 268.4 /       268.5 / 268.5 /
+                                  270.1 ps              270.1 ps
+power, sign-off workload          66.9 mW               66.8 mW, with 2.5 us idle
+================================= ===================== ==========================
+
+The rest of these notes give the figures of release 1.0, which release 1.1 keeps unless
+the table above says otherwise.
+
 Abstract
 --------
 

@@ -23,6 +23,10 @@ stage_ownership           4625544 routed    +50.4   0     +11.0  0        0     
 hold_margin_20            (none)  routed    +51.8   0     +20.4  0        0     3,949 (60%)
 release_1_0               654b7a7 sign-off  +60.5   0     +10.6  0        0     3,760 (58.2%)
 record_1_0                4f46f3d sign-off  +60.5   0     +10.6  0        0     3,760 (58.2%)
+eco1_first                (none)  sign-off  +60.5   0     +10.9  0        0     3,764 (58.2%)
+eco1_record_first         (none)  sign-off  +60.5   0     +10.9  0        0     3,768 (58.2%)
+eco1_record               48b4872 sign-off  +60.5   0     +11.0  0        0     3,768 (58.2%)
+release_1_1               @REL@ sign-off  +60.5   0     +11.0  0        0     3,768 (58.2%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -65,3 +69,16 @@ added to the quick sign-off. It failed in 6 min 47 s on two faults only::
 
 The crossings check needs a layout in the clean copy, and the quick run comes before any
 layout stage, so the faults stay in ``make signoff`` and out of CI.
+
+``eco1_first`` is ECO 1's first patch on the release 1.0 layout (41 cells added), judged
+by the sign-off's logic, timing, layout and deck groups: 20 checks passed, power and IR
+could not run for want of the patched testbench. The review and the new testbench then
+found two faults of that patch, and the second patch replaced it (record ECO 1).
+``eco1_record_first`` is the whole sign-off of the second patch with ``--record``: every
+check passed but the goal that bounds the rerouted nets by the touched ones (168 against
+165), since the router had moved three untouched nets. ``eco1_record`` is the same run
+after the untouched nets were held during the route: SIGNOFF PASS, 30 checks, three
+faults caught, 162 nets rerouted, and runs/signoff.csv gained the ECO's 34 figures.
+``release_1_1`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone, which
+rebuilt release 1.0 and the ECO and signed both off with the release bars (record ECO 1,
+runs/release_1_1.txt).
