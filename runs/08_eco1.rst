@@ -100,8 +100,13 @@ The ECO's workload is the run of the patched testbench, which adds an idle stret
 * The clock tree's cells and wires are those of release 1.0 (the frozen check's
   ``clock_tree`` item passed). hclk's latest arrival moved by 0.1 ps at SS and FF, which
   comes from the coupling of the rerouted nets beside its tree in the extraction.
-* Hold moved by 0.4 ps and the shift setup slack by 0.6 ps at SS, both on paths through
-  nets whose drivers gained a load of the new cones.
+* The worst hold path of release 1.0 at FF (+10.6 ps, from ``write_pointer[3]`` to the
+  write address of bank 3) starts at a register that now also feeds the new read cone,
+  whose load slows it. The worst path is now the next one of release 1.0, from
+  ``held_sample[30]`` to ``capture[126]`` (+10.9 ps there, +11.0 ps now).
+* The worst shift setup path at SS, from ``rst_n`` to the first stage of its
+  synchronizer, gained 0.6 ps. Its cells and wires are unchanged, and we take the change to
+  come from the extraction of rerouted wires nearby, which was not traced further.
 
 Idle power
 ----------
