@@ -33,7 +33,7 @@ item                              release 1.0           release 1.1
 instances besides taps and fill   25,093                25,173
 setup slack, func SS              +60.5 ps              +60.5 ps
 hold slack, func FF               +10.6 ps              +11.0 ps
-insertion sclk / hclk / qclk, SS  268.5 / 268.4 /       268.5 / 268.5 /
+insertion sclk / hclk / qclk, SS  268.5 / 268.4 /       268.8 / 268.9 /
                                   270.1 ps              270.1 ps
 power, sign-off workload          66.9 mW               66.8 mW, with 2.5 us idle
 ================================= ===================== ==========================

@@ -70,9 +70,9 @@ What failed on the way
 Figures
 -------
 
-The sign-off figures of release 1.0 come from run ``release_1_0``, those of the ECO from
-run ``eco1_record`` (commit 48b4872 built them, with ``--record``). Slack in ps, clock
-figures from the project's own clock-tree check.
+The figures of both columns come from run ``release_1_1`` (commit bea45ed), which gave
+the same sign-off figures as ``release_1_0`` for release 1.0 and as ``eco1_record`` for the
+ECO. Slack in ps, clock figures from the project's own clock-tree check.
 
 ========================================= ======================== ========================
 figure                                    release 1.0              ECO 1
@@ -83,10 +83,10 @@ setup, func SS / TT / FF                  +60.5 / +285.8 / +363.9  +60.5 / +286.
 hold, func FF / TT / SS                   +10.6 / +21.4 / +35.6    +11.0 / +21.4 / +35.6
 setup, shift SS / TT / FF                 +954.7 / +969.9 / +975.9 +955.3 / +969.9 / +976.1
 hold, shift FF                            +10.6                    +11.0
-insertion sclk / hclk / qclk, SS          268.5 / 268.4 / 270.1    268.5 / 268.5 / 270.1
-skew sclk / hclk / qclk, SS               12.0 / 8.9 / 12.6        12.0 / 9.0 / 12.6
-skew sclk-hclk / sclk-qclk, SS            10.0 / 10.6              10.0 / 10.6
-insertion sclk / hclk / qclk, FF          148.1 / 145.1 / 147.2    148.1 / 145.2 / 147.2
+insertion sclk / hclk / qclk, SS          268.5 / 268.4 / 270.1    268.8 / 268.9 / 270.1
+skew sclk / hclk / qclk, SS               12.0 / 8.9 / 12.6        12.1 / 9.4 / 12.6
+skew sclk-hclk / sclk-qclk, SS            10.0 / 10.6              10.3 / 10.3
+insertion sclk / hclk / qclk, FF          148.1 / 145.1 / 147.2    148.1 / 145.3 / 147.2
 cells placed                              25,093                   25,173
 wire length                               172,287 um               173,365 um
 IR drop VSS                               1.76%                    1.76%
@@ -97,9 +97,11 @@ The ECO's workload is the run of the patched testbench, which adds an idle stret
 2.5 us after the release 1.0 workload. The same run on the release 1.0 layout gives
 66.85 mW (``make eco1-power``).
 
-* The clock tree's cells and wires are those of release 1.0 (the frozen check's
-  ``clock_tree`` item passed). hclk's latest arrival moved by 0.1 ps at SS and FF, which
-  comes from the coupling of the rerouted nets beside its tree in the extraction.
+* The clock tree's cells and wires are those of release 1.0: the frozen check's
+  ``clock_tree`` item passed, and the clock nets were held during the route. Its figures
+  moved by up to 0.5 ps at SS, because the extracted capacitance of 94 of the 232 clock
+  nets rose by up to 1.1 fF from the new cells and wires beside them. The layout of the
+  first patch, with fewer new cells and no nets held, had moved hclk by 0.1 ps only.
 * The worst hold path of release 1.0 at FF (+10.6 ps, from ``write_pointer[3]`` to the
   write address of bank 3) starts at a register that now also feeds the new read cone,
   whose load slows it. The worst path is now the next one of release 1.0, from
@@ -150,6 +152,20 @@ Checks
 * Own checks on the ECO layout (``make eco1-checks``, ``make eco1-check-cases``): clock
   tree, clock relations, path classes, scan chains and shift, SLVT 0.00%, the hand-off
   views read back, and each failing case failed.
+
+Release
+-------
+
+Run ``release_1_1`` is ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+bea45ed on 8 threads, 20 min 9 s. It rebuilt release 1.0 and the ECO with their views and
+gave SIGNOFF PASS for both configurations with the release bars: release 1.0 with 30
+checks, its eight faults and 33 recorded figures, release 1.1 with 31 checks (the frozen
+check among them), its three faults and 36 recorded figures. The own checks passed on both
+layouts, every failing case failed, and ``make eco1-equivalence`` proved the ECO layout
+equal to the patched synthesis. The ECO's DEF, SPEF, LEF and SDCs were equal byte for byte
+to those of the working build. runs/release_1_1.txt holds the lines of the run. CI's test
+command from a clean clone of the same commit with an empty HOME passed in 7 min 46 s,
+while the release run shared the machine.
 
 Not checked: the SRAMs' real read power, which no view of the kit gives, and a gate-level
 run of the probed testbench on the ECO netlist (the sign-off's gate-level runs use the

@@ -26,7 +26,7 @@ record_1_0                4f46f3d sign-off  +60.5   0     +10.6  0        0     
 eco1_first                (none)  sign-off  +60.5   0     +10.9  0        0     3,764 (58.2%)
 eco1_record_first         (none)  sign-off  +60.5   0     +10.9  0        0     3,768 (58.2%)
 eco1_record               48b4872 sign-off  +60.5   0     +11.0  0        0     3,768 (58.2%)
-release_1_1               @REL@ sign-off  +60.5   0     +11.0  0        0     3,768 (58.2%)
+release_1_1               bea45ed sign-off  +60.5   0     +11.0  0        0     3,768 (58.2%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
