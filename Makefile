@@ -129,9 +129,11 @@ define write_views
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(2)/source/
 endef
 
+# Release 1.0 in build/views, then release 1.1 in build/eco1/views
 views: $(PNR)/6_final.odb
 	$(call write_views,$(PNR),$(VIEWS),$(VIEWS_WORK))
 	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory eco1-views
 
 # VIEW CHECKS
 # Each SDC is read back at each corner into the netlist, and with the SPEF it must give
@@ -414,7 +416,7 @@ check-cases: check-slvt-case check-views-cases
 # which needs a layout on the clean copy too.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR)/6_final.odb views eco1-source $(ECO1_PNR)/6_final.odb eco1-views
+signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks check-cases
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS)

@@ -24,7 +24,7 @@ and both SDCs were equal byte for byte to those of release 1.0, the pins, the ou
 the clock tree passed the sign-off's frozen check, and the power grid is the same. The
 netlist, SPEF, DEF, GDS and database differ by the ECO's 89 new cells, 9 removed cells and
 162 rerouted nets, and the Liberty models were written again from the ECO layout, so a
-top should take all of these from ``make eco1-views`` (``build/eco1/views``). The
+top should take all of these from ``make views`` (``build/eco1/views``). The
 function seen at the ports is the same, apart from the SRAM reads, which no port shows.
 
 ================================= ===================== ==========================

@@ -146,6 +146,9 @@ Checks
   ``test=delays`` the idle stretch after a run with D = 6 and jitter on, and the reset
   stretch in mid-run, show 0 bank reads and 0 jitter reads (release 1.0 RTL: 600, and 204
   and 102), and the next run's latency constant is 5.
+* Release 1.0's own testbench (tb/) passes its 12 runs on the patched RTL in the
+  simulator. The sign-off's gate-level runs on the ECO netlist used the patched
+  testbench, which keeps every check of release 1.0's.
 * Four-state check: ``make check-control-known-eco1`` finds every SRAM enable known at
   four register-clock offsets, and fails on release 1.0's RTL on the bank read enables and
   the jitter table's enable.
