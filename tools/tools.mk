@@ -17,6 +17,9 @@ PNR_VERSION    = $(shell $(PNR_TOOL) --version)
 # Netlist of a layout database, with taps and fill left out
 PNR_EXPORT     = $(PNR_RUN) tools/export_netlist.tcl
 
+# Timing repair on the routed layout, sourced by the route stage
+export ROUTED_REPAIR := tools/routed_repair.tcl
+
 # SIMULATION
 SIM_TOOL      := poppy
 SIM_RUN        = $(SIM_TOOL) sim --threads $(THREADS)
@@ -33,4 +36,4 @@ TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
 
 # Files whose content changes what synthesis and layout produce
 SYNTH_FILES   := tools/tools.mk tools/synth.tcl
-PNR_FILES     := tools/tools.mk
+PNR_FILES     := tools/tools.mk $(ROUTED_REPAIR)
