@@ -38,10 +38,9 @@ detailed_route -output_drc $violations_report -or_seed $ROUTER_SEED -verbose 1
 
 # ROUTED REPAIR
 # Hold at the fast corner came out about 17 ps below the estimate of the tree stage, so
-# it is mended on extracted wires and routed again.
-repair_routed_timing -hold_margin $ROUTED_HOLD_MARGIN -setup_margin $ROUTED_SETUP_MARGIN \
-    -extract_args [list -ext_model_file $PLATFORM_DIR/rcx_patterns.rules] \
-    -route_args [list -output_drc $violations_report -or_seed $ROUTER_SEED]
+# it is mended on extracted wires and routed again. The repair command belongs to the
+# router and is kept in the tools folder, where it reads this script's variables.
+source $::env(ROUTED_REPAIR)
 if {![file exists $violations_report]} {
     utl::error FLW 71 "The router wrote no report of violations."
 }
