@@ -137,7 +137,7 @@
    // HELPERS
    function automatic bit in_reset(int e);
      for (int d = 0; d <= RESET_SETTLE; d++)
-@@ -147,6 +163,24 @@
+@@ -147,6 +163,32 @@
      return 0;
    endfunction
  
@@ -159,10 +159,18 @@
 +    return bench.history.edges();
 +  endfunction
 +
++  // Jitter enable that the arming of run r can still see, which a data-path reset clears
++  function automatic bit previous_jitter(int r);
++    if (r == 0 || !runs[r - 1].jitter) return 0;
++    for (int e = runs[r - 1].start; e < runs[r].start; e++)
++      if (bench.history.reset_low[e]) return 0;
++    return 1;
++  endfunction
++
    // Last edge whose enables the run accounts for, or -1 while it still runs
    function automatic int run_end(run_span span, int offset);
      if (span.last >= 0) return span.last + offset;
-@@ -187,8 +221,8 @@
+@@ -187,8 +229,8 @@
        if (table_of(bench.access_log[a].address) != macro) continue;
        count = hits.exists(a) ? hits[a] : 0;
        if (count > 1 || bench.access_log[a].served && count != 1)
@@ -173,7 +181,7 @@
        served += count;
      end
      access_count = served;
-@@ -199,27 +233,28 @@
+@@ -199,27 +241,28 @@
      int e;
      int macro;
      int reads;
@@ -212,7 +220,7 @@
      end
      check_access_hits(0, "coefficient table");
      foreach (runs[r])
-@@ -227,63 +262,56 @@
+@@ -227,63 +270,80 @@
          for (int j = 0; j < 8; j++)
            if (!sram_pins::coefficient.exists(8 * longint'(m + TABLE_READ) + j) &&
                !(runs[r].reset_edge >= 0 && m + TABLE_READ > runs[r].reset_edge - RESET_SETTLE))
@@ -227,19 +235,24 @@
    endfunction
  
    // JITTER TABLE
-+  // A run with jitter reads at every hclk edge from m_s to m_e + 13 and may read during its arming,
-+  // where the first edge may still follow the previous run's enable. In reset and while idle only
-+  // performed accesses enable the table.
++  // A run with jitter reads at every hclk edge from m_s to m_e + 13 and may read during its arming.
++  // The previous run's enable reaches the table at the first arming edge only, so a run without
++  // jitter may read at one arming edge at most. In reset and while idle only performed accesses
++  // enable the table.
    function automatic void check_jitter_table();
      int reads;
 -    int unexpected;
 +    int unknown;
++    int carried [int];       // hclk edge of the one arming read of a run without jitter, by run
++    int carrier;
++    int arming;
      bit required;
      bit allowed;
 -    bit held;
 -    bit held_known;
 -    bit arming;
      logic [9:0] value;
++    string where;
      reads = 0;
 -    unexpected = 0;
 +    unknown = 0;
@@ -249,18 +262,25 @@
        allowed = 0;
 -      held_known = 0;
 -      arming = 0;
++      carrier = -1;
++      arming = -1;
        foreach (runs[r]) begin
 -        // the first arming edge may still see the previous run's setting
--        if (e >= runs[r].start - ARMING_MOST && e < runs[r].start) begin
+         if (e >= runs[r].start - ARMING_MOST && e < runs[r].start) begin
 -          arming = 1;
 -          if (held || !held_known) allowed = 1;
 -        end
 -        if (runs[r].start - ARMING_MOST <= e) begin
 -          held = runs[r].jitter;
 -          held_known = 1;
--        end
-+        if (e >= runs[r].start - ARMING_MOST && e < runs[r].start && (runs[r].jitter || r > 0 && runs[r - 1].jitter))
-+          allowed = 1;
++          arming = r;
++          if (runs[r].jitter) begin
++            allowed = 1;
++          end else if (!carried.exists(r) && previous_jitter(r)) begin
++            allowed = 1;
++            carrier = r;
++          end
+         end
          if (!runs[r].jitter) continue;
 -        if (e >= runs[r].start && e <= run_end(runs[r], GATE_AFTER)) required = 1;
 -        if (e >= runs[r].start - ARMING_MOST && e <= run_end(runs[r], GATE_AFTER)) allowed = 1;
@@ -281,13 +301,23 @@
 +          fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
 +        end else if (allowed && value[8] === 1'b0) begin
            reads++;
++          if (carrier >= 0) carried[carrier] = e;
          end else if (!access_match(e, 8, value)) begin
 -          unexpected++;
 -          if (unexpected <= 5)
 -            bench.fail($sformatf("jitter table enabled at hclk edge %0d (write %b, word %0d) outside its runs and accesses",
 -                                 e, value[8], value[7:0]));
++          if (resetting(e))
++            where = "in the data-path reset";
++          else if (arming >= 0 && carried.exists(arming))
++            where = $sformatf("in the arming of a run without jitter, a second time after hclk edge %0d",
++                              carried[arming]);
++          else if (arming >= 0 && !runs[arming].jitter)
++            where = "in the arming of a run without jitter, where the previous run's enable is 0";
++          else
++            where = "outside its runs and accesses";
 +          fail("jitter", $sformatf("jitter table enabled at hclk edge %0d (write %b, word %0d) %s", e, value[8], value[7:0],
-+                                   resetting(e) ? "in the data-path reset" : "outside its runs and accesses"));
++                                   where));
          end
 -      end else if (required && !near_reset(e)) begin
 -        bench.fail($sformatf("jitter table not read at hclk edge %0d of a run with jitter", e));
@@ -302,7 +332,7 @@
    endfunction
  
    // DELAY LINE
-@@ -303,26 +331,39 @@
+@@ -303,26 +363,39 @@
      int reads;
      int expected_count [int];
      bit delay_known;
@@ -349,7 +379,7 @@
            break;
          end
        end
-@@ -334,10 +375,9 @@
+@@ -334,10 +407,9 @@
      // release reaches qclk up to three edges after sclk
      for (int i = 1; i < edges.size(); i++)
        if (write_entry.exists(edges[i]) && write_entry.exists(edges[i - 1]) && !near_reset(edges[i]) &&
@@ -363,7 +393,7 @@
  
      // the first record of each run is written at its run's first data write
      foreach (runs[r]) begin
-@@ -345,28 +385,64 @@
+@@ -345,28 +417,64 @@
        foreach (writes[w]) if (writes[w] > runs[r].start && first_write[r] < 0) first_write[r] = writes[w];
      end
  
@@ -440,7 +470,7 @@
      end
  
      // every record written is presented D + 5 qclk edges later, unless a data-path reset comes first
-@@ -379,23 +455,38 @@
+@@ -379,23 +487,38 @@
        if (delay_known) expected_count[bench.history.qclk_count[writes[w]] + delay + RECORD_AFTER_WRITE] = writes[w];
      end
      foreach (presented[e])
