@@ -378,6 +378,58 @@ eco1-views: $(ECO1_PNR)/6_final.odb
 	$(call write_views,$(ECO1_PNR),$(ECO1)/views,$(ECO1)/views_work)
 	$(MAKE) --no-print-directory check-views PNR=$(ECO1_PNR) VIEWS=$(ECO1)/views VIEWS_WORK=$(ECO1)/views_work
 
+# SPARE CELLS
+# Release 1.2 is release 1.1 with spare groups on its routed database. The groups and the
+# cells of one group come from eco/spare_plan.py, which read the release 1.1 DEF.
+SPARES     := build/spares
+SPARES_PNR := $(SPARES)/pnr
+SPARE_GROUPS := eco/spare_groups.txt
+SPARE_CELLS  := eco/spare_cells.txt
+
+$(SPARES_PNR)/inputs.sha: $(ECO1_PNR)/6_final.odb FORCE
+	$(call stamp,eco/spares.tcl eco/eco1_fill_wires.py $(SPARE_GROUPS) $(SPARE_CELLS) $(ECO1_PNR)/inputs.sha \
+		$(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS))
+
+$(SPARES_PNR)/6_final.odb: $(SPARES_PNR)/inputs.sha
+	@mkdir -p $(SPARES_PNR)/logs
+	$(PYTHON) eco/eco1_fill_wires.py $(ECO1_PNR)/6_final.def $(SPARES_PNR)/covered.tcl > $(SPARES_PNR)/logs/covered.log
+	BASE_BUILD=$(ECO1_PNR) FLOW_BUILD=$(SPARES_PNR) ECO_COVERED=$(SPARES_PNR)/covered.tcl \
+		SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CELLS=$(SPARE_CELLS) $(PNR_RUN) eco/spares.tcl \
+		> $(SPARES_PNR)/logs/7_spares.log 2>&1 || { tail -n 40 $(SPARES_PNR)/logs/7_spares.log; exit 1; }
+	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(SPARES_PNR)/reports/7_spares.txt
+
+spares: $(SPARES_PNR)/6_final.odb
+
+# The plan's table, written again from the release 1.1 DEF
+spare-plan: $(ECO1_PNR)/6_final.odb
+	$(PYTHON) eco/spare_plan.py $(ECO1_PNR)/6_final.def --table $(SPARE_GROUPS) \
+		$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+		$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# The spare layout against the release 1.1 layout, both with their scan chains
+SPARES_EQ := $(SPARES)/equivalence
+
+spares-equivalence: $(SPARES_PNR)/6_final.odb
+	rm -rf $(SPARES_EQ) && mkdir -p $(SPARES_EQ)/in
+	ODB=$(ECO1_PNR)/6_final.odb OUT=$(SPARES_EQ)/in/release_1_1.v DROP_PORTS='scan_out*' \
+		$(PNR_EXPORT) > $(SPARES_EQ)/export_1_1.log 2>&1 || { tail -n 40 $(SPARES_EQ)/export_1_1.log; exit 1; }
+	ODB=$(SPARES_PNR)/6_final.odb OUT=$(SPARES_EQ)/in/spares.v DROP_PORTS='scan_out*' \
+		$(PNR_EXPORT) > $(SPARES_EQ)/export.log 2>&1 || { tail -n 40 $(SPARES_EQ)/export.log; exit 1; }
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@GOLDEN@|in/release_1_1.v|' -e 's|@CANDIDATE@|in/spares.v|' \
+		-e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
+		$(EQ_NETLISTS_JOB) > $(SPARES_EQ)/job.yaml
+	cd $(SPARES_EQ) && cd "$$(pwd -P)" && $(EQ_RUN) job.yaml
+
+# Where the groups stand, for the run record
+spares-picture: $(SPARES_PNR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARES_PNR)/6_final.def PICTURE_FILE=doc/images/spares.png \
+		openroad -no_init -no_splash -exit eco/spares_picture.tcl > $(SPARES_PNR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(SPARES_PNR)/logs/picture.log; exit 1; }
+
+spares-views: $(SPARES_PNR)/6_final.odb
+	$(call write_views,$(SPARES_PNR),$(SPARES)/views,$(SPARES)/views_work)
+	$(MAKE) --no-print-directory check-views PNR=$(SPARES_PNR) VIEWS=$(SPARES)/views VIEWS_WORK=$(SPARES)/views_work
+
 # SIGN-OFF
 early: $(PNR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR)/4_place.def

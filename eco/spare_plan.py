@@ -1,0 +1,340 @@
+"""Spare groups of release 1.2, planned from the release 1.1 DEF."""
+
+import argparse
+import collections
+import re
+import sys
+
+# UNITS
+# Register name patterns of each unit, first match wins, as the layout picture colours them
+UNITS = [
+    ("input stage", ["u_samples.u_input."]),
+    ("window", ["u_samples.u_window."]),
+    ("phase distribution", ["u_samples.u_distribution."]),
+    ("clock and reset", ["u_clock.", "u_run.", ".u_run_gate."]),
+    ("interpolators", ["u_samples."]),
+    ("phase detector", ["u_records.u_detector.", "u_records.u_votes."]),
+    ("loop", ["u_loop."]),
+    ("packer", ["u_records.u_packer."]),
+    ("record crossing", ["u_records.u_crossing."]),
+    ("delay line", ["u_records.u_delay."]),
+    ("output stage", ["u_records.u_output."]),
+    ("register block", ["u_registers.", "u_table_access."]),
+]
+ENABLE_PINS = {"ce_in", "we_in", "ren_in", "wen_in"}
+CONTROL_UNITS = {"clock and reset", "loop", "record crossing", "delay line", "register block"}
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+
+# CLOCKS
+# Root cells of the four clocks, and the clock input of the cells that a tree passes
+ROOTS = {
+    "u_clock.u_gate_sclk.u_icg": "sclk",
+    "u_clock.u_gate_hclk.u_icg": "hclk",
+    "u_clock.u_gate_qclk.u_icg": "qclk",
+    "u_clock.u_cfg_mux.u_cell": "cfg_clk",
+}
+TREE_INPUTS = {"BUF": "A", "INV": "A", "CKINV": "A", "ICG": "CLK"}
+SRAM_CLOCKS = {"u_samples.": "sclk", "u_loop.": "hclk", "u_records.": "qclk"}
+DOMAIN_RADIUS = 10.0
+ROOM_RADIUS = 3.0
+ROOM_FACTOR = 3.0
+GRID = 1.0
+
+
+def read_group_masters(path):
+    masters = []
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            masters.append(words[1])
+    return masters
+
+
+def unit_of_name(name):
+    for unit, patterns in UNITS:
+        for pattern in patterns:
+            if name.startswith(pattern) or (pattern.startswith(".") and pattern in name):
+                return unit
+    return None
+
+
+def read_pin_directions(lef_files):
+    directions = {}
+    for lef in lef_files:
+        macro = None
+        pin = None
+        for line in open(lef):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[(macro, pin)] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return directions
+
+
+def read_def(path):
+    cells = {}
+    orients = {}
+    nets = {}
+    section = None
+    statement = ""
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and not statement:
+            section = words[0]
+            continue
+        if words[0] == "END" and not statement:
+            section = None
+            continue
+        if section not in ("COMPONENTS", "NETS"):
+            continue
+        statement += line
+        if not line.rstrip().endswith(";"):
+            continue
+        words = statement.split()
+        if section == "COMPONENTS":
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            x, y = (int(place.group(1)), int(place.group(2))) if place else (None, None)
+            cells[words[1]] = (words[2], x, y)
+            orients[words[1]] = place.group(3) if place else None
+        else:
+            head = statement.split("+ ROUTED")[0]
+            pins = re.findall(r"\( (\S+) (\S+) \)", head)
+            nets[words[1]] = [(inst, pin) for inst, pin in pins if inst != "PIN"]
+        statement = ""
+    return cells, nets, orients
+
+
+def read_macro_pins(lef_files, masters):
+    """Size of every master, and pin centres of the named macros, in microns"""
+    sizes = {}
+    pins = {}
+    for lef in lef_files:
+        macro = None
+        pin = None
+        for line in open(lef):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro in masters and words[0] == "PIN":
+                pin = words[1]
+            elif macro in masters and pin and words[0] == "RECT" and (macro, pin) not in pins:
+                x0, y0, x1, y1 = map(float, words[1:5])
+                pins[(macro, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return sizes, pins
+
+
+def pin_position(x, y, orient, size, offset):
+    width, height = size
+    px, py = offset
+    if orient == "N":
+        return x + px, y + py
+    if orient == "FN":
+        return x + width - px, y + py
+    if orient == "S":
+        return x + width - px, y + height - py
+    if orient == "FS":
+        return x + px, y + height - py
+    raise ValueError(f"orientation {orient}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("lef", nargs="+")
+    parser.add_argument("--dbu", type=int, default=1000)
+    parser.add_argument("--distance", type=float, default=30.0)
+    parser.add_argument("--spread", type=float, default=5.5)
+    parser.add_argument("--table", default="eco/spare_groups.txt")
+    parser.add_argument("--cells", default="eco/spare_cells.txt")
+    args = parser.parse_args()
+
+    directions = read_pin_directions(args.lef)
+    macro_masters = {"fakeram7_64x28", "fakeram7_64x21", "fakeregfile_128x64", "fakeram7_256x32"}
+    macro_sizes, macro_pins = read_macro_pins(args.lef, macro_masters)
+    cells, nets, orients = read_def(args.def_file)
+
+    # Units by register name, then by loads, then by drivers
+    unit = {}
+    for name, (master, x, y) in cells.items():
+        found = unit_of_name(name)
+        if found:
+            unit[name] = found
+    loads_of = collections.defaultdict(list)
+    drivers_of = collections.defaultdict(list)
+    for net, pins in nets.items():
+        drivers = [inst for inst, pin in pins if directions.get((cells[inst][0], pin)) == "OUTPUT"]
+        loads = [inst for inst, pin in pins if directions.get((cells[inst][0], pin)) == "INPUT"]
+        for driver in drivers:
+            loads_of[driver].extend(loads)
+        for load in loads:
+            drivers_of[load].extend(drivers)
+    open_cells = [name for name, (master, x, y) in cells.items()
+                  if name not in unit and not master.startswith(PHYSICAL) and not master.startswith("fake")
+                  and not name.startswith("clkbuf_")]
+    for _ in range(60):
+        changed = False
+        for name in open_cells:
+            if name in unit:
+                continue
+            for neighbours in (loads_of[name], drivers_of[name]):
+                votes = collections.Counter(unit[other] for other in neighbours if other in unit)
+                if votes:
+                    unit[name] = votes.most_common(1)[0][0]
+                    changed = True
+                    break
+        if not changed:
+            break
+
+    def kind(master):
+        return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+    def flavor(master):
+        return re.search(r"_ASAP7_75t_(\w+)$", master).group(1)
+
+    groups = {
+        "ECO 1 cones": [name for name in cells if name.startswith("eco1_")],
+    }
+    for name in cells:
+        if unit.get(name) in CONTROL_UNITS and not cells[name][0].startswith("fake"):
+            groups.setdefault(unit[name], []).append(name)
+
+    for title, names in groups.items():
+        counts = collections.Counter(kind(cells[name][0]) for name in names)
+        flavors = collections.Counter(flavor(cells[name][0]) for name in names)
+        xs = [cells[name][1] / args.dbu for name in names]
+        ys = [cells[name][2] / args.dbu for name in names]
+        print(f"{title}: {len(names)} cells, x {min(xs):.1f} to {max(xs):.1f} um, y {min(ys):.1f} to {max(ys):.1f} um, "
+              f"flavors {dict(flavors)}")
+        print("  " + " ".join(f"{name} {count}" for name, count in counts.most_common()))
+
+    placed = [name for name, (master, x, y) in cells.items()
+              if not master.startswith(PHYSICAL) and not master.startswith("fake")]
+    print(f"placed standard cells {len(placed)}")
+
+    # FREE ROOM
+    # A group needs free sites near its place, so each place is moved to the nearest point
+    # whose fillers within ROOM_RADIUS hold ROOM_FACTOR times the group's width.
+    dbu = args.dbu
+    group_width = sum(macro_sizes[master][0] for master in read_group_masters(args.cells))
+    fillers = [(x / dbu + macro_sizes[master][0] / 2, y / dbu, macro_sizes[master][0])
+               for master, x, y in cells.values() if master.startswith("FILLER")]
+    bins = collections.defaultdict(list)
+    for x, y, width in fillers:
+        bins[(int(x // ROOM_RADIUS), int(y // ROOM_RADIUS))].append((x, y, width))
+
+    def room(point):
+        column, row = int(point[0] // ROOM_RADIUS), int(point[1] // ROOM_RADIUS)
+        return sum(width for dx in (-1, 0, 1) for dy in (-1, 0, 1) for x, y, width in bins[(column + dx, row + dy)]
+                   if abs(x - point[0]) + abs(y - point[1]) <= ROOM_RADIUS)
+
+    die_x = max(x for x, y, width in fillers)
+    die_y = max(y for x, y, width in fillers)
+    roomy = [(x * GRID, y * GRID) for x in range(int(die_x / GRID) + 1) for y in range(int(die_y / GRID) + 1)]
+    roomy = [point for point in roomy if room(point) >= ROOM_FACTOR * group_width]
+    print(f"group width {group_width:.2f} um, {len(roomy)} points of a {GRID} um grid with room for a group")
+
+    def nearest_roomy(x, y):
+        return min(roomy, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+
+    # SRAM GROUPS
+    # One group at the drivers and pins of each SRAM's enables
+    targets = []
+    for name, (master, x, y) in sorted(cells.items()):
+        if not master.startswith("fake"):
+            continue
+        drivers = set()
+        for net, pins in nets.items():
+            if any(inst == name and pin in ENABLE_PINS for inst, pin in pins):
+                drivers.update(inst for inst, pin in pins
+                               if inst != name and directions.get((cells[inst][0], pin)) == "OUTPUT")
+        pins = [pin_position(x / dbu, y / dbu, orients[name], macro_sizes[master], macro_pins[(master, pin)])
+                for pin in ENABLE_PINS if (master, pin) in macro_pins]
+        xs = [cells[inst][1] / dbu for inst in drivers] + [px for px, py in pins]
+        ys = [cells[inst][2] / dbu for inst in drivers] + [py for px, py in pins]
+        x, y = nearest_roomy(sum(xs) / len(xs), sum(ys) / len(ys))
+        targets.append((x, y, name))
+        print(f"{name}: enable drivers {sorted(drivers)} pins {pins}, group at {x:.1f} {y:.1f}")
+
+    # CONTROL GROUPS
+    control = [(cells[name][1] / dbu, cells[name][2] / dbu) for name in placed if unit.get(name) in CONTROL_UNITS]
+    reach = args.distance - args.spread
+
+    def covered(point):
+        return any(abs(point[0] - x) + abs(point[1] - y) <= reach for x, y, _ in targets)
+
+    open_points = [point for point in control if not covered(point)]
+    while open_points:
+        near = collections.defaultdict(list)
+        for point in open_points:
+            near[(int(point[0] // reach), int(point[1] // reach))].append(point)
+
+        def count(centre):
+            column, row = int(centre[0] // reach), int(centre[1] // reach)
+            return sum(abs(centre[0] - x) + abs(centre[1] - y) <= reach
+                       for dx in (-1, 0, 1) for dy in (-1, 0, 1) for x, y in near[(column + dx, row + dy)])
+
+        best = max(roomy, key=count)
+        if count(best) == 0:
+            sys.exit(f"no place with room for a group within {reach} um of {open_points[0]}")
+        targets.append((best[0], best[1], "control"))
+        open_points = [point for point in open_points if not covered(point)]
+
+    # DOMAINS
+    # An SRAM group takes its SRAM's clock, a control group the clock of most registers
+    # near it. Register clocks are traced up the tree to a root cell.
+    driver_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if directions.get((cells[inst][0], pin)) == "OUTPUT":
+                driver_of[net] = inst
+    net_of_pin = {(inst, pin): net for net, pins in nets.items() for inst, pin in pins}
+
+    def clock_of(net):
+        for _ in range(40):
+            inst = driver_of.get(net)
+            if inst is None:
+                return None
+            if inst in ROOTS:
+                return ROOTS[inst]
+            kind = re.match(r"[A-Z]+", cells[inst][0]).group(0)
+            if kind not in TREE_INPUTS:
+                return None
+            net = net_of_pin.get((inst, TREE_INPUTS[kind]))
+        return None
+
+    registers = [(cells[inst][1] / dbu, cells[inst][2] / dbu, clock_of(net))
+                 for (inst, pin), net in net_of_pin.items()
+                 if pin == "CLK" and cells[inst][0].startswith(("SDFH", "DFFH"))]
+    rows = []
+    for x, y, what in targets:
+        if what != "control":
+            clock = next(clock for prefix, clock in SRAM_CLOCKS.items() if what.startswith(prefix))
+        else:
+            near = collections.Counter(clock for rx, ry, clock in registers
+                                       if clock and abs(rx - x) + abs(ry - y) <= DOMAIN_RADIUS)
+            clock = near.most_common(1)[0][0]
+        rows.append((x, y, clock, what))
+
+    with open(args.table, "w") as table:
+        table.write("# Spare groups of release 1.2, written by eco/spare_plan.py from the release 1.1 DEF\n")
+        table.write("# group  x_um  y_um  clock  serves\n")
+        for number, (x, y, clock, what) in enumerate(rows, 1):
+            table.write(f"g{number:02d}  {x:6.1f}  {y:6.1f}  {clock:8s} {what}\n")
+    print(f"{len(rows)} groups written to {args.table}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
