@@ -36,7 +36,8 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views signoff-quick signoff test clean FORCE
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-picture spares-views spares-checks spares-check-cases \
+	signoff-quick-spares signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,11 +130,13 @@ define write_views
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(2)/source/
 endef
 
-# Release 1.0 in build/views, then release 1.1 in build/eco1/views
+# Release 1.0 in build/views, release 1.1 in build/eco1/views and release 1.2 in
+# build/spares/views
 views: $(PNR)/6_final.odb
 	$(call write_views,$(PNR),$(VIEWS),$(VIEWS_WORK))
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory eco1-views
+	$(MAKE) --no-print-directory spares-views
 
 # VIEW CHECKS
 # Each SDC is read back at each corner into the netlist, and with the SPEF it must give
@@ -430,6 +433,26 @@ spares-views: $(SPARES_PNR)/6_final.odb
 	$(call write_views,$(SPARES_PNR),$(SPARES)/views,$(SPARES)/views_work)
 	$(MAKE) --no-print-directory check-views PNR=$(SPARES_PNR) VIEWS=$(SPARES)/views VIEWS_WORK=$(SPARES)/views_work
 
+# The own checks on the release 1.2 layout, in a folder of their own. The control check
+# simulates the RTL, which release 1.2 does not change, so it is not run again here.
+SPARES_CHECK_VARS = CHECK_LAYOUT=$(SPARES_PNR)/6_final.odb CHECK_PARASITICS=$(SPARES_PNR)/6_final.spef \
+	SCAN_NETLIST=$(SPARES_PNR)/6_final.v CHECKS=build/checks/spares
+
+spares-checks: $(SPARES_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
+		$(SPARES_CHECK_VARS)
+	$(PYTHON) checks/slvt_share.py $(SPARES_PNR)/6_final.def
+	$(MAKE) --no-print-directory check-spares
+
+spares-check-cases: $(SPARES_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-cases $(SPARES_CHECK_VARS) PNR=$(SPARES_PNR) VIEWS=$(SPARES)/views \
+		VIEWS_WORK=$(SPARES)/views_work
+	$(MAKE) --no-print-directory check-spares-cases
+
+# The spare configuration on the patched copy
+signoff-quick-spares: eco1-source
+	signoff run signoff/$(TOP)_spares.toml --only lock,design,bench --out build/signoff/quick_spares
+
 # SIGN-OFF
 early: $(PNR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR)/4_place.def
@@ -468,11 +491,13 @@ check-cases: check-slvt-case check-views-cases
 # which needs a layout on the clean copy too.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb views
+signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_final.odb views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks check-cases
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco1-equivalence eco1-checks eco1-check-cases bench-eco1 check-bench-cases-eco1
+	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory spares-equivalence spares-checks spares-check-cases
 
 # Every installed program that the flow calls
 tools-check:
@@ -481,7 +506,7 @@ tools-check:
 	done
 
 test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
-	place equivalence early check-targets
+	signoff-quick-spares place equivalence early check-targets
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1)
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(SPARES)

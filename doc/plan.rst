@@ -294,3 +294,133 @@ Eight scan chains are stitched by location after the first global placement. Eac
 stays in one functional clock domain, so no lockup latch is needed, and no chain ends on a
 synchronizer's first stage. In ``shift`` every clock is sclk at 10 ns with the dividers
 bypassed.
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells in its base layers, so that a later functional fix can be
+made in metal only. They are added by a stage of their own on the routed release 1.1
+database, which moves no cell and no wire of release 1.1.
+
+We took the contents of a group from the cells that fixes of this block have needed. ECO 1
+added 89 cells, and the five control units (clock and reset, loop, record crossing, delay
+line and register block) hold 6,466 standard cells of release 1.1. Both are mostly
+inverters, buffers and the AO32 that synthesis uses as a mux with enable, with AND2, NOR2,
+OR2, AO21 and some wide AND gates and adders. The counts come from
+``make spare-plan``, which reads the release 1.1 DEF.
+
+========================= ===== ===========================================================
+cells                     ECO 1 control units
+========================= ===== ===========================================================
+INVx1                     32    1,489
+SDFHx1 (flops)            0     1,304
+BUFx2 to BUFx8            0     1,581
+AO32x1                    3     610
+AND2x2, AND3x1, AND4x1    18    183
+NOR2x1, NAND2x1           6     120
+AO21x1, AO221x1, AO332x1  6     181
+FAx1                      7     78
+OR2x2                     4     51
+========================= ===== ===========================================================
+
+A group holds 15 cells, 5.72 um of row in all:
+
+========= ===================== ====================
+name      cell                  inputs tied to
+========= ===================== ====================
+inv_0     INVx1                 low
+inv_1     INVx1                 low
+buf       BUFx2                 low
+nand2     NAND2x1               high
+nor2      NOR2x1                low
+and2      AND2x2                high
+or2       OR2x2                 low
+aoi21     AOI21x1               high
+oai21     OAI21x1               low
+ao22      AO22x1                high
+ao32      AO32x1                high
+xor2      XOR2x1                low
+flop      DFFHQNx1              low
+tielo     TIELOx1               drives the low net
+tiehi     TIEHIx1               drives the high net
+========= ===================== ====================
+
+* The kit has no two-input mux. AO22 with one of the inverters on the select serves as
+  one, and AO32 is the mux with enable that the control units use most.
+* The XOR and the AO and OA cells rebuild a comparator or an adder bit, which ECO 1 needed
+  in the read-pointer subtractor.
+* Every cell is RVT at x1 or x2. The layout holds RVT (87%) and LVT (13%) cells and no
+  SLVT. RVT leaks least, and a change of flavor later would be a base-layer change, so the
+  delay budget below is taken for RVT x1.
+* The flop is the plain DFFHQNx1 that synthesis maps to, not the scan flop SDFHx1. The
+  scan checks take every scan flop for a chain member, and a spare flop is on no chain.
+
+The list is eco/spare_cells.txt. A fix of an enable or a control path usually takes two to
+six gates and perhaps a register, which one group covers. The table-enable fix below takes
+one NOR2 at each of eight tables, each from its own group.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+There are 28 groups, 420 cells, which is 1.67% of the 25,173 placed cells of release 1.1.
+Seventeen groups stand at the enable logic of the 17 SRAMs, at the mean of each SRAM's
+enable pins and their drivers, since enables are what ECO 1 changed. Eleven more cover
+the control units, which gives the control area the densest spares. The interpolators get
+only their tables' groups, because their logic is a data path that a metal fix rarely
+touches.
+
+Every standard cell of the control units must have a whole group, its farthest cell
+included, within 30 um (Manhattan). We derived that distance from the wire that a fix on a
+1 GHz path can afford. A fix through a spare goes out to the group and back, 2D of wire.
+An x1 RVT gate at SS drives about 3.2 kOhm (INVx1 and NAND2x1 add 3.2 ps per fF), and the
+kit's signal wire is 32.3 Ohm and 0.173 fF per um. The detour then adds
+
+    t = 3.2 kOhm x 0.173 fF/um x 2D + 32.3 Ohm x 0.173 fF/um x (2D)^2 / 2
+      = 1.11 D + 0.011 D^2 ps
+
+We give the detour 5% of the sclk period at SS (50 ps), which allows D = 33 um, and take
+30 um (43 ps). The paths that a control fix touches are hclk, qclk, cfg_clk or SRAM enable
+paths, whose setup slack at SS is above 250 ps. The worst sclk path (+50 ps) could not
+take a spare at any distance without losing its margin.
+
+eco/spare_plan.py places the groups and writes eco/spare_groups.txt:
+
+* A group needs free sites near its place. A place is moved to the nearest point of a 1 um
+  grid whose fillers within 3 um hold three times the group's width.
+* The control groups are chosen one at a time, each at the point with room that covers
+  the most control cells still without a group within reach. The reach is 24.5 um, which
+  leaves 5.5 um for the spread of a group's cells around its place.
+* Each group takes the clock of its SRAM (tables sclk, delay banks qclk, jitter table
+  hclk), or for a control group the clock of most registers within 10 um.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop with its clock pin tied would be a register that no clock reaches, which the
+clock checks fail and which a later fix could not use without a clock-tree change. Each
+spare flop therefore takes its clock from the leaf net of its group's clock whose nearest
+sink is closest to the group, and a leaf net takes one spare flop at most. The 28 leaf
+nets are routed again in full. Each gains one clock pin (about 0.5 fF) and up to 13 um of
+wire, which moves insertion and skew by about 1 ps (runs/09_spares.rst).
+
+Tie-off and names
+~~~~~~~~~~~~~~~~~
+
+Each group has one TIELO and one TIEHI cell, and every data input of its spares is tied
+to one of the two nets as the list says (13 and 16 inputs). Every output other than the
+tie cells' is left open. The names carry the group, for example ``spare_g07_nand2`` and
+the nets ``spare_g07_low`` and ``spare_g07_high``, so that a later ECO finds them by
+query. The spares are set dont_touch after the supplies are connected, because the global
+connection skips dont_touch cells. An ECO lifts dont_touch from the spares that it uses,
+and the name prefix, not dont_touch, is the handle.
+
+Table-enable fix
+~~~~~~~~~~~~~~~~
+
+The next expected metal-only change is the coefficient tables' read at the first sclk edge
+of a data-path reset (README, Open). Each table's enable register (``sram_enable``) takes
+the reset at that edge, so the SRAM still sees the old enable. The fix gates ``ce_in``
+with the sclk data-path reset through the NOR2 of the table's group: one input on the
+enable register's QN net, the other on the reset, and ``ce_in`` moved to its output. The
+spare stage reports, for each table, the distances and today's slack of that path
+(build/spares/pnr/reports/7_spares_table_enable.txt).

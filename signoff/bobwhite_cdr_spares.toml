@@ -198,7 +198,7 @@ reason = "flops are swapped for scan flops and stitched into eight chains after 
 # FAULTS
 # Both change the spare stage. The first drives a register input from a spare, which the
 # equivalence with release 1.1's synthesis must catch. The second leaves a group out,
-# which the goals must catch.
+# which the spare check must catch.
 [[fault]]
 name = "spare_output_on_functional_net"
 patch = "tests/faults/spare_output_on_functional_net.patch"
@@ -209,4 +209,5 @@ fails = "equiv"
 name = "spare_group_left_out"
 patch = "tests/faults/spare_group_left_out.patch"
 build = "make spares THREADS=4"
-fails = "goals"
+command = "make check-spares"
+says = "g27"
