@@ -36,7 +36,7 @@ export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-picture spares-views spares-checks spares-check-cases \
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
 	signoff-quick-spares signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -410,11 +410,12 @@ spare-plan: $(ECO1_PNR)/6_final.odb
 		$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 
 # The spare layout against the release 1.1 layout, both with their scan chains
-SPARES_EQ := $(SPARES)/equivalence
+SPARES_EQ        := $(SPARES)/equivalence
+SPARES_EQ_GOLDEN := $(ECO1_PNR)/6_final.odb
 
-spares-equivalence: $(SPARES_PNR)/6_final.odb
+spares-equivalence: $(SPARES_PNR)/6_final.odb $(SPARES_EQ_GOLDEN)
 	rm -rf $(SPARES_EQ) && mkdir -p $(SPARES_EQ)/in
-	ODB=$(ECO1_PNR)/6_final.odb OUT=$(SPARES_EQ)/in/release_1_1.v DROP_PORTS='scan_out*' \
+	ODB=$(SPARES_EQ_GOLDEN) OUT=$(SPARES_EQ)/in/release_1_1.v DROP_PORTS='scan_out*' \
 		$(PNR_EXPORT) > $(SPARES_EQ)/export_1_1.log 2>&1 || { tail -n 40 $(SPARES_EQ)/export_1_1.log; exit 1; }
 	ODB=$(SPARES_PNR)/6_final.odb OUT=$(SPARES_EQ)/in/spares.v DROP_PORTS='scan_out*' \
 		$(PNR_EXPORT) > $(SPARES_EQ)/export.log 2>&1 || { tail -n 40 $(SPARES_EQ)/export.log; exit 1; }
@@ -422,6 +423,14 @@ spares-equivalence: $(SPARES_PNR)/6_final.odb
 		-e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
 		$(EQ_NETLISTS_JOB) > $(SPARES_EQ)/job.yaml
 	cd $(SPARES_EQ) && cd "$$(pwd -P)" && $(EQ_RUN) job.yaml
+
+# The release 1.0 layout as the golden side must differ, since ECO 1 lies between them
+spares-equivalence-case: $(SPARES_PNR)/6_final.odb $(PNR)/6_final.odb
+	@status=0; $(MAKE) --no-print-directory spares-equivalence SPARES_EQ=$(SPARES)/equivalence_case \
+		SPARES_EQ_GOLDEN=$(PNR)/6_final.odb > $(SPARES)/equivalence_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(SPARES)/equivalence_case.log; then \
+		echo "caught: the spare layout against the release 1.0 layout"; \
+	else echo "FAIL equivalence case: the release 1.0 layout was not found different, see $(SPARES)/equivalence_case.log"; exit 1; fi
 
 # Where the groups stand, for the run record
 spares-picture: $(SPARES_PNR)/6_final.odb
@@ -447,7 +456,7 @@ spares-checks: $(SPARES_PNR)/6_final.odb
 spares-check-cases: $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory check-cases $(SPARES_CHECK_VARS) PNR=$(SPARES_PNR) VIEWS=$(SPARES)/views \
 		VIEWS_WORK=$(SPARES)/views_work
-	$(MAKE) --no-print-directory check-spares-cases
+	$(MAKE) --no-print-directory check-spares-cases spares-equivalence-case
 
 # The spare configuration on the patched copy
 signoff-quick-spares: eco1-source
