@@ -2,38 +2,15 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
-# UNITS
-# Register name patterns of each unit, first match wins, as the layout picture colours them
-UNITS = [
-    ("input stage", ["u_samples.u_input."]),
-    ("window", ["u_samples.u_window."]),
-    ("phase distribution", ["u_samples.u_distribution."]),
-    ("clock and reset", ["u_clock.", "u_run.", ".u_run_gate."]),
-    ("interpolators", ["u_samples."]),
-    ("phase detector", ["u_records.u_detector.", "u_records.u_votes."]),
-    ("loop", ["u_loop."]),
-    ("packer", ["u_records.u_packer."]),
-    ("record crossing", ["u_records.u_crossing."]),
-    ("delay line", ["u_records.u_delay."]),
-    ("output stage", ["u_records.u_output."]),
-    ("register block", ["u_registers.", "u_table_access."]),
-]
-ENABLE_PINS = {"ce_in", "we_in", "ren_in", "wen_in"}
-CONTROL_UNITS = {"clock and reset", "loop", "record crossing", "delay line", "register block"}
-PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+from layout_netlist import CONTROL_UNITS, PHYSICAL, ClockTrace, assign_units, read_def, \
+    read_macro_pins, read_pin_directions  # noqa: E402
 
-# CLOCKS
-# Root cells of the four clocks, and the clock input of the cells that a tree passes
-ROOTS = {
-    "u_clock.u_gate_sclk.u_icg": "sclk",
-    "u_clock.u_gate_hclk.u_icg": "hclk",
-    "u_clock.u_gate_qclk.u_icg": "qclk",
-    "u_clock.u_cfg_mux.u_cell": "cfg_clk",
-}
-TREE_INPUTS = {"BUF": "A", "INV": "A", "CKINV": "A", "ICG": "CLK"}
+ENABLE_PINS = {"ce_in", "we_in", "ren_in", "wen_in"}
 SRAM_CLOCKS = {"u_samples.": "sclk", "u_loop.": "hclk", "u_records.": "qclk"}
 DOMAIN_RADIUS = 10.0
 ROOM_RADIUS = 3.0
@@ -48,92 +25,6 @@ def read_group_masters(path):
         if words and not words[0].startswith("#"):
             masters.append(words[1])
     return masters
-
-
-def unit_of_name(name):
-    for unit, patterns in UNITS:
-        for pattern in patterns:
-            if name.startswith(pattern) or (pattern.startswith(".") and pattern in name):
-                return unit
-    return None
-
-
-def read_pin_directions(lef_files):
-    directions = {}
-    for lef in lef_files:
-        macro = None
-        pin = None
-        for line in open(lef):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and macro and pin:
-                directions[(macro, pin)] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-    return directions
-
-
-def read_def(path):
-    cells = {}
-    orients = {}
-    nets = {}
-    section = None
-    statement = ""
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and not statement:
-            section = words[0]
-            continue
-        if words[0] == "END" and not statement:
-            section = None
-            continue
-        if section not in ("COMPONENTS", "NETS"):
-            continue
-        statement += line
-        if not line.rstrip().endswith(";"):
-            continue
-        words = statement.split()
-        if section == "COMPONENTS":
-            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
-            x, y = (int(place.group(1)), int(place.group(2))) if place else (None, None)
-            cells[words[1]] = (words[2], x, y)
-            orients[words[1]] = place.group(3) if place else None
-        else:
-            head = statement.split("+ ROUTED")[0]
-            pins = re.findall(r"\( (\S+) (\S+) \)", head)
-            nets[words[1]] = [(inst, pin) for inst, pin in pins if inst != "PIN"]
-        statement = ""
-    return cells, nets, orients
-
-
-def read_macro_pins(lef_files, masters):
-    """Size of every master, and pin centres of the named macros, in microns"""
-    sizes = {}
-    pins = {}
-    for lef in lef_files:
-        macro = None
-        pin = None
-        for line in open(lef):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif macro and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro in masters and words[0] == "PIN":
-                pin = words[1]
-            elif macro in masters and pin and words[0] == "RECT" and (macro, pin) not in pins:
-                x0, y0, x1, y1 = map(float, words[1:5])
-                pins[(macro, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
-    return sizes, pins
 
 
 def pin_position(x, y, orient, size, offset):
@@ -164,39 +55,10 @@ def main():
     directions = read_pin_directions(args.lef)
     macro_masters = {"fakeram7_64x28", "fakeram7_64x21", "fakeregfile_128x64", "fakeram7_256x32"}
     macro_sizes, macro_pins = read_macro_pins(args.lef, macro_masters)
-    cells, nets, orients = read_def(args.def_file)
+    layout = read_def(args.def_file)
+    cells, nets, orients = layout.cells, layout.nets, layout.orients
 
-    # Units by register name, then by loads, then by drivers
-    unit = {}
-    for name, (master, x, y) in cells.items():
-        found = unit_of_name(name)
-        if found:
-            unit[name] = found
-    loads_of = collections.defaultdict(list)
-    drivers_of = collections.defaultdict(list)
-    for net, pins in nets.items():
-        drivers = [inst for inst, pin in pins if directions.get((cells[inst][0], pin)) == "OUTPUT"]
-        loads = [inst for inst, pin in pins if directions.get((cells[inst][0], pin)) == "INPUT"]
-        for driver in drivers:
-            loads_of[driver].extend(loads)
-        for load in loads:
-            drivers_of[load].extend(drivers)
-    open_cells = [name for name, (master, x, y) in cells.items()
-                  if name not in unit and not master.startswith(PHYSICAL) and not master.startswith("fake")
-                  and not name.startswith("clkbuf_")]
-    for _ in range(60):
-        changed = False
-        for name in open_cells:
-            if name in unit:
-                continue
-            for neighbours in (loads_of[name], drivers_of[name]):
-                votes = collections.Counter(unit[other] for other in neighbours if other in unit)
-                if votes:
-                    unit[name] = votes.most_common(1)[0][0]
-                    changed = True
-                    break
-        if not changed:
-            break
+    unit = assign_units(cells, nets, directions)
 
     def kind(master):
         return re.sub(r"_ASAP7_75t_\w+$", "", master)
@@ -295,28 +157,10 @@ def main():
     # DOMAINS
     # An SRAM group takes its SRAM's clock, a control group the clock of most registers
     # near it. Register clocks are traced up the tree to a root cell.
-    driver_of = {}
-    for net, pins in nets.items():
-        for inst, pin in pins:
-            if directions.get((cells[inst][0], pin)) == "OUTPUT":
-                driver_of[net] = inst
-    net_of_pin = {(inst, pin): net for net, pins in nets.items() for inst, pin in pins}
+    trace = ClockTrace(cells, nets, directions)
 
-    def clock_of(net):
-        for _ in range(40):
-            inst = driver_of.get(net)
-            if inst is None:
-                return None
-            if inst in ROOTS:
-                return ROOTS[inst]
-            kind = re.match(r"[A-Z]+", cells[inst][0]).group(0)
-            if kind not in TREE_INPUTS:
-                return None
-            net = net_of_pin.get((inst, TREE_INPUTS[kind]))
-        return None
-
-    registers = [(cells[inst][1] / dbu, cells[inst][2] / dbu, clock_of(net))
-                 for (inst, pin), net in net_of_pin.items()
+    registers = [(cells[inst][1] / dbu, cells[inst][2] / dbu, trace.clock_of(net))
+                 for (inst, pin), net in trace.net_of_pin.items()
                  if pin == "CLK" and cells[inst][0].startswith(("SDFH", "DFFH"))]
     rows = []
     for x, y, what in targets:
