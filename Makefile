@@ -400,11 +400,51 @@ $(SPARES_PNR)/6_final.odb: $(SPARES_PNR)/inputs.sha
 
 spares: $(SPARES_PNR)/6_final.odb
 
+# Cell and macro LEFs of every master in the layout, for pin directions and sizes
+SPARE_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
 # The plan's table, written again from the release 1.1 DEF
 spare-plan: $(ECO1_PNR)/6_final.odb
-	$(PYTHON) eco/spare_plan.py $(ECO1_PNR)/6_final.def --table $(SPARE_GROUPS) \
-		$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-		$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+	$(PYTHON) eco/spare_plan.py $(ECO1_PNR)/6_final.def --table $(SPARE_GROUPS) $(SPARE_LEFS)
+
+# SPARE CHECK
+# The groups, ties, open outputs, flop clocks and distances of the spare layout against the
+# tables. Like the other checks it reads the layout as it stands and starts no stage.
+SPARES_DEF   ?= $(SPARES_PNR)/6_final.def
+SPARE_CHECKS := $(CHECKS)/spares
+
+.PHONY: check-spares check-spares-cases
+
+spare_check = $(PYTHON) checks/spares.py $(1) $(SPARE_LEFS) --groups $(or $(2),$(SPARE_GROUPS)) --cells $(SPARE_CELLS)
+
+check-spares:
+	@echo "spares of $(SPARES_DEF)"
+	@$(call judge,$(SPARE_CHECKS)/spares.log,spares,$(call spare_check,$(SPARES_DEF)))
+
+# Each case edits a copy of the DEF or of the group table with its script. A script that
+# leaves its copy as it was fails too, since the case would then test nothing. Takes the
+# case, the file to edit, the check of the copy and the texts its FAIL lines must hold.
+define spare_case
+	@echo "spares with tests/cases/spares/$(1).sed on $(2)"
+	@mkdir -p $(SPARE_CHECKS)
+	@sed -f tests/cases/spares/$(1).sed $(2) > $(SPARE_CHECKS)/$(1)$(suffix $(2))
+	@! cmp -s $(2) $(SPARE_CHECKS)/$(1)$(suffix $(2)) || { echo "FAIL spares $(1): the script changed nothing"; exit 1; }
+	@$(call expect_named,$(SPARE_CHECKS)/$(1).log,spares $(1),$(3),$(4))
+endef
+
+spare_def_case = $(call spare_case,$(1),$(SPARES_DEF),$(call spare_check,$(SPARE_CHECKS)/$(1).def),$(2))
+
+check-spares-cases:
+	$(call spare_def_case,open_input,'spare_g07_nand2: input B is open')
+	$(call spare_def_case,group_removed,'group g27: missing')
+	$(call spare_def_case,output_on_functional_net,'spare_g18_buf: output Y drives net')
+	$(call spare_def_case,functional_input_on_tie,'net spare_g18_low: carries u_run.ctl_active')
+	$(call spare_def_case,flop_on_other_clock,'spare_g01_flop: clock pin CLK is on leaf net clknet_leaf_1__05323_ of qclk')
+	$(call spare_def_case,flop_off_leaf,'spare_g19_flop: clock pin CLK is on clknet_0__05324_$(comma) which is no leaf')
+	$(call spare_def_case,flops_share_leaf,'net clknet_leaf_5__05323_: leaf net of 2 spare flops')
+	$(call spare_case,short_group_row,$(SPARE_GROUPS),\
+		$(call spare_check,$(SPARES_DEF),$(SPARE_CHECKS)/short_group_row.txt),'4 columns where 5 are expected')
 
 # The spare layout against the release 1.1 layout, both with their scan chains
 SPARES_EQ := $(SPARES)/equivalence
