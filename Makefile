@@ -388,16 +388,18 @@ SPARES     := build/spares
 SPARES_PNR := $(SPARES)/pnr
 SPARE_GROUPS := eco/spare_groups.txt
 SPARE_CELLS  := eco/spare_cells.txt
+# Farthest that a spare may stand from its group's place
+SPARE_SPREAD_UM := 5.5
 
 $(SPARES_PNR)/inputs.sha: $(ECO1_PNR)/6_final.odb FORCE
 	$(call stamp,eco/spares.tcl eco/eco1_fill_wires.py $(SPARE_GROUPS) $(SPARE_CELLS) $(ECO1_PNR)/inputs.sha \
-		$(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS))
+		$(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) SPREAD=$(SPARE_SPREAD_UM))
 
 $(SPARES_PNR)/6_final.odb: $(SPARES_PNR)/inputs.sha
 	@mkdir -p $(SPARES_PNR)/logs
 	$(PYTHON) eco/eco1_fill_wires.py $(ECO1_PNR)/6_final.def $(SPARES_PNR)/covered.tcl > $(SPARES_PNR)/logs/covered.log
 	BASE_BUILD=$(ECO1_PNR) FLOW_BUILD=$(SPARES_PNR) ECO_COVERED=$(SPARES_PNR)/covered.tcl \
-		SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CELLS=$(SPARE_CELLS) $(PNR_RUN) eco/spares.tcl \
+		SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CELLS=$(SPARE_CELLS) SPARE_SPREAD_UM=$(SPARE_SPREAD_UM) $(PNR_RUN) eco/spares.tcl \
 		> $(SPARES_PNR)/logs/7_spares.log 2>&1 || { tail -n 40 $(SPARES_PNR)/logs/7_spares.log; exit 1; }
 	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(SPARES_PNR)/reports/7_spares.txt
 
@@ -409,7 +411,10 @@ SPARE_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavo
 
 # The plan's table, written again from the release 1.1 DEF
 spare-plan: $(ECO1_PNR)/6_final.odb
-	$(PYTHON) eco/spare_plan.py $(ECO1_PNR)/6_final.def --table $(SPARE_GROUPS) $(SPARE_LEFS)
+	@mkdir -p $(SPARES)
+	$(PYTHON) eco/eco1_fill_wires.py $(ECO1_PNR)/6_final.def $(SPARES)/plan_covered.tcl
+	$(PYTHON) eco/spare_plan.py $(ECO1_PNR)/6_final.def --table $(SPARE_GROUPS) --spread $(SPARE_SPREAD_UM) \
+		--covered $(SPARES)/plan_covered.tcl $(SPARE_LEFS)
 
 # SPARE CHECK
 # The groups, ties, open outputs, flop clocks and distances of the spare layout against the

@@ -13,7 +13,7 @@ from layout_netlist import CONTROL_UNITS, PHYSICAL, ClockTrace, assign_units, re
 ENABLE_PINS = {"ce_in", "we_in", "ren_in", "wen_in"}
 SRAM_CLOCKS = {"u_samples.": "sclk", "u_loop.": "hclk", "u_records.": "qclk"}
 DOMAIN_RADIUS = 10.0
-ROOM_RADIUS = 3.0
+ROOM_RADIUS = 5.0
 ROOM_FACTOR = 3.0
 GRID = 1.0
 
@@ -47,7 +47,8 @@ def main():
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--distance", type=float, default=30.0)
-    parser.add_argument("--spread", type=float, default=5.5)
+    parser.add_argument("--spread", type=float, required=True)
+    parser.add_argument("--covered", required=True)
     parser.add_argument("--table", default="eco/spare_groups.txt")
     parser.add_argument("--cells", default="eco/spare_cells.txt")
     args = parser.parse_args()
@@ -88,11 +89,13 @@ def main():
 
     # FREE ROOM
     # A group needs free sites near its place, so each place is moved to the nearest point
-    # whose fillers within ROOM_RADIUS hold ROOM_FACTOR times the group's width.
+    # whose fillers within ROOM_RADIUS hold ROOM_FACTOR times the group's width. Fillers
+    # under signal wires on M1 or M2 do not count, since the stage avoids them.
     dbu = args.dbu
     group_width = sum(macro_sizes[master][0] for master in read_group_masters(args.cells))
+    covered_fillers = set(re.findall(r"^\s+(\S+)$", open(args.covered).read(), re.M))
     fillers = [(x / dbu + macro_sizes[master][0] / 2, y / dbu, macro_sizes[master][0])
-               for master, x, y in cells.values() if master.startswith("FILLER")]
+               for name, (master, x, y) in cells.items() if master.startswith("FILLER") and name not in covered_fillers]
     bins = collections.defaultdict(list)
     for x, y, width in fillers:
         bins[(int(x // ROOM_RADIUS), int(y // ROOM_RADIUS))].append((x, y, width))

@@ -58,6 +58,15 @@ proc net_driver {net} {
     return NULL
 }
 
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc net_clock {net} {
     for {set level 0} {$level < 40} {incr level} {
         set driver [net_driver $net]
@@ -267,6 +276,15 @@ foreach inst $new_insts {
     $inst setLocation $start $y
     $inst setPlacementStatus PLACED
 }
+# A spare farther from its group than the plan allows would break the distance rule
+set spread_limit [expr {$::env(SPARE_SPREAD_UM) * $dbu}]
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    lassign [dict get $targets [$inst getName]] target_x target_y
+    if {abs($x - $target_x) + abs($y - $target_y) > $spread_limit} {
+        utl::error FLW 108 "[$inst getName] lies farther than $::env(SPARE_SPREAD_UM) um from its group."
+    }
+}
 filler_placement -prefix SPARE_FILLER_ $FILL_CELLS
 check_placement -verbose
 
@@ -384,9 +402,11 @@ set_mode func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.rpt
 
 # TABLE ENABLE FIX
-# The next expected change gates each coefficient table's enable with the sclk data-path
-# reset through the NOR2 of the table's group. For each table: the NOR2, its distance from
-# the enable register and from the SRAM pin, and the slack at both today.
+# The next expected change puts the NOR2 of each table's group in place of the last inverter
+# before ce_in, with the sclk data-path reset on its second input. The hold buffers on
+# either side of that inverter stay in the path. For
+# each table: the inverter, the nearest pin of an active-high reset net, their distances
+# from the NOR2, and the slack at ce_in and at the register's D today.
 proc path_slack {pin scene delay} {
     set paths [find_timing_paths -to $pin -scenes $scene -path_delay $delay]
     if {[llength $paths] == 0} {
@@ -395,28 +415,79 @@ proc path_slack {pin scene delay} {
     return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
+# Active-high reset nets: the AND gates after the synchronizer's last stage, and every net
+# behind them through buffers, or through an even number of inverters
+set reset_stage [$block findInst {u_clock.u_sclk_reset.stage2$_DFF_PN0_}]
+if {$reset_stage eq "NULL"} {
+    utl::error FLW 107 "The sclk reset synchronizer is not in the database."
+}
+set queue {}
+foreach iterm [[[$reset_stage findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match AND* [[$inst getMaster] getName]]} {
+        lappend queue [list [[output_pin $inst] getNet] 1]
+    }
+}
+set reset_nets {}
+while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net high
+    set queue [lrange $queue 1 end]
+    if {[dict exists $reset_nets [$net getName]]} {
+        continue
+    }
+    dict set reset_nets [$net getName] [list $net $high]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [$master getName] -> kind]} {
+            continue
+        }
+        set next [[output_pin [$iterm getInst]] getNet]
+        if {$next ne "NULL"} {
+            lappend queue [list $next [expr {$kind eq "BUF" ? $high : !$high}]]
+        }
+    }
+}
+
 set fix_report [open $reports/7_spares_table_enable.txt w]
-puts $fix_report [format "%-5s %-28s %-20s %8s %8s %9s %9s %9s %9s" group register nor2 \
-    "to reg" "to pin" "pin SS" "pin FF" "reg D SS" "reg D FF"]
+puts $fix_report [format "%-5s %-10s %7s %-12s %7s %8s %8s %9s %9s" group inverter "to inv" "reset net" "to net" \
+    "pin SS" "pin FF" "reg D SS" "reg D FF"]
 foreach group $groups {
     lassign $group name x_um y_um clock serves
     if {![string match u_samples.u_interp_*.u_sram $serves]} {
         continue
     }
     set enable_pin [[$block findInst $serves] findITerm ce_in]
-    set register [[net_driver [$enable_pin getNet]] getInst]
+    set inverter [[net_driver [$enable_pin getNet]] getInst]
+    while {[string match BUF* [[$inverter getMaster] getName]]} {
+        set inverter [[net_driver [[$inverter findITerm A] getNet]] getInst]
+    }
+    set register $inverter
     while {![[$register getMaster] isSequential]} {
         set register [[net_driver [[$register findITerm A] getNet]] getInst]
     }
     set nor [$block findInst spare_${name}_nor2]
     lassign [$nor getLocation] nor_x nor_y
-    lassign [$register getLocation] register_x register_y
-    lassign [$enable_pin getAvgXY] found pin_x pin_y
+    lassign [$inverter getLocation] inverter_x inverter_y
+    set tap_distance inf
+    dict for {net_name entry} $reset_nets {
+        lassign $entry net high
+        if {!$high} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $nor_x) + abs($y - $nor_y)}]
+            if {$found && $distance < $tap_distance} {
+                set tap_distance $distance
+                set tap $net_name
+            }
+        }
+    }
     set pin [get_pins $serves/ce_in]
     set register_input [get_pins [$register getName]/D]
-    puts $fix_report [format "%-5s %-28s %-20s %8.1f %8.1f %9s %9s %9s %9s" $name [$register getName] [$nor getName] \
-        [expr {(abs($nor_x - $register_x) + abs($nor_y - $register_y)) / double($dbu)}] \
-        [expr {(abs($nor_x - $pin_x) + abs($nor_y - $pin_y)) / double($dbu)}] \
+    puts $fix_report [format "%-5s %-10s %7.1f %-12s %7.1f %8s %8s %9s %9s" $name [$inverter getName] \
+        [expr {(abs($nor_x - $inverter_x) + abs($nor_y - $inverter_y)) / double($dbu)}] \
+        $tap [expr {$tap_distance / double($dbu)}] \
         [path_slack $pin func_ss max] [path_slack $pin func_ff min] \
         [path_slack $register_input func_ss max] [path_slack $register_input func_ff min]]
 }

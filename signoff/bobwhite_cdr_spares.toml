@@ -22,12 +22,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "log
 except = ["spare_*"]
 reason = "the spare groups and their tie cells are added, and each spare flop takes its clock from a leaf net"
 
-# 28 groups of 15 cells. Two tie nets a group, and the 28 leaf clock nets that take a
+# 27 groups of 15 cells. Two tie nets a group, and the 27 leaf clock nets that take a
 # spare flop, are routed.
 [[goal]]
 figure = "cells_added"
-min = 420
-max = 420
+min = 405
+max = 405
 
 [[goal]]
 figure = "cells_moved"
@@ -41,8 +41,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 84
-max = 84
+min = 81
+max = 81
 
 # MODES
 [[mode]]
