@@ -300,6 +300,147 @@ reaches inside the design and is not kept in the project. Not reviewed: the ECO 
 scripts, the coefficient-table enables beyond the four-state check, an arming cut short by
 ``cfg_rst_n``, scan mode and two-state random starts.
 
+Spare cells
+-----------
+
+The spare cells of release 1.2 change the layout that goes to the top, so their plan was
+read before the stage was written by a reviewer who had no part in it, against the block
+as it stood (its checks, scan scripts, CI targets and ECO stage). The five faults below
+were shown then and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A spare flop with its clock pin tied is a register clock pin that no clock
+       reaches. The project's clock-tree check fails on it, so do the view SDC checks,
+       and using the flop later needs a change of the clock tree.
+     - high
+     - Each spare flop takes its clock from the nearest leaf net of its group's clock,
+       one per leaf net, and the clock figures before and after are stated.
+     - clock-tree and view checks on the release 1.2 layout (``make spares-checks``,
+       ``make spares-views``), clock figures in runs/09_spares.rst
+   * - 2
+     - A spare flop of the scan type, as every functional flop is, sits on no chain, so
+       the scan-chain check counts a flop outside every chain and fails.
+     - medium
+     - The spare flop is the plain DFFHQNx1 that synthesis maps to.
+     - scan-chain and scan-shift checks on the release 1.2 layout
+   * - 3
+     - CI's target check reads release 1.0's placed DEF, which holds no spare, so a
+       spare rule there either fails on every run or never sees a spare.
+     - medium
+     - A separate spare check reads the release 1.2 DEF in ``make signoff``, with
+       hand-edited failing cases. CI's target check stays as it is.
+     - ``make check-spares`` and ``make check-spares-cases``
+   * - 4
+     - A stage that adds no spares, or drops a group, passes goals that bound the figures
+       from above only, and [frozen] with the spares under except sees nothing.
+     - medium
+     - cells_added and nets_rerouted are bounded from both sides by the plan's counts,
+       and two faults of the stage are planted.
+     - goals and the faults ``spare_group_left_out`` and
+       ``spare_output_on_functional_net`` of signoff/bobwhite_cdr_spares.toml
+   * - 5
+     - Spares set dont_touch before the supplies are connected keep their supply pins
+       open, because the global connection skips dont_touch cells, and the grid and LVS
+       checks fail. A later ECO cannot connect a dont_touch pin.
+     - low
+     - dont_touch is set after the supply connection. An ECO lifts it from the spares
+       that it uses, and the name prefix is the handle.
+     - the sign-off's grid and LVS checks on the release 1.2 layout
+
+A second reader with no part in the work then worked concrete cases through the plan and
+the built stage: the table-enable fix made with the nearest spares only, a group where
+fill is scarce, the tie nets' limits, a spare flop on a leaf clock net, what the
+crossings, equivalence and four-state checks see, and a later metal-only change against
+[frozen] base_layers. The faults below were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 6
+     - The tree that was read held no spare check yet, so ``make signoff`` stopped at
+       ``check-spares`` and the fault ``spare_group_left_out`` also failed on a clean
+       copy, which is no catch.
+     - high
+     - The spare check and its cases were committed with the stage's targets.
+     - ``make check-spares``, ``make check-spares-cases``, the faults check
+   * - 7
+     - The planned fix gates ``ce_in`` with a reset that asserts without a clock. With the
+       timer's preset and clear arcs on, ``rst_n`` reaches table 6's ``ce_in`` through
+       the nearest tap in 830 ps at SS, but its enable register's D in 440 ps. For about
+       40% of the sclk phases the register takes the reset at edge k while ``ce_in`` is
+       still 1 at k, so the read that the fix should remove remains.
+     - high
+     - The plan now requires the fix's ECO to time the assertion to ``ce_in`` against
+       the register's D with the preset and clear arcs on, and to take the reset where
+       ``ce_in`` falls first. The fix is not made in release 1.2, and the open item
+       stays.
+     - doc/plan.rst (Table-enable fix); the fix's own ECO when it is made
+   * - 8
+     - The plan joined the NOR2 to the enable register's QN net, which bypasses the hold
+       buffers after the register. Routed that way, hold at FF on ``ce_in`` fell to
+       between -2.0 and 17.5 ps (table 7 failing), against 19 to 27 ps today.
+     - medium
+     - The NOR2 takes the place of the last inverter before ``ce_in``, which keeps the
+       hold buffers (hold 23.7 to 32.6 ps in the reviewer's routed trial). The stage
+       report names that inverter and the nearest active-high reset net with their
+       distances.
+     - build/spares/pnr/reports/7_spares_table_enable.txt (runs/09_spares.rst)
+   * - 9
+     - ``runs/signoff.csv`` had no row for the spare configuration, so its record check
+       failed and ``make signoff`` stopped before the spare equivalence.
+     - medium
+     - The figures were recorded in a run of their own and committed.
+     - the record check in the release run
+   * - 10
+     - The stage put no bound on how far a spare lands from its group, and the plan
+       counted fill under M1 and M2 wires as free. At g28 of the first plan only 3 um of
+       usable fill lay within 3 um, and a spare landed 6.2 um away against the plan's
+       5.5 um. An extra group there had 8 of its 15 cells beyond 5.5 um, and the stage
+       still passed.
+     - low
+     - The plan counts only fill clear of those wires, within 5 um, which gives 27
+       groups. The stage stops on a spare farther than 5.5 um from its group, and the
+       spare check holds every control cell to 30 um of a whole group.
+     - the spare stage (error FLW-108), ``make check-spares``
+   * - 11
+     - The plan said that the stage moves no wire of release 1.1, but the leaf clock nets
+       that take a spare flop are routed again in full (996 of their 1,485 um of wire
+       changed), and the added wire reached 17.9 um, not the 13 um stated.
+     - low
+     - The plan and the run record state which wires move, with the figures of the run.
+     - doc/plan.rst (Spare flops), runs/09_spares.rst
+   * - 12
+     - The sign-off's DRC deck runs on 36 of the die's 150 windows, and 106 of the 420
+       spares of the first plan fell inside them. Most groups were not checked at all.
+     - low
+     - The deck was run again with other window draws until every group had been
+       covered, as runs/09_spares.rst lists.
+     - sign-off DRC runs with ``--seed`` (runs/09_spares.rst)
+
+The cases that showed no fault: every release 1.1 cell is where it was, and every net
+other than the leaf and tie nets is wired as before. The tie nets carry 13 and 16 loads
+and up to 2.5 fF of wire, and neither the Liberty nor the constraints set a fanout or
+capacitance limit on them. The spare flops add no timing endpoint. Crossings (285) and
+the structure check's constant outputs are as in release 1.1, equivalence sees the spare
+flops as free registers, and a fix of eight NOR2s routed on release 1.2 passed [frozen]
+base_layers, placement, pins and outline with no change, once dont_touch was lifted from
+them.
+
 Planted faults
 --------------
 

@@ -300,7 +300,8 @@ Spare cells
 
 Release 1.2 carries spare cells in its base layers, so that a later functional fix can be
 made in metal only. They are added by a stage of their own on the routed release 1.1
-database, which moves no cell and no wire of release 1.1.
+database. It moves no cell of release 1.1, and no wire apart from those of the leaf clock
+nets that take a spare flop.
 
 We took the contents of a group from the cells that fixes of this block have needed. ECO 1
 added 89 cells, and the five control units (clock and reset, loop, record crossing, delay
@@ -362,9 +363,9 @@ one NOR2 at each of eight tables, each from its own group.
 Count and places
 ~~~~~~~~~~~~~~~~
 
-There are 28 groups, 420 cells, which is 1.67% of the 25,173 placed cells of release 1.1.
+There are 27 groups, 405 cells, which is 1.61% of the 25,173 placed cells of release 1.1.
 Seventeen groups stand at the enable logic of the 17 SRAMs, at the mean of each SRAM's
-enable pins and their drivers, since enables are what ECO 1 changed. Eleven more cover
+enable pins and their drivers, since enables are what ECO 1 changed. Ten more cover
 the control units, which gives the control area the densest spares. The interpolators get
 only their tables' groups, because their logic is a data path that a metal fix rarely
 touches.
@@ -379,17 +380,20 @@ kit's signal wire is 32.3 Ohm and 0.173 fF per um. The detour then adds
       = 1.11 D + 0.011 D^2 ps
 
 We give the detour 5% of the sclk period at SS (50 ps), which allows D = 33 um, and take
-30 um (43 ps). The paths that a control fix touches are hclk, qclk, cfg_clk or SRAM enable
-paths, whose setup slack at SS is above 250 ps. The worst sclk path (+50 ps) could not
-take a spare at any distance without losing its margin.
+30 um (43 ps), measured between cell origins. The hclk, qclk and cfg_clk paths have at
+least 250 ps of setup slack at SS and the coefficient-table enables over 600 ps, so a fix
+there keeps a wide margin. The worst sclk paths (+60.5 ps in release 1.1) could not take
+a detour of that length.
 
 eco/spare_plan.py places the groups and writes eco/spare_groups.txt:
 
 * A group needs free sites near its place. A place is moved to the nearest point of a 1 um
-  grid whose fillers within 3 um hold three times the group's width.
+  grid whose fillers within 5 um hold three times the group's width. Fillers under signal
+  wires on M1 or M2 do not count, because the stage avoids them.
 * The control groups are chosen one at a time, each at the point with room that covers
   the most control cells still without a group within reach. The reach is 24.5 um, which
-  leaves 5.5 um for the spread of a group's cells around its place.
+  leaves 5.5 um for the spread of a group's cells around its place. The stage stops if a
+  spare lands farther than that from its group's place.
 * Each group takes the clock of its SRAM (tables sclk, delay banks qclk, jitter table
   hclk), or for a control group the clock of most registers within 10 um.
 
@@ -399,9 +403,10 @@ Spare flops
 A spare flop with its clock pin tied would be a register that no clock reaches, which the
 clock checks fail and which a later fix could not use without a clock-tree change. Each
 spare flop therefore takes its clock from the leaf net of its group's clock whose nearest
-sink is closest to the group, and a leaf net takes one spare flop at most. The 28 leaf
-nets are routed again in full. Each gains one clock pin (about 0.5 fF) and up to 13 um of
-wire, which moves insertion and skew by about 1 ps (runs/09_spares.rst).
+sink is closest to the group, and a leaf net takes one spare flop at most. The 27 leaf
+nets are routed again in full, so the wire to their existing sinks changes too. Each
+gains one clock pin (about 0.5 fF) and some microns of wire, which moves insertion and
+skew by up to 2 ps (runs/09_spares.rst).
 
 Tie-off and names
 ~~~~~~~~~~~~~~~~~
@@ -420,7 +425,22 @@ Table-enable fix
 The next expected metal-only change is the coefficient tables' read at the first sclk edge
 of a data-path reset (README, Open). Each table's enable register (``sram_enable``) takes
 the reset at that edge, so the SRAM still sees the old enable. The fix gates ``ce_in``
-with the sclk data-path reset through the NOR2 of the table's group: one input on the
-enable register's QN net, the other on the reset, and ``ce_in`` moved to its output. The
-spare stage reports, for each table, the distances and today's slack of that path
-(build/spares/pnr/reports/7_spares_table_enable.txt).
+with the active-high sclk data-path reset through the NOR2 of the table's group. The NOR2
+takes the place of the last inverter before ``ce_in``, so the hold buffers on either side
+of it stay in the path, and its second input joins the nearest active-high reset net.
+The spare stage reports the distances and today's slack for each table
+(build/spares/pnr/reports/7_spares_table_enable.txt, runs/09_spares.rst).
+
+* The NOR2 stands 1.1 to 8.4 um from the inverter that it replaces, and ``ce_in`` has at
+  least 646 ps of setup slack at SS and 19 ps of hold slack at FF today. The inverter's
+  place costs the NOR2 one more input and a few microns, well inside both.
+* The nearest active-high reset net is 4.2 to 43.9 um from the NOR2. The reset reaches
+  only a few dozen pins in the interpolator half, so four tables (0, 1, 4 and 5) need a
+  branch of 27 to 44 um.
+* The reset asserts without a clock, and the timing of its assertion is not constrained.
+  The enable register sees it through the reset's own branch to its D input, the NOR2
+  through the tap. Where the tap is slower, for a band of reset arrival times the
+  register clears at edge k while ``ce_in`` is still 1 at edge k, and the read remains.
+  The ECO that makes the fix must therefore time the assertion from ``rst_n`` to ``ce_in``
+  against ``rst_n`` to the register's D, with the timer's preset and clear arcs on, and
+  take the reset where ``ce_in`` falls no later than the register's D.

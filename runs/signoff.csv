@@ -64,3 +64,37 @@ bobwhite_cdr_eco1,setup_slack_ns,0.060478
 bobwhite_cdr_eco1,synth_cells,20288
 bobwhite_cdr_eco1,timed_endpoints,25154
 bobwhite_cdr_eco1,wire_length_um,173365
+bobwhite_cdr_spares,bench_cycles,49965
+bobwhite_cdr_spares,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_spares,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_spares,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_spares,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_spares,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_spares,bench_idle_end_ns,49949
+bobwhite_cdr_spares,bench_idle_start_ns,47450
+bobwhite_cdr_spares,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_spares,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_spares,bench_loop_latency_sclk_max,15
+bobwhite_cdr_spares,bench_loop_latency_sclk_min,14
+bobwhite_cdr_spares,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_spares,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_spares,bench_record_latency_qclk,5
+bobwhite_cdr_spares,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_spares,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_spares,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_spares,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_spares,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_spares,bench_ui_per_sclk,3.9996
+bobwhite_cdr_spares,cell_area_um2,3809.23
+bobwhite_cdr_spares,core_area_um2,12325.6
+bobwhite_cdr_spares,die_area_um2,13323.1
+bobwhite_cdr_spares,excepted_endpoints,476
+bobwhite_cdr_spares,exceptions,12
+bobwhite_cdr_spares,hold_slack_ns,0.010992
+bobwhite_cdr_spares,max_delays_ns,1
+bobwhite_cdr_spares,period_ns,1
+bobwhite_cdr_spares,power_mw,66.8641
+bobwhite_cdr_spares,setup_slack_ns,0.060484
+bobwhite_cdr_spares,synth_cells,20288
+bobwhite_cdr_spares,timed_endpoints,25154
+bobwhite_cdr_spares,wire_length_um,173886
