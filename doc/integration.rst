@@ -14,6 +14,84 @@ clean clone of commit 654b7a7 (record Release 1.0). It rebuilt the layout and th
 hand-off views, passed the whole sign-off with the release bars, and ran the project's
 own checks. Each table names its run, so a later run's figures can replace them.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with 27 groups of spare cells in its base layers, so that a
+later functional fix can be made in metal only (Bobwhite-CDR plan, section Spare cells).
+The function is the same, and the spare layout is proved equal to the release 1.1 layout.
+Nothing changed at the block's edge. In run ``spares_record`` the LEF and both written
+SDCs were equal byte for byte to those of release 1.1, and the pins, the outline, the
+placement of every release 1.1 cell and the clock tree passed the sign-off's frozen check.
+The netlist, SPEF, DEF, GDS, database and Liberty models differ by the 405 spare cells,
+the 54 tie nets and the 27 leaf clock nets that were routed again, so a top takes all of
+them from ``make views`` (``build/spares/views``).
+
+================================= ===================== ==========================
+item                              release 1.1           release 1.2
+================================= ===================== ==========================
+instances besides taps and fill   25,173                25,578
+setup slack, func SS              +60.5 ps              +60.5 ps
+hold slack, func FF               +11.0 ps              +11.0 ps
+insertion sclk / hclk / qclk, SS  268.8 / 268.9 /       269.0 / 268.9 /
+                                  270.1 ps              270.7 ps
+power, sign-off workload          66.85 mW              66.86 mW
+================================= ===================== ==========================
+
+Spare cells
+~~~~~~~~~~~
+
+Every group holds the same 15 cells, named ``spare_<group>_<kind>``: ``inv_0`` and
+``inv_1`` (INVx1), ``buf`` (BUFx2), ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``,
+``oai21``, ``ao22``, ``ao32``, ``xor2`` (all x1 or x2, RVT), ``flop`` (DFFHQNx1), and the
+tie cells ``tielo`` and ``tiehi``. Every data input is on the group's ``spare_<group>_low``
+or ``spare_<group>_high`` net, every output is open, and the flop is clocked from a leaf
+net of its group's clock. The cells of a group lie within 5.5 um of its place.
+
+===== ============= ======= ======================= ========================
+group place (um)    clock   serves                  spare flop clock net
+===== ============= ======= ======================= ========================
+g01    74.0,  55.0  hclk    jitter table            clknet_leaf_1__05316_
+g02   106.0,  85.0  qclk    delay bank 0            clknet_leaf_5__05323_
+g03   108.0,  84.0  qclk    delay bank 1            clknet_leaf_13__05321_
+g04   119.0,  83.0  qclk    delay bank 2            clknet_leaf_5__05322_
+g05   121.0,  83.0  qclk    delay bank 3            clknet_leaf_4__05324_
+g06   103.0,  13.0  qclk    delay bank 4            clknet_leaf_4__05323_
+g07   106.0,  14.0  qclk    delay bank 5            clknet_leaf_2__05323_
+g08   116.0,  13.0  qclk    delay bank 6            clknet_leaf_4__05322_
+g09   117.0,  13.0  qclk    delay bank 7            clknet_leaf_3__05324_
+g10    18.0,  89.0  sclk    coefficient table 0     clknet_leaf_6__05319_
+g11    26.0,  88.0  sclk    coefficient table 1     clknet_leaf_4__05319_
+g12    53.0,  91.0  sclk    coefficient table 2     clknet_leaf_23__05315_
+g13    57.0,  91.0  sclk    coefficient table 3     clknet_leaf_6__05320_
+g14    19.0,   9.0  sclk    coefficient table 4     clknet_leaf_8__05319_
+g15    24.0,   9.0  sclk    coefficient table 5     clknet_leaf_11__05319_
+g16    52.0,  19.0  sclk    coefficient table 6     clknet_leaf_28__05319_
+g17    58.0,  12.0  sclk    coefficient table 7     clknet_leaf_29__05319_
+g18    85.0,  72.0  sclk    control logic           clknet_leaf_33__05319_
+g19   111.0,  40.0  qclk    control logic           clknet_leaf_25__05321_
+g20   136.0,  51.0  qclk    control logic           clknet_leaf_11__05321_
+g21    83.0,  46.0  qclk    control logic           clknet_leaf_0__05322_
+g22    77.0,  58.0  sclk    control logic           clknet_leaf_6__05315_
+g23    64.0,  22.0  sclk    control logic           clknet_leaf_27__05319_
+g24    62.0,  88.0  sclk    control logic           clknet_leaf_31__05319_
+g25   125.0,  13.0  qclk    control logic           clknet_leaf_26__05321_
+g26    34.0,  56.0  sclk    control logic           clknet_leaf_21__05319_
+g27     0.0,  53.0  sclk    control logic           clknet_leaf_38__05315_
+===== ============= ======= ======================= ========================
+
+To use a spare in a metal-only change:
+
+* Find it by its name prefix, lift its dont_touch, and move the inputs that the fix needs
+  from the tie net to the new nets. The tie cells stay, so the other spares stay tied.
+* Route only the nets whose pins changed, with every other net held, and keep the fill,
+  so that the cells and fill of release 1.2 stay as they are ([frozen] base_layers).
+* A spare flop already has its clock. Its D and QN are free to use, and its timing
+  follows its leaf net.
+
+The rest of these notes give the figures of release 1.0, which releases 1.1 and 1.2 keep
+unless their tables say otherwise.
+
 Release 1.1
 -----------
 
@@ -37,9 +115,6 @@ insertion sclk / hclk / qclk, SS  268.5 / 268.4 /       268.8 / 268.9 /
                                   270.1 ps              270.1 ps
 power, sign-off workload          66.9 mW               66.8 mW, with 2.5 us idle
 ================================= ===================== ==========================
-
-The rest of these notes give the figures of release 1.0, which release 1.1 keeps unless
-the table above says otherwise.
 
 Abstract
 --------

@@ -405,7 +405,7 @@ clock checks fail and which a later fix could not use without a clock-tree chang
 spare flop therefore takes its clock from the leaf net of its group's clock whose nearest
 sink is closest to the group, and a leaf net takes one spare flop at most. The 27 leaf
 nets are routed again in full, so the wire to their existing sinks changes too. Each
-gains one clock pin (about 0.5 fF) and some microns of wire, which moves insertion and
+gains one clock pin (about 0.5 fF) and up to 21.5 um of wire, which moves insertion and
 skew by up to 2 ps (runs/09_spares.rst).
 
 Tie-off and names

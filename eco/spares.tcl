@@ -290,9 +290,11 @@ check_placement -verbose
 
 # ROUTING
 # The tie nets are new, and each leaf net that took a flop is routed again in full.
+set wire_before {}
 foreach net [dict values $touched_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        dict set wire_before [$net getName] [$wire getLength]
         odb::dbWire_destroy $wire
     }
 }
@@ -357,6 +359,15 @@ puts $summary "router violations $violations"
 foreach line $clock_report {
     puts $summary "flop clock $line"
 }
+set total_before 0
+set total_after 0
+dict for {net_name before} $wire_before {
+    set after [[[$block findNet $net_name] getWire] getLength]
+    incr total_before $before
+    incr total_after $after
+    puts $summary [format "leaf wire %s %.1f %.1f" $net_name [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
+}
+puts $summary [format "leaf wire total %.1f %.1f" [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}]]
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
     lassign [dict get $targets [$inst getName]] target_x target_y

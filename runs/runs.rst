@@ -27,6 +27,10 @@ eco1_first                (none)  sign-off  +60.5   0     +10.9  0        0     
 eco1_record_first         (none)  sign-off  +60.5   0     +10.9  0        0     3,768 (58.2%)
 eco1_record               48b4872 sign-off  +60.5   0     +11.0  0        0     3,768 (58.2%)
 release_1_1               bea45ed sign-off  +60.5   0     +11.0  0        0     3,768 (58.2%)
+route_hook_before         3e4e8e9 routed    +50.4   0     +11.0  0        0     3,760 (58.2%)
+route_hook_after          095eba6 routed    +50.4   0     +11.0  0        0     3,760 (58.2%)
+spares_signoff_first      0687a43 sign-off  +60.5   0     +11.0  0        0     3,811 (58.5%)
+spares_record             f3d8f0a sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -82,3 +86,14 @@ faults caught, 162 nets rerouted, and runs/signoff.csv gained the ECO's 34 figur
 ``release_1_1`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone, which
 rebuilt release 1.0 and the ECO and signed both off with the release bars (record ECO 1,
 runs/release_1_1.txt).
+
+``route_hook_before`` and ``route_hook_after`` built release 1.0 before and after the
+router's routed-timing repair moved into its hook in tools/. The routed and final DEFs
+are equal byte for byte (runs/10_routed_repair_hook.rst). Their figures are the route
+stage's own.
+
+``spares_signoff_first`` is the whole sign-off of the first spare plan (28 groups, 420
+cells): 29 checks passed, and the faults and record checks failed on the configuration.
+``spares_record`` is the whole sign-off of the 27 groups with ``--record``: SIGNOFF PASS,
+30 checks, both spare faults caught, and runs/signoff.csv gained the spare
+configuration's 34 figures (record Release 1.2).
