@@ -428,9 +428,11 @@ crossings, equivalence and four-state checks see, and a later metal-only change 
      - The sign-off's DRC deck runs on 36 of the die's 150 windows, and 106 of the 420
        spares of the first plan fell inside them. Most groups were not checked at all.
      - low
-     - The deck was run again with other window draws until every group had been
-       covered, as runs/09_spares.rst lists.
-     - sign-off DRC runs with ``--seed`` (runs/09_spares.rst)
+     - The deck was run again on seven more draws of windows, each clean. Together they
+       held 283 of the 405 spares and cells of 25 of the 27 groups. Groups g07 and g17,
+       which stand beside SRAMs, lay in no window of 20 draws and stay unchecked by the
+       deck.
+     - sign-off DRC runs with ``--seed`` (runs/09_spares.rst), README Open
 
 The cases that showed no fault: every release 1.1 cell is where it was, and every net
 other than the leaf and tie nets is wired as before. The tie nets carry 13 and 16 loads
@@ -518,6 +520,27 @@ undoing part of ECO 1.
      - ECO 1
      - the ECO stage leaves the jitter table's enable on its release 1.0 driver
      - the sign-off's equivalence with the synthesis of the patched RTL
+
+The spare configuration plants two faults of the spare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - fault
+     - guards
+     - planted change
+     - caught by
+   * - ``spare_output_on_functional_net``
+     - spare cells 4
+     - the stage drives the D input of ``u_run.ctl_active`` from the spare buffer of g18
+     - the sign-off's equivalence with the synthesis of release 1.1's patched RTL
+   * - ``spare_group_left_out``
+     - spare cells 4
+     - the stage leaves group g27 out
+     - the spare check (``make check-spares``), ``FAIL group g27``
+
+Both were caught in run ``spares_record``.
 
 The fault on the table guard removes both ends. With only the data path's check removed,
 every testbench run still passes in the simulator, because the register port refuses the

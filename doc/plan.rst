@@ -394,6 +394,9 @@ eco/spare_plan.py places the groups and writes eco/spare_groups.txt:
   the most control cells still without a group within reach. The reach is 24.5 um, which
   leaves 5.5 um for the spread of a group's cells around its place. The stage stops if a
   spare lands farther than that from its group's place.
+
+On the built layout the farthest control cell stands 28.5 um from a whole group (a delay
+line cell, group g25, runs/09_spares.rst).
 * Each group takes the clock of its SRAM (tables sclk, delay banks qclk, jitter table
   hclk), or for a control group the clock of most registers within 10 um.
 
