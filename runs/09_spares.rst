@@ -216,7 +216,7 @@ The sign-off's DRC deck runs on 36 of the die's 150 windows of 10 um a run, and 
 ``spares_record`` those held 84 of the 405 spares. The deck was run again alone with
 ``--seed`` 1 to 4 and 9 to 11 (about 8 minutes each at three cores, 19 at one), and every
 run passed. Together the eight draws held 283 spares and cells of 25 of the 27 groups,
-as read from the windows that each run wrote. Seeds 5 to 8 and 12 to 20 added no group and
+as read from the windows that each run wrote. Seeds 5 to 8 and 12 to 20 held no group that these missed, and
 were stopped once their windows were known. Groups g07 (beside delay bank 5) and g17
 (beside coefficient table 7) lay in no window of the 20 draws.
 
