@@ -361,7 +361,8 @@ foreach line $clock_report {
 }
 set total_before 0
 set total_after 0
-dict for {net_name before} $wire_before {
+foreach net_name [dict keys $taken_leaves] {
+    set before [dict get $wire_before $net_name]
     set after [[[$block findNet $net_name] getWire] getLength]
     incr total_before $before
     incr total_after $after
