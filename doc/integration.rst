@@ -20,8 +20,8 @@ Release 1.2
 Release 1.2 is release 1.1 with 27 groups of spare cells in its base layers, so that a
 later functional fix can be made in metal only (Bobwhite-CDR plan, section Spare cells).
 The function is the same, and the spare layout is proved equal to the release 1.1 layout.
-Nothing changed at the block's edge. In run ``spares_record`` the LEF and both written
-SDCs were equal byte for byte to those of release 1.1, and the pins, the outline, the
+Nothing changed at the block's edge. In runs ``spares_record`` and ``release_1_2`` the LEF
+and both written SDCs were equal byte for byte to those of release 1.1, and the pins, the outline, the
 placement of every release 1.1 cell and the clock tree passed the sign-off's frozen check.
 The netlist, SPEF, DEF, GDS, database and Liberty models differ by the 405 spare cells,
 the 54 tie nets and the 27 leaf clock nets that were routed again, so a top takes all of

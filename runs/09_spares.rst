@@ -94,6 +94,11 @@ planted faults caught, 34 figures written to runs/signoff.csv. Lines from it::
 The goals came out at their bounds: cells_added 405, cells_moved 0, cells_removed 0 and
 nets_rerouted 81.
 
+Run ``release_1_2``, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of a8c8bfe,
+rebuilt releases 1.0, 1.1 and 1.2 and gave SIGNOFF PASS with the release bars for all
+three (release 1.2: 31 checks, faults 2 of 2, record 36 of 36), with the same figures as
+``spares_record`` (runs/release_1_2.txt).
+
 ``make spares-equivalence`` proves the release 1.2 layout netlist equal to the release 1.1
 layout netlist (``Verdict: EQUIVALENT``, the spare flops free registers), and ``make
 spares-equivalence-case`` finds the release 1.0 layout different from it. The project's
@@ -219,6 +224,11 @@ run passed. Together the eight draws held 283 spares and cells of 25 of the 27 g
 as read from the windows that each run wrote. Seeds 5 to 8 and 12 to 20 held no group that these missed, and
 were stopped once their windows were known. Groups g07 (beside delay bank 5) and g17
 (beside coefficient table 7) lay in no window of the 20 draws.
+
+* Run ``release_1_2_first`` (db1f408) failed the spare faults check only. The faulted stage
+  of ``spare_output_on_functional_net`` stopped in the new report of leaf-net wire, on
+  the net that the fault leaves without loads, and a build that fails is no catch. The
+  report now covers the leaf nets only (a8c8bfe), and the layout is unchanged.
 
 Not checked
 -----------

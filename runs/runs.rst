@@ -31,6 +31,8 @@ route_hook_before         3e4e8e9 routed    +50.4   0     +11.0  0        0     
 route_hook_after          095eba6 routed    +50.4   0     +11.0  0        0     3,760 (58.2%)
 spares_signoff_first      0687a43 sign-off  +60.5   0     +11.0  0        0     3,811 (58.5%)
 spares_record             f3d8f0a sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
+release_1_2_first         db1f408 sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
+release_1_2               a8c8bfe sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -97,3 +99,12 @@ cells): 29 checks passed, and the faults and record checks failed on the configu
 ``spares_record`` is the whole sign-off of the 27 groups with ``--record``: SIGNOFF PASS,
 30 checks, both spare faults caught, and runs/signoff.csv gained the spare
 configuration's 34 figures (record Release 1.2).
+
+``release_1_2_first`` was ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+db1f408. Releases 1.0 and 1.1 signed off, and the spare configuration passed 30 checks but
+failed the faults check: the build of ``spare_output_on_functional_net`` stopped in the
+stage's new report of leaf-net wire, on a net that the fault leaves without loads, and a
+fault whose build fails is no catch. The report now covers the leaf nets only.
+``release_1_2`` is the same from a clean clone of a8c8bfe (33 min 13 s): SIGNOFF PASS with
+the release bars for all three configurations, and the own checks and their failing cases
+passed (record Release 1.2, runs/release_1_2.txt).
