@@ -214,6 +214,11 @@ What failed on the way
   The review also moved the table-enable fix from the register's QN to the last
   inverter, which keeps the hold buffers.
 
+* Run ``release_1_2_first`` (db1f408) failed the spare faults check only. The faulted stage
+  of ``spare_output_on_functional_net`` stopped in the new report of leaf-net wire, on
+  the net that the fault leaves without loads, and a build that fails is no catch. The
+  report now covers the leaf nets only (a8c8bfe), and the layout is unchanged.
+
 DRC of the spares
 -----------------
 
@@ -221,20 +226,14 @@ The sign-off's DRC deck runs on 36 of the die's 150 windows of 10 um a run, and 
 ``spares_record`` those held 84 of the 405 spares. The deck was run again alone with
 ``--seed`` 1 to 4 and 9 to 11 (about 8 minutes each at three cores, 19 at one), and every
 run passed. Together the eight draws held 283 spares and cells of 25 of the 27 groups,
-as read from the windows that each run wrote. Seeds 5 to 8 and 12 to 20 held no group that these missed, and
-were stopped once their windows were known. Groups g07 (beside delay bank 5) and g17
+as read from the windows that each run wrote. Seeds 5 to 8 and 12 to 20 held no group
+that these missed, and were stopped once their windows were known. Groups g07 (beside delay bank 5) and g17
 (beside coefficient table 7) lay in no window of the 20 draws.
-
-* Run ``release_1_2_first`` (db1f408) failed the spare faults check only. The faulted stage
-  of ``spare_output_on_functional_net`` stopped in the new report of leaf-net wire, on
-  the net that the fault leaves without loads, and a build that fails is no catch. The
-  report now covers the leaf nets only (a8c8bfe), and the layout is unchanged.
 
 Not checked
 -----------
 
 * The DRC deck never ran on groups g07 and g17.
-
 * The table-enable fix itself was not made or timed, only its distances and today's
   slack.
 * Power and IR drop rest on the typical-only SRAM views.
