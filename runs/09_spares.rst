@@ -213,7 +213,6 @@ What failed on the way
   fill within 5 um, which gives 27 groups, and the stage stops on a spare beyond 5.5 um.
   The review also moved the table-enable fix from the register's QN to the last
   inverter, which keeps the hold buffers.
-
 * Run ``release_1_2_first`` (db1f408) failed the spare faults check only. The faulted stage
   of ``spare_output_on_functional_net`` stopped in the new report of leaf-net wire, on
   the net that the fault leaves without loads, and a build that fails is no catch. The
