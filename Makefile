@@ -11,7 +11,13 @@ PNR   := build/pnr
 EQ    := build/equivalence
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES    := $(shell sed -e 's/#.*//' rtl/files.f)
+RTL_LIST     ?= rtl/files.f
+RTL_FILES    := $(shell sed -e 's/#.*//' $(RTL_LIST))
+
+# The grade names the clock periods in constraints/grades.tcl. Releases 1.0 to 1.2 are the
+# 1.0 GHz grade, 1g0.
+GRADE ?= 1g0
+export GRADE
 
 # LIBRARIES
 # Synthesis maps at the slow corner. SLVT stays out, which holds its share
@@ -34,6 +40,7 @@ export FLOW_BUILD := $(PNR)
 export NETLIST    := $(SYNTH)/$(TOP).v
 export SDC_FUNC   := constraints/func.sdc
 export SDC_SHIFT  := constraints/shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
@@ -52,13 +59,13 @@ define stamp
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(SDC_FUNC) $(SYNTH_FILES) $(CELL_LIBS) $(MACRO_LIBS)
+SYNTH_INPUTS := $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_FILES) $(CELL_LIBS) $(MACRO_LIBS)
 
 $(SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT) GRADE=$(GRADE))
 
 $(NETLIST): $(SYNTH)/inputs.sha
-	SYNTH_DIR=$(SYNTH) RTL_LIST=rtl/files.f CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	SYNTH_DIR=$(SYNTH) RTL_LIST=$(RTL_LIST) CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
 		$(SYNTH_RUN) > $(SYNTH)/synth.log 2>&1 || { tail -n 40 $(SYNTH)/synth.log; exit 1; }
 
 synth: $(NETLIST)
@@ -87,7 +94,7 @@ FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/views.tcl f
 
 define layout_stage
 $(PNR)/$(2).sha: $(3) FORCE
-	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$$(PNR_VERSION) THREADS=$(THREADS))
+	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$$(PNR_VERSION) THREADS=$(THREADS) GRADE=$(GRADE))
 
 $(PNR)/$(2).odb: $(PNR)/$(2).sha
 	@mkdir -p $(PNR)/logs
@@ -127,7 +134,7 @@ define write_views
 	FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEW_PART=database openroad -no_init -no_splash -threads $(THREADS) -exit \
 		flow/views.tcl > $(3)/database.log 2>&1 || { tail -n 20 $(3)/database.log; exit 1; }
 	for kind in odb gds v spef def; do cp $(1)/6_final.$$kind $(2)/$(TOP).$$kind; done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(2)/source/
+	cp $(SDC_FILES) $(2)/source/
 endef
 
 # Release 1.0 in build/views, release 1.1 in build/eco1/views and release 1.2 in
@@ -281,7 +288,7 @@ ECO1_SYNTH   := $(ECO1)/synth
 ECO1_NETLIST := $(ECO1_SYNTH)/$(TOP).v
 
 $(ECO1_SYNTH)/inputs.sha: $(ECO1_LIST) FORCE
-	$(call stamp,$(ECO1_LIST) $(shell sed -e 's/#.*//' $(ECO1_LIST) 2>/dev/null) $(SDC_FUNC) $(SYNTH_FILES) \
+	$(call stamp,$(ECO1_LIST) $(shell sed -e 's/#.*//' $(ECO1_LIST) 2>/dev/null) $(SDC_FILES) $(SYNTH_FILES) \
 		$(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT))
 
 $(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha
@@ -298,7 +305,7 @@ ECO1_ENDPOINTS := 'u_records.u_delay.u_bank_*.u_sram/ren_in' 'u_loop.u_jitter_ta
 
 $(ECO1_PNR)/inputs.sha: $(ECO1_NETLIST) $(PNR)/6_final.odb FORCE
 	$(call stamp,eco/eco1.tcl eco/eco1_cones.py eco/eco1_fill_wires.py $(ECO1_NETLIST) $(PNR)/6_final.sha $(FLOW_COMMON) \
-		$(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) $(ECO1_ENDPOINTS))
+		$(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) $(ECO1_ENDPOINTS))
 
 $(ECO1_PNR)/6_final.odb: $(ECO1_PNR)/inputs.sha
 	@mkdir -p $(ECO1_PNR)/logs
@@ -393,7 +400,7 @@ SPARE_SPREAD_UM := 5.5
 
 $(SPARES_PNR)/inputs.sha: $(ECO1_PNR)/6_final.odb FORCE
 	$(call stamp,eco/spares.tcl eco/eco1_fill_wires.py $(SPARE_GROUPS) $(SPARE_CELLS) $(ECO1_PNR)/inputs.sha \
-		$(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) SPREAD=$(SPARE_SPREAD_UM))
+		$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) SPREAD=$(SPARE_SPREAD_UM))
 
 $(SPARES_PNR)/6_final.odb: $(SPARES_PNR)/inputs.sha
 	@mkdir -p $(SPARES_PNR)/logs
@@ -506,6 +513,18 @@ spares-check-cases: $(SPARES_PNR)/6_final.odb
 # The spare configuration on the patched copy
 signoff-quick-spares: eco1-source
 	signoff run signoff/$(TOP)_spares.toml --only lock,design,bench --out build/signoff/quick_spares
+
+# 1.1 GHZ GRADE
+# Release 2.0 is the function of release 1.2, the ECO 1 copy of the RTL, synthesized and
+# laid out afresh at the grade's periods by the same stage scripts. Any target of the
+# release 1.0 flow runs for the grade as 1g1-TARGET, for example make 1g1-route.
+GRADE_1G1      := build/1g1
+GRADE_1G1_PNR  := $(GRADE_1G1)/pnr
+GRADE_1G1_VARS  = GRADE=1g1 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$(GRADE_1G1_PNR) \
+	EQ=$(GRADE_1G1)/equivalence
+
+1g1-%: eco1-source
+	$(MAKE) --no-print-directory $* $(GRADE_1G1_VARS)
 
 # SIGN-OFF
 early: $(PNR)/4_place.odb

@@ -1,8 +1,9 @@
 # CLOCKS
-create_clock -name sclk -period 1000 [get_ports sclk]
+source [file join [file dirname [info script]] grades.tcl]
+create_clock -name sclk -period $sclk_period [get_ports sclk]
 
 # The hclk and qclk root gates pass every 2nd and 4th sclk pulse, so both
-# clocks are high for 500 ps and rise on sclk edges.
+# clocks are high for half an sclk period and rise on sclk edges.
 create_generated_clock -name hclk -source [get_ports sclk] -edges {1 2 5} \
     [get_pins u_clock.u_gate_hclk.u_icg/GCLK]
 # Same gate structure as hclk, one pulse in four.
@@ -15,9 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-set_clock_uncertainty -setup 30 [get_clocks sclk]
-set_clock_uncertainty -setup 60 [get_clocks hclk]
-set_clock_uncertainty -setup 120 [get_clocks qclk]
+set_clock_uncertainty -setup [expr {$sclk_period * 3 / 100.0}] [get_clocks sclk]
+set_clock_uncertainty -setup [expr {$sclk_period * 6 / 100.0}] [get_clocks hclk]
+set_clock_uncertainty -setup [expr {$sclk_period * 12 / 100.0}] [get_clocks qclk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -76,7 +77,7 @@ set_output_delay {*}$cfg_arrival -min 0 $register_outputs
 # One sclk period covers the longest crossing of the block. Every path it
 # bounds ends in a two-stage synchronizer, or carries data that one holds,
 # so it only has to settle well inside the synchronizer's two cycles.
-set crossing_bound 1000
+set crossing_bound $sclk_period
 set resets [get_ports {rst_n cfg_rst_n}]
 
 # Both resets assert without a clock and release through synchronizers.

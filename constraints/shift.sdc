@@ -1,4 +1,5 @@
 # CLOCKS
+source [file join [file dirname [info script]] grades.tcl]
 create_clock -name sclk -period 10000 [get_ports sclk]
 
 # scan_mode holds the hclk and qclk root gates open, so both pass every
@@ -46,7 +47,7 @@ set_output_delay {*}$sclk_arrival -max 4000 [all_outputs]
 set_output_delay {*}$sclk_arrival -min 0 [all_outputs]
 
 # ASYNCHRONOUS RESETS
-set crossing_bound 1000
+set crossing_bound $sclk_period
 set resets [get_ports {rst_n cfg_rst_n}]
 
 # Both resets stay asynchronous in test mode and reach only the synchronizers,

@@ -61,8 +61,9 @@ proc clock_domain {net} {
     return $domain
 }
 
-# A first stage takes data from another domain within a few gates, or is named so.
-proc is_first_stage {inst domain} {
+# A first stage takes data from another domain within a few gates, or is named so. With
+# asynchronous_only, only a crossing to or from the register domain counts.
+proc is_first_stage {inst domain {asynchronous_only 0}} {
     global SYNC_FIRST_STAGE_PATTERN
     if {[string match $SYNC_FIRST_STAGE_PATTERN [$inst getName]]} {
         return 1
@@ -81,7 +82,8 @@ proc is_first_stage {inst domain} {
             set driver_inst [$driver getInst]
             if {[is_register $driver_inst]} {
                 set source_domain [clock_domain [[$driver_inst findITerm CLK] getNet]]
-                if {$source_domain ne $domain} {
+                set asynchronous [expr {"register" in [list $source_domain $domain]}]
+                if {$source_domain ne $domain && ($asynchronous || !$asynchronous_only)} {
                     return 1
                 }
                 continue
@@ -205,9 +207,17 @@ set index 0
 foreach chain $chains {
     lassign $chain center domain order
 
+    # The chain ends on the last flop with no crossing near its input. Where every flop of
+    # a chain takes data from another data clock within a few gates, as in the hclk loop
+    # of the ECO 1 netlist, it ends on the last flop that no cfg_clk crossing reaches.
     set end [expr {[llength $order] - 1}]
-    for {set position $end} {$position >= 0} {incr position -1} {
-        if {![is_first_stage [lindex $order $position] $domain]} {
+    foreach asynchronous_only {0 1} {
+        for {set position $end} {$position >= 0} {incr position -1} {
+            if {![is_first_stage [lindex $order $position] $domain $asynchronous_only]} {
+                break
+            }
+        }
+        if {$position >= 0} {
             break
         }
     }
