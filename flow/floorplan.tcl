@@ -10,6 +10,9 @@ set netlist_text [read $netlist_file]
 close $netlist_file
 set flavors [lsort -unique [regexp -all -inline {_ASAP7_75t_(?:SL|L|R)\M} $netlist_text]]
 set flavors [lmap suffix $flavors {string range $suffix 11 end}]
+if {$SLVT_CONES} {
+    set flavors [lsort -unique [concat $flavors SL]]
+}
 unset netlist_text
 
 read_lef $TECH_LEF

@@ -36,6 +36,18 @@ set violations_report $reports/6_route_violations.rpt
 file delete -force $violations_report
 detailed_route -output_drc $violations_report -or_seed $ROUTER_SEED -verbose 1
 
+# SLVT ON SETUP-CRITICAL CONES
+# The grade's SLVT cells go on the paths that the routed wires leave short. A cell and its
+# SLVT twin share every pin shape, so no wire changes.
+if {$SLVT_CONES} {
+    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+    write_spef $build/6_route_cones.spef
+    foreach scene {func_ss func_ff shift_ss shift_ff} {
+        read_spef -corner $scene $build/6_route_cones.spef
+    }
+    source [file join [file dirname [info script]] slvt_cones.tcl]
+}
+
 # ROUTED REPAIR
 # Hold at the fast corner came out about 17 ps below the estimate of the tree stage, so
 # it is mended on extracted wires and routed again. The repair command belongs to the

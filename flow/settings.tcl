@@ -56,6 +56,18 @@ proc corner_cell_liberty_files {corner} {
 set SETUP_CORNER SS
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
+# GRADE
+# The 1.1 GHz grade reads the SLVT cells too, and puts them only on its setup-critical
+# cones after the tree, so repair may not choose them.
+set GRADE 1g0
+if {[info exists ::env(GRADE)]} {
+    set GRADE $::env(GRADE)
+}
+set SLVT_CONES [expr {$GRADE eq "1g1"}]
+if {$SLVT_CONES} {
+    lappend DONT_USE_CELLS *_ASAP7_75t_SL
+}
+
 # FLOORPLAN
 # The outline is frozen. It came from 54% utilization at aspect 1.5 at the first
 # synthesis, and a later netlist changes only the utilization.
@@ -139,6 +151,10 @@ set UPPER_ROUTING_LAYERS M6-M7
 set UPPER_LAYER_ADJUSTMENT 0.15
 set ROUTED_SETUP_MARGIN 10
 set ROUTED_HOLD_MARGIN 10
+# Paths with less setup slack than this on the routed wires take SLVT, unless a path at
+# the hold corner holds by less than the second figure through the cell.
+set SLVT_SETUP_SLACK 65
+set SLVT_HOLD_SLACK 25
 
 # FINISH
 set FILL_CELLS {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
