@@ -385,11 +385,12 @@ crossings, equivalence and four-state checks see, and a later metal-only change 
        40% of the sclk phases the register takes the reset at edge k while ``ce_in`` is
        still 1 at k, so the read that the fix should remove remains.
      - high
-     - The plan now requires the fix's ECO to time the assertion to ``ce_in`` against
-       the register's D with the preset and clear arcs on, and to take the reset where
-       ``ce_in`` falls first. The fix is not made in release 1.2, and the open item
-       stays.
-     - doc/plan.rst (Table-enable fix); the fix's own ECO when it is made
+     - The fix is not made. Gated with that reset, ``ce_in`` can fall inside the SRAM's
+       setup and hold window at any edge, which no timing of the path prevents, and the
+       stored coefficients are then undefined. The read at the first sclk edge of the
+       reset is specified behaviour instead.
+     - Bobwhite-CDR interface specification (SRAM enables), Bobwhite-CDR plan
+       (Table-enable fix)
    * - 8
      - The plan joined the NOR2 to the enable register's QN net, which bypasses the hold
        buffers after the register. Routed that way, hold at FF on ``ce_in`` fell to
@@ -398,7 +399,7 @@ crossings, equivalence and four-state checks see, and a later metal-only change 
      - The NOR2 takes the place of the last inverter before ``ce_in``, which keeps the
        hold buffers (hold 23.7 to 32.6 ps in the reviewer's routed trial). The stage
        report names that inverter and the nearest active-high reset net with their
-       distances.
+       distances. The fix itself is not made (row 7).
      - build/spares/pnr/reports/7_spares_table_enable.txt (runs/09_spares.rst)
    * - 9
      - ``runs/signoff.csv`` had no row for the spare configuration, so its record check

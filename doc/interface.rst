@@ -270,7 +270,15 @@ The eight coefficient tables are clocked by sclk.
   its slot is taken or not.
 * A performed coefficient access enables the addressed table at exactly one edge, at word
   f, with a write for a write and a read for a read. A refused access enables no table.
-* No table is enabled while the data path is idle, in reset or draining.
+* No table is enabled while the data path is idle, in reset or draining, apart from the
+  first sclk edge of a data-path reset.
+
+At that edge each table's ``ce_in`` still holds the enable registered at the edge before,
+so every table is read there when the edge is m+3 of an active cycle m, and the word read
+is discarded. The read is not removed by gating the enable with the reset, because the
+reset asserts without a clock and a gated ``ce_in`` could fall inside the macro's setup
+and hold window at any edge. The macro's behaviour, and so the stored coefficients, would
+then be undefined.
 
 The jitter table is clocked by hclk.
 

@@ -357,8 +357,8 @@ tiehi     TIEHIx1               drives the high net
   scan checks take every scan flop for a chain member, and a spare flop is on no chain.
 
 The list is eco/spare_cells.txt. A fix of an enable or a control path usually takes two to
-six gates and perhaps a register, which one group covers. The table-enable fix below takes
-one NOR2 at each of eight tables, each from its own group.
+six gates and perhaps a register, which one group covers. The table-enable fix below would
+have taken one NOR2 at each of the eight tables, and it is not made.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -425,25 +425,26 @@ and the name prefix, not dont_touch, is the handle.
 Table-enable fix
 ~~~~~~~~~~~~~~~~
 
-The next expected metal-only change is the coefficient tables' read at the first sclk edge
-of a data-path reset (README, Open). Each table's enable register (``sram_enable``) takes
-the reset at that edge, so the SRAM still sees the old enable. The fix gates ``ce_in``
-with the active-high sclk data-path reset through the NOR2 of the table's group. The NOR2
-takes the place of the last inverter before ``ce_in``, so the hold buffers on either side
-of it stay in the path, and its second input joins the nearest active-high reset net.
-The spare stage reports the distances and today's slack for each table
-(build/spares/pnr/reports/7_spares_table_enable.txt, runs/09_spares.rst).
+The coefficient tables are read at the first sclk edge of a data-path reset. Each table's
+enable register (``sram_enable``) takes the reset at that edge, so the SRAM still sees
+the enable registered before the reset. A metal fix was considered that gates ``ce_in``
+with the active-high sclk data-path reset through the NOR2 of the table's group, in place
+of the last inverter before ``ce_in``. We do not make it:
 
-* The NOR2 stands 1.1 to 8.4 um from the inverter that it replaces, and ``ce_in`` has at
-  least 646 ps of setup slack at SS and 19 ps of hold slack at FF today. The inverter's
-  place costs the NOR2 one more input and a few microns, well inside both.
-* The nearest active-high reset net is 4.2 to 43.9 um from the NOR2. The reset reaches
-  only a few dozen pins in the interpolator half, so four tables (0, 1, 4 and 5) need a
-  branch of 27 to 44 um.
-* The reset asserts without a clock, and the timing of its assertion is not constrained.
-  The enable register sees it through the reset's own branch to its D input, the NOR2
-  through the tap. Where the tap is slower, for a band of reset arrival times the
-  register clears at edge k while ``ce_in`` is still 1 at edge k, and the read remains.
-  The ECO that makes the fix must therefore time the assertion from ``rst_n`` to ``ce_in``
-  against ``rst_n`` to the register's D, with the timer's preset and clear arcs on, and
-  take the reset where ``ce_in`` falls no later than the register's D.
+* The reset asserts without a clock, so the NOR2 would let ``ce_in`` fall at any point
+  of the sclk period, also inside the macro's setup and hold window on ``ce_in``, where
+  the macro's behaviour, and so the stored coefficients, are not defined. No timing of
+  the reset's path can keep that fall out of the window, because the reset arrives at no
+  fixed phase of sclk.
+* From the enable register ``ce_in`` meets that window at every edge. The read at the
+  first edge of the reset was issued before the reset, and its word is discarded.
+
+The read therefore stays as the interface specification states it (section SRAM
+enables).
+
+The spare stage still reports, for each table, the last inverter before ``ce_in``, the
+nearest active-high reset net, their distances from the group's NOR2 and today's slack at
+``ce_in`` and at the enable register's D (build/spares/pnr/reports/7_spares_table_enable.txt).
+The NOR2 stands 1.1 to 8.4 um from that inverter and 4.2 to 43.9 um from the reset net,
+and ``ce_in`` has at least 646 ps of setup slack at SS and 19 ps of hold slack at
+FF.
