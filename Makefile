@@ -397,15 +397,18 @@ SPARE_GROUPS := eco/spare_groups.txt
 SPARE_CELLS  := eco/spare_cells.txt
 # Farthest that a spare may stand from its group's place
 SPARE_SPREAD_UM := 5.5
+# The routed layout that takes the spares, and the stamp of its inputs
+SPARE_BASE       := $(ECO1_PNR)
+SPARE_BASE_STAMP := $(ECO1_PNR)/inputs.sha
 
-$(SPARES_PNR)/inputs.sha: $(ECO1_PNR)/6_final.odb FORCE
-	$(call stamp,eco/spares.tcl eco/eco1_fill_wires.py $(SPARE_GROUPS) $(SPARE_CELLS) $(ECO1_PNR)/inputs.sha \
-		$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) SPREAD=$(SPARE_SPREAD_UM))
+$(SPARES_PNR)/inputs.sha: $(SPARE_BASE)/6_final.odb FORCE
+	$(call stamp,eco/spares.tcl eco/eco1_fill_wires.py $(SPARE_GROUPS) $(SPARE_CELLS) $(SPARE_BASE_STAMP) \
+		$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) SPREAD=$(SPARE_SPREAD_UM) GRADE=$(GRADE))
 
 $(SPARES_PNR)/6_final.odb: $(SPARES_PNR)/inputs.sha
 	@mkdir -p $(SPARES_PNR)/logs
-	$(PYTHON) eco/eco1_fill_wires.py $(ECO1_PNR)/6_final.def $(SPARES_PNR)/covered.tcl > $(SPARES_PNR)/logs/covered.log
-	BASE_BUILD=$(ECO1_PNR) FLOW_BUILD=$(SPARES_PNR) ECO_COVERED=$(SPARES_PNR)/covered.tcl \
+	$(PYTHON) eco/eco1_fill_wires.py $(SPARE_BASE)/6_final.def $(SPARES_PNR)/covered.tcl > $(SPARES_PNR)/logs/covered.log
+	BASE_BUILD=$(SPARE_BASE) FLOW_BUILD=$(SPARES_PNR) ECO_COVERED=$(SPARES_PNR)/covered.tcl \
 		SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CELLS=$(SPARE_CELLS) SPARE_SPREAD_UM=$(SPARE_SPREAD_UM) $(PNR_RUN) eco/spares.tcl \
 		> $(SPARES_PNR)/logs/7_spares.log 2>&1 || { tail -n 40 $(SPARES_PNR)/logs/7_spares.log; exit 1; }
 	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(SPARES_PNR)/reports/7_spares.txt
@@ -417,10 +420,10 @@ SPARE_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavo
 	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 
 # The plan's table, written again from the release 1.1 DEF
-spare-plan: $(ECO1_PNR)/6_final.odb
+spare-plan: $(SPARE_BASE)/6_final.odb
 	@mkdir -p $(SPARES)
-	$(PYTHON) eco/eco1_fill_wires.py $(ECO1_PNR)/6_final.def $(SPARES)/plan_covered.tcl
-	$(PYTHON) eco/spare_plan.py $(ECO1_PNR)/6_final.def --table $(SPARE_GROUPS) --spread $(SPARE_SPREAD_UM) \
+	$(PYTHON) eco/eco1_fill_wires.py $(SPARE_BASE)/6_final.def $(SPARES)/plan_covered.tcl
+	$(PYTHON) eco/spare_plan.py $(SPARE_BASE)/6_final.def --table $(SPARE_GROUPS) --spread $(SPARE_SPREAD_UM) $(SPARE_PLAN_ARGS) \
 		--covered $(SPARES)/plan_covered.tcl $(SPARE_LEFS)
 
 # SPARE CHECK
@@ -525,6 +528,17 @@ GRADE_1G1_VARS  = GRADE=1g1 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$
 
 1g1-%: eco1-source
 	$(MAKE) --no-print-directory $* $(GRADE_1G1_VARS)
+
+# The grade's spare groups are planned from its own routed layout by the release 1.2 rule
+# and added by the release 1.2 stage.
+GRADE_1G1_SPARES := $(GRADE_1G1)/spares
+GRADE_1G1_SPARE_VARS = $(GRADE_1G1_VARS) SPARES=$(GRADE_1G1_SPARES) SPARE_BASE=$(GRADE_1G1_PNR) \
+	SPARE_BASE_STAMP=$(GRADE_1G1_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_1g1.txt \
+	SPARE_PLAN_ARGS='$(GRADE_1G1_PLAN_ARGS) --release "release 2.0" --source "routed release 2.0"'
+GRADE_1G1_PLAN_ARGS := --shared-room --room-centre
+
+1g1-spare-plan 1g1-spares: eco1-source
+	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_SPARE_VARS)
 
 # SIGN-OFF
 early: $(PNR)/4_place.odb

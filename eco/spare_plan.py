@@ -51,6 +51,10 @@ def main():
     parser.add_argument("--covered", required=True)
     parser.add_argument("--table", default="eco/spare_groups.txt")
     parser.add_argument("--cells", default="eco/spare_cells.txt")
+    parser.add_argument("--shared-room", action="store_true")
+    parser.add_argument("--room-centre", action="store_true")
+    parser.add_argument("--release", default="release 1.2")
+    parser.add_argument("--source", default="release 1.1")
     args = parser.parse_args()
 
     directions = read_pin_directions(args.lef)
@@ -75,6 +79,9 @@ def main():
             groups.setdefault(unit[name], []).append(name)
 
     for title, names in groups.items():
+        if not names:
+            print(f"{title}: none")
+            continue
         counts = collections.Counter(kind(cells[name][0]) for name in names)
         flavors = collections.Counter(flavor(cells[name][0]) for name in names)
         xs = [cells[name][1] / args.dbu for name in names]
@@ -111,12 +118,31 @@ def main():
     roomy = [point for point in roomy if room(point) >= ROOM_FACTOR * group_width]
     print(f"group width {group_width:.2f} um, {len(roomy)} points of a {GRID} um grid with room for a group")
 
+    # With --shared-room, a point near groups already placed must hold room for those too,
+    # since SRAMs that share their enable drivers would otherwise stack their groups on one
+    # spot. Release 1.2's table was planned without it.
+    targets = []
+
     def nearest_roomy(x, y):
-        return min(roomy, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+        def free(point):
+            if not args.shared_room:
+                return True
+            neighbours = sum(abs(point[0] - tx) + abs(point[1] - ty) <= ROOM_RADIUS for tx, ty, _ in targets)
+            return neighbours == 0 or room(point) >= ROOM_FACTOR * group_width * (neighbours + 1)
+        point = min((point for point in roomy if free(point)), key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+        if not args.room_centre:
+            return point
+        # The group then moves to the middle of that room, where the stage will put its cells
+        column, row = int(point[0] // ROOM_RADIUS), int(point[1] // ROOM_RADIUS)
+        near = [(fx, fy, width) for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                for fx, fy, width in bins[(column + dx, row + dy)]
+                if abs(fx - point[0]) + abs(fy - point[1]) <= ROOM_RADIUS]
+        total = sum(width for _, _, width in near)
+        return (round(sum(fx * width for fx, _, width in near) / total, 1),
+                round(sum(fy * width for _, fy, width in near) / total, 1))
 
     # SRAM GROUPS
     # One group at the drivers and pins of each SRAM's enables
-    targets = []
     for name, (master, x, y) in sorted(cells.items()):
         if not master.startswith("fake"):
             continue
@@ -172,11 +198,15 @@ def main():
         else:
             near = collections.Counter(clock for rx, ry, clock in registers
                                        if clock and abs(rx - x) + abs(ry - y) <= DOMAIN_RADIUS)
+            if not near:
+                # No register close by: the clock of the nearest one
+                nearest = min((abs(rx - x) + abs(ry - y), clock) for rx, ry, clock in registers if clock)
+                near[nearest[1]] = 1
             clock = near.most_common(1)[0][0]
         rows.append((x, y, clock, what))
 
     with open(args.table, "w") as table:
-        table.write("# Spare groups of release 1.2, written by eco/spare_plan.py from the release 1.1 DEF\n")
+        table.write(f"# Spare groups of {args.release}, written by eco/spare_plan.py from the {args.source} DEF\n")
         table.write("# group  x_um  y_um  clock  serves\n")
         for number, (x, y, clock, what) in enumerate(rows, 1):
             table.write(f"g{number:02d}  {x:6.1f}  {y:6.1f}  {clock:8s} {what}\n")
