@@ -6,11 +6,14 @@ set failures {}
 
 # Setup relation of each ordered pair in ps. hclk and qclk rise on sclk edges, so every
 # crossing with sclk has one sclk period. Every hold relation is 0.
-set setup_relation {
-    sclk sclk 1000  sclk hclk 1000  sclk qclk 1000
-    hclk sclk 1000  hclk hclk 2000  hclk qclk 2000
-    qclk sclk 1000  qclk hclk 2000  qclk qclk 4000
-}
+source [file join [file dirname [info script]] .. constraints grades.tcl]
+set hclk_period [expr {2 * $sclk_period}]
+set qclk_period [expr {4 * $sclk_period}]
+set setup_relation [subst {
+    sclk sclk $sclk_period  sclk hclk $sclk_period  sclk qclk $sclk_period
+    hclk sclk $sclk_period  hclk hclk $hclk_period  hclk qclk $hclk_period
+    qclk sclk $sclk_period  qclk hclk $hclk_period  qclk qclk $qclk_period
+}]
 
 # Data clock registers and clock gates by instance, and the sources of the data clocks
 set data_instances {}

@@ -1,3 +1,7 @@
+# PERIODS
+# The grade's sclk period, which GRADE selects
+source [file join [file dirname [info script]] .. constraints grades.tcl]
+
 # PHASE ENDPOINTS
 # Brackets in a pattern are part of the name.
 set recursion_ends {
@@ -21,19 +25,19 @@ set data_clock_names {sclk hclk qclk}
 # find a path unless it is flagged optional. The distribution's paths to the phase
 # endpoints belong to the phase class only.
 set risk_classes [list \
-    sample [dict create period 1000 title "sclk sample path" groups [list \
+    sample [dict create period $sclk_period title "sclk sample path" groups [list \
         [list sclk sclk {setup hold} [concat $sample_starts !u_samples.u_distribution.*] $sample_ends] \
         [list sclk sclk {setup hold} u_samples.u_distribution.* \
             [concat $sample_ends [lmap end $phase_ends {string cat ! $end}]]]]] \
-    phase [dict create period 1000 title "phase word and its fanout" groups [list \
+    phase [dict create period $sclk_period title "phase word and its fanout" groups [list \
         [list hclk sclk {setup hold} u_loop.* u_samples.*] \
         [list sclk sclk {setup hold} u_samples.u_distribution.* $recursion_ends] \
         [list sclk sclk {setup hold} u_samples.u_distribution.* $table_ends]]] \
-    votes [dict create period 1000 title "votes, sclk to hclk" groups [list \
+    votes [dict create period $sclk_period title "votes, sclk to hclk" groups [list \
         [list sclk hclk {setup hold} u_records.u_votes.* u_loop.*]]] \
-    record [dict create period 1000 title "record, sclk to qclk" groups [list \
+    record [dict create period $sclk_period title "record, sclk to qclk" groups [list \
         [list sclk qclk {setup hold} u_records.u_packer.* u_records.u_crossing.*]]] \
-    delay [dict create period 4000 title "qclk delay line and rec_* outputs" groups [list \
+    delay [dict create period [expr {4 * $sclk_period}] title "qclk delay line and rec_* outputs" groups [list \
         [list qclk qclk {setup hold} $qclk_registers [concat $qclk_registers port:rec_*]]]] \
     register [dict create period 10000 title "register port and cfg_clk" groups [concat \
         [list [list cfg_clk cfg_clk {setup hold} {* port:cfg_*} {* port:cfg_*}]] \
