@@ -16,6 +16,9 @@ source $::env(CLASSES)
 if {![info exists risk_classes] || [llength $risk_classes] == 0} {
     error "$::env(CLASSES) sets no risk_classes"
 }
+if {![info exists setup_keep_percent]} {
+    error "$::env(CLASSES) sets no setup_keep_percent"
+}
 
 # REGISTERS AND SRAMS BY NAME
 # Each entry holds the instance, its clocks and whether it is a macro.
@@ -246,6 +249,12 @@ proc limiting_stage {parts} {
     return $limit
 }
 
+# Wire's share of logic and wire together, which tells faster cells from shorter wires
+proc wire_share {parts} {
+    set total [expr {[dict get $parts logic] + [dict get $parts wire]}]
+    return [expr {$total > 0 ? [dict get $parts wire] / $total : 0.0}]
+}
+
 # CLASSES
 set worst_parts {}
 set worst_path {}
@@ -253,6 +262,7 @@ set group_rows {}
 set scan_worst {}
 set endpoint_count {}
 set rows {}
+set under_keep {}
 foreach {class definition} $risk_classes {
     set paths {}
     set group_index 0
@@ -324,6 +334,7 @@ foreach {class definition} $risk_classes {
         }
     }
     set endpoints [llength $chosen]
+    set endpoint_worst $chosen
     foreach entry $ranked {
         if {[llength $chosen] >= $path_count} {
             break
@@ -334,10 +345,18 @@ foreach {class definition} $risk_classes {
     }
     set chosen [lsort -real -index 0 [lrange $chosen 0 [expr {$path_count - 1}]]]
     set rank 0
+    set shortfall {}
     foreach entry $chosen {
         lassign $entry slack path_end clocks
         incr rank
         set parts [path_parts $path_end]
+        if {$check eq "setup"} {
+            set keep [expr {$setup_keep_percent / 100.0 * [dict get $parts budget]}]
+            set short [expr {$keep - [dict get $parts slack]}]
+            if {$short > 0 && ($shortfall eq "" || $short > [lindex $shortfall 0])} {
+                set shortfall [list $short $parts]
+            }
+        }
         if {abs([dict get $parts sum] - [dict get $parts slack]) > $sum_tolerance} {
             lappend failures [format "%s %d: parts add up to %.1f ps, the timer gives %.1f ps" \
                 $class $rank [dict get $parts sum] [dict get $parts slack]]
@@ -353,6 +372,31 @@ foreach {class definition} $risk_classes {
         }
     }
     dict set endpoint_count $class $endpoints
+
+    # Setup keep on the worst path of every endpoint
+    if {$check eq "setup"} {
+        dict set under_keep $class {}
+        foreach entry $endpoint_worst {
+            set path_end [lindex $entry 1]
+            set parts [path_parts $path_end]
+            set keep [expr {$setup_keep_percent / 100.0 * [dict get $parts budget]}]
+            set short [expr {$keep - [dict get $parts slack]}]
+            if {$short <= 0} {
+                continue
+            }
+            if {$shortfall eq "" || $short > [lindex $shortfall 0]} {
+                set shortfall [list $short $parts]
+            }
+            dict set parts endpoint [get_full_name [$path_end endpoint]]
+            dict lappend under_keep $class $parts
+        }
+        if {$shortfall ne ""} {
+            set parts [lindex $shortfall 1]
+            lappend failures [format "%s: setup slack %.1f ps is under the keep of %s%% of its %.0f ps budget\
+                at %s, %d endpoints under the keep" $class [dict get $parts slack] $setup_keep_percent \
+                [dict get $parts budget] [dict get $parts end] [llength [dict get $under_keep $class]]]
+        }
+    }
 }
 
 # REPORT
@@ -388,6 +432,49 @@ if {$scan_worst ne ""} {
     set parts [path_parts $scan_worst]
     puts $report [format "\nworst scan stitch in these groups %.1f ps, %s -> %s, left out of the classes" \
         [dict get $parts slack] [dict get $parts start] [dict get $parts end]]
+}
+
+# ENDPOINTS UNDER THE SETUP KEEP
+if {$check eq "setup"} {
+    set title "ENDPOINTS UNDER THE SETUP KEEP OF $setup_keep_percent% AT $corner (ps)"
+    puts $report "\n$title"
+    puts "\n$title"
+    set header [format "%-8s %9s %10s %8s %11s %10s" class endpoints "under keep" worst "mean levels" "mean wire"]
+    puts $report $header
+    puts $header
+    foreach {class definition} $risk_classes {
+        if {![dict exists $under_keep $class]} {
+            continue
+        }
+        set listed [dict get $under_keep $class]
+        set count [llength $listed]
+        if {$count == 0} {
+            set line [format "%-8s %9d %10d %8s %11s %10s" $class [dict get $endpoint_count $class] 0 - - -]
+        } else {
+            set worst [tcl::mathfunc::min {*}[lmap parts $listed {dict get $parts slack}]]
+            set levels [expr {[tcl::mathop::+ {*}[lmap parts $listed {dict get $parts levels}]] / double($count)}]
+            set share [expr {[tcl::mathop::+ {*}[lmap parts $listed {wire_share $parts}]] / $count}]
+            set line [format "%-8s %9d %10d %8.1f %11.1f %9.1f%%" $class [dict get $endpoint_count $class] \
+                $count $worst $levels [expr {100 * $share}]]
+        }
+        puts $report $line
+        puts $line
+    }
+
+    puts $report [format "\n%-8s %8s %7s %7s %7s %7s %6s %6s  %s -> %s" class slack budget keep logic wire \
+        levels "wire%" start endpoint]
+    foreach {class definition} $risk_classes {
+        if {![dict exists $under_keep $class]} {
+            continue
+        }
+        foreach parts [dict get $under_keep $class] {
+            dict with parts {
+                puts $report [format "%-8s %8.1f %7.0f %7.1f %7.1f %7.1f %6d %5.1f%%  %s -> %s" $class $slack \
+                    $budget [expr {$setup_keep_percent / 100.0 * $budget}] $logic $wire $levels \
+                    [expr {100 * [wire_share $parts]}] $start $endpoint]
+            }
+        }
+    }
 }
 
 puts $report "\nWORST PATH OF EACH CLASS"
@@ -433,6 +520,15 @@ foreach {class definition} $risk_classes {
     puts "FIGURE ${class}_${check}_${corner}_limit [string map {" " _} [dict get $parts limit]]"
 }
 puts [format "FIGURE block_%s_%s_ps %.1f" $check $corner $overall_slack]
+dict for {class listed} $under_keep {
+    puts "FIGURE ${class}_under_keep_${corner}_count [llength $listed]"
+    if {[llength $listed] == 0} {
+        puts "FIGURE ${class}_under_keep_${corner}_wire_pct none"
+    } else {
+        set share [expr {[tcl::mathop::+ {*}[lmap parts $listed {wire_share $parts}]] / [llength $listed]}]
+        puts [format "FIGURE %s_under_keep_%s_wire_pct %.1f" $class $corner [expr {100 * $share}]]
+    }
+}
 if {$scan_worst ne ""} {
     puts [format "FIGURE scan_stitch_%s_%s_ps %.1f" $check $corner [ps [$scan_worst slack]]]
 }

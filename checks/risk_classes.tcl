@@ -2,6 +2,12 @@
 # The grade's sclk period, which GRADE selects
 source [file join [file dirname [info script]] .. constraints grades.tcl]
 
+# SETUP KEEP
+# Setup slack that every path of a class keeps, in percent of its own budget, as the plan
+# sets it (Bobwhite-CDR plan, Timing). A share rather than picoseconds, so that the keep
+# follows the grade's period.
+set setup_keep_percent 5
+
 # PHASE ENDPOINTS
 # Brackets in a pattern are part of the name.
 set recursion_ends {
