@@ -42,6 +42,152 @@ foreach clock [concat $data_clocks cfg_clk] {
     puts [format "FIGURE insertion_%s_%s_ps %.1f" $clock $corner $latest]
 }
 
+# PORT REGISTERS
+# Registers that capture from the sample and register inputs, or launch to the record and
+# register outputs, as the timing graph traces them from the ports. A captured input must
+# reach a pin with a setup check, so a reset reaching only recovery checks does not count.
+# The clock ports are left out, since their fan-out runs through every register.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] 1
+    }
+}
+
+proc data_ports {patterns direction} {
+    global clock_ports
+    set ports {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq $direction && ![dict exists $clock_ports [get_full_name $port]]} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+proc port_registers {inputs outputs} {
+    global sinks
+    set found {}
+    foreach port $inputs {
+        foreach endpoint [get_fanout -from $port -endpoints_only -flat] {
+            if {[sta::object_type $endpoint] ne "Pin"} {
+                continue
+            }
+            foreach edge [get_timing_edges -to $endpoint] {
+                set clock_pin [get_property $edge from_pin]
+                if {[$edge role] eq "setup" && [dict exists $sinks $clock_pin]} {
+                    dict set found $clock_pin 1
+                }
+            }
+        }
+    }
+    foreach port $outputs {
+        foreach start [get_fanin -to $port -startpoints_only -flat] {
+            if {[dict exists $sinks $start]} {
+                dict set found $start 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+set port_groups [list \
+    sample [list [data_ports {smp_* div_sync} input] {}] \
+    record [list {} [data_ports rec_* output]] \
+    register [list [data_ports cfg_* input] [data_ports cfg_* output]]]
+
+puts "\nPORT REGISTERS ($corner, ps)"
+puts [format "%-8s %6s %9s %9s %9s %9s" group ports registers mean earliest latest]
+set port_insertion {}
+foreach {group ports} $port_groups {
+    lassign $ports inputs outputs
+    set port_count [expr {[llength $inputs] + [llength $outputs]}]
+    if {$port_count == 0} {
+        lappend failures "no port of the $group group"
+        continue
+    }
+    set arrivals [lsort -real [lmap pin [port_registers $inputs $outputs] {lindex [dict get $sinks $pin] 1}]]
+    if {[llength $arrivals] == 0} {
+        lappend failures "no register is reached from or reaches the $group ports"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set port_insertion $group $mean
+    puts [format "%-8s %6d %9d %9.1f %9.1f %9.1f" $group $port_count [llength $arrivals] $mean \
+        [lindex $arrivals 0] [lindex $arrivals end]]
+    puts [format "FIGURE port_insertion_%s_%s_ps %.1f" $group $corner $mean]
+    puts [format "FIGURE port_registers_%s_%s %d" $group $corner [llength $arrivals]]
+}
+
+# PORT REFERENCE
+# The log of this check on another layout at the same corner. Every group must be within
+# the tolerance of its figure there.
+if {[info exists ::env(PORT_REFERENCE)] && $::env(PORT_REFERENCE) ne ""} {
+    set reference $::env(PORT_REFERENCE)
+    if {![info exists PORT_TOLERANCE_PS]} {
+        error "$::env(LIMITS) sets no PORT_TOLERANCE_PS"
+    }
+    if {[catch {
+        set stream [open $reference]
+        set text [read $stream]
+        close $stream
+    } message]} {
+        lappend failures "port reference $reference cannot be read: $message"
+        set text ""
+    }
+
+    set reference_corner ""
+    set reference_insertion {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^layout \S+ corner (\S+) } $line -> found_corner]} {
+            set reference_corner $found_corner
+        } elseif {[string match "FIGURE port_insertion_*" $line]} {
+            if {![regexp {^FIGURE port_insertion_([a-z]+)_([A-Z]+)_ps (\S+)$} $line -> group figure_corner value]
+                || ![string is double -strict $value]} {
+                lappend failures "port reference $reference has a line that cannot be read: $line"
+            } elseif {$figure_corner ne $corner} {
+                lappend failures "port reference $reference gives $group at $figure_corner, this check runs at $corner"
+            } elseif {[dict exists $reference_insertion $group]} {
+                lappend failures "port reference $reference gives $group twice"
+            } else {
+                dict set reference_insertion $group $value
+            }
+        }
+    }
+    if {$text ne "" && $reference_corner eq ""} {
+        lappend failures "port reference $reference names no corner"
+    } elseif {$reference_corner ne "" && $reference_corner ne $corner} {
+        lappend failures "port reference $reference is at $reference_corner, this check runs at $corner"
+    }
+
+    puts "\nPORT REGISTERS AGAINST $reference ($corner, ps)"
+    puts [format "%-8s %9s %9s %10s %9s" group mean reference difference tolerance]
+    set groups [dict keys $port_groups]
+    foreach group [dict keys $reference_insertion] {
+        if {$group ni $groups} {
+            lappend groups $group
+        }
+    }
+    foreach group $groups {
+        if {![dict exists $port_insertion $group]} {
+            lappend failures "port insertion of $group is in the reference but not found here"
+            continue
+        }
+        if {![dict exists $reference_insertion $group]} {
+            lappend failures "port insertion of $group is missing from port reference $reference"
+            continue
+        }
+        set mean [dict get $port_insertion $group]
+        set expected [dict get $reference_insertion $group]
+        set difference [expr {$mean - $expected}]
+        puts [format "%-8s %9.1f %9.1f %+10.1f %9s" $group $mean $expected $difference $PORT_TOLERANCE_PS]
+        if {abs($difference) > $PORT_TOLERANCE_PS} {
+            lappend failures [format "port insertion of %s %.1f ps is %+.1f ps off the reference's %.1f ps,\
+                over %s ps" $group $mean $difference $expected $PORT_TOLERANCE_PS]
+        }
+    }
+}
+
 # SKEW
 # Skew of a pair is the launch register's arrival less the capture register's, both late,
 # so it shows the tree itself without the derates' early and late split.
