@@ -29,11 +29,12 @@ judge = mkdir -p $(dir $(1)); status=0; timeout $(CHECK_TIMEOUT) $(3) > $(1) 2>&
 	if [ $$status -eq 0 ] && grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1); then true; \
 	else grep -q '^FAIL' $(1) || echo "FAIL $(2): exit $$status without a verdict, see $(1)"; false; fi
 
-# The same for a bad input, which must end in a FAIL line and a non-zero exit
+# The same for a bad input, which must end in a non-zero exit and a FAIL line, one that
+# matches the pattern $(4) where it is given
 expect_fail = mkdir -p $(dir $(1)); status=0; timeout $(CHECK_TIMEOUT) $(3) > $(1) 2>&1 || status=$$?; \
 	grep -m 4 '^FAIL' $(1); \
-	if [ $$status -ne 0 ] && grep -q '^FAIL' $(1); then echo "caught: $(2) (exit $$status)"; \
-	else echo "FAIL $(2): the bad input was not caught, see $(1)"; false; fi
+	if [ $$status -ne 0 ] && grep -qE '^FAIL.*$(strip $(4))' $(1); then echo "caught: $(2) (exit $$status)"; \
+	else echo "FAIL $(2): the bad input was not caught$(if $(4), with '$(strip $(4))'), see $(1)"; false; fi
 
 # LAYOUT UNDER CHECK
 # The latest stage that exists. A routed layout is timed with the router's SPEF where it left
@@ -67,13 +68,16 @@ $(CHECKS)/%.spef: FORCE
 	fi
 
 # CLOCK TREE
+# PORT_REFERENCE_DIR names the folder of another layout's clock-tree logs (SS.log, FF.log),
+# whose port insertion each corner must match. PORT_REFERENCE, one log, suits a single corner.
 CLOCK_LIMITS ?= checks/clock_limits.tcl
 
 check-clock-tree: $(TIMING_INPUTS) checks/clock_tree.tcl $(CLOCK_LIMITS)
-	@echo "clock tree of $(CHECK_LAYOUT), parasitics $(CHECK_PARASITICS)"
+	@echo "clock tree of $(CHECK_LAYOUT), parasitics $(CHECK_PARASITICS)$(if $(PORT_REFERENCE_DIR), against $(PORT_REFERENCE_DIR))"
 	@failed=0; for corner in $(CHECK_CORNERS); do \
 		{ $(call judge,$(CHECKS)/clock_tree/$$corner.log,clock tree $$corner,\
 			env $(TIMING_ENV) CORNER=$$corner SDC=$(SDC_FUNC) LIMITS=$(CLOCK_LIMITS) \
+			$(if $(PORT_REFERENCE_DIR),PORT_REFERENCE=$(PORT_REFERENCE_DIR)/$$corner.log) \
 			$(CHECK_TIMER) checks/clock_tree.tcl); } || failed=1; \
 	done; exit $$failed
 
@@ -163,12 +167,18 @@ check-control-known: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/control_know
 # Each check runs once on its bad input under tests/cases and must fail.
 CASES := $(CHECKS)/cases
 
-check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS) checks/path_classes.tcl \
-	tests/cases/path_classes/renamed_votes.tcl
+check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS) checks/path_classes.tcl checks/clock_tree.tcl \
+	$(CLOCK_LIMITS) $(RISK_CLASSES) tests/cases/path_classes/renamed_votes.tcl tests/cases/path_classes/raised_keep.tcl \
+	tests/cases/clock_tree/sample_moved_SS.log
 	@echo "clock tree against tests/cases/clock_tree/tight_limits.tcl"
 	@{ $(call expect_fail,$(CASES)/clock_tree.log,clock tree tight limits,\
 		env $(TIMING_ENV) CORNER=SS SDC=$(SDC_FUNC) LIMITS=tests/cases/clock_tree/tight_limits.tcl \
 		$(CHECK_TIMER) checks/clock_tree.tcl); }
+	@echo "clock tree against the port reference tests/cases/clock_tree/sample_moved_SS.log"
+	@{ $(call expect_fail,$(CASES)/clock_tree_port_reference.log,clock tree sample ports moved,\
+		env $(TIMING_ENV) CORNER=SS SDC=$(SDC_FUNC) LIMITS=$(CLOCK_LIMITS) \
+		PORT_REFERENCE=tests/cases/clock_tree/sample_moved_SS.log $(CHECK_TIMER) checks/clock_tree.tcl,\
+		port insertion of sample ); }
 	@echo "clock relations with tests/cases/clock_relations/multicycle.sdc"
 	@{ $(call expect_fail,$(CASES)/clock_relations.log,clock relations multicycle,\
 		env $(TIMING_ENV) CORNER=SS SDC=tests/cases/clock_relations/multicycle.sdc \
@@ -177,6 +187,11 @@ check-cases: $(TIMING_INPUTS) $(CELL_MODELS) $(SRAM_MODELS) checks/path_classes.
 	@{ $(call expect_fail,$(CASES)/path_classes.log,path classes renamed votes,\
 		env $(TIMING_ENV) CORNER=SS CHECK=setup SDC=$(SDC_FUNC) CLASSES=tests/cases/path_classes/renamed_votes.tcl \
 		REPORT_DIR=$(CASES)/path_classes $(CHECK_TIMER) checks/path_classes.tcl); }
+	@echo "path classes with tests/cases/path_classes/raised_keep.tcl"
+	@{ $(call expect_fail,$(CASES)/path_classes_keep.log,path classes raised keep,\
+		env $(TIMING_ENV) CORNER=SS CHECK=setup SDC=$(SDC_FUNC) CLASSES=tests/cases/path_classes/raised_keep.tcl \
+		REPORT_DIR=$(CASES)/path_classes_keep $(CHECK_TIMER) checks/path_classes.tcl,\
+		under the keep of ); }
 	@echo "scan shift of tests/cases/scan_shift/broken_enable.v"
 	$(call scan_shift,tests/cases/scan_shift/broken_enable.v,$(CASES)/scan_shift,scan shift broken enable,expect_fail)
 	@echo "control known with tests/cases/control_known/rec_phase_without_reset.patch"
