@@ -126,6 +126,7 @@ VIEW_CORNERS := SS FF
 define write_views
 	rm -rf $(2) $(3) && mkdir -p $(2)/source $(3)
 	sed -e '/^set_driving_cell/d' $(SDC_FUNC) > $(3)/model.sdc
+	cp constraints/grades.tcl $(3)/
 	for part in constraints $(VIEW_CORNERS); do \
 		FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEW_PART=$$part VIEW_SDC=$(3)/model.sdc \
 			$(PNR_RUN) flow/views.tcl > $(3)/$$part.log 2>&1 \
