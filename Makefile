@@ -44,7 +44,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
-	signoff-quick-spares signoff-quick signoff test clean FORCE
+	signoff-quick-spares 1g1-source signoff-quick-1g1 signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -529,6 +529,20 @@ GRADE_1G1_VARS  = GRADE=1g1 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$
 
 1g1-%: eco1-source
 	$(MAKE) --no-print-directory $* $(GRADE_1G1_VARS)
+
+# The sign-off's description of the grade: the patched copy, with the grade's sclk period
+$(GRADE_1G1)/design.json: $(ECO1)/design.json constraints/grades.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import json, re, sys; \
+	period = int(re.search(r'1g1 (\d+)', open('constraints/grades.tcl').read()).group(1)) / 1000; \
+	design = json.load(open('$<')); \
+	[clock.update(period_ns=period, target_ns=period) for clock in design['clocks'] if clock['port'] == 'sclk']; \
+	json.dump(design, open('$@', 'w'), indent=2)"
+
+1g1-source: eco1-source $(GRADE_1G1)/design.json
+
+signoff-quick-1g1: 1g1-source
+	signoff run signoff/$(TOP)_1g1.toml --only lock,design,bench --out build/signoff/quick_1g1
 
 # The grade's spare groups are planned from its own routed layout by the release 1.2 rule
 # and added by the release 1.2 stage.
