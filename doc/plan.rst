@@ -448,3 +448,140 @@ nearest active-high reset net, their distances from the group's NOR2 and today's
 The NOR2 stands 1.1 to 8.4 um from that inverter and 4.2 to 43.9 um from the reset net,
 and ``ce_in`` has at least 646 ps of setup slack at SS and 19 ps of hold slack at
 FF.
+
+1.1 GHz grade (release 2.0)
+---------------------------
+
+The grade is the same block at sclk 909 ps (1.1 GHz, 17.6 GS/s in, 4.4 Gbaud), with hclk
+and qclk divided by 2 and 4 from the same root gates. It drops into the chip top in place
+of release 1.2, so the outline, the pins and their order, the macro places and
+orientations, the power grid and its feed points, the port budgets in ns, the function
+(the release 1.0 RTL with ECO 1) and every latency in cycles stay as they are. It is built
+from the ECO 1 copy of the RTL by the same stage scripts, in build/1g1 (``make
+1g1-TARGET``, for example ``make 1g1-route``), and signed off as release 2.0 by
+signoff/bobwhite_cdr_1g1.toml. Releases 1.0 to 1.2 build as before.
+
+Periods
+~~~~~~~
+
+The sclk period of each grade is given once, in constraints/grades.tcl (1g0 1,000 ps,
+1g1 909 ps), and ``GRADE`` selects it for synthesis, layout, the checks and sign-off. Both
+SDCs derive from it:
+
+================================= ============= =============
+figure                            1g0 (1.x)     1g1 (2.0)
+================================= ============= =============
+sclk, hclk, qclk period           1,000 / 2,000 909 / 1,818
+                                  / 4,000 ps    / 3,636 ps
+setup uncertainty (3%)            30, 60, 120   27.27, 54.54,
+                                                109.08
+cfg_clk crossings and resets      1,000 ps      909 ps
+(``set_max_delay``, both modes)
+hclk and qclk high time           500 ps        454.5 ps
+================================= ============= =============
+
+cfg_clk (10 ns, 300 ps uncertainty), the port budgets in ns and the shift mode's 10 ns
+clocks are the same in both grades. Under 1g0 the constraints resolve to exactly the
+numbers that release 1.2 has, and the three release DEFs rebuilt after the change are
+equal byte for byte to those of release 1.2 (runs/11_grade_1g1.rst).
+
+Setup budget
+~~~~~~~~~~~~
+
+We screened every endpoint of the release 1.2 layout at SS against the keep at the
+grade's periods, by timing that layout with the grade's constraints (``make
+check-path-classes GRADE=1g1`` on build/spares/pnr, run ``grade_screen``). That is the
+same as screening at 1.0 GHz for sclk endpoints under 134 ps, hclk under 267 ps and qclk
+under 535 ps, since the delays stay and the period and uncertainty shrink. The keep is 5%
+of the path's own budget (45.5 ps for a path of one sclk period).
+
+============ ============= ========= ========== ========== ========== ======= =======
+class        release 1.2   at 909 ps to meet 0  to keep 5% endpoints  levels  wire
+             at 1.0 GHz                                    under keep (mean)  share
+============ ============= ========= ========== ========== ========== ======= =======
+sample       +55.0         -33.3     33.3       78.8       148 (35    16.8    4.2%
+                                                           negative)
+phase        +50.3         -38.0     38.0       83.5       223 (84    17.6    1.1%
+                                                           negative)
+votes        \+            +441.0                          0
+record       \+            +464.6                          0
+delay        \+            +1,430.4                        0
+register     \+            +351.5                          0
+============ ============= ========= ========== ========== ========== ======= =======
+
+Slack is in ps, from the router's timer with the release 1.2 SPEF. The same screen over
+every endpoint of the block, classes aside, finds 372 endpoints under the keep, all
+sclk to sclk. No endpoint captured by hclk, qclk or cfg_clk falls under it. The sample class's worst path is an interpolator's product (14 levels, 830 ps of
+cell delay, 47 ps of wire), the phase class's the distribution's edge-base recursion (22
+levels, 859 ps of cell delay, 6 ps of wire). The phase class's list holds the base
+recursion and the fan-out to the tap selects and table addresses, as expected. Both are
+logic depth, and they need 9 to 10% of their cell delay back to keep the margin.
+
+Means
+~~~~~
+
+We close the grade by these means, in this order, and go to the next only where the
+previous one is short:
+
+1. Synthesis at 909 ps from the same RTL. Synthesis maps the critical cones for the
+   shorter period, which costs cells elsewhere.
+2. SLVT on the setup-critical cones only. For INVx1 at SS, SLVT is about 32% faster than
+   RVT and 17% faster than LVT, so a path that needs 10% of its cell delay needs a third
+   to a half of its cells in SLVT. The 371 endpoints under the keep have about 17 levels
+   each, and their cones share most of their cells (one product tree feeds many sum bits),
+   so at most about 4,000 cells, 16% of the 25,600 placed cells, would take SLVT. We plan
+   for at most 20% against the specification's 32%.
+3. Sizing and timing-driven placement on the same floorplan, with the repair margins of
+   release 1.2.
+4. An RTL change only for a class that these can't close. It would be a patch applied to
+   a copy, as ECO 1 is, keep every register and its cycle behaviour, be proved equal to
+   the release 1.1 RTL register by register, and change no pipeline depth.
+
+The SLVT cells are chosen by flow/slvt_cones.tcl after detailed routing, on the extracted
+wires, where the critical paths are known: every logic cell on a path at SS with less than
+65 ps of setup slack (the keep and 20 ps for the routed repair) takes its SLVT twin. A
+twin has the same pins and outline, so no wire changes. Repair may not choose SLVT itself.
+An earlier choice after the tree was undone by repair (runs/11_grade_1g1.rst).
+
+Hold
+~~~~
+
+* A cell takes SLVT only where every path through it at FF holds by at least 25 ps
+  (``SLVT_HOLD_SLACK``), because SLVT takes hold margin away.
+* Registers, clock cells, tie cells and the dont_touch port buffers never take SLVT, so
+  the sample inputs (+14.8 ps at FF in release 1.0) and the scan stitches keep their
+  cells.
+* The hold repair margins stay at 15 ps after the tree and 10 ps after routing.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has release 1.2's structure and flavours: the same root gates at the core centre,
+the same buffers (LVT, BUFx4f to BUFx12f) and the same skew target, so insertion stays
+near 270 ps and skew near 13 ps. hclk and qclk are sclk pulses 454.5 ps high. The chip top
+balances to release 1.2's insertion, so the mean insertion at the registers of each port
+group (sample inputs, record outputs, register port) must stay within 10 ps of release
+1.2's at SS and FF. The clock-tree check compares them against release 1.2's figures
+(``PORT_REFERENCE``).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Switching power rises with the clock, from 66.9 mW in release 1.2 to about 74 mW, and
+SLVT adds leakage on the few percent of cells that take it. The macros are taken at
+2.2 mW a coefficient table and 1.1 mW for each other macro. Static IR drop rises from
+1.76% to about 2%, inside 3%, on the unchanged grid.
+
+Utilization and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so the grade's netlist changes only the utilization, which is
+reported against the specification's 54%. Synthesis at 909 ps gives 3,394.9 um2 of cells
+after the scan swap (release 1.0: 3,354), 54.3% at the floorplan. That is over 54%, and
+it stands as a listed miss with its figure, not as a larger die.
+
+The grade carries spare groups of its own, planned from its routed layout by the release
+1.2 rule (every control cell within 30 um of a whole group) and added by the release 1.2
+stage. Its four delay banks that share enable drivers would stack their groups on one
+spot, so the planner keeps room for groups already placed nearby and moves each SRAM
+group to the middle of its room (``--shared-room --room-centre``).
