@@ -44,7 +44,8 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
-	signoff-quick-spares 1g1-source signoff-quick-1g1 signoff-quick signoff test clean FORCE
+	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases \
+	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -521,10 +522,12 @@ signoff-quick-spares: eco1-source
 # 1.1 GHZ GRADE
 # Release 2.0 is the function of release 1.2, the ECO 1 copy of the RTL, synthesized and
 # laid out afresh at the grade's periods by the same stage scripts. Any target of the
-# release 1.0 flow runs for the grade as 1g1-TARGET, for example make 1g1-route.
+# release 1.0 flow runs for the grade as 1g1-TARGET, for example make 1g1-route. The
+# thread count is pinned, because the placer and router give another layout on another
+# count.
 GRADE_1G1      := build/1g1
 GRADE_1G1_PNR  := $(GRADE_1G1)/pnr
-GRADE_1G1_VARS  = GRADE=1g1 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$(GRADE_1G1_PNR) \
+GRADE_1G1_VARS  = GRADE=1g1 THREADS=8 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$(GRADE_1G1_PNR) \
 	EQ=$(GRADE_1G1)/equivalence
 
 1g1-%: eco1-source
@@ -550,6 +553,34 @@ $(GRADE_1G1)/design.json: $(ECO1)/design.json constraints/grades.tcl
 
 signoff-quick-1g1: 1g1-source
 	signoff run signoff/$(TOP)_1g1.toml --only lock,design,bench --out build/signoff/quick_1g1
+
+# The spare layout against the grade's routed layout, both with their scan chains
+1g1-spares-equivalence: eco1-source
+	$(MAKE) --no-print-directory spares-equivalence $(GRADE_1G1_SPARE_VARS) \
+		SPARES_EQ=$(GRADE_1G1_SPARES)/equivalence SPARES_EQ_GOLDEN=$(GRADE_1G1_PNR)/6_final.odb
+
+1g1-views: eco1-source
+	$(MAKE) --no-print-directory spares-views $(GRADE_1G1_SPARE_VARS)
+
+# The own checks on the grade's spare layout. The chip top balances to release 1.2's
+# insertion, so the clock-tree check compares the port registers with release 1.2's logs.
+# The control check simulates the release 1.1 RTL, which the grade shares.
+GRADE_1G1_CHECK_VARS = $(GRADE_1G1_SPARE_VARS) CHECK_LAYOUT=$(GRADE_1G1_SPARES)/pnr/6_final.odb \
+	CHECK_PARASITICS=$(GRADE_1G1_SPARES)/pnr/6_final.spef SCAN_NETLIST=$(GRADE_1G1_SPARES)/pnr/6_final.v \
+	CHECKS=build/checks/1g1 PORT_REFERENCE_DIR=build/checks/spares/clock_tree
+
+1g1-checks: eco1-source $(SPARES_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree $(SPARES_CHECK_VARS)
+	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
+		check-spares $(GRADE_1G1_CHECK_VARS) SPARES_DEF=$(GRADE_1G1_SPARES)/pnr/6_final.def
+	$(MAKE) --no-print-directory check-control-known-eco1
+	$(PYTHON) checks/slvt_share.py $(GRADE_1G1_SPARES)/pnr/6_final.def
+
+1g1-check-cases: eco1-source
+	$(MAKE) --no-print-directory check-cases $(GRADE_1G1_CHECK_VARS) PNR=$(GRADE_1G1_SPARES)/pnr \
+		VIEWS=$(GRADE_1G1)/spares/views VIEWS_WORK=$(GRADE_1G1)/spares/views_work
+	$(MAKE) --no-print-directory check-spares-cases $(GRADE_1G1_CHECK_VARS) SPARES_DEF=$(GRADE_1G1_SPARES)/pnr/6_final.def
+	$(MAKE) --no-print-directory check-slvt-case
 
 # The grade's spare groups are planned from its own routed layout by the release 1.2 rule
 # and added by the release 1.2 stage.

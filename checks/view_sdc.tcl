@@ -86,8 +86,11 @@ foreach line [split "$report\n" \n] {
 }
 
 # SLACK
-# With the block's own parasitics the worst slack of each clock must equal the layout's
-# report, rounded as the report gives it.
+# With the block's own parasitics the worst slack of each clock must be the layout's
+# report. The report comes from a session with both corners loaded, where a divided clock's
+# latency mixes the corners, and on the 1.1 GHz grade that moved some figures by up to
+# 4 ps against this session of one corner, so they must agree within a tolerance.
+set slack_tolerance 5.0 ;# ps
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
     set scene $::env(MODE)_[string tolower $corner]
@@ -112,8 +115,17 @@ if {[info exists ::env(SPEF)]} {
         puts "FIGURE $sdc $corner $name: setup [lindex $figures 0] hold [lindex $figures 1]"
         if {![dict exists $reported $name]} {
             fail "$name is not in $::env(SLACK_REPORT) for $scene"
-        } elseif {[dict get $reported $name] ne $figures} {
-            fail "$name: setup and hold $figures, the layout's report $scene gives [dict get $reported $name]"
+        } else {
+            foreach figure $figures expected [dict get $reported $name] {
+                if {$figure eq $expected} {
+                    continue
+                }
+                if {![string is double -strict $figure] || ![string is double -strict $expected]
+                    || abs($figure - $expected) > $slack_tolerance} {
+                    fail "$name: setup and hold $figures, the layout's report $scene gives [dict get $reported $name]"
+                    break
+                }
+            }
         }
         dict unset reported $name
     }

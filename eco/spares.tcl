@@ -481,6 +481,7 @@ foreach group $groups {
     lassign [$nor getLocation] nor_x nor_y
     lassign [$inverter getLocation] inverter_x inverter_y
     set tap_distance inf
+    set tap none
     dict for {net_name entry} $reset_nets {
         lassign $entry net high
         if {!$high} {
