@@ -15,8 +15,11 @@ RTL_LIST     ?= rtl/files.f
 RTL_FILES    := $(shell sed -e 's/#.*//' $(RTL_LIST))
 
 # The grade names the clock periods in constraints/grades.tcl. Releases 1.0 to 1.2 are the
-# 1.0 GHz grade, 1g0.
-GRADE ?= 1g0
+# 1.0 GHz grade, 1g0. Only make's command line sets another, so that a GRADE left in the
+# shell can't rebuild a release at the grade's periods.
+ifneq ($(origin GRADE),command line)
+GRADE := 1g0
+endif
 export GRADE
 
 # LIBRARIES
@@ -44,7 +47,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
-	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases \
+	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt \
 	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -104,7 +107,9 @@ $(PNR)/$(2).odb: $(PNR)/$(2).sha
 $(1): $(PNR)/$(2).odb
 endef
 
-$(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST)))
+# A grade that drops in for another release copies its pins from that release's DEF.
+export PIN_SOURCE_DEF ?=
+$(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST) $(PIN_SOURCE_DEF)))
 $(eval $(call layout_stage,pdn,3_pdn,$(PNR)/2_floorplan.odb))
 $(eval $(call layout_stage,place,4_place,$(PNR)/3_pdn.odb))
 $(eval $(call layout_stage,cts,5_cts,$(PNR)/4_place.odb))
@@ -136,7 +141,8 @@ define write_views
 	FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEW_PART=database openroad -no_init -no_splash -threads $(THREADS) -exit \
 		flow/views.tcl > $(3)/database.log 2>&1 || { tail -n 20 $(3)/database.log; exit 1; }
 	for kind in odb gds v spef def; do cp $(1)/6_final.$$kind $(2)/$(TOP).$$kind; done
-	cp $(SDC_FILES) $(2)/source/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(2)/source/
+	sed 's/^set grade 1g0$$/set grade $(GRADE)/' constraints/grades.tcl > $(2)/source/grades.tcl
 endef
 
 # Release 1.0 in build/views, release 1.1 in build/eco1/views and release 1.2 in
@@ -291,7 +297,7 @@ ECO1_NETLIST := $(ECO1_SYNTH)/$(TOP).v
 
 $(ECO1_SYNTH)/inputs.sha: $(ECO1_LIST) FORCE
 	$(call stamp,$(ECO1_LIST) $(shell sed -e 's/#.*//' $(ECO1_LIST) 2>/dev/null) $(SDC_FILES) $(SYNTH_FILES) \
-		$(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT))
+		$(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT) GRADE=$(GRADE))
 
 $(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha
 	SYNTH_DIR=$(ECO1_SYNTH) RTL_LIST=$(ECO1_LIST) CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
@@ -307,7 +313,7 @@ ECO1_ENDPOINTS := 'u_records.u_delay.u_bank_*.u_sram/ren_in' 'u_loop.u_jitter_ta
 
 $(ECO1_PNR)/inputs.sha: $(ECO1_NETLIST) $(PNR)/6_final.odb FORCE
 	$(call stamp,eco/eco1.tcl eco/eco1_cones.py eco/eco1_fill_wires.py $(ECO1_NETLIST) $(PNR)/6_final.sha $(FLOW_COMMON) \
-		$(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) $(ECO1_ENDPOINTS))
+		$(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) GRADE=$(GRADE) $(ECO1_ENDPOINTS))
 
 $(ECO1_PNR)/6_final.odb: $(ECO1_PNR)/inputs.sha
 	@mkdir -p $(ECO1_PNR)/logs
@@ -528,10 +534,12 @@ signoff-quick-spares: eco1-source
 GRADE_1G1      := build/1g1
 GRADE_1G1_PNR  := $(GRADE_1G1)/pnr
 GRADE_1G1_VARS  = GRADE=1g1 THREADS=8 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$(GRADE_1G1_PNR) \
-	EQ=$(GRADE_1G1)/equivalence
+	EQ=$(GRADE_1G1)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF)
+RELEASE_1_2_DEF := build/spares/pnr/6_final.def
+GRADE_1G1_STAGES := synth floorplan pdn place cts route finish route-trial picture equivalence early check-targets
 
-1g1-%: eco1-source
-	$(MAKE) --no-print-directory $* $(GRADE_1G1_VARS)
+$(addprefix 1g1-,$(GRADE_1G1_STAGES)): eco1-source $(SPARES_PNR)/6_final.odb
+	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_VARS)
 
 # The sign-off's description of the grade: the patched copy, with the grade's sclk period as
 # the target. The testbench steps in whole picoseconds and computes its edge times from the
@@ -573,14 +581,36 @@ GRADE_1G1_CHECK_VARS = $(GRADE_1G1_SPARE_VARS) CHECK_LAYOUT=$(GRADE_1G1_SPARES)/
 	$(MAKE) --no-print-directory check-clock-tree $(SPARES_CHECK_VARS)
 	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
 		check-spares $(GRADE_1G1_CHECK_VARS) SPARES_DEF=$(GRADE_1G1_SPARES)/pnr/6_final.def
-	$(MAKE) --no-print-directory check-control-known-eco1
-	$(PYTHON) checks/slvt_share.py $(GRADE_1G1_SPARES)/pnr/6_final.def
+	$(MAKE) --no-print-directory check-control-known-eco1 1g1-check-drop-in 1g1-check-slvt
+
+# The grade's plan allows 20% of SLVT cells against the specification's 32%.
+1g1-check-slvt:
+	$(PYTHON) checks/slvt_share.py $(GRADE_1G1_SPARES)/pnr/6_final.def 20
+
+# The grade against release 1.2: die, pins and their order, macro places and orientations,
+# power grid and feed points. A case moves a macro by one site and a pin by one row.
+drop_in_check = $(PYTHON) checks/drop_in.py $(1) $(RELEASE_1_2_DEF) \
+	--sources $(GRADE_1G1_PNR)/reports/power_sources.toml $(PNR)/reports/power_sources.toml
+DROP_IN_CHECKS := build/checks/1g1/drop_in
+
+1g1-check-drop-in:
+	@echo "drop-in of $(GRADE_1G1_SPARES)/pnr/6_final.def against $(RELEASE_1_2_DEF)"
+	@$(call judge,$(DROP_IN_CHECKS)/check.log,drop-in,$(call drop_in_check,$(GRADE_1G1_SPARES)/pnr/6_final.def))
+
+1g1-check-drop-in-case:
+	@echo "drop-in with tests/cases/drop_in/moved.sed"
+	@mkdir -p $(DROP_IN_CHECKS)
+	@sed -f tests/cases/drop_in/moved.sed $(GRADE_1G1_SPARES)/pnr/6_final.def > $(DROP_IN_CHECKS)/moved.def
+	@! cmp -s $(GRADE_1G1_SPARES)/pnr/6_final.def $(DROP_IN_CHECKS)/moved.def \
+		|| { echo "FAIL drop-in moved: the script changed nothing"; exit 1; }
+	@$(call expect_named,$(DROP_IN_CHECKS)/moved.log,drop-in moved,$(call drop_in_check,$(DROP_IN_CHECKS)/moved.def),\
+		'macro u_records.u_delay.u_bank_1.u_sram' 'pin rst_n')
 
 1g1-check-cases: eco1-source
 	$(MAKE) --no-print-directory check-cases $(GRADE_1G1_CHECK_VARS) PNR=$(GRADE_1G1_SPARES)/pnr \
 		VIEWS=$(GRADE_1G1)/spares/views VIEWS_WORK=$(GRADE_1G1)/spares/views_work
 	$(MAKE) --no-print-directory check-spares-cases $(GRADE_1G1_CHECK_VARS) SPARES_DEF=$(GRADE_1G1_SPARES)/pnr/6_final.def
-	$(MAKE) --no-print-directory check-slvt-case
+	$(MAKE) --no-print-directory check-slvt-case 1g1-check-drop-in-case
 
 # The grade's spare groups are planned from its own routed layout by the release 1.2 rule
 # and added by the release 1.2 stage.
@@ -590,7 +620,7 @@ GRADE_1G1_SPARE_VARS = $(GRADE_1G1_VARS) SPARES=$(GRADE_1G1_SPARES) SPARE_BASE=$
 	SPARE_PLAN_ARGS='$(GRADE_1G1_PLAN_ARGS) --release "release 2.0" --source "routed release 2.0"'
 GRADE_1G1_PLAN_ARGS := --shared-room --room-centre
 
-1g1-spare-plan 1g1-spares: eco1-source
+1g1-spare-plan 1g1-spares: eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_SPARE_VARS)
 
 # SIGN-OFF

@@ -7,7 +7,7 @@ FLAVOURS = {"_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp5)")
 
 
-def main(path):
+def main(path, limit):
     counts = {"SLVT": 0, "LVT": 0, "RVT": 0}
     others = 0
     in_components = False
@@ -42,12 +42,13 @@ def main(path):
     share = 100.0 * counts["SLVT"] / total
     print(f"cells {total} SLVT {counts['SLVT']} LVT {counts['LVT']} RVT {counts['RVT']} macros {others}")
     print(f"FIGURE slvt_share_pct {share:.2f}")
-    if share > LIMIT_PCT:
-        sys.exit(f"FAIL: SLVT share {share:.2f}% is over {LIMIT_PCT}%")
+    if share > limit:
+        sys.exit(f"FAIL: SLVT share {share:.2f}% is over {limit}%")
     print("PASS")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit("usage: slvt_share.py PLACED.def")
-    main(sys.argv[1])
+    # The specification allows 32%. The 1.1 GHz grade's plan allows 20%.
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: slvt_share.py PLACED.def [LIMIT_PCT]")
+    main(sys.argv[1], float(sys.argv[2]) if len(sys.argv) == 3 else LIMIT_PCT)

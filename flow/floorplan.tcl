@@ -256,43 +256,78 @@ dict for {index inst} $banks {
 }
 
 # PINS
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
-            }
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+    # The 1.1 GHz grade takes each signal pin's layer, shape, place and status from
+    # release 1.2's DEF, because the chip top keeps them.
+    set pin_text [read [set channel [open $::env(PIN_SOURCE_DEF)]]]
+    close $channel
+    regexp {\nPINS \d+ ;(.*?)\nEND PINS} $pin_text -> pin_section
+    set copied 0
+    foreach entry [regexp -all -inline {\- \S+ \+ NET[^;]*;} $pin_section] {
+        if {[regexp {SPECIAL} $entry]} {
+            continue
+        }
+        if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+                $entry -> name layer x0 y0 x1 y1 status x y]} {
+            utl::error FLW 14 "Pin entry not understood: $entry"
+        }
+        set name [string map {\\ {}} $name]
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]] \
+            -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+        foreach bpin [[$block findBTerm $name] getBPins] {
+            $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        }
+        incr copied
+    }
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
         }
     }
-    return $names
+    if {$copied != $signal_pins} {
+        utl::error FLW 15 "$copied pins copied from $::env(PIN_SOURCE_DEF), not every signal pin."
+    }
+} else {
+    proc port_names {patterns} {
+        set names {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend names $name
+                    break
+                }
+            }
+        }
+        return $names
+    }
+
+    # sclk sits exactly mid-way up the west edge, at the root of the trunk.
+    place_pin -pin_name sclk -layer $IO_PLACER_H -location [list 0 $core_yc] -force_to_die_boundary
+
+    set west_y0 [expr {$core_yc - $WEST_PIN_SPAN / 2.0}]
+    set west_y1 [expr {$core_yc + $WEST_PIN_SPAN / 2.0}]
+    set_io_pin_constraint -pin_names [port_names {rst_n div_sync smp_valid smp_data*}] \
+        -region left:$west_y0-$west_y1
+
+    set_io_pin_constraint -pin_names [port_names {rec_*}] \
+        -region right:[expr {$core_y0 + $PIN_CORNER_AVOIDANCE}]-[expr {$core_y1 - $PIN_CORNER_AVOIDANCE}]
+
+    set_io_pin_constraint -pin_names [port_names {cfg_*}] \
+        -region top:[expr {$core_xc + $jitter_width}]-[expr {$core_x1 - $PIN_CORNER_AVOIDANCE}]
+
+    set scan_ports {scan_mode scan_en}
+    for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+        lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set_io_pin_constraint -pin_names [port_names {scan_*}] \
+        -region bottom:[expr {$jitter_x + $jitter_width + $MACRO_ROWS_HALO_X}]-[expr {$core_x1 - $PIN_CORNER_AVOIDANCE}]
+    set_io_pin_constraint -group -order -pin_names $scan_ports
+
+    place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $PIN_CORNER_AVOIDANCE
 }
-
-# sclk sits exactly mid-way up the west edge, at the root of the trunk.
-place_pin -pin_name sclk -layer $IO_PLACER_H -location [list 0 $core_yc] -force_to_die_boundary
-
-set west_y0 [expr {$core_yc - $WEST_PIN_SPAN / 2.0}]
-set west_y1 [expr {$core_yc + $WEST_PIN_SPAN / 2.0}]
-set_io_pin_constraint -pin_names [port_names {rst_n div_sync smp_valid smp_data*}] \
-    -region left:$west_y0-$west_y1
-
-set_io_pin_constraint -pin_names [port_names {rec_*}] \
-    -region right:[expr {$core_y0 + $PIN_CORNER_AVOIDANCE}]-[expr {$core_y1 - $PIN_CORNER_AVOIDANCE}]
-
-set_io_pin_constraint -pin_names [port_names {cfg_*}] \
-    -region top:[expr {$core_xc + $jitter_width}]-[expr {$core_x1 - $PIN_CORNER_AVOIDANCE}]
-
-set scan_ports {scan_mode scan_en}
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -pin_names [port_names {scan_*}] \
-    -region bottom:[expr {$jitter_x + $jitter_width + $MACRO_ROWS_HALO_X}]-[expr {$core_x1 - $PIN_CORNER_AVOIDANCE}]
-set_io_pin_constraint -group -order -pin_names $scan_ports
-
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $PIN_CORNER_AVOIDANCE
 
 # TAPS
 # The tap cell is also the end cap, so each row piece in a channel or strip beside a

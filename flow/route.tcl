@@ -13,7 +13,7 @@ read_constraints
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GLOBAL_ROUTE_ADJUSTMENT
 # Over the delay banks M6 is the only horizontal layer, and the one edge that overflowed
 # after the tree lay there. No cell pin reaches M6 or M7, so less of them is held back.
 set_global_routing_layer_adjustment $UPPER_ROUTING_LAYERS $UPPER_LAYER_ADJUSTMENT

@@ -149,11 +149,16 @@ set HOLD_MARGIN 15
 set ROUTER_SEED 0
 set UPPER_ROUTING_LAYERS M6-M7
 set UPPER_LAYER_ADJUSTMENT 0.15
+# The grade's netlist left one track of overflow in the delay-line spine at the placement's
+# 0.25, so its global route holds back less on M2 to M7.
+set GLOBAL_ROUTE_ADJUSTMENT [expr {$GRADE eq "1g1" ? 0.2 : $ROUTING_LAYER_ADJUSTMENT}]
 set ROUTED_SETUP_MARGIN 10
 set ROUTED_HOLD_MARGIN 10
-# Paths with less setup slack than this on the routed wires take SLVT, unless a path at
-# the hold corner holds by less than the second figure through the cell.
-set SLVT_SETUP_SLACK 65
+# A path whose setup slack on the routed wires is under this share of its budget, and the
+# extra slack in ps that the routed repair needs, takes SLVT, unless a path at the hold
+# corner holds by less than the last figure through the cell.
+set SLVT_KEEP_PERCENT 5
+set SLVT_EXTRA_SLACK 20
 set SLVT_HOLD_SLACK 25
 
 # FINISH

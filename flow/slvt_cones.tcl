@@ -1,14 +1,25 @@
 # SLVT ON SETUP-CRITICAL CONES
-# Every logic cell on a path at the setup corner with less than SLVT_SETUP_SLACK of slack
-# takes its SLVT twin. A cell stays as it is where a path at the hold corner holds by less
-# than SLVT_HOLD_SLACK through it, because SLVT would eat that margin, and so do registers,
+# Every logic cell on the worst path to an endpoint whose setup slack at the setup corner is
+# under SLVT_KEEP_PERCENT of the path's budget plus SLVT_EXTRA_SLACK takes its SLVT twin. A cell stays as it is where a path at the
+# hold corner holds by less than SLVT_HOLD_SLACK through any of its outputs, because SLVT
+# would eat that margin, and so do registers,
 # clock cells, tie cells and dont_touch cells, which keeps the sample inputs and the scan
 # stitches as they are. Repair may not choose SLVT itself.
 set block [ord::get_db_block]
 set slvt_candidates {}
 set slvt_thin_hold 0
-set slvt_paths [find_timing_paths -path_delay max -scenes $setup_scene -slack_max $SLVT_SETUP_SLACK \
-    -group_path_count 1000000 -endpoint_path_count 1]
+# No budget is longer than the qclk period, which bounds the search.
+set slvt_paths {}
+set slack_bound [expr {$SLVT_KEEP_PERCENT / 100.0 * [get_property [get_clocks qclk] period] + $SLVT_EXTRA_SLACK}]
+foreach path_end [find_timing_paths -path_delay max -scenes $setup_scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $slack_bound] {
+    set launch [expr {[$path_end data_arrival_time] - [[$path_end path] arrival]}]
+    set budget [expr {([$path_end is_path_delay] ? [$path_end data_required_time] + [$path_end margin] \
+        : [$path_end target_clk_time]) - $launch}]
+    if {[$path_end slack] * 1e12 < $SLVT_KEEP_PERCENT / 100.0 * $budget * 1e12 + $SLVT_EXTRA_SLACK} {
+        lappend slvt_paths $path_end
+    }
+}
 foreach path_end $slvt_paths {
     foreach point [$path_end points] {
         set pin [$point pin]
@@ -16,12 +27,12 @@ foreach path_end $slvt_paths {
         if {$instance eq "" || [get_property $pin direction] ne "output"} {
             continue
         }
-        dict set slvt_candidates [get_full_name $instance] [get_full_name $pin]
+        dict set slvt_candidates [get_full_name $instance] 1
     }
 }
 
 set slvt_swapped 0
-dict for {name pin_name} $slvt_candidates {
+foreach name [dict keys $slvt_candidates] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]
@@ -32,7 +43,16 @@ dict for {name pin_name} $slvt_candidates {
     if {$twin eq "NULL"} {
         continue
     }
-    if {[get_property [get_pins $pin_name] slack_min] < $SLVT_HOLD_SLACK} {
+    set hold_slack inf
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_min]
+            if {[string is double -strict $slack]} {
+                set hold_slack [expr {min($hold_slack, $slack)}]
+            }
+        }
+    }
+    if {$hold_slack < $SLVT_HOLD_SLACK} {
         incr slvt_thin_hold
         continue
     }
@@ -41,5 +61,5 @@ dict for {name pin_name} $slvt_candidates {
 }
 set_dont_use *_ASAP7_75t_SL
 utl::info FLW 62 "SLVT on setup-critical cones: [llength $slvt_paths] paths under\
-    $SLVT_SETUP_SLACK ps, [dict size $slvt_candidates] cells, $slvt_swapped swapped,\
-    $slvt_thin_hold kept for hold."
+    $SLVT_KEEP_PERCENT% of their budget and $SLVT_EXTRA_SLACK ps, [dict size $slvt_candidates] cells,\
+    $slvt_swapped swapped, $slvt_thin_hold kept for hold."

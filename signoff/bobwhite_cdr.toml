@@ -7,13 +7,16 @@ def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
 # MODES
+# The 1.0 GHz grade's periods, whatever the shell holds.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1g0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "1g0" }
 
 # PORTS
 # The scan ports are sclk ports. In function they carry no data, and they get

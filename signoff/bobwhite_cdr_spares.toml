@@ -45,13 +45,16 @@ min = 81
 max = 81
 
 # MODES
+# The 1.0 GHz grade's periods, whatever the shell holds.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1g0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "1g0" }
 
 # PORTS
 # The scan ports are sclk ports. In function they carry no data, and they get
