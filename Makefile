@@ -405,19 +405,22 @@ SPARE_GROUPS := eco/spare_groups.txt
 SPARE_CELLS  := eco/spare_cells.txt
 # Farthest that a spare may stand from its group's place
 SPARE_SPREAD_UM := 5.5
+# 1 places each group's widest cells first
+SPARE_WIDEST_FIRST := 0
 # The routed layout that takes the spares, and the stamp of its inputs
 SPARE_BASE       := $(ECO1_PNR)
 SPARE_BASE_STAMP := $(ECO1_PNR)/inputs.sha
 
 $(SPARES_PNR)/inputs.sha: $(SPARE_BASE)/6_final.odb FORCE
 	$(call stamp,eco/spares.tcl eco/eco1_fill_wires.py $(SPARE_GROUPS) $(SPARE_CELLS) $(SPARE_BASE_STAMP) \
-		$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) SPREAD=$(SPARE_SPREAD_UM) GRADE=$(GRADE))
+		$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) THREADS=$(THREADS) SPREAD=$(SPARE_SPREAD_UM) WIDEST=$(SPARE_WIDEST_FIRST) GRADE=$(GRADE))
 
 $(SPARES_PNR)/6_final.odb: $(SPARES_PNR)/inputs.sha
 	@mkdir -p $(SPARES_PNR)/logs
 	$(PYTHON) eco/eco1_fill_wires.py $(SPARE_BASE)/6_final.def $(SPARES_PNR)/covered.tcl > $(SPARES_PNR)/logs/covered.log
 	BASE_BUILD=$(SPARE_BASE) FLOW_BUILD=$(SPARES_PNR) ECO_COVERED=$(SPARES_PNR)/covered.tcl \
-		SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CELLS=$(SPARE_CELLS) SPARE_SPREAD_UM=$(SPARE_SPREAD_UM) $(PNR_RUN) eco/spares.tcl \
+		SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CELLS=$(SPARE_CELLS) SPARE_SPREAD_UM=$(SPARE_SPREAD_UM) \
+		SPARE_WIDEST_FIRST=$(SPARE_WIDEST_FIRST) $(PNR_RUN) eco/spares.tcl \
 		> $(SPARES_PNR)/logs/7_spares.log 2>&1 || { tail -n 40 $(SPARES_PNR)/logs/7_spares.log; exit 1; }
 	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(SPARES_PNR)/reports/7_spares.txt
 
@@ -613,12 +616,15 @@ DROP_IN_CHECKS := build/checks/1g1/drop_in
 	$(MAKE) --no-print-directory check-slvt-case 1g1-check-drop-in-case
 
 # The grade's spare groups are planned from its own routed layout by the release 1.2 rule
-# and added by the release 1.2 stage.
+# and added by the release 1.2 stage. Its delay-line logic channel is full, so a group that
+# finds no place with room for three groups' cells within reach may take one with room
+# for two, each group's widest cells are placed first, and a spare may stand 7 um from its
+# group's place, which leaves 23 um of reach for the 30 um rule.
 GRADE_1G1_SPARES := $(GRADE_1G1)/spares
 GRADE_1G1_SPARE_VARS = $(GRADE_1G1_VARS) SPARES=$(GRADE_1G1_SPARES) SPARE_BASE=$(GRADE_1G1_PNR) \
 	SPARE_BASE_STAMP=$(GRADE_1G1_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_1g1.txt \
-	SPARE_PLAN_ARGS='$(GRADE_1G1_PLAN_ARGS) --release "release 2.0" --source "routed release 2.0"'
-GRADE_1G1_PLAN_ARGS := --shared-room --room-centre
+	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
+	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "release 2.0" --source "routed release 2.0"'
 
 1g1-spare-plan 1g1-spares: eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_SPARE_VARS)

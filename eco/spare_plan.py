@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--cells", default="eco/spare_cells.txt")
     parser.add_argument("--shared-room", action="store_true")
     parser.add_argument("--room-centre", action="store_true")
+    parser.add_argument("--fallback-room", type=float, default=0.0)
     parser.add_argument("--release", default="release 1.2")
     parser.add_argument("--source", default="release 1.1")
     args = parser.parse_args()
@@ -115,7 +116,11 @@ def main():
     die_x = max(x for x, y, width in fillers)
     die_y = max(y for x, y, width in fillers)
     roomy = [(x * GRID, y * GRID) for x in range(int(die_x / GRID) + 1) for y in range(int(die_y / GRID) + 1)]
-    roomy = [point for point in roomy if room(point) >= ROOM_FACTOR * group_width]
+    grid = roomy
+    roomy = [point for point in grid if room(point) >= ROOM_FACTOR * group_width]
+    # With --fallback-room, a control group that finds no such place may stand where the
+    # fillers hold this many group widths
+    fallback_roomy = [point for point in grid if room(point) >= args.fallback_room * group_width]
     print(f"group width {group_width:.2f} um, {len(roomy)} points of a {GRID} um grid with room for a group")
 
     # With --shared-room, a point near groups already placed must hold room for those too,
@@ -178,6 +183,10 @@ def main():
                        for dx in (-1, 0, 1) for dy in (-1, 0, 1) for x, y in near[(column + dx, row + dy)])
 
         best = max(roomy, key=count)
+        if count(best) == 0 and args.fallback_room:
+            # Cells with no room for a group within reach take a place with less
+            best = max(fallback_roomy, key=count)
+            print(f"group at {best[0]:.1f} {best[1]:.1f} with room for {args.fallback_room} widths")
         if count(best) == 0:
             sys.exit(f"no place with room for a group within {reach} um of {open_points[0]}")
         targets.append((best[0], best[1], "control"))

@@ -211,6 +211,21 @@ set covered {}
 foreach name $covered_fillers {
     dict set covered $name 1
 }
+# With SPARE_WIDEST_FIRST, each group places its widest cells first, which need the longest
+# runs of fillers, so that the small ones fill what is left.
+if {$::env(SPARE_WIDEST_FIRST)} {
+    set by_group {}
+    foreach inst $new_insts {
+        regexp {^spare_(g\d+)_} [$inst getName] -> group_name
+        dict lappend by_group $group_name [list $inst [[$inst getMaster] getWidth]]
+    }
+    set new_insts {}
+    dict for {group_name entries} $by_group {
+        foreach entry [lsort -integer -decreasing -index 1 $entries] {
+            lappend new_insts [lindex $entry 0]
+        }
+    }
+}
 set rest_penalty [expr {2 * $dbu}]
 set covered_penalty [expr {10 * $dbu}]
 set removed_fillers {}

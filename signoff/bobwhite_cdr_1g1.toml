@@ -162,3 +162,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains after the floorplan"
 
+
+# FAULTS
+# The grade's own hazards: its constraints falling back to the 1.0 GHz period, SLVT spread
+# beyond the critical cones, and pins placed afresh instead of taken from release 1.2.
+[[fault]]
+name = "grade_period_of_1g0"
+patch = "tests/faults/grade_period_of_1g0.patch"
+fails = "sdc"
+
+[[fault]]
+name = "slvt_beyond_plan"
+patch = "tests/faults/slvt_beyond_plan.patch"
+build = "make 1g1-spares"
+command = "make 1g1-check-slvt"
+says = "is over 20"
+
+[[fault]]
+name = "grade_pins_afresh"
+patch = "tests/faults/grade_pins_afresh.patch"
+build = "make 1g1-floorplan && cp build/1g1/pnr/2_floorplan.def build/1g1/spares/pnr/6_final.def"
+fails = "frozen"
