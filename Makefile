@@ -27,12 +27,15 @@ export GRADE
 # under the 32% limit whatever the later steps swap in.
 LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_VT ?= LVT RVT
-CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
+vt_libs = $(foreach vt,$(1), \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LIBS := $(call vt_libs,$(SYNTH_VT))
+# The equivalence checker reads every flavor that the layout may hold
+EQ_VT ?= $(SYNTH_VT)
 COEF_TABLE := $(if $(filter 3,$(TAPS)),fakeram7_64x21,fakeram7_64x28)
 MACROS     := $(COEF_TABLE) fakeregfile_128x64 fakeram7_256x32
 MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
@@ -229,7 +232,7 @@ comma := ,
 space := $() $()
 EQ_REFERENCE_ARGS = $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G TAPS=$(TAPS) \
 	--findings $(EQ)/in/reference.findings -o $(EQ)/in/reference.v
-EQ_LIBERTY = '$(subst $(space),'$(comma) ',$(strip $(CELL_LIBS) $(MACRO_LIBS)))'
+EQ_LIBERTY = '$(subst $(space),'$(comma) ',$(strip $(call vt_libs,$(EQ_VT)) $(MACRO_LIBS)))'
 
 define run_equivalence
 	cp -r $(SYNTH)/stages $(EQ)/in/stages
@@ -537,7 +540,7 @@ signoff-quick-spares: eco1-source
 GRADE_1G1      := build/1g1
 GRADE_1G1_PNR  := $(GRADE_1G1)/pnr
 GRADE_1G1_VARS  = GRADE=1g1 THREADS=8 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$(GRADE_1G1_PNR) \
-	EQ=$(GRADE_1G1)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF)
+	EQ=$(GRADE_1G1)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF) EQ_VT='LVT RVT SLVT'
 RELEASE_1_2_DEF := build/spares/pnr/6_final.def
 GRADE_1G1_STAGES := synth floorplan pdn place cts route finish route-trial picture equivalence early check-targets
 
