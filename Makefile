@@ -148,13 +148,14 @@ define write_views
 	sed 's/^set grade 1g0$$/set grade $(GRADE)/' constraints/grades.tcl > $(2)/source/grades.tcl
 endef
 
-# Release 1.0 in build/views, release 1.1 in build/eco1/views and release 1.2 in
-# build/spares/views
+# Release 1.0 in build/views, release 1.1 in build/eco1/views, release 1.2 in
+# build/spares/views and release 2.0 in build/1g1/spares/views
 views: $(PNR)/6_final.odb
 	$(call write_views,$(PNR),$(VIEWS),$(VIEWS_WORK))
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory eco1-views
 	$(MAKE) --no-print-directory spares-views
+	$(MAKE) --no-print-directory 1g1-views
 
 # VIEW CHECKS
 # Each SDC is read back at each corner into the netlist, and with the SPEF it must give
@@ -677,6 +678,8 @@ signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_
 	$(MAKE) --no-print-directory eco1-equivalence eco1-checks eco1-check-cases bench-eco1 check-bench-cases-eco1
 	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory spares-equivalence spares-checks spares-check-cases
+	$(MAKE) --no-print-directory 1g1-spares 1g1-views 1g1-spares-equivalence 1g1-checks 1g1-check-cases
+	signoff run signoff/$(TOP)_1g1.toml $(SIGNOFF_ARGS)
 
 # Every installed program that the flow calls
 tools-check:
@@ -685,7 +688,7 @@ tools-check:
 	done
 
 test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
-	signoff-quick-spares place equivalence early check-targets
+	signoff-quick-spares signoff-quick-1g1 place equivalence early check-targets
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(SPARES)
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(SPARES) $(GRADE_1G1)

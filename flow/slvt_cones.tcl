@@ -27,13 +27,22 @@ foreach path_end $slvt_paths {
         if {$instance eq "" || [get_property $pin direction] ne "output"} {
             continue
         }
-        dict set slvt_candidates [get_full_name $instance] 1
+        # A port's pin belongs to the top, whose name is empty
+        if {[get_full_name $instance] ne ""} {
+            dict set slvt_candidates [get_full_name $instance] 1
+        }
     }
 }
 
 set slvt_swapped 0
 foreach name [dict keys $slvt_candidates] {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 63 "No instance $name in the database."
+    }
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]
         || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] || [$inst isDoNotTouch]} {
