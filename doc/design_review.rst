@@ -444,6 +444,142 @@ flops as free registers, and a fix of eight NOR2s routed on release 1.2 passed [
 base_layers, placement, pins and outline with no change, once dont_touch was lifted from
 them.
 
+The 1.1 GHz grade
+-----------------
+
+The grade's section of the plan and its draft limits were first read against the block
+as released (its constraints, path records, sign-off configurations and integration
+notes). Four faults were shown, and the plan and the limits were fixed before the work
+started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The budget took its worst paths from an earlier release 1.0 layout (+31.1 and
+       +43.7 ps) and overstated the gap to 60 to 75 ps. On release 1.2 (+50.4 and
+       +55.0 ps) the paths need 33 to 38 ps to meet zero and 79 to 83 ps to keep 5%.
+     - low
+     - The budget rests on the release 1.2 layout.
+     - budget table of the plan, run ``grade_screen`` (release 1.2 timed at 909 ps)
+   * - 2
+     - Only the base recursion and the product and sum were budgeted. The phase fan-out
+       to the tap selects and table addresses falls to about -13 ps at 909 ps, and hclk
+       paths lose 176.5 ps at 1,818 ps.
+     - medium
+     - Every endpoint of release 1.2 is screened against the keep at the grade's periods
+       and listed by class with its wire share, and the SLVT share is sized from the
+       count.
+     - ``grade_screen`` (371 endpoints in the classes, 372 in the block), the path-class
+       check with the 5% rule at the grade's periods (``make 1g1-checks``)
+   * - 3
+     - A limit on the die area alone passes a die of another shape and any pin order,
+       and the top balances to release 1.2's insertion while the sample inputs hold by
+       +14.8 ps at FF.
+     - medium
+     - The locked limits freeze release 1.2's ports, pins, pin order and outline. The
+       mean insertion at each group of port registers stays within 10 ps of release
+       1.2's at SS and FF.
+     - sign-off check ``frozen``, the clock-tree check against release 1.2's logs and
+       its moved case
+   * - 4
+     - One period of the receiving clock would grow the cfg_clk crossing bounds to 10,
+       1.8 and 3.6 ns and break the integration notes' reset timing.
+     - low
+     - Every crossing and both resets keep one bound of one sclk period, 909 ps.
+     - sign-off check ``sdc`` against the locked bound, register class at SS (+387.2 ps)
+
+A reader with no part in the work then worked concrete cases through the written plan
+and the first build of the grade. Nine faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 5
+     - The floorplan placed the pins afresh from the grade's netlist: 464 of the 495
+       pins stood elsewhere than in release 1.2, by up to 30.6 um, and the order changed
+       on three edges.
+     - high
+     - The grade's floorplan copies every signal pin's layer, shape, place and status
+       from release 1.2's DEF.
+     - sign-off ``frozen``, ``make 1g1-check-drop-in`` and its moved case, fault
+       ``grade_pins_afresh``
+   * - 6
+     - The spare stage stopped in its table-enable report, because the grade's reset
+       decode (an inverter and an OR2) gave no active-high reset net, so no GDS was
+       written.
+     - high
+     - The report names no net where none is found. The fix it prepared is not made.
+     - ``make 1g1-spares`` in every run of the grade
+   * - 7
+     - Any target of the release flow could run as ``1g1-TARGET``, and ``make 1g1-views``
+       would rebuild release 1.0's views, release 1.1 and release 1.2 from the grade's
+       database.
+     - high
+     - Only the stages and their checks run as ``1g1-TARGET``. The grade has its own
+       targets for spares, views, checks and cases, and its thread count is pinned.
+     - release DEFs equal byte for byte after every change (runs/11_grade_1g1.rst)
+   * - 8
+     - The port-insertion comparison was wired to no target, and release 1.2's clock-tree
+       logs held no port figures.
+     - medium
+     - ``make 1g1-checks`` writes release 1.2's logs first and compares each port group
+       at SS and FF.
+     - ``make 1g1-checks``, case ``sample_moved_SS.log``
+   * - 9
+     - A ``GRADE`` left in the shell rebuilt a release at 909 ps, and the ECO 1 stamps and
+       the release configurations did not name the grade.
+     - medium
+     - Make takes ``GRADE`` from its command line only, the ECO 1 stamps carry it, and
+       every configuration sets it for its modes.
+     - the release run, which rebuilds releases 1.0 to 1.2 and the grade side by side
+   * - 10
+     - The frozen table keeps pins and outline only, so a moved macro or a changed grid
+       would pass.
+     - medium
+     - A drop-in check compares die, pins, macros, the power grid and the feed points with
+       release 1.2.
+     - ``make 1g1-check-drop-in`` and its case (one macro and one pin moved)
+   * - 11
+     - The SLVT step judged hold on one output of each cell (a full adder has two) and
+       nothing held the share to the plan's 20%.
+     - low
+     - Hold is judged on every output, and the grade's SLVT check fails over 20%.
+     - ``make 1g1-check-slvt``, fault ``slvt_beyond_plan``
+   * - 12
+     - The views' copy of the constraints reads the 1.0 GHz grade unless ``GRADE`` is set,
+       and the integration notes give 1.0 GHz only.
+     - low
+     - Each release's views carry the grade table with their own grade as the default,
+       and the integration notes have a release 2.0 section.
+     - ``make 1g1-views``
+   * - 13
+     - The plan cited a run record that did not exist, and counted 372 endpoints where
+       the classes hold 371. No check compares endpoints outside the classes with the
+       keep.
+     - low
+     - The record is written, and the plan gives both counts. Endpoints outside the
+       classes stay unchecked against the keep, which the README lists.
+     - runs/11_grade_1g1.rst
+
+The cases that showed no fault: the grade's uncertainties (27.27, 54.54 and 109.08 ps),
+high times (454.5 ps) and crossing bound in both modes equal the limits, the budget
+table and the screen's counts recompute, SLVT at SS on INVx1 is 32.7% faster than RVT,
+the outline, macros, grid and feed points equal release 1.2's, power and IR drop scale as
+the plan says, and the releases' DEFs were unchanged.
+
 Planted faults
 --------------
 
@@ -552,3 +688,8 @@ threads, of which 2.7 minutes are the clean testbench). A release run cannot be 
 one check, so the two release faults were planted through a copy of the configuration
 without their release flag, in run ``faults_3`` (33 seconds). Both runs used the routed
 release layout.
+
+The grade's configuration plants three faults of its own: its constraints fall back to
+the 1.0 GHz period (caught by ``sdc``), every endpoint's worst path takes SLVT (caught by
+``make 1g1-check-slvt``, 28.3% against 20%), and the pins are placed afresh (caught by
+``frozen``). All three were caught in run ``grade_record``.

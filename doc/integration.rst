@@ -14,6 +14,55 @@ clean clone of commit 654b7a7 (record Release 1.0). It rebuilt the layout and th
 hand-off views, passed the whole sign-off with the release bars, and ran the project's
 own checks. Each table names its run, so a later run's figures can replace them.
 
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 is the same block at sclk 909 ps (1.1 GHz), with hclk and qclk divided by 2
+and 4 as before. It takes release 1.2's place at the top: the outline, every pin with its
+layer, shape and place, the macros, the power grid and its feed points are release 1.2's
+(sign-off check ``frozen`` and ``make 1g1-check-drop-in``), and so are the port budgets in
+ns, the function and every latency in cycles. Its layout is new, so the netlist, SPEF,
+DEF, GDS, database, LEF and Liberty models all come from ``make 1g1-views``
+(``build/1g1/spares/views``). Release 2.0 is not signed off (README, Open), and its
+figures are from run ``grade_record`` on commit 539abae.
+
+The top changes these:
+
+* Clocks. sclk has a period of 909 ps, and its setup uncertainty is 3% of each period
+  (27.27 ps for sclk, 54.54 ps for hclk and 109.08 ps for qclk). hclk and qclk are sclk
+  pulses 454.5 ps high. cfg_clk stays at 10 ns.
+* Resets and crossings. Both resets must reach their synchronizers within 909 ps, and the
+  block's cfg_clk crossings are bounded by 909 ps in both modes.
+* Constraints and views. The written SDCs of the views hold the grade's figures. The
+  source SDCs read the period from the grade table beside them, whose default in the
+  views is the grade's own. The Liberty models are the grade's, one session a corner.
+* Insertion. The top balances to release 1.2's insertion. The grade's mean insertion at
+  each group of port registers stays within 10 ps of release 1.2's at SS and FF.
+* Power. The workload takes more power, and the IR figure takes the macros at 2.2 mW for
+  each coefficient table and 1.1 mW for each other macro.
+
+================================= ===================== ==========================
+item                              release 1.2           release 2.0
+================================= ===================== ==========================
+sclk period                       1,000 ps              909 ps
+instances besides taps and fill   25,578                26,127
+SLVT cells                        0                     552 (2.1%)
+setup slack, func SS              +60.5 ps              +70.4 ps
+hold slack, func FF               +11.0 ps              +12.6 ps
+insertion sclk / hclk / qclk, SS  269.0 / 268.9 /       273.3 / 271.3 /
+                                  270.7 ps              275.1 ps
+sample port registers, SS / FF    261.2 / 146.0 ps      265.6 / 149.0 ps
+record port registers, SS / FF    260.2 / 139.2 ps      265.3 / 148.7 ps
+register port registers, SS / FF  137.8 / 79.5 ps       141.3 / 80.2 ps
+power, sign-off workload          66.86 mW              73.40 mW (leakage 2.20)
+static IR drop, worst rail        1.76%                 1.93%
+================================= ===================== ==========================
+
+Insertion and port-register figures are the project's clock-tree check (``make
+1g1-checks``), the rest the sign-off's. Power and IR drop are estimates, as for the other
+releases. The grade's 33 spare groups are listed in eco/spare_groups_1g1.txt (generated
+by eco/spare_plan.py), with the same cells and names as release 1.2's.
+
 Release 1.2
 -----------
 

@@ -538,10 +538,17 @@ previous one is short:
    the release 1.1 RTL register by register, and change no pipeline depth.
 
 The SLVT cells are chosen by flow/slvt_cones.tcl after detailed routing, on the extracted
-wires, where the critical paths are known: every logic cell on a path at SS with less than
-65 ps of setup slack (the keep and 20 ps for the routed repair) takes its SLVT twin. A
-twin has the same pins and outline, so no wire changes. Repair may not choose SLVT itself.
-An earlier choice after the tree was undone by repair (runs/11_grade_1g1.rst).
+wires, where the critical paths are known: every logic cell on the worst path to an
+endpoint whose setup slack at SS is under 5% of the path's own budget plus 20 ps (for the
+routed repair) takes its SLVT twin. A twin has the same pins and outline, so no wire
+changes. Repair may not choose SLVT itself. An earlier choice after the tree was undone
+by repair, and a bar of 65 ps for every path passed over a loop path that kept 3.9% of
+its 1,818 ps (runs/11_grade_1g1.rst).
+
+As built, synthesis at 909 ps took the routed sclk slack to +40.5 ps without SLVT, and
+the SLVT step then took 57 paths and swapped 552 cells (2.1% of the cells). No RTL change
+was needed. The grade's global route holds back 0.2 of M2 to M7 instead of 0.25, because
+its netlist left one track of overflow in the delay-line spine.
 
 Hold
 ~~~~
@@ -582,6 +589,33 @@ it stands as a listed miss with its figure, not as a larger die.
 
 The grade carries spare groups of its own, planned from its routed layout by the release
 1.2 rule (every control cell within 30 um of a whole group) and added by the release 1.2
-stage. Its four delay banks that share enable drivers would stack their groups on one
-spot, so the planner keeps room for groups already placed nearby and moves each SRAM
-group to the middle of its room (``--shared-room --room-centre``).
+stage. Three things differ, because the grade's layout has less free room:
+
+* Four delay banks share their enable drivers and would stack their groups on one spot,
+  so the planner keeps room for groups already placed nearby and moves each SRAM group
+  to the middle of its room.
+* The delay line's logic channel is full. No place within reach of its 77 control cells
+  has fillers for three groups' cells, so a control group that finds no such place may
+  take one with room for two.
+* Each group places its widest cells first, and a spare may stand 7 um from its group's
+  place, which leaves 23 um of reach.
+
+That gives 33 groups and 495 cells, with every control cell within 26.8 um of a whole
+group (runs/11_grade_1g1.rst).
+
+Pins and drop-in
+~~~~~~~~~~~~~~~~
+
+The pin placer would place the grade's pins from its own netlist, so the grade's
+floorplan copies every signal pin's layer, shape, place and status from release 1.2's
+final DEF instead. A drop-in check compares the grade's final DEF with release 1.2's: the
+die, every pin, the place and orientation of every macro, the power grid (the whole
+SPECIALNETS section) and the feed points of the grid stage (``make 1g1-check-drop-in``).
+
+Testbench period
+~~~~~~~~~~~~~~~~
+
+The testbench steps in whole picoseconds and computes its edge times from the period it
+is given. At 909 ps it would drive 910 ps while counting 909 ps, and its checks drift by a
+cycle's worth every thousand cycles. The grade's testbench runs at 908 ps, the nearest
+period with a whole-picosecond half, while the grade is timed at 909 ps.
