@@ -33,6 +33,15 @@ spares_signoff_first      0687a43 sign-off  +60.5   0     +11.0  0        0     
 spares_record             f3d8f0a sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
 release_1_2_first         db1f408 sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
 release_1_2               a8c8bfe sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
+grade_screen              fc361b8 routed    -38.0   n/r   n/r    0        0     3,809 (58.5%)
+grade_place_1             fc361b8 placed    +16.2   0     n/r    n/r      n/r   3,395 (54.3%)
+grade_route_1             fc361b8 routed    +40.5   0     +14.7  0        0     3,812 (57.7%)
+grade_slvt_tree           (none)  routed    +26.3   0     +12.8  0        0     n/r
+grade_slvt_routed         f47c118 routed    +72.0   0     +14.5  0        0     3,820 (57.8%)
+grade_pins                (none)  global    n/r     n/r   n/r    1        n/r   n/r
+grade_pins_route          (none)  routed    +66.7   0     +13.4  0        0     n/r
+grade_budget_slvt         0965d99 routed    +66.7   0     +13.4  0        0     n/r
+grade_record              539abae sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -108,3 +117,11 @@ fault whose build fails is no catch. The report now covers the leaf nets only.
 ``release_1_2`` is the same from a clean clone of a8c8bfe (33 min 13 s): SIGNOFF PASS with
 the release bars for all three configurations, and the own checks and their failing cases
 passed (record Release 1.2, runs/release_1_2.txt).
+
+
+The ``grade_`` runs built the 1.1 GHz grade (runs/11_grade_1g1.rst). ``grade_screen`` is
+the release 1.2 layout timed at 909 ps. ``grade_pins`` stopped in global routing with one
+track of overflow after the pins were copied from release 1.2. ``grade_record`` is the
+grade's whole sign-off with ``--record``: SIGNOFF OPEN, 26 checks passed with the three
+grade faults, open on the testbench's short_runs and the checks that need it, and
+runs/signoff.csv gained its 34 figures.
