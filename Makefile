@@ -678,7 +678,7 @@ signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_
 	$(MAKE) --no-print-directory eco1-equivalence eco1-checks eco1-check-cases bench-eco1 check-bench-cases-eco1
 	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory spares-equivalence spares-checks spares-check-cases
-	$(MAKE) --no-print-directory 1g1-spares 1g1-views 1g1-spares-equivalence 1g1-checks 1g1-check-cases
+	$(MAKE) --no-print-directory 1g1-source 1g1-spares 1g1-views 1g1-spares-equivalence 1g1-checks 1g1-check-cases
 	signoff run signoff/$(TOP)_1g1.toml $(SIGNOFF_ARGS)
 
 # Every installed program that the flow calls
