@@ -167,3 +167,27 @@ sha256 of release 1.2::
     d75809729f00205e920626819810746e8548c0bd5e7ac766f926f72242b7fc85  build/pnr/6_final.def
     6b48019310f29317e3cb9f4b2508a56833a01de41cb458cd1cc36a0118187f13  build/eco1/pnr/6_final.def
     f801f903be09ec5a349ce4b42621425b733eec04e8dc8b5e3d5b35e276b16145  build/spares/pnr/6_final.def
+
+The release run ``release_2_0`` (commit 3a21b80) rebuilt them from a clean clone with the
+same three sums.
+
+Release run
+-----------
+
+``release_2_0_first`` (commit 9f2b8fb) ran ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone. Releases 1.0 to 1.2 signed off and every own check of the four layouts ran,
+but the grade's sign-off found no description::
+
+    ERROR bench        0 of 1 items passed, 0 s
+            error run: design: there is no file build/1g1/design.json
+
+The description had been written only by the quick checks of ``make test``, which the
+earlier runs had left in the build folder. ``make signoff`` now writes it ahead of the
+grade's stages. ``release_2_0`` (commit 3a21b80, 52 min 32 s) then gave::
+
+    SIGNOFF FAIL bobwhite_cdr_1g1 (not signed off): 27 passed; failed: bench, coverage,
+    mutants, gatesim; not applicable: antenna, rebuilt, levels
+
+The four failed checks are the listed testbench items, which count as failures under the
+release bars. The faults (3 of 3), the record (36 of 36, the figures of ``grade_record``),
+frozen, slack, IR drop, DRC and LVS passed (runs/release_2_0.txt).

@@ -42,6 +42,8 @@ grade_pins                (none)  global    n/r     n/r   n/r    1        n/r   
 grade_pins_route          (none)  routed    +66.7   0     +13.4  0        0     n/r
 grade_budget_slvt         0965d99 routed    +66.7   0     +13.4  0        0     n/r
 grade_record              539abae sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
+release_2_0_first         9f2b8fb sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
+release_2_0               3a21b80 sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -125,3 +127,14 @@ track of overflow after the pins were copied from release 1.2. ``grade_record`` 
 grade's whole sign-off with ``--record``: SIGNOFF OPEN, 26 checks passed with the three
 grade faults, open on the testbench's short_runs and the checks that need it, and
 runs/signoff.csv gained its 34 figures.
+
+``release_2_0_first`` was ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+9f2b8fb. Releases 1.0 to 1.2 signed off with the release bars, and every own check and
+failing case of the four layouts ran as it must, but the grade's sign-off stopped on every
+check but the lock: its description, build/1g1/design.json, was written only by the quick
+checks of ``make test``, and its row gives release 1.2's figures. ``make signoff``
+now writes it. ``release_2_0`` is the same from a clean clone of 3a21b80 (52 min 32 s):
+SIGNOFF PASS for releases 1.0, 1.1 and 1.2, whose final DEFs are those of ``release_1_2``
+byte for byte, and for the grade 27 checks passed with its three faults and its 36
+recorded figures, and the listed testbench items failed under the release bars
+(runs/release_2_0.txt).
