@@ -543,7 +543,7 @@ GRADE_1G1_PNR  := $(GRADE_1G1)/pnr
 GRADE_1G1_VARS  = GRADE=1g1 THREADS=8 RTL_LIST=$(ECO1_LIST) SYNTH=$(GRADE_1G1)/synth PNR=$(GRADE_1G1_PNR) \
 	EQ=$(GRADE_1G1)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF) EQ_VT='LVT RVT SLVT'
 RELEASE_1_2_DEF := build/spares/pnr/6_final.def
-GRADE_1G1_STAGES := synth floorplan pdn place cts route finish route-trial picture equivalence early check-targets
+GRADE_1G1_STAGES := synth floorplan pdn place cts route finish route-trial equivalence early check-targets
 
 $(addprefix 1g1-,$(GRADE_1G1_STAGES)): eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_VARS)
@@ -632,6 +632,15 @@ GRADE_1G1_SPARE_VARS = $(GRADE_1G1_VARS) SPARES=$(GRADE_1G1_SPARES) SPARE_BASE=$
 
 1g1-spare-plan 1g1-spares: eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_SPARE_VARS)
+
+# The grade's picture for its run record: cells by unit, with the SLVT cells and the spare
+# groups marked. The README's picture stays release 1.0's.
+1g1-picture: $(GRADE_1G1_SPARES)/pnr/6_final.odb
+	@mkdir -p $(GRADE_1G1_SPARES)/pnr/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_MARKS=1 PICTURE_DEF=$(GRADE_1G1_SPARES)/pnr/6_final.def \
+		PICTURE_FILE=runs/11_grade_1g1.png openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(GRADE_1G1_SPARES)/pnr/logs/picture.log 2>&1 || { tail -n 20 $(GRADE_1G1_SPARES)/pnr/logs/picture.log; exit 1; }
+	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(GRADE_1G1_SPARES)/pnr/logs/picture.log
 
 # SIGN-OFF
 early: $(PNR)/4_place.odb

@@ -109,6 +109,31 @@ dict for {name count} $counts {
 }
 puts [format "%-20s %6d cells" "no unit" [llength $open]]
 
+# MARKS
+# With PICTURE_MARKS set, each SLVT cell gets a white dot over its unit's colour, and each
+# spare group a red dot at the centre of its cells.
+set marks [expr {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS)}]
+set slvt {}
+set spare_groups {}
+set spare_count 0
+if {$marks} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
+        if {[string match *_SL [$master getName]]} {
+            dict set slvt $inst 1
+        }
+        if {[regexp {^spare_(g\d+)_} [$inst getName] -> group]} {
+            incr spare_count
+            dict lappend spare_groups $group [$inst getLocation]
+        }
+    }
+    puts [format "%-20s %6d cells" "SLVT" [dict size $slvt]]
+    puts "spare cells $spare_count in [dict size $spare_groups] groups"
+}
+
 # PICTURE
 # Routing, supplies, fill and taps are hidden. The view runs past the east edge of the
 # die to leave room for the legend.
@@ -116,7 +141,8 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set legend_x [expr {$die_width + 3.0}]
-set legend_step [expr {$die_height / 15.0}]
+set legend_step [expr {$die_height / ($marks ? 17.0 : 15.0)}]
+set slvt_color #ffffff
 
 proc draw {} {
     gui::set_display_controls "Layers/*" visible false
@@ -131,6 +157,19 @@ proc draw {} {
     dict for {inst name} $::unit {
         gui::highlight_inst [$inst getName] [dict get $groups $name]
     }
+    dict for {inst flag} $::slvt {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        add_label -position [list $x $y] -anchor "center" -color $::slvt_color -size 5 "\u25aa"
+    }
+    dict for {group points} $::spare_groups {
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]
+        add_label -position [list $x $y] -anchor "center" -color red -size 12 "\u25cf"
+    }
 
     set y [expr {$::die_height - $::legend_step}]
     foreach {name group color patterns} $::units {
@@ -141,6 +180,16 @@ proc draw {} {
     add_label -position [list $::legend_x $y] -anchor "left center" -color white -size 10 "hatched: SRAMs"
     set y [expr {$y - $::legend_step}]
     add_label -position [list $::legend_x $y] -anchor "left center" -color white -size 10 "grey: clock tree"
+    if {$::marks} {
+        set y [expr {$y - $::legend_step}]
+        add_label -position [list $::legend_x $y] -anchor "left center" -color $::slvt_color -size 10 "\u2588\u2588"
+        add_label -position [list [expr {$::legend_x + 7.0}] $y] -anchor "left center" -color white -size 10 \
+            "SLVT, [dict size $::slvt] cells"
+        set y [expr {$y - $::legend_step}]
+        add_label -position [list $::legend_x $y] -anchor "left center" -color red -size 10 "\u25cf"
+        add_label -position [list [expr {$::legend_x + 7.0}] $y] -anchor "left center" -color white -size 10 \
+            "[dict size $::spare_groups] spare groups"
+    }
 
     save_image -area [list -2 -2 [expr {$::die_width + 52.0}] [expr {$::die_height + 2}]] \
         -width 640 $::env(PICTURE_FILE)

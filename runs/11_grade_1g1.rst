@@ -117,6 +117,16 @@ two groups' cells, places each group's widest cells first, and plans with a spre
 group (worst 26.8 um, ``_24759_`` of the clock and reset unit, group g01). The spare
 layout is proved equal to the grade's routed layout.
 
+.. image:: 11_grade_1g1.png
+   :alt: Placed standard cells of the grade coloured by unit, SLVT cells as white dots and
+         spare groups as red dots
+
+The grade's spare layout drawn by ``make 1g1-picture`` from the final DEF of run
+``release_2_0``: cells coloured by unit as in the README's picture of release 1.0, each of
+the 552 SLVT cells as a white dot and each of the 33 spare groups as a red dot at the
+centre of its cells. The SLVT cells lie in the interpolators' product and sum chains and in
+the phase distribution, the two classes that the grade's budget named.
+
 Own checks on the grade
 -----------------------
 
