@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 // Self-checking top-level testbench of the clock-recovery block against the cycle-level model.
 module bobwhite_cdr_tb;
   import cdr_model::*;
@@ -19,7 +19,7 @@ module bobwhite_cdr_tb;
 
   localparam int LOCAL_LIMIT = 3;      // acknowledge limits in cfg_clk cycles
   localparam int CROSSING_LIMIT = 24;
-  localparam int DRAIN_MARGIN = 20;    // sclk edges for RUN to cross into the data path
+  localparam int DRAIN_MARGIN = 20;    // sclk edges after the register port takes RUN for it to cross
   localparam int RUNNING_SETTLE = 4;   // cfg_clk edges after cfg_rst_n before RUNNING shows the data path
 
   // CLOCKS AND PORTS
@@ -77,7 +77,8 @@ module bobwhite_cdr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", sclk_period)) sclk_period = 1.0;
-    cfg_period = test_name == "resets" || test_name == "workload" ? 10.0 : 5.0;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period))
+      cfg_period = test_name == "resets" || test_name == "workload" ? 10.0 : 5.0;
     started = 1;
     forever #(sclk_period / 2.0) sclk = ~sclk;
   end
@@ -91,6 +92,38 @@ module bobwhite_cdr_tb;
   int cfg_edge = -1;
   always @(posedge sclk) edge_count <= edge_count + 1;
   always @(posedge cfg_clk) cfg_edge <= cfg_edge + 1;
+
+  // CLOCK EDGES
+  // Each clock edge is also numbered in the other clock, so that no edge is found from a time.
+  // The two clocks never share an edge at the periods used here.
+  int sclk_before_cfg [$];        // by cfg_clk edge: the last sclk edge before it
+  int cfg_before_sclk [$];        // by sclk edge: the last cfg_clk edge before it
+  bit cfg_reset_low [$];          // by cfg_clk edge: cfg_rst_n low at the edge
+  bit step_failed = 0;
+
+  always @(posedge cfg_clk) begin
+    sclk_before_cfg.push_back(edge_count);
+    cfg_reset_low.push_back(cfg_rst_n !== 1'b1);
+    check_step("cfg_clk", sclk_before_cfg.size() - 1, cfg_period);
+  end
+
+  always @(posedge sclk) begin
+    cfg_before_sclk.push_back(cfg_edge);
+    check_step("sclk", cfg_before_sclk.size() - 1, sclk_period);
+  end
+
+  // Edge n of a clock must be drawn at (n + 0.5) periods, which the edge arithmetic of the
+  // testbench and the probes assumes. A time precision that cannot hold the half period exactly
+  // rounds it and drifts from there by a step each cycle.
+  function automatic void check_step(string name, int number, real period);
+    real offset;
+    offset = $realtime - (real'(number) + 0.5) * period;
+    if (!step_failed && (offset > 1.0e-5 || offset < -1.0e-5)) begin
+      step_failed = 1;
+      fail($sformatf("%s edge %0d drawn %0.3f ps from its edge time, period %0.4f ns", name, number, offset * 1000.0,
+                     period));
+    end
+  endfunction
 
   function automatic void fail(string text);
     failures++;
@@ -114,8 +147,6 @@ module bobwhite_cdr_tb;
   bit reset_request = 0;
   bit sync_at [int];
   bit invalid_at [int];
-  int reset_fall_cfg = -100;
-  int reset_rise_cfg = -100;
   int reset_rise_edge = -100;
   int reset_fall_edge = -100;
   int cfg_reset_release = 0;
@@ -151,8 +182,9 @@ module bobwhite_cdr_tb;
   int running_checks = 0;
   bit running_check_due = 0;
   int leave_edge = -1;            // the qclk edge at which the last record of the run left
-  real leave_time = 0.0;
   bit leave_restart = 0;          // RUN was set again before then
+  int running_zero_from = 1 << 30;  // cfg_clk edge from which RUNNING must read 0 while idle
+  int stop_clear_cfg = -1;        // cfg_clk edge at which cfg_rst_n clears RUN, while stop_upper waits for it
 
   bit previous_phase = 0;
   bit phase_running = 0;
@@ -272,8 +304,8 @@ module bobwhite_cdr_tb;
     $display("run %0d: ended after %0d records, last at sclk edge %0d", run_count, run_records, last_presentation);
     run_spans[$].last = run_last_cycle;
     leave_edge = e;
-    leave_time = (real'(e) + 0.5) * sclk_period;
     leave_restart = run_bit;
+    if (!leave_restart) running_zero_from = cfg_before_sclk[e] + 4;
     running_check_due = 1;
     current = null;
     stopping = 0;
@@ -408,6 +440,9 @@ module bobwhite_cdr_tb;
   int access_raise_edge = 0;
   int access_ack_edge = 0;
   int access_ack_cfg = 0;
+  int access_accept_cfg = 0;      // the edge that took the request, whose status is that after the edge before
+  int access_latency = 0;
+  bit access_refused = 0;         // the last table or DP_STATUS access was refused
 
   // Runs as aligned and every access as made, for the build that checks the SRAM enables
   typedef struct {
@@ -464,6 +499,12 @@ module bobwhite_cdr_tb;
     value = cfg_rdata;
     access_ack_edge = edge_count;
     access_ack_cfg = cfg_edge;
+
+    // A request raised in the register reset waits for the port, and its limit counts from there
+    access_accept_cfg = start + 1;
+    while (access_accept_cfg < cfg_edge && port_in_reset(access_accept_cfg)) access_accept_cfg++;
+    latency = cfg_edge - access_accept_cfg + 1;
+    access_latency = latency;
     if (cfg_ack !== 1'b1)
       fail($sformatf("no acknowledge for %s 0x%04h", write ? "write" : "read", address));
     else if (latency > limit)
@@ -499,10 +540,64 @@ module bobwhite_cdr_tb;
     endcase
   endfunction
 
-  // 1 while the data path is in reset, 0 once its release must have crossed back, -1 in between
-  function automatic int data_path_reset_state();
-    if (reset_request) return cfg_edge - reset_fall_cfg >= 3 ? 1 : -1;
-    return cfg_edge - reset_rise_cfg >= 5 ? 0 : -1;
+  // STATUS MODEL
+  // The port's own reset holds from cfg_clk edge k when cfg_rst_n was low at k, k-1 or k-2
+  function automatic bit port_in_reset(int k);
+    for (int j = k - 2; j <= k; j++) if (j < 0 || cfg_reset_low[j]) return 1;
+    return 0;
+  endfunction
+
+  // STATUS after cfg_clk edge k reads RUNNING = 0 and DP_RESET = 1 up to the third edge after
+  // cfg_rst_n rises
+  function automatic bit status_cleared(int k);
+    for (int j = k - 3; j <= k; j++) if (j < 0 || cfg_reset_low[j]) return 1;
+    return 0;
+  endfunction
+
+  // The data path reports its reset after sclk edge e when rst_n was low at e, e-1 or e-2. Its
+  // release may come one sclk edge later, where the reset synchronizer takes the third edge.
+  function automatic bit reported_reset(int e, int hold);
+    for (int j = e - hold; j <= e; j++) if (j < 0 || history.reset_low[j]) return 1;
+    return 0;
+  endfunction
+
+  // DP_RESET after cfg_clk edge k: 1, 0, or -1 where either value is allowed
+  function automatic int status_reset(int k);
+    int e;
+    if (status_cleared(k)) return 1;
+    e = sclk_before_cfg[k - 1];
+    if (reported_reset(e, 2) == reported_reset(e, 3)) return reported_reset(e, 2);
+    return -1;
+  endfunction
+
+  // Outcome of a table or DP_STATUS access taken at cfg_clk edge k, with busy the data path's
+  // state when it was raised: 1 refused at the port, 0 served, -1 either, 2 refused by the data path
+  function automatic int remote_outcome(int k, bit busy);
+    int state;
+    if (busy) return 1;
+    state = status_reset(k - 1);
+    if (state == 0 && reported_reset(sclk_before_cfg[k], 0)) return 2;
+    return state;
+  endfunction
+
+  // Checks the outcome of the last table or DP_STATUS access against the model, and returns 1
+  // when it was refused. A refusal at the port acknowledges at the edge that takes the request.
+  function automatic bit remote_refused(logic [15:0] address, bit busy, logic [31:0] value);
+    int expected;
+    bit refused;
+    expected = remote_outcome(access_accept_cfg, busy);
+    refused = expected != 0 && !(expected < 0 && access_latency > 1);
+    if (expected == 1 && access_latency > LOCAL_LIMIT)
+      fail($sformatf("access 0x%04h acknowledged after %0d cfg_clk cycles, refused with limit %0d", address,
+                     access_latency, LOCAL_LIMIT));
+    if (expected < 0)
+      $display("access 0x%04h taken at cfg_clk edge %0d as DP_RESET may clear: %s", address, access_accept_cfg,
+               refused ? "refused" : "served");
+    if (refused && value !== '0) fail($sformatf("refused access 0x%04h returned 0x%08h", address, value));
+    if (refused) expect_refused = 1;
+    access_log[$].served = !refused && address != DP_STATUS;
+    access_refused = refused;
+    return refused;
   endfunction
 
   function automatic bit data_path_busy();
@@ -513,17 +608,19 @@ module bobwhite_cdr_tb;
     logic [31:0] value;
     int j;
     int f;
+    bit busy;
     if (address == CTRL) begin
       access(1, address, data, LOCAL_LIMIT, value);
       if (run_bit && !data[0]) begin
         stopping = 1;
         stop_lower = access_raise_edge;
-        stop_upper = access_ack_edge + DRAIN_MARGIN;
+        stop_upper = sclk_before_cfg[access_accept_cfg] + DRAIN_MARGIN;
       end
       if (!run_bit && data[0]) begin
         start_lower = access_raise_edge;
-        start_upper = (current != null ? 1 << 30 : access_ack_edge + DRAIN_MARGIN + 4 +
+        start_upper = (current != null ? 1 << 30 : sclk_before_cfg[access_accept_cfg] + DRAIN_MARGIN + 4 +
                        (reset_request ? 1 << 20 : 0));
+        running_zero_from = 1 << 30;
       end
       run_bit = data[0];
     end else if (address == STATUS) begin
@@ -535,12 +632,9 @@ module bobwhite_cdr_tb;
       if (data_path_busy()) expect_refused = 1;
       else registers[address] = stored_value(address, data);
     end else if (is_table(address)) begin
-      if (data_path_busy() || data_path_reset_state() != 0) begin
-        access(1, address, data, LOCAL_LIMIT, value);
-        expect_refused = 1;
-      end else begin
-        access_served = 1;
-        access(1, address, data, CROSSING_LIMIT, value);
+      busy = data_path_busy();
+      access(1, address, data, CROSSING_LIMIT, value);
+      if (!remote_refused(address, busy, value)) begin
         if (address < JITTER_TABLE) begin
           j = (address - COEFFICIENTS) >> 8;
           f = (address >> 2) & 63;
@@ -558,33 +652,36 @@ module bobwhite_cdr_tb;
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
     logic [31:0] expected;
     int state;
+    int sampled;
+    bit busy;
     if (address == CTRL) begin
       access(0, address, 0, LOCAL_LIMIT, value);
       if (value !== {31'h0, run_bit}) fail($sformatf("CTRL read 0x%08h, expected %0d", value, run_bit));
     end else if (address == STATUS) begin
-      state = data_path_reset_state();
       access(0, address, 0, LOCAL_LIMIT, value);
+      sampled = access_accept_cfg - 1;
+      state = status_reset(sampled);
       if (value[31:4] !== '0) fail($sformatf("STATUS read 0x%08h with reserved bits set", value));
       if (value[2] !== expect_refused) fail($sformatf("STATUS REFUSED read %b, expected %b", value[2], expect_refused));
       if (value[3] !== expect_address_error)
         fail($sformatf("STATUS ADDR_ERROR read %b, expected %b", value[3], expect_address_error));
-      if (state >= 0 && value[1] !== state[0]) fail($sformatf("STATUS DP_RESET read %b, expected %0d", value[1], state));
-      if (value[0] === 1'b0 && current != null) running_zero_edge = access_ack_edge;
-      if (value[0] === 1'b1 && current == null && !run_bit && access_raise_edge - last_run_end > 200 &&
-          state == 0)
-        fail($sformatf("STATUS RUNNING read 1 long after the last run ended at edge %0d", last_run_end));
+      if (state >= 0 && value[1] !== state[0])
+        fail($sformatf("STATUS DP_RESET read %b, expected %0d after cfg_clk edge %0d", value[1], state, sampled));
+      if (status_cleared(sampled) && value[0] !== 1'b0)
+        fail($sformatf("STATUS RUNNING read %b after cfg_clk edge %0d, within three edges of cfg_rst_n", value[0],
+                       sampled));
+      if (value[0] === 1'b0 && current != null && !status_cleared(sampled)) running_zero_edge = access_ack_edge;
+      if (value[0] === 1'b1 && current == null && !run_bit && sampled >= running_zero_from)
+        fail($sformatf("STATUS RUNNING read 1 after cfg_clk edge %0d, the fourth after the last record left at edge %0d",
+                       sampled, last_run_end));
     end else if (is_configuration(address)) begin
       access(0, address, 0, LOCAL_LIMIT, value);
       if (value !== registers[address])
         fail($sformatf("register 0x%04h read 0x%08h, expected 0x%08h", address, value, registers[address]));
     end else if (is_table(address) || address == DP_STATUS) begin
-      if (data_path_busy() || data_path_reset_state() != 0) begin
-        access(0, address, 0, LOCAL_LIMIT, value);
-        expect_refused = 1;
-        if (value !== '0) fail($sformatf("refused read of 0x%04h returned 0x%08h", address, value));
-      end else begin
-        access_served = !(address == DP_STATUS);
-        access(0, address, 0, CROSSING_LIMIT, value);
+      busy = data_path_busy();
+      access(0, address, 0, CROSSING_LIMIT, value);
+      if (!remote_refused(address, busy, value)) begin
         if (address >= JITTER_TABLE) begin
           expected = jitter_words[(address - JITTER_TABLE) >> 2];
           if (value !== expected) fail($sformatf("jitter word 0x%04h read 0x%08h, expected 0x%08h", address, value,
@@ -655,25 +752,31 @@ module bobwhite_cdr_tb;
     if (running_check_due) check_running_fall();
   endtask
 
-  // RUNNING after the last record left at leave_time. A STATUS read returns RUNNING as it stood
-  // after the cfg_clk edge before the one that accepts it, so reads raised after edges c1 and c4
-  // (the first and fourth edges after the record left) sample exactly those edges. RUNNING must
+  // True once the cfg_clk negedge after edge k has passed, so that a request raised now is taken
+  // after edge k + 1 at the earliest
+  function automatic bit negedge_passed(int k);
+    return cfg_edge > k || cfg_edge == k && cfg_clk === 1'b0;
+  endfunction
+
+  // RUNNING after the last record left at sclk edge leave_edge. A STATUS read returns RUNNING as it
+  // stood after the cfg_clk edge before the one that accepts it, so reads raised after edges c1 and
+  // c4 (the first and fourth edges after the record left) sample exactly those edges. RUNNING must
   // hold 1 after c1 and 0 after c4, unless RUN was set again and the next run follows at once.
   task automatic check_running_fall();
     logic [31:0] value;
     int first;
     running_check_due = 0;
-    first = $rtoi($floor(leave_time / cfg_period - 0.5)) + 1;
+    first = cfg_before_sclk[leave_edge] + 1;
     if (cfg_rst_n !== 1'b1 || first < cfg_reset_release + RUNNING_SETTLE) begin
       $display("RUNNING after the run's last record: register port in reset until cfg_clk edge %0d, not checked",
                cfg_reset_release + RUNNING_SETTLE);
       return;
     end
-    if ($realtime >= (first + 1) * cfg_period) begin
+    if (negedge_passed(first)) begin
       fail($sformatf("RUNNING check reached the register port after cfg_clk edge %0d", first));
       return;
     end
-    while ($realtime < first * cfg_period) @(negedge cfg_clk);
+    while (!negedge_passed(first - 1)) @(negedge cfg_clk);
     read_register(STATUS, value);
     if (access_ack_cfg - 1 != first)
       fail($sformatf("STATUS read sampled cfg_clk edge %0d, wanted %0d", access_ack_cfg - 1, first));
@@ -681,7 +784,7 @@ module bobwhite_cdr_tb;
       fail($sformatf("RUNNING was 0 at the first cfg_clk edge after the last record left at sclk edge %0d",
                      leave_edge));
     if (leave_restart) return;
-    while ($realtime < (first + 3) * cfg_period) @(negedge cfg_clk);
+    while (!negedge_passed(first + 2)) @(negedge cfg_clk);
     read_register(STATUS, value);
     if (access_ack_cfg - 1 != first + 3)
       fail($sformatf("STATUS read sampled cfg_clk edge %0d, wanted %0d", access_ack_cfg - 1, first + 3));
@@ -717,14 +820,12 @@ module bobwhite_cdr_tb;
     reset_request = level_low;
     wait_sclk(1);
     if (level_low) begin
-      reset_fall_cfg = cfg_edge;
       reset_fall_edge = edge_count;
       if (current != null) run_spans[$].reset_edge = edge_count;
       current = null;
       stopping = 0;
       last_run_records = -1;
     end else begin
-      reset_rise_cfg = cfg_edge;
       reset_rise_edge = edge_count;
       start_lower = edge_count;
       start_upper = edge_count + 16 + (run_bit ? 0 : 1 << 20);
@@ -736,19 +837,28 @@ module bobwhite_cdr_tb;
     register_reset_now(cycles);
   endtask
 
-  // cfg_rst_n falls at once, wherever the sclk and cfg_clk edges are, and rises at a cfg_clk negedge
+  // cfg_rst_n falls at once, wherever the sclk and cfg_clk edges are, and rises at a cfg_clk negedge.
+  // The port clears RUN at its next cfg_clk edge, so the stop's bound counts from that edge.
   task automatic register_reset_now(int cycles);
     cfg_rst_n = 0;
     if (run_bit) begin
       stopping = 1;
       stop_lower = edge_count;
-      stop_upper = edge_count + DRAIN_MARGIN;
+      stop_upper = 1 << 30;
+      stop_clear_cfg = cfg_edge + 1;
     end
     run_bit = 0;
     expect_refused = 0;
     expect_address_error = 0;
     reset_registers();
-    repeat (cycles) @(negedge cfg_clk);
+    repeat (cycles) begin
+      @(negedge cfg_clk);
+      if (stop_clear_cfg >= 0 && cfg_edge >= stop_clear_cfg) begin
+        stop_upper = sclk_before_cfg[stop_clear_cfg] + DRAIN_MARGIN;
+        stop_clear_cfg = -1;
+      end
+    end
+    if (stop_clear_cfg >= 0) fail("cfg_rst_n held for less than a cfg_clk cycle");
     cfg_rst_n = 1;
   endtask
 
@@ -810,7 +920,6 @@ module bobwhite_cdr_tb;
     wait_cfg(1);
     cfg_rst_n = 0;
     reset_request = 1;
-    reset_fall_cfg = cfg_edge;
     wait_sclk(2);
     schedule_sync(edge_count + 3);
     wait_cfg(6);
@@ -1037,31 +1146,29 @@ module bobwhite_cdr_tb;
     wait_records(30, 600);
 
     // cfg_rst_n alone in mid-traffic, with a table read raised during it
+    // The port takes the held read at the third edge after the reset, where DP_RESET still reads 1.
     fork
       register_reset(8);
       begin
         wait_cfg(3);
-        access(0, probe, 0, 100, value);
+        read_register(probe, value);
       end
     join
     if (access_ack_cfg - reset_rise_cfg_edge() > 2 + CROSSING_LIMIT)
       fail("table read held over cfg_rst_n acknowledged late");
+    $display("table read held over cfg_rst_n: taken at cfg_clk edge %0d, %0d after the reset, %s",
+             access_accept_cfg, access_accept_cfg - reset_rise_cfg_edge(), access_refused ? "refused" : "served");
     wait_run_end(200);
-
-    // the held read is refused only while the drain may still show RUNNING
-    if (value === '0) begin
-      expect_refused = 1;
-      if (access_raise_edge - last_run_end > 60 || access_ack_edge - last_run_end > 100)
-        fail($sformatf("table read held over cfg_rst_n refused at sclk edge %0d, last record at edge %0d",
-                       access_ack_edge, last_run_end));
-    end else begin
-      check_coefficient(probe, value);
-    end
-    $display("table read held over cfg_rst_n: acknowledged at sclk edge %0d with 0x%08h, last record at edge %0d",
-             access_ack_edge, value, last_run_end);
     wait_idle();
     check_reset_values();
     check_dp_status();
+
+    // STATUS at the last edge that the register reset clears, and after it
+    write_register(STATUS, 32'h4);
+    register_reset(3);
+    wait_cfg(2);
+    check_status();
+    check_status();
 
     // RUN set in the first cycle after cfg_rst_n
     register_reset(5);
@@ -1300,17 +1407,25 @@ module bobwhite_cdr_tb;
   endtask
 
   // The access that follows raises its request at the next cfg_clk negedge, so every RUN write
-  // found this way meets the divider at the same phase.
+  // found this way meets the divider at the same phase. A cfg_clk period of an even number of
+  // sclk cycles meets two phases only, so the search gives up after 16 cycles.
   task automatic wait_divider_phase(int phase);
-    do @(negedge cfg_clk); while (history.counter[edge_count] != phase);
+    int tries;
+    tries = 0;
+    do begin
+      @(negedge cfg_clk);
+      tries++;
+    end while (history.counter[edge_count] != phase && tries < 16);
   endtask
 
-  // RUN is set and, delay sclk cycles after the write, cleared again by cfg_rst_n
-  task automatic pulse_run(int delay, output int records);
+  // RUN is set at a divider phase and cleared again by cfg_rst_n after delay sclk cycles. The
+  // port clears RUN at its next cfg_clk edge, so the run's length moves in steps of a cfg_clk
+  // period, and the divider phase of the write fills in between.
+  task automatic pulse_run(int phase, int delay, output int records);
     int runs;
     int deadline;
     runs = run_count;
-    wait_divider_phase(0);
+    wait_divider_phase(phase);
     write_register(CTRL, 1);
     wait_sclk(delay);
     register_reset_now(3);
@@ -1321,13 +1436,16 @@ module bobwhite_cdr_tb;
     records = run_count == runs ? 0 : last_run_records;
   endtask
 
-  // The delay grows one sclk cycle at a time, so the run's length passes through one record.
+  // The delay grows one cfg_clk period at a time, and each delay is tried at the four divider
+  // phases, so the run's length passes through one record.
   task automatic single_record_run(inout int delay);
     int records;
+    int step;
+    step = $rtoi($ceil(cfg_period / sclk_period));
     for (int attempt = 0; attempt < 32; attempt++) begin
-      pulse_run(delay, records);
+      pulse_run(attempt % 4, delay, records);
       if (records == 1) return;
-      delay++;
+      if (attempt % 4 == 3) delay += step;
     end
     fail("no RUN pulse gave a run of one record");
   endtask
@@ -1369,7 +1487,6 @@ module bobwhite_cdr_tb;
     logic [31:0] value;
     logic [15:0] probe;
     logic [15:0] other;
-    int raise_cfg;
     bit served;
     prbs_source(4.0, 100.0);
     probe = COEFFICIENTS + 16'h0010;
@@ -1382,22 +1499,28 @@ module bobwhite_cdr_tb;
       @(negedge cfg_clk);
       data_reset(0);
       wait_cfg(delay);
-      raise_cfg = cfg_edge + 1;
-      access(0, probe, 0, CROSSING_LIMIT, value);
-      if (value === '0) begin
-        if (raise_cfg - reset_rise_cfg >= 5)
-          fail($sformatf("table read raised %0d cfg_clk cycles after rst_n refused", raise_cfg - reset_rise_cfg));
-        expect_refused = 1;
-      end else begin
+      read_register(probe, value);
+      if (!access_refused) begin
         served = 1;
-        $display("table read raised %0d cfg_clk cycles after rst_n served", raise_cfg - reset_rise_cfg);
-        check_coefficient(probe, value);
+        $display("table read raised %0d cfg_clk cycles after rst_n served", delay + 1);
       end
       check_status();
       write_register(STATUS, 32'h4);
       wait_cfg(8);
     end
     if (!served) fail("no table read served after rst_n");
+
+    // STATUS raised one cfg_clk cycle later after each fall and each rise of rst_n
+    for (int delay = 0; delay < 4; delay++) begin
+      data_reset(1);
+      wait_cfg(delay);
+      check_status();
+      wait_cfg(4);
+      data_reset(0);
+      wait_cfg(delay);
+      check_status();
+      wait_cfg(6);
+    end
 
     // a run after the last release
     read_register(other, value);

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 // Testbench top that adds pin probes on every SRAM macro and checks their enables.
 
 // The enables change no output, so they are probed at the pins of each macro model: clk, ce_in,
