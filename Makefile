@@ -549,19 +549,14 @@ $(addprefix 1g1-,$(GRADE_1G1_STAGES)): eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_VARS)
 
 # The sign-off's description of the grade: the patched copy, with the grade's sclk period as
-# the target. The testbench steps in whole picoseconds and computes its edge times from the
-# period it is given, so at 909 ps its clock (two half periods of 455 ps) would drift from
-# its own arithmetic by 1 ps a cycle. It runs at 908 ps, the nearest period with a whole
-# half, which keeps every check in step and runs the data path faster than the grade.
-GRADE_1G1_BENCH_PERIOD_NS := 0.908
-
+# both the testbench's period and the target. The testbench steps in femtoseconds, so it
+# draws the 454.5 ps half period exactly.
 $(GRADE_1G1)/design.json: $(ECO1)/design.json constraints/grades.tcl
 	@mkdir -p $(@D)
 	$(PYTHON) -c "import json, re, sys; \
-	target = int(re.search(r'1g1 (\d+)', open('constraints/grades.tcl').read()).group(1)) / 1000; \
+	period = int(re.search(r'1g1 (\d+)', open('constraints/grades.tcl').read()).group(1)) / 1000; \
 	design = json.load(open('$<')); \
-	[clock.update(period_ns=$(GRADE_1G1_BENCH_PERIOD_NS), target_ns=target) for clock in design['clocks'] \
-		if clock['port'] == 'sclk']; \
+	[clock.update(period_ns=period, target_ns=period) for clock in design['clocks'] if clock['port'] == 'sclk']; \
 	json.dump(design, open('$@', 'w'), indent=2)"
 
 1g1-source: eco1-source $(GRADE_1G1)/design.json

@@ -63,6 +63,7 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1fs",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
