@@ -122,7 +122,7 @@ $(CHECKS)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
 		| sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
 
 SRAM_MODELS := $(wildcard models/*.sv)
-SIM_CHECK    = $(SIM_RUN) -nospecify --timescale 1ns/1ps --seed 1
+SIM_CHECK    = $(SIM_RUN) -nospecify --timescale 1ns/1fs --seed 1
 
 # SCAN SHIFT
 # The final netlist where the router wrote one, else the netlist of the latest database.
