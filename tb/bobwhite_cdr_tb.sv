@@ -75,6 +75,7 @@ module bobwhite_cdr_tb;
   bit started = 0;
 
   initial begin
+    $timeformat(-9, 6, " ns", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", sclk_period)) sclk_period = 1.0;
     if (!$value$plusargs("cfg_period_ns=%f", cfg_period))
@@ -1510,16 +1511,26 @@ module bobwhite_cdr_tb;
     end
     if (!served) fail("no table read served after rst_n");
 
-    // STATUS raised one cfg_clk cycle later after each fall and each rise of rst_n
+    // STATUS raised one cfg_clk cycle later after each fall of rst_n
     for (int delay = 0; delay < 4; delay++) begin
       data_reset(1);
       wait_cfg(delay);
       check_status();
       wait_cfg(4);
       data_reset(0);
-      wait_cfg(delay);
-      check_status();
       wait_cfg(6);
+    end
+
+    // STATUS after each rise of rst_n, which moves one sclk cycle at a time over a cfg_clk period.
+    // Back-to-back reads sample every other cfg_clk edge, so each release is read at both parities.
+    for (int delay = 0; delay < 2 * $rtoi($ceil(cfg_period / sclk_period)); delay++) begin
+      data_reset(1);
+      wait_cfg(4);
+      wait_sclk(delay / 2);
+      data_reset(0);
+      if (delay % 2) wait_cfg(1);
+      repeat (3) check_status();
+      wait_cfg(2);
     end
 
     // a run after the last release
