@@ -150,8 +150,7 @@ module bobwhite_cdr_tb;
   bit invalid_at [int];
   int reset_rise_edge = -100;
   int reset_fall_edge = -100;
-  int cfg_reset_release = 0;
-  always @(posedge cfg_rst_n) cfg_reset_release = cfg_edge;
+  int cfg_reset_release = 0;       // the last cfg_clk edge before cfg_rst_n rose
 
   // RECORD CHECKING STATE
   bit stopping = 0;
@@ -861,6 +860,7 @@ module bobwhite_cdr_tb;
     end
     if (stop_clear_cfg >= 0) fail("cfg_rst_n held for less than a cfg_clk cycle");
     cfg_rst_n = 1;
+    cfg_reset_release = cfg_edge;
   endtask
 
   function automatic void reset_registers();
@@ -925,6 +925,7 @@ module bobwhite_cdr_tb;
     schedule_sync(edge_count + 3);
     wait_cfg(6);
     cfg_rst_n = 1;
+    cfg_reset_release = cfg_edge;
     wait_cfg(3);
     cfg_checking = 1;
     reset_registers();
