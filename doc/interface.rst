@@ -394,7 +394,12 @@ path is in reset, ``RUNNING`` reads 0 and ``DP_RESET`` 1. ``DP_STATUS`` is read 
 data path. Tables and ``DP_STATUS`` have no reset value.
 
 A ``STATUS`` read returns the status bits as they stood after the cfg_clk edge before the
-one that accepts the read. ``RUNNING`` rises within a few sclk cycles of ``RUN`` being seen.
+one that accepts the read. ``DP_RESET`` is the data path's own reset flag, registered on
+sclk and carried through a two-stage synchronizer on cfg_clk. The flag is set at the first
+sclk edge at which ``rst_n`` is low, and cleared at the sclk edge after the data-path reset
+ends, which is the third or fourth sclk edge after ``rst_n`` rises. ``DP_RESET`` after a
+cfg_clk edge is the flag as it stood at the cfg_clk edge before, apart from the window
+after ``cfg_rst_n`` given below. ``RUNNING`` rises within a few sclk cycles of ``RUN`` being seen.
 When the run stops, its last record leaves at the qclk edge that ends its presentation,
 where ``rec_valid`` falls. Counting the rising cfg_clk edges after that qclk edge as c1, c2
 and so on, ``RUNNING`` still holds 1 after c1 and holds 0 after c4, so it falls at c2, c3
