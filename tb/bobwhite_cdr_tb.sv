@@ -1257,6 +1257,24 @@ module bobwhite_cdr_tb;
     for (int j = 0; j < INTERPOLATORS; j++)
       foreach (read_phases[k]) read_register(COEFFICIENTS + 16'(256 * j + 4 * read_phases[k]), value);
     check_status();
+    check_tables_apart();
+  endtask
+
+  // A coefficient access and a jitter access share the word field of the request, so word f of
+  // table j and jitter word 64 * (j % 4) + f see the same address bits. Each write must leave the
+  // other table's word as it was.
+  task automatic check_tables_apart();
+    logic [31:0] value;
+    logic [15:0] coefficient_address;
+    logic [15:0] jitter_address;
+    int taps [TAPS];
+    coefficient_address = COEFFICIENTS + 16'(256 * 5 + 4 * 9);
+    jitter_address = JITTER_TABLE + 16'(4 * (64 + 9));
+    write_register(jitter_address, 32'hA5C3_0F96);
+    read_register(coefficient_address, value);
+    lagrange_taps(5, 9, taps);
+    write_register(coefficient_address, {4'hF, pack_taps(taps)});
+    read_register(jitter_address, value);
   endtask
 
   task automatic test_restart_drain();
