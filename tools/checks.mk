@@ -292,6 +292,45 @@ check-control-known-eco1-case: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/co
 	then echo "release 1.0 fails on the delay-line read enables and the jitter table enable"; \
 	else echo "FAIL control known release 1.0 SRAM enables: failed for another reason, see $(ECO1_KNOWN)/release_1_0.log"; false; fi
 
+# MUTANT PROOFS
+# Each line of the list names a mutant's RTL patch under tests/mutants and the verdict that the
+# equivalence checker must reach against the unchanged RTL: equivalent (exit 0) or different
+# (exit 1 with a NOT-EQUIVALENT verdict). The patched copy is synthesized as the design is, and
+# both are compared at every port and SRAM pin from the reset of both domains. Registers are
+# free, because a mutant that only a power-up state or an unused register shows is the point.
+MUTANT_PROOFS   := build/mutant_proofs
+MUTANT_LIST     ?= tests/mutants/proofs.txt
+MUTANT_JOB      := tools/eqcheck/mutant_job.yaml.in
+MUTANT_BUDGET_S ?= 900
+MUTANT_REF      := $(MUTANT_PROOFS)/reference
+
+.PHONY: check-mutant-proofs
+
+$(MUTANT_REF)/reference.v: rtl/files.f $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(EQ_REFERENCE) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G TAPS=$(TAPS) \
+		--findings $(@D)/reference.findings -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
+		|| { tail -n 40 $(@D)/reference.log; rm -f $@; exit 1; }
+
+check-mutant-proofs: $(MUTANT_REF)/reference.v $(MUTANT_LIST) $(MUTANT_JOB)
+	@failed=0; while read -r patch verdict; do \
+		dir=$(MUTANT_PROOFS)/$${patch%.patch}; rm -rf $$dir && mkdir -p $$dir/eq/in && cp -r rtl $$dir/; \
+		( cd $$dir && patch -s -p1 < $(CURDIR)/tests/mutants/$$patch ) || { echo "FAIL $$patch does not apply"; failed=1; continue; }; \
+		sed "s|^rtl/|$$dir/rtl/|" rtl/files.f > $$dir/files.f; \
+		$(MAKE) --no-print-directory synth SYNTH=$$dir/synth RTL_LIST=$$dir/files.f THREADS=$(THREADS) \
+			< /dev/null > $$dir/synth.log 2>&1 || { echo "FAIL $$patch: synthesis failed, see $$dir/synth.log"; failed=1; continue; }; \
+		cp $(MUTANT_REF)/reference.v $(MUTANT_REF)/reference.v.boxes $$dir/eq/in/; \
+		cp $$dir/synth/$(TOP).v $$dir/eq/in/mutant.v && cp -r $$dir/synth/stages $$dir/eq/in/stages; \
+		sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(MUTANT_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
+			-e "s|@LIBERTY@|$(EQ_LIBERTY)|" $(MUTANT_JOB) > $$dir/eq/job.yaml; \
+		status=0; ( cd $$dir/eq && cd "$$(pwd -P)" && $(EQ_RUN) job.yaml < /dev/null ) > $$dir/eq/run.log 2>&1 || status=$$?; \
+		result=$$(grep -o 'Verdict: [A-Z-]*' $$dir/eq/run.log | tail -n 1); \
+		if [ "$$verdict" = equivalent ] && [ $$status -eq 0 ]; then echo "proved: $$patch ($$result)"; \
+		elif [ "$$verdict" = different ] && [ $$status -eq 1 ] && [ "$$result" = "Verdict: NOT-EQUIVALENT" ]; then \
+			echo "caught: $$patch ($$result)"; \
+		else echo "FAIL $$patch: exit $$status, $${result:-no verdict}, $$verdict expected, see $$dir/eq/run.log"; failed=1; fi; \
+	done < $(MUTANT_LIST); exit $$failed
+
 FORCE:
 
 .DEFAULT_GOAL := $(checks_default_goal)
