@@ -222,3 +222,149 @@ state. The specification says such
 an access is served normally and that ``DP_RESET`` is 1 while the data path is in reset,
 so the two disagree for those two edges. The specification's ``RUNNING`` rule now allows
 for it, and the ``DP_RESET`` part is left open.
+
+Release 2.1
+-----------
+
+At the release bars only the testbench counts, and five mutants survive it. We ran the
+mutant check on commit 0116e90 with::
+
+    signoff run signoff/bobwhite_cdr.toml --only mutants --out build/signoff/mutants_release
+
+The sign-off takes ``--release`` only for a whole run, so the release figures are the
+check's own counts by the testbench alone, which it prints beside the counts with the
+probed testbench. Its mutant list has the same numbers as the table above:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 240 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+======= =================================================== ============================
+mutant  place and change (mutant list)                      answer
+======= =================================================== ============================
+22      rtl/jitter_table.sv:11, ``ce_in`` of the jitter     killed at the ports,
+        table stuck at 1                                    ``table_after_run``
+28      rtl/interpolator.sv:42, ``sram_enable`` of          probed testbench only
+        interpolator 4 stuck at 1
+95      rtl/run_control.sv:196, ``state == ARMING``         argument
+        inverted for ``int_start``
+97      rtl/loop_filter.sv:60, ``loop_start`` inverted for  argument, no proof closed
+        ``delay``
+102     rtl/interpolator.sv:51, ``table_mode &&             argument, no proof closed
+        table_enable`` inverted for interpolator 4's
+        ``table_owner``
+======= =================================================== ============================
+
+Each mutant is written as an RTL patch in tests/mutants (``22.patch`` and so on), which is
+applied to a copy in the build folder and never to rtl/.
+
+Mutant 22 writes the jitter table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record above took mutant 22 for extra reads alone, but it also writes. The two table
+ports share the request's word, write flag and write data, and the loop's jitter table sees
+``table_mode``, which is 1 during a coefficient access as well. With ``ce_in`` stuck at 1
+the macro takes every hclk edge of a coefficient write as a write, so word f of coefficient
+table j also lands in jitter word 64 * (j mod 4) + f, with all 32 bits of the write data.
+The testbench loaded the coefficients before the jitter table and never read a jitter word
+after a coefficient write, so the port check missed it.
+
+The new task ``check_tables_apart``, called at the end of ``test=table_after_run``, writes
+jitter word 73 (0x2124), reads word 9 of coefficient table 5 (0x1524), writes that word again
+with its own taps and bits 31:28 set, and reads jitter word 73 back. Each access is checked
+by the testbench's usual register checks. On the RTL with ``tests/mutants/22.patch`` the run
+fails with::
+
+    BENCH FAIL at sclk edge 17999 (18000000): jitter word 0x2124 read 0xffe14eff, expected 0xa5c30f96
+
+``make check-bench-cases`` lists the existing ``jitter_enable_stuck.patch``, which is the same
+change, against ``table_after_run`` with this message too. The four accesses add 120 sclk cycles
+to the run, and the 12 runs still pass in the simulator, on the release 1.1 copies
+(``make bench-eco1``) and in the sign-off's own mutant run below.
+
+Mutant 28 shows at no port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 28 reads coefficient table 4 at every sclk edge. The write pin keeps its own register,
+so no word is written that was not written before. The extra reads reach only:
+
+* the interpolator's coefficient register, whose products belong to cycles that are not
+  active. The phase detector masks their slots with the active flag and the packer takes
+  active cycles alone, so no vote and no record changes.
+* the read-back bus, which holds table 4's word only while the owner bit is set. During an
+  access ``table_mode`` holds the access's address on the macro, so a read at every edge
+  gives the same word until the response is taken three edges after the strobe.
+
+No port or register read can show it, and the SRAM models were not changed to make it
+visible. What it breaks is the specification's SRAM rule (SRAM enables in the interface
+specification) and so the block's power. The probed testbench catches it at the macro's
+``ce_in``, first in ``test=reset_phase`` in this run's list (the record above named
+``config_in_reset``, which comes later in the run order). An equivalence proof cannot
+answer it, because the SRAMs are compared at their pins and ``ce_in`` differs by
+construction.
+
+Mutants 95, 97 and 102
+~~~~~~~~~~~~~~~~~~~~~~
+
+We tried to prove each of the three equal to the RTL with the equivalence checker. A patched
+copy is synthesized as the design is and compared with the unchanged RTL at every port and
+SRAM pin, from a reset of both domains. A comparison register by register cannot pass,
+because each mutant leaves its own register with another value in reachable states (the
+copy of ``INT_START`` after a register-domain reset, ``delay`` while the loop is idle, and
+the owner bit between accesses). The registers are therefore left free and the comparison
+is sequential, which is the checker's own mode for this. ``make check-mutant-proofs`` runs
+the list in tests/mutants/proofs.txt and passes only on the verdict that each line states.
+
+============================ =================== ==========================================
+patch                        expected            outcome
+============================ =================== ==========================================
+97.patch                     equal               no answer (exit 2) after 627 s
+102.patch                    equal               no answer (exit 2) after 677 s
+95.patch                     equal               no answer (exit 2) after 633 s
+owner_never_set.patch        different           different (exit 1) at ``cfg_rdata``, 33 s
+============================ =================== ==========================================
+
+The bad case clears the owner bit of the four edge tables, so a read of tables 4 to 7
+returns 0 at ``cfg_rdata``. No proof closed, so the three stay arguments, as stated under
+"The three other survivors" above, and ``make check-mutant-proofs`` fails on them until one
+does.
+
+For mutant 95 the argument rests on a margin of about one sclk cycle, so we repeated the
+simulator sweep with a ``div_sync`` pulse added, which can move the record boundary at which
+the run stops by up to three cycles. The sweep took every divider phase at the ``RUN``
+write, ``cfg_rst_n`` from 0 to 23 sclk cycles after the write and the pulse from 4 to 27
+cycles after it, with ``INT_START`` = 30000 and the register clock at 5.0 ns and at 5.3 ns
+so that ``cfg_rst_n`` met every sclk phase. Of 2,304 runs at each period, the mutant loaded
+another integrator start in 830 (788 at 5.3 ns). In most of those the run's active flag was
+last set up to three sclk edges after loop edge 0, and in 21 runs four edges after it. No record differed between the RTL and
+the mutant. The sweep was not kept, because it reads the design's internal state for these
+counts and is far too long for the testbench.
+
+Counts
+~~~~~~
+
+============================== ====================== ======================
+testbench alone (release)      ``mutants_release``    ``mutants_after``
+============================== ====================== ======================
+commit                         0116e90                3fde35e
+all                            28 of 30 (93.3%)       29 of 30 (96.7%)
+control                        17 of 20 (85.0%)       17 of 20 (85.0%)
+with the probed testbench      30 of 30, 17 of 20     30 of 30, 17 of 20
+============================== ====================== ======================
+
+``mutants_after`` is the same command with ``--out build/signoff/mutants_after``. Its mutant
+list gives mutant 22 as caught by ``test=table_after_run`` of the testbench, and 28 as
+caught by the probed testbench in ``test=reset_phase``.
+
+Not checked
+~~~~~~~~~~~
+
+* No whole sign-off with ``--release`` was run, so the release counts are the mutant
+  check's own figures by the testbench alone.
+* The target was run on one-line lists, for mutant 95 and for the bad case. Mutants 97 and
+  102 were run by hand with the same job on the same synthesized copies, because the full
+  list takes about 45 minutes. The target as committed will fail on the three mutants.
+* The specification does not say in so many words that a coefficient access leaves the
+  jitter table alone. The testbench checks it as part of each table holding its own words.
