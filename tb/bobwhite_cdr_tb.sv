@@ -1534,6 +1534,8 @@ module bobwhite_cdr_tb;
       wait_cfg(2);
     end
 
+    access_at_data_reset();
+
     // a run after the last release
     read_register(other, value);
     read_register(probe, value);
@@ -1543,6 +1545,64 @@ module bobwhite_cdr_tb;
     stop_run();
     check_dp_status();
   endtask
+
+  // ACCESSES IN FLIGHT AT rst_n
+  // rst_n falls a few sclk cycles after the port takes each request. The read must complete
+  // refused with data 0, and the write may or may not have been performed.
+  task automatic access_at_data_reset();
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [15:0] address;
+    for (int write = 0; write < 2; write++) begin
+      address = write ? COEFFICIENTS + 16'h0324 : COEFFICIENTS + 16'h0114;
+      old_word = coefficient_word(address);
+      new_word = old_word ^ 32'h0555_5555;
+      fork
+        access(write, address, new_word, CROSSING_LIMIT, value);
+        begin
+          wait (cfg_req === 1'b1);
+          @(posedge cfg_clk);
+          repeat (3 + write) @(posedge sclk);
+          data_reset(1);
+        end
+      join
+      if (reset_fall_edge > sclk_before_cfg[access_ack_cfg])
+        fail($sformatf("%s 0x%04h acknowledged before rst_n fell at sclk edge %0d", write ? "write" : "read", address,
+                       reset_fall_edge));
+      if (value !== '0) fail($sformatf("access 0x%04h cut short by rst_n returned 0x%08h", address, value));
+      expect_refused = 1;
+      check_status();
+      write_register(STATUS, 32'h4);
+      wait_cfg(4);
+      data_reset(0);
+      wait_cfg(8);
+
+      // either word may stand after the write
+      if (write) begin
+        access(0, address, 0, CROSSING_LIMIT, value);
+        if (remote_refused(address, data_path_busy(), value)) fail("read-back after rst_n refused");
+        else if (value === new_word) set_coefficient_word(address, new_word);
+        else if (value !== old_word)
+          fail($sformatf("word 0x%04h read 0x%08h after a write cut short by rst_n, neither 0x%08h nor 0x%08h",
+                         address, value, old_word, new_word));
+        $display("write 0x%04h cut short by rst_n: %s", address, value === new_word ? "performed" : "dropped");
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] coefficient_word(logic [15:0] address);
+    logic [31:0] word;
+    word = '0;
+    for (int t = 0; t < TAPS; t++)
+      word[7 * t +: 7] = coefficient[(address - COEFFICIENTS) >> 8][(address >> 2) & 63][t][6:0];
+    return word;
+  endfunction
+
+  function automatic void set_coefficient_word(logic [15:0] address, logic [31:0] word);
+    for (int t = 0; t < TAPS; t++)
+      coefficient[(address - COEFFICIENTS) >> 8][(address >> 2) & 63][t] = int'($signed(word[7 * t +: 7]));
+  endfunction
 
   // WATCHDOG
   initial begin
