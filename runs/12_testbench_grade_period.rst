@@ -88,6 +88,85 @@ the window allows, passed. The edge check failed at sclk edge 0 with the testben
 ``1ns/1ps`` and 909 ps (``sclk edge 0 drawn 0.500 ps from its edge time``), which is no RTL
 input and so has no case.
 
+Cases for the corrected checks
+------------------------------
+
+Each corrected check that an RTL fault can separate now has a bad case in tests/cases/bench/.
+The testbench of 0116e90 passes every one of them in all twelve runs, and ``make
+check-bench-cases`` catches each.
+
+========================================= ================== =====================================
+case                                      run                failure
+========================================= ================== =====================================
+running_uncleared_by_register_reset.patch short_runs         STATUS RUNNING read 1 after cfg_clk
+                                                             edge 3215, within three edges of
+                                                             cfg_rst_n
+running_echo_after_stop.patch             config_in_reset    STATUS RUNNING read 1 after cfg_clk
+                                                             edge 3254, the fourth after the last
+                                                             record left
+run_clear_late_from_ctrl.patch            table_after_run    record 112 from cycle 16073
+                                                             presented after the run was stopped
+                                                             by edge 16071
+run_set_late_from_ctrl.patch              table_after_run    run started at cycle 15641, allowed
+                                                             15614 to 15640
+remote_waits_for_status.patch             resets             access 0x1040 acknowledged after 6
+                                                             cfg_clk cycles, refused with limit 3
+cut_short_not_refused.patch               access_after_reset STATUS REFUSED read 0, expected 1
+========================================= ================== =====================================
+
+* The first case shows ``RUNNING`` through a synchronizer that the register reset does not
+  clear. The second shows it again from 8 to 15 cfg_clk edges after it fell, which the old
+  rule of 200 sclk edges after the last record did not reach.
+* In our runs the last record of a stop by ``CTRL`` lies 18 to 22 sclk edges inside the new
+  ``stop_upper``, and the first cycle of a start by ``CTRL`` 14 to 17 edges inside the new
+  ``start_upper``. The old bounds lay 3 edges further out at a cfg_clk period of 5 ns and 5 at
+  10 ns. The two patches delay only what a ``CTRL`` write does to ``RUN`` in the data path
+  (the clear by 20 sclk cycles, the set by 16), because a plain delay of ``RUN`` also fails the
+  start after ``rst_n`` in div_sync or the one-record search, in both testbenches.
+* remote_waits_for_status.patch holds table and ``DP_STATUS`` requests until the status
+  synchronizer has filled after ``cfg_rst_n``. The read held over ``cfg_rst_n`` is then served,
+  6 cfg_clk cycles after the edge at which the port must take and refuse it.
+
+These corrected checks have no case:
+
+* ``stop_upper`` after ``cfg_rst_n`` now counts from the next cfg_clk edge instead of the fall.
+  This only moves the bound later, so no RTL fault can pass the old check and fail the new.
+* The one-record search of short_runs reaches every cfg_clk edge that the old search reached
+  at divider phase 0, and tries three more phases. We found no fault that passes the old
+  search and fails the new. A stop 3 sclk cycles later, which every bound allows, failed the
+  old search (``no RUN pulse gave a run of one record``) and passes the new one, so the change
+  removed a spurious failure.
+* The limit of the held read, apart from its refusal. A patch that refuses the held read but
+  acknowledges it 4 cycles after the edge that takes it failed both testbenches. The old one
+  caught it through its window of 100 sclk edges after the last record, which the acknowledge
+  missed by one edge.
+
+Access in flight at rst_n
+-------------------------
+
+access_after_reset calls ``access_at_data_reset`` once. It raises a read of coefficient
+word 0x1114 and then a write of word 0x1324, and drops ``rst_n`` 3 and 4 sclk edges after the
+cfg_clk edge that takes each request (interface specification, Rules where requests meet).
+At the 1.0 GHz grade the read was taken at cfg_clk edge 3370, ``rst_n`` was low from sclk
+edge 16856, and the acknowledge came at cfg_clk edge 3373 with data 0.
+
+For both accesses the testbench checks data 0, the acknowledge within 24 cfg_clk cycles of the
+edge that takes the request, ``REFUSED`` in the next ``STATUS`` read, and that ``rst_n`` fell
+before the acknowledge. After the release the written word must read back as the old or the
+new word, and the model takes whichever it finds. In every run so far the write was
+performed. The SRAM probes log both accesses as not served, so they allow at most one enable
+for each. cut_short_not_refused.patch leaves ``REFUSED`` clear when the data-path reset ends a
+remote access, and the testbench before this test passed it.
+
+Verilator at the grade's period
+-------------------------------
+
+We ran the sign-off's own build of bobwhite_cdr_tb (Verilator with ``--timing`` and a 1 fs
+step, from ``signoff run ... --only design,bench``) with ``+period_ns=0.909`` and
+``+cfg_period_ns`` of 9.5 and 10.5. All 24 runs pass, each in under 0.7 s. The workload run
+takes 49,229 sclk cycles at 9.5 ns and 53,543 at 10.5 ns. The hang of our earlier hand-made
+build of the probed top was not looked into, and the probed top was not run in Verilator.
+
 Figures
 -------
 
@@ -107,4 +186,6 @@ Not checked
   longer fails and must be removed.
 * Coverage, mutants and gate-level runs of the grade were not run.
 * ``RUNNING`` is not modelled from the data path's edges, only at c1, c4 and from c4 on.
-* An access in flight when ``rst_n`` falls is not made by any run.
+* An access in flight when ``rst_n`` falls is made for coefficient tables only, 3 and 4
+  sclk edges after the edge that takes it. No run makes one to the jitter table.
+* No run has yet seen a write cut short by ``rst_n`` that was dropped.
