@@ -88,66 +88,40 @@
    task automatic test_reset_phase();
 --- a/tb/sram_probes.sv
 +++ b/tb/sram_probes.sv
-@@ -97,7 +97,9 @@
-   localparam int ARMING_MOST = 8;         // the run gate opens at most this many edges before m_s
+@@ -100,6 +100,7 @@
    localparam int GATE_AFTER = 13;         // and closes this many edges after the last active cycle
-   localparam int RESET_SETTLE = 4;        // edges from rst_n to the data-path reset and back
-+  localparam int RESET_HOLD = 2;          // edges after rst_n rises that are still in the data-path reset
+   localparam int RESET_HOLD = 2;          // edges after rst_n rises that are still in the data-path reset
    localparam int RECORD_AFTER_WRITE = 1;  // qclk edges from a record's write to its presentation, beyond D
 +  localparam int READ_AFTER_ENTRY = 2;    // qclk edges that the banks stay read after an entry, beyond D
  
-   // RUNS AS THE TESTBENCH ALIGNED THEM
-   typedef struct {
-@@ -110,6 +112,7 @@
- 
-   run_span runs [$];
+   localparam int REFUSED = 0;             // outcomes of a table access
+   localparam int PERFORMED = 1;
+@@ -120,6 +121,7 @@
+   int arming_from [$];     // earliest and latest first edge of each run's arming
+   int arming_to [$];
    bit presented [int];     // qclk edges with rec_valid
 +  int known_from;          // first hclk edge of the data-path reset, from which every enable is known
  
    always @(negedge bench.sclk) begin
      if (bench.edge_count >= 0 && bench.history.edges() > bench.edge_count && bench.history.qclk[bench.edge_count] &&
-@@ -126,14 +129,27 @@
-                        bench.run_spans[r].jitter, bench.run_spans[r].delay});
-     foreach (runs[r])
-       if (runs[r].last < 0 && runs[r].reset_edge < 0)
--        bench.fail($sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
--                             runs[r].start));
--    if (sram_pins::probes != 17) bench.fail($sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
-+        fail("run", $sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
-+                              runs[r].start));
-+    if (sram_pins::probes != 17) fail("probes", $sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
+@@ -158,11 +160,13 @@
+         fail("run", $sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
+                              runs[r].start));
+     if (sram_pins::probes != 17) fail("run", $sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
 +    known_from = first_reset_clock();
+     place_runs();
      check_coefficient_tables();
      check_jitter_table();
+     check_table_accesses();
      check_delay_line();
 +    count_quiet_reads();
    end
  
-+  // FAULTS
-+  // Printed whatever the testbench printed before, so that a port-level fault cannot hide them,
-+  // and the first five of each kind only
-+  int printed [string];
-+
-+  function automatic void fail(string kind, string text);
-+    bench.failures++;
-+    printed[kind] = printed.exists(kind) ? printed[kind] + 1 : 1;
-+    if (printed[kind] <= 5) $display("BENCH FAIL at sclk edge %0d (%0t): %s", bench.edge_count, $time, text);
-+  endfunction
-+
-   // HELPERS
-   function automatic bit in_reset(int e);
-     for (int d = 0; d <= RESET_SETTLE; d++)
-@@ -147,6 +163,32 @@
+   // FAULTS
+@@ -210,6 +214,25 @@
      return 0;
    endfunction
  
-+  // True where the data-path reset holds for certain: rst_n low at the edge, or risen too late to release it
-+  function automatic bit resetting(int e);
-+    for (int d = 0; d <= RESET_HOLD; d++)
-+      if (e - d >= 0 && e - d < bench.history.edges() && bench.history.reset_low[e - d]) return 1;
-+    return 0;
-+  endfunction
-+
 +  function automatic int first_reset_clock();
 +    bit reset_seen;
 +    reset_seen = 0;
@@ -167,35 +141,24 @@
 +    return 1;
 +  endfunction
 +
-   // Last edge whose enables the run accounts for, or -1 while it still runs
-   function automatic int run_end(run_span span, int offset);
-     if (span.last >= 0) return span.last + offset;
-@@ -187,8 +229,8 @@
-       if (table_of(bench.access_log[a].address) != macro) continue;
-       count = hits.exists(a) ? hits[a] : 0;
-       if (count > 1 || bench.access_log[a].served && count != 1)
--        bench.fail($sformatf("%s enabled %0d times for the access to 0x%04h raised at sclk edge %0d", name, count,
--                             bench.access_log[a].address, bench.access_log[a].raise_edge));
-+        fail("access", $sformatf("%s enabled %0d times for the access to 0x%04h raised at sclk edge %0d", name, count,
-+                                 bench.access_log[a].address, bench.access_log[a].raise_edge));
-       served += count;
-     end
-     access_count = served;
-@@ -199,27 +241,28 @@
+   function automatic int table_of(logic [15:0] address);
+     if (address[1:0] != 0) return -1;
+     if (address >= 16'h1000 && address < 16'h1800) return (address - 16'h1000) >> 8;
+@@ -309,15 +332,20 @@
      int e;
      int macro;
      int reads;
--    int unexpected;
 +    int unknown;
      bit read_edge;
+     logic [9:0] value;
      reads = 0;
--    unexpected = 0;
 +    unknown = 0;
      foreach (sram_pins::coefficient[key]) begin
        e = int'(key >> 3);
        macro = int'(key & 7);
-       if (sram_pins::coefficient[key][9]) begin
--        if (e > 64) bench.fail($sformatf("coefficient table %0d enable unknown at sclk edge %0d", macro, e));
+       value = sram_pins::coefficient[key];
+       if (value[9]) begin
+-        if (e > 64) fail("coefficient unknown", $sformatf("coefficient table %0d enable unknown at sclk edge %0d", macro, e));
 +        if (e >= known_from) begin
 +          unknown++;
 +          fail("coefficient unknown", $sformatf("coefficient table %0d enable unknown at sclk edge %0d", macro, e));
@@ -203,136 +166,117 @@
          continue;
        end
        read_edge = 0;
-       foreach (runs[r]) if (e >= runs[r].start + TABLE_READ && e <= run_end(runs[r], TABLE_READ)) read_edge = 1;
--      if (read_edge && sram_pins::coefficient[key][8] === 1'b0) begin
-+      if (read_edge && sram_pins::coefficient[key][8] === 1'b0)
-         reads++;
--      end else if (!access_match(e, macro, sram_pins::coefficient[key])) begin
--        unexpected++;
--        if (unexpected <= 5)
--          bench.fail($sformatf("coefficient table %0d enabled at sclk edge %0d (write %b, word %0d) outside every active cycle and table access",
--                               macro, e, sram_pins::coefficient[key][8], sram_pins::coefficient[key][7:0]));
--      end
-+      else if (!access_match(e, macro, sram_pins::coefficient[key]))
-+        fail("coefficient", $sformatf("coefficient table %0d enabled at sclk edge %0d (write %b, word %0d) %s", macro, e,
-+                                      sram_pins::coefficient[key][8], sram_pins::coefficient[key][7:0],
-+                                      resetting(e) ? "in the data-path reset" : "outside every active cycle and table access"));
-     end
-     check_access_hits(0, "coefficient table");
-     foreach (runs[r])
-@@ -227,63 +270,80 @@
-         for (int j = 0; j < 8; j++)
-           if (!sram_pins::coefficient.exists(8 * longint'(m + TABLE_READ) + j) &&
-               !(runs[r].reset_edge >= 0 && m + TABLE_READ > runs[r].reset_edge - RESET_SETTLE))
--            bench.fail($sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d", j,
--                                 m + TABLE_READ, m));
--    $display("SRAM enables: coefficient tables read at %0d edges, %0d table accesses, %0d runs", reads / 8,
--             access_count, runs.size());
-+            fail("coefficient missing", $sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d",
-+                                                  j, m + TABLE_READ, m));
-+    $display("SRAM enables: coefficient tables read at %0d edges, %0d table accesses, %0d runs, %0d unknown", reads / 8,
-+             access_count, runs.size(), unknown);
+@@ -337,86 +365,78 @@
+             fail("coefficient missing", $sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d%s",
+                                                   j, m + TABLE_READ, m, m + TABLE_READ == cut[r] ?
+                                                   ", the first edge of the data-path reset" : ""));
+-    $display("SRAM enables: coefficient tables read at %0d edges in %0d runs", reads / 8, runs.size());
++    $display("SRAM enables: coefficient tables read at %0d edges in %0d runs, %0d unknown", reads / 8, runs.size(),
++             unknown);
    endfunction
  
    // JITTER TABLE
+-  // The run control's copy of the jitter enable is loaded at every arming edge after the first
+-  // and kept through resets. The run gate is open in the arming, in the run up to m_e + 13 and
+-  // in the data-path reset up to the second edge after rst_n rises.
 +  // A run with jitter reads at every hclk edge from m_s to m_e + 13 and may read during its arming.
-+  // The previous run's enable reaches the table at the first arming edge only, so a run without
-+  // jitter may read at one arming edge at most. In reset and while idle only performed accesses
-+  // enable the table.
++  // The reset gates the enable at once, so a run that a data-path reset cuts short reads up to the
++  // hclk edge before the reset's first edge. The previous run's enable, which a data-path reset
++  // clears, reaches the table at the arming's first edge only, so a run without jitter may read
++  // once there. In reset and while idle only performed accesses enable the table.
    function automatic void check_jitter_table();
      int reads;
--    int unexpected;
 +    int unknown;
-+    int carried [int];       // hclk edge of the one arming read of a run without jitter, by run
-+    int carrier;
-+    int arming;
+     int carried [int];       // hclk edge of the one arming read of a run without jitter, by run
+     int carrier;
+     int arming;
+     int run_end;
      bit required;
      bit allowed;
 -    bit held;
 -    bit held_known;
--    bit arming;
+-    bit gate;
      logic [9:0] value;
-+    string where;
+     string where;
      reads = 0;
--    unexpected = 0;
 +    unknown = 0;
      foreach (sram_pins::jitter_clock[e]) begin
 +      if (e < known_from) continue;
        required = 0;
        allowed = 0;
+-      held = 0;
 -      held_known = 0;
--      arming = 0;
-+      carrier = -1;
-+      arming = -1;
+-      gate = 0;
+       carrier = -1;
+       arming = -1;
        foreach (runs[r]) begin
--        // the first arming edge may still see the previous run's setting
-         if (e >= runs[r].start - ARMING_MOST && e < runs[r].start) begin
--          arming = 1;
--          if (held || !held_known) allowed = 1;
--        end
--        if (runs[r].start - ARMING_MOST <= e) begin
+-        run_end = cut[r] >= 0 ? cut[r] : last_active[r] + GATE_AFTER;
+         if (e >= arming_from[r] && e < runs[r].start) begin
+           arming = r;
+-          gate = 1;
+           if (runs[r].jitter) begin
+             allowed = 1;
+-          end else if (e <= arming_to[r] && !carried.exists(r) && r > 0 && runs[r - 1].jitter) begin
++          end else if (e <= arming_to[r] && !carried.exists(r) && previous_jitter(r)) begin
+             allowed = 1;
+             carrier = r;
+           end
+         end
+-        if (e > arming_to[r]) begin
 -          held = runs[r].jitter;
 -          held_known = 1;
-+          arming = r;
-+          if (runs[r].jitter) begin
-+            allowed = 1;
-+          end else if (!carried.exists(r) && previous_jitter(r)) begin
-+            allowed = 1;
-+            carrier = r;
-+          end
-         end
-         if (!runs[r].jitter) continue;
--        if (e >= runs[r].start && e <= run_end(runs[r], GATE_AFTER)) required = 1;
--        if (e >= runs[r].start - ARMING_MOST && e <= run_end(runs[r], GATE_AFTER)) allowed = 1;
-+        if (e >= runs[r].start && e <= run_end(runs[r], GATE_AFTER)) begin
-+          allowed = 1;
-+          if (!near_reset(e)) required = 1;
-+        end
+-        end
+-        if (e >= runs[r].start && e <= run_end) begin
+-          gate = 1;
+-          if (runs[r].jitter) required = 1;
+-        end
++        run_end = cut[r] >= 0 ? cut[r] - 1 : last_active[r] + GATE_AFTER;
++        if (runs[r].jitter && e >= runs[r].start && e <= run_end) required = 1;
        end
--      if (in_reset(e) && (held || !held_known)) allowed = 1;
-+      if (resetting(e)) allowed = 0;
+-      if (resetting(e - 1) && held) required = 1;
+       allowed = allowed || required;
        if (sram_pins::jitter.exists(e)) begin
          value = sram_pins::jitter[e];
          if (value[9]) begin
--          if (held_known && !near_reset(e) && !arming)
--            bench.fail($sformatf("jitter table enable unknown at sclk edge %0d", e));
--        end else if ((allowed || required) && value[8] === 1'b0) begin
+-          if (held_known && (gate || resetting(e - 1)))
+-            fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
 +          unknown++;
 +          fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
-+        end else if (allowed && value[8] === 1'b0) begin
+         end else if (allowed && value[8] === 1'b0) begin
            reads++;
-+          if (carrier >= 0) carried[carrier] = e;
+           if (carrier >= 0) carried[carrier] = e;
          end else if (!access_match(e, 8, value)) begin
--          unexpected++;
--          if (unexpected <= 5)
--            bench.fail($sformatf("jitter table enabled at hclk edge %0d (write %b, word %0d) outside its runs and accesses",
--                                 e, value[8], value[7:0]));
+-          if (arming >= 0 && carried.exists(arming))
 +          if (resetting(e))
 +            where = "in the data-path reset";
 +          else if (arming >= 0 && carried.exists(arming))
-+            where = $sformatf("in the arming of a run without jitter, a second time after hclk edge %0d",
-+                              carried[arming]);
+             where = $sformatf("in the arming of a run without jitter, a second time after hclk edge %0d",
+                               carried[arming]);
+-          else if (arming >= 0 && !runs[arming].jitter && e > arming_to[arming])
++          else if (arming >= 0 && !runs[arming].jitter && previous_jitter(arming) && e > arming_to[arming])
+             where = $sformatf("in the arming of a run without jitter, after its first edge at %0d to %0d",
+                               arming_from[arming], arming_to[arming]);
+-          else if (resetting(e))
+-            where = "in the data-path reset";
 +          else if (arming >= 0 && !runs[arming].jitter)
 +            where = "in the arming of a run without jitter, where the previous run's enable is 0";
-+          else
-+            where = "outside its runs and accesses";
-+          fail("jitter", $sformatf("jitter table enabled at hclk edge %0d (write %b, word %0d) %s", e, value[8], value[7:0],
-+                                   where));
+           else
+             where = "outside its runs and accesses";
+           fail("jitter", $sformatf("jitter table enabled at hclk edge %0d (write %b, word %0d) %s", e, value[8],
+                                    value[7:0], where));
          end
--      end else if (required && !near_reset(e)) begin
--        bench.fail($sformatf("jitter table not read at hclk edge %0d of a run with jitter", e));
-+      end else if (required) begin
+       end else if (required) begin
+-        fail("jitter missing", $sformatf("jitter table not read at hclk edge %0d%s", e, resetting(e - 1) ?
+-                                         " in the data-path reset with the jitter enable held" : " of a run with jitter"));
 +        fail("jitter missing", $sformatf("jitter table not read at hclk edge %0d of a run with jitter", e));
        end
      end
-     check_access_hits(8, "jitter table");
--    $display("SRAM enables: jitter table read at %0d hclk edges, %0d table accesses", reads, access_count);
-+    $display("SRAM enables: jitter table read at %0d hclk edges, %0d table accesses, %0d unknown", reads, access_count,
-+             unknown);
+-    $display("SRAM enables: jitter table read at %0d hclk edges", reads);
++    $display("SRAM enables: jitter table read at %0d hclk edges, %0d unknown", reads, unknown);
    endfunction
  
    // DELAY LINE
-@@ -303,26 +363,39 @@
+@@ -436,16 +456,29 @@
      int reads;
      int expected_count [int];
      bit delay_known;
@@ -359,41 +303,14 @@
      foreach (edges[i]) begin
        for (int b = 0; b < 8; b++) pins[b] = sram_pins::regfile[8 * longint'(edges[i]) + b];
 -      if ($isunknown({pins[3][15], pins[7][15]})) begin
--        if (edges[i] > 64 && note_fault()) bench.fail($sformatf("delay line write enable unknown at qclk edge %0d", edges[i]));
+-        if (edges[i] > 64) fail("delay unknown", $sformatf("delay line write enable unknown at qclk edge %0d", edges[i]));
 -        continue;
 -      end
 +      if ($isunknown({pins[3][15], pins[7][15]})) continue;
        if (pins[3][15] == pins[7][15]) begin
--        if (note_fault()) bench.fail($sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
--                                               edges[i]));
-+        fail("write", $sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
-+                                edges[i]));
-         continue;
-       end
-       half = pins[7][15];
-       entry = {half, pins[half ? 7 : 3][13:7]};
-       for (int b = 0; b < 3; b++) begin
-         if (pins[b + 4 * (1 - half)][15] !== 1'b0 || pins[b + 4 * half][15] !== pins[4 * half][15]) begin
--          if (note_fault()) bench.fail($sformatf("delay line data quarters written unevenly at qclk edge %0d", edges[i]));
-+          fail("write", $sformatf("delay line data quarters written unevenly at qclk edge %0d", edges[i]));
-           break;
-         end
-       end
-@@ -334,10 +407,9 @@
-     // release reaches qclk up to three edges after sclk
-     for (int i = 1; i < edges.size(); i++)
-       if (write_entry.exists(edges[i]) && write_entry.exists(edges[i - 1]) && !near_reset(edges[i]) &&
--          !in_reset(edges[i] - 8) &&
--          write_entry[edges[i]] != ((write_entry[edges[i - 1]] + 1) & 255) && note_fault())
--        bench.fail($sformatf("delay line wrote entry %0d at qclk edge %0d after entry %0d", write_entry[edges[i]],
--                             edges[i], write_entry[edges[i - 1]]));
-+          !in_reset(edges[i] - 8) && write_entry[edges[i]] != ((write_entry[edges[i - 1]] + 1) & 255))
-+        fail("write", $sformatf("delay line wrote entry %0d at qclk edge %0d after entry %0d", write_entry[edges[i]],
-+                                edges[i], write_entry[edges[i - 1]]));
- 
-     // the first record of each run is written at its run's first data write
-     foreach (runs[r]) begin
-@@ -345,28 +417,64 @@
+         fail("write", $sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
+                                 edges[i]));
+@@ -479,27 +512,64 @@
        foreach (writes[w]) if (writes[w] > runs[r].start && first_write[r] < 0) first_write[r] = writes[w];
      end
  
@@ -438,8 +355,7 @@
        for (int b = 0; b < 8; b++) begin
 -        if (pins[b][14] !== (delay != 0 && b / 4 == read_entry / 128) ||
 -            pins[b][14] === 1'b1 && pins[b][6:0] !== 7'(read_entry)) begin
--          if (note_fault())
--            bench.fail($sformatf("delay bank %0d read %b at word %0d at qclk edge %0d, delay %0d, entry %0d written",
+-          fail("read", $sformatf("delay bank %0d read %b at word %0d at qclk edge %0d, delay %0d, entry %0d written",
 -                                 b, pins[b][14], pins[b][6:0], edges[i], delay, write_entry[edges[i]]));
 -          break;
 -        end
@@ -469,34 +385,11 @@
 +      for (int b = 0; b < 8; b++) reads += int'(pins[b][14]);
      end
  
-     // every record written is presented D + 5 qclk edges later, unless a data-path reset comes first
-@@ -379,23 +487,38 @@
-       if (delay_known) expected_count[bench.history.qclk_count[writes[w]] + delay + RECORD_AFTER_WRITE] = writes[w];
-     end
-     foreach (presented[e])
--      if (!expected_count.exists(bench.history.qclk_count[e]) && note_fault())
--        bench.fail($sformatf("record presented at qclk edge %0d without its delay-line write", e));
-+      if (!expected_count.exists(bench.history.qclk_count[e]))
-+        fail("presented", $sformatf("record presented at qclk edge %0d without its delay-line write", e));
-     foreach (expected_count[count]) begin
-       int target;
-       target = bench.history.qclk_edge(count);
--      if (target >= 0 && !presented.exists(target) && !in_reset_between(expected_count[count], target) && note_fault())
--        bench.fail($sformatf("delay-line write at qclk edge %0d presented no record", expected_count[count]));
-+      if (target >= 0 && !presented.exists(target) && !in_reset_between(expected_count[count], target))
-+        fail("presented", $sformatf("delay-line write at qclk edge %0d presented no record", expected_count[count]));
-     end
--    $display("SRAM enables: delay line at %0d qclk edges, %0d record writes, %0d reads", edges.size(), writes.size(), reads);
-+    $display("SRAM enables: delay line at %0d qclk edges, %0d record writes, %0d bank reads", edges.size(),
-+             writes.size(), reads);
+     // every record written is presented D + 1 qclk edges later, unless rst_n falls in between
+@@ -523,6 +593,28 @@
+     $display("SRAM enables: delay line at %0d qclk edges, %0d record writes, %0d reads", edges.size(), writes.size(), reads);
    endfunction
  
--  int faults = 0;
--
--  // True for the first few faults, so that a broken rule does not flood the log
--  function automatic bit note_fault();
--    faults++;
--    return faults <= 5;
 +  // QUIET STRETCHES
 +  // Bank reads and jitter-table reads in each stretch that the testbench marked, for the run record
 +  function automatic void count_quiet_reads();
@@ -517,6 +410,8 @@
 +                                delay_reads, jitter_reads, bench.quiet_spans[s].name, bench.quiet_spans[s].first,
 +                                bench.quiet_spans[s].last));
 +    end
-   endfunction
- 
-   function automatic bit in_reset_between(int from, int to);
++  endfunction
++
+   function automatic int first_low(int from, int to);
+     for (int e = from; e <= to; e++) if (low(e)) return e;
+     return -1;

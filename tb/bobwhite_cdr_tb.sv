@@ -425,6 +425,7 @@ module bobwhite_cdr_tb;
     logic [15:0] address;
     bit write;
     bit served;                   // expected to reach the data path and be performed
+    logic [31:0] data;            // written, or read back
   } access_entry;
   access_entry access_log [$];
   bit access_served = 0;
@@ -469,7 +470,7 @@ module bobwhite_cdr_tb;
     else if (latency > limit)
       fail($sformatf("%s 0x%04h acknowledged after %0d cfg_clk cycles, limit %0d", write ? "write" : "read",
                      address, latency, limit));
-    access_log.push_back('{access_raise_edge, access_ack_edge, address, write, access_served});
+    access_log.push_back('{access_raise_edge, access_ack_edge, address, write, access_served, write ? data : value});
     access_served = 0;
     cfg_req = 0;
     cfg_we = 0;

@@ -94,10 +94,16 @@ module bobwhite_cdr_probed_tb;
 
   // SRAM RULE
   localparam int TABLE_READ = 3;          // sclk edges: cycle m reads the coefficient tables at m+3
-  localparam int ARMING_MOST = 8;         // the run gate opens at most this many edges before m_s
+  localparam int ARMING_FIRST = 5;        // the run gate opens 5 to 2 edges before m_s
+  localparam int ARMING_LAST = 2;
+  localparam int RUN_TAKEN = 3;           // or 3 to 4 edges after the first sclk edge after the RUN write
   localparam int GATE_AFTER = 13;         // and closes this many edges after the last active cycle
-  localparam int RESET_SETTLE = 4;        // edges from rst_n to the data-path reset and back
+  localparam int RESET_HOLD = 2;          // edges after rst_n rises that are still in the data-path reset
   localparam int RECORD_AFTER_WRITE = 1;  // qclk edges from a record's write to its presentation, beyond D
+
+  localparam int REFUSED = 0;             // outcomes of a table access
+  localparam int PERFORMED = 1;
+  localparam int INTERRUPTED = 2;
 
   // RUNS AS THE TESTBENCH ALIGNED THEM
   typedef struct {
@@ -109,12 +115,35 @@ module bobwhite_cdr_probed_tb;
   } run_span;
 
   run_span runs [$];
+  int last_active [$];     // m_e of each run, E0 - 3 for a run that a data-path reset cut short
+  int cut [$];             // first edge of that reset, or -1
+  int arming_from [$];     // earliest and latest first edge of each run's arming
+  int arming_to [$];
   bit presented [int];     // qclk edges with rec_valid
 
   always @(negedge bench.sclk) begin
     if (bench.edge_count >= 0 && bench.history.edges() > bench.edge_count && bench.history.qclk[bench.edge_count] &&
         bench.rec_valid === 1'b1)
       presented[bench.edge_count] = 1;
+  end
+
+  // RUN WRITES
+  // The register port takes a CTRL write at the last cfg_clk edge that sees its request, and
+  // the data path's synchronizer takes RUN at the first or second sclk edge after that.
+  real run_write_time [int];   // by request number
+  int run_write_next [int];    // first sclk edge after the write
+
+  always @(posedge bench.cfg_clk) begin
+    if (bench.cfg_req === 1'b1 && bench.cfg_we === 1'b1 && bench.cfg_addr === 16'h0000 &&
+        bench.cfg_wdata[0] === 1'b1) begin
+      run_write_time[bench.requests_raised] = $realtime;
+      run_write_next[bench.requests_raised] = -1;
+    end
+  end
+
+  always @(posedge bench.sclk) begin
+    foreach (run_write_next[k])
+      if (run_write_next[k] < 0 && $realtime > run_write_time[k]) run_write_next[k] = bench.edge_count + 1;
   end
 
   initial begin
@@ -126,32 +155,59 @@ module bobwhite_cdr_probed_tb;
                        bench.run_spans[r].jitter, bench.run_spans[r].delay});
     foreach (runs[r])
       if (runs[r].last < 0 && runs[r].reset_edge < 0)
-        bench.fail($sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
+        fail("run", $sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
                              runs[r].start));
-    if (sram_pins::probes != 17) bench.fail($sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
+    if (sram_pins::probes != 17) fail("run", $sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
+    place_runs();
     check_coefficient_tables();
     check_jitter_table();
+    check_table_accesses();
     check_delay_line();
   end
 
+  // FAULTS
+  // Printed whatever the testbench printed before, so that a port-level fault cannot hide them,
+  // and the first five of each kind only
+  int printed [string];
+
+  function automatic void fail(string kind, string text);
+    bench.failures++;
+    printed[kind] = printed.exists(kind) ? printed[kind] + 1 : 1;
+    if (printed[kind] <= 5) $display("BENCH FAIL at sclk edge %0d (%0t): %s", bench.edge_count, $time, text);
+  endfunction
+
   // HELPERS
-  function automatic bit in_reset(int e);
-    for (int d = 0; d <= RESET_SETTLE; d++)
-      if (e - d >= 0 && e - d < bench.history.edges() && bench.history.reset_low[e - d]) return 1;
+  function automatic bit low(int e);
+    return e >= 0 && e < bench.history.edges() && bench.history.reset_low[e];
+  endfunction
+
+  // rst_n is driven at the sclk falling edge, so the sclk registers take the data-path reset at the
+  // first edge with rst_n low and leave it after the second edge with rst_n high
+  function automatic bit resetting(int e);
+    for (int d = 0; d <= RESET_HOLD; d++) if (low(e - d)) return 1;
     return 0;
   endfunction
 
-  function automatic bit near_reset(int e);
-    for (int d = -RESET_SETTLE; d <= RESET_SETTLE; d++)
-      if (in_reset(e + d)) return 1;
-    return 0;
+  function automatic bit reset_begins(int e);
+    return low(e) && !low(e - 1);
   endfunction
 
-  // Last edge whose enables the run accounts for, or -1 while it still runs
-  function automatic int run_end(run_span span, int offset);
-    if (span.last >= 0) return span.last + offset;
-    if (span.reset_edge >= 0) return span.reset_edge;
-    return bench.edge_count;
+  function automatic int first_reset_after(int from, int to);
+    for (int e = from; e <= to && e < bench.history.edges(); e++) if (reset_begins(e)) return e;
+    return -1;
+  endfunction
+
+  // Reset seen by a divided clock at its edge e: set at once with the sclk reset and cleared at
+  // its own first edge after it
+  function automatic bit clock_reset(int e);
+    int previous;
+    previous = bench.history.previous_hclk(e);
+    if (bench.history.qclk[e]) begin
+      previous = e - 1;
+      while (previous >= 0 && !bench.history.qclk[previous]) previous--;
+    end
+    for (int d = previous < 0 ? e : previous; d <= e; d++) if (resetting(d)) return 1;
+    return 0;
   endfunction
 
   function automatic int table_of(logic [15:0] address);
@@ -161,129 +217,206 @@ module bobwhite_cdr_probed_tb;
     return -1;
   endfunction
 
-  int access_count;
-  int hits [int];           // enables seen within each access of the testbench's log
+  function automatic string table_name(int macro);
+    return macro == 8 ? "jitter table" : $sformatf("coefficient table %0d", macro);
+  endfunction
 
-  // Served or refused table accesses: at most one enable of the addressed macro within the
-  // request, exactly one for an access that the testbench expects to be performed
+  // Last active cycle, first edge of a cutting reset and the arming bounds of every run
+  function automatic void place_runs();
+    int next;
+    int write_edge;
+    foreach (runs[r]) begin
+      next = r + 1 < runs.size() ? runs[r + 1].start : bench.history.edges();
+      cut.push_back(-1);
+      if (runs[r].last >= 0) begin
+        last_active.push_back(runs[r].last);
+      end else begin
+        cut[r] = first_reset_after(runs[r].start + 1, next);
+        last_active.push_back(cut[r] >= 0 ? cut[r] - TABLE_READ : bench.edge_count);
+      end
+
+      // the RUN write that the arming followed, if any
+      write_edge = -1;
+      foreach (run_write_next[k])
+        if (run_write_next[k] >= 0 && run_write_next[k] + RUN_TAKEN + 1 >= runs[r].start - ARMING_FIRST &&
+            run_write_next[k] + RUN_TAKEN <= runs[r].start - ARMING_LAST)
+          write_edge = run_write_next[k];
+      arming_from.push_back(runs[r].start - ARMING_FIRST);
+      arming_to.push_back(runs[r].start - ARMING_LAST);
+      if (write_edge >= 0) begin
+        if (write_edge + RUN_TAKEN > arming_from[r]) arming_from[r] = write_edge + RUN_TAKEN;
+        if (write_edge + RUN_TAKEN + 1 < arming_to[r]) arming_to[r] = write_edge + RUN_TAKEN + 1;
+      end
+    end
+  endfunction
+
+  // TABLE ACCESSES
+  // Every enable outside the runs' reads must belong to the access whose request is open at its
+  // edge, at its word and direction. An access in flight when rst_n asserts may or may not reach
+  // the table, and no later than the first edge of the reset.
+  int hits [int];
+
+  function automatic int outcome(int a);
+    if (first_reset_after(bench.access_log[a].raise_edge + 1, bench.access_log[a].ack_edge) >= 0 &&
+        !low(bench.access_log[a].raise_edge))
+      return INTERRUPTED;
+    if (bench.access_log[a].served) return PERFORMED;
+    // a table read that the testbench could not foresee returns its word when performed
+    if (!bench.access_log[a].write && bench.access_log[a].data !== '0) return PERFORMED;
+    return REFUSED;
+  endfunction
+
   function automatic bit access_match(int e, int macro, logic [9:0] value);
     int word;
+    int reset_edge;
     foreach (bench.access_log[a]) begin
       if (table_of(bench.access_log[a].address) != macro) continue;
       if (e < bench.access_log[a].raise_edge || e > bench.access_log[a].ack_edge) continue;
       word = macro == 8 ? (bench.access_log[a].address - 16'h2000) >> 2 : (bench.access_log[a].address >> 2) & 63;
-      if (value[8] !== bench.access_log[a].write || value[7:0] !== 8'(word)) return 0;
+      if (value[8] !== bench.access_log[a].write || value[7:0] !== 8'(word)) continue;
+      reset_edge = first_reset_after(bench.access_log[a].raise_edge + 1, bench.access_log[a].ack_edge);
+      if (reset_edge >= 0 && e > reset_edge) continue;
       hits[a] = hits.exists(a) ? hits[a] + 1 : 1;
       return 1;
     end
     return 0;
   endfunction
 
-  function automatic void check_access_hits(int macro, string name);
+  function automatic void check_table_accesses();
     int count;
-    int served;
-    served = 0;
+    int kind;
+    int checked;
+    string outcome_name [3] = '{"refused", "performed", "interrupted"};
+    checked = 0;
     foreach (bench.access_log[a]) begin
-      if (table_of(bench.access_log[a].address) != macro) continue;
+      if (table_of(bench.access_log[a].address) < 0) continue;
       count = hits.exists(a) ? hits[a] : 0;
-      if (count > 1 || bench.access_log[a].served && count != 1)
-        bench.fail($sformatf("%s enabled %0d times for the access to 0x%04h raised at sclk edge %0d", name, count,
-                             bench.access_log[a].address, bench.access_log[a].raise_edge));
-      served += count;
+      kind = outcome(a);
+      checked++;
+      if (count > 1 || kind == PERFORMED && count != 1 || kind == REFUSED && count != 0)
+        fail("access", $sformatf("%s enabled %0d times for the %s %s of 0x%04h raised at sclk edge %0d",
+                             table_name(table_of(bench.access_log[a].address)), count, outcome_name[kind],
+                             bench.access_log[a].write ? "write" : "read", bench.access_log[a].address,
+                             bench.access_log[a].raise_edge));
     end
-    access_count = served;
+    $display("SRAM enables: %0d table accesses, %0d enables attributed", checked, hits.sum());
   endfunction
 
   // COEFFICIENT TABLES
+  // Every table is read at m+3 of every active cycle m. A data-path reset whose first edge is E0
+  // ends the run at m_e = E0 - 3, so the read at E0 is the last one.
   function automatic void check_coefficient_tables();
     int e;
     int macro;
     int reads;
-    int unexpected;
     bit read_edge;
+    logic [9:0] value;
     reads = 0;
-    unexpected = 0;
     foreach (sram_pins::coefficient[key]) begin
       e = int'(key >> 3);
       macro = int'(key & 7);
-      if (sram_pins::coefficient[key][9]) begin
-        if (e > 64) bench.fail($sformatf("coefficient table %0d enable unknown at sclk edge %0d", macro, e));
+      value = sram_pins::coefficient[key];
+      if (value[9]) begin
+        if (e > 64) fail("coefficient unknown", $sformatf("coefficient table %0d enable unknown at sclk edge %0d", macro, e));
         continue;
       end
       read_edge = 0;
-      foreach (runs[r]) if (e >= runs[r].start + TABLE_READ && e <= run_end(runs[r], TABLE_READ)) read_edge = 1;
-      if (read_edge && sram_pins::coefficient[key][8] === 1'b0) begin
+      foreach (runs[r]) if (e >= runs[r].start + TABLE_READ && e <= last_active[r] + TABLE_READ) read_edge = 1;
+      if (read_edge && value[8] === 1'b0) begin
         reads++;
-      end else if (!access_match(e, macro, sram_pins::coefficient[key])) begin
-        unexpected++;
-        if (unexpected <= 5)
-          bench.fail($sformatf("coefficient table %0d enabled at sclk edge %0d (write %b, word %0d) outside every active cycle and table access",
-                               macro, e, sram_pins::coefficient[key][8], sram_pins::coefficient[key][7:0]));
+      end else if (!access_match(e, macro, value)) begin
+        fail("coefficient", $sformatf("coefficient table %0d enabled at sclk edge %0d (write %b, word %0d) %s", macro, e,
+                                      value[8], value[7:0], resetting(e) ? "in the data-path reset" :
+                                      "outside every active cycle and table access"));
       end
     end
-    check_access_hits(0, "coefficient table");
     foreach (runs[r])
-      for (int m = runs[r].start; m + TABLE_READ <= run_end(runs[r], TABLE_READ); m++)
+      for (int m = runs[r].start; m <= last_active[r]; m++)
         for (int j = 0; j < 8; j++)
-          if (!sram_pins::coefficient.exists(8 * longint'(m + TABLE_READ) + j) &&
-              !(runs[r].reset_edge >= 0 && m + TABLE_READ > runs[r].reset_edge - RESET_SETTLE))
-            bench.fail($sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d", j,
-                                 m + TABLE_READ, m));
-    $display("SRAM enables: coefficient tables read at %0d edges, %0d table accesses, %0d runs", reads / 8,
-             access_count, runs.size());
+          if (!sram_pins::coefficient.exists(8 * longint'(m + TABLE_READ) + j))
+            fail("coefficient missing", $sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d%s",
+                                                  j, m + TABLE_READ, m, m + TABLE_READ == cut[r] ?
+                                                  ", the first edge of the data-path reset" : ""));
+    $display("SRAM enables: coefficient tables read at %0d edges in %0d runs", reads / 8, runs.size());
   endfunction
 
   // JITTER TABLE
+  // The run control's copy of the jitter enable is loaded at every arming edge after the first
+  // and kept through resets. The run gate is open in the arming, in the run up to m_e + 13 and
+  // in the data-path reset up to the second edge after rst_n rises.
   function automatic void check_jitter_table();
     int reads;
-    int unexpected;
+    int carried [int];       // hclk edge of the one arming read of a run without jitter, by run
+    int carrier;
+    int arming;
+    int run_end;
     bit required;
     bit allowed;
     bit held;
     bit held_known;
-    bit arming;
+    bit gate;
     logic [9:0] value;
+    string where;
     reads = 0;
-    unexpected = 0;
     foreach (sram_pins::jitter_clock[e]) begin
       required = 0;
       allowed = 0;
+      held = 0;
       held_known = 0;
-      arming = 0;
+      gate = 0;
+      carrier = -1;
+      arming = -1;
       foreach (runs[r]) begin
-        // the first arming edge may still see the previous run's setting
-        if (e >= runs[r].start - ARMING_MOST && e < runs[r].start) begin
-          arming = 1;
-          if (held || !held_known) allowed = 1;
+        run_end = cut[r] >= 0 ? cut[r] : last_active[r] + GATE_AFTER;
+        if (e >= arming_from[r] && e < runs[r].start) begin
+          arming = r;
+          gate = 1;
+          if (runs[r].jitter) begin
+            allowed = 1;
+          end else if (e <= arming_to[r] && !carried.exists(r) && r > 0 && runs[r - 1].jitter) begin
+            allowed = 1;
+            carrier = r;
+          end
         end
-        if (runs[r].start - ARMING_MOST <= e) begin
+        if (e > arming_to[r]) begin
           held = runs[r].jitter;
           held_known = 1;
         end
-        if (!runs[r].jitter) continue;
-        if (e >= runs[r].start && e <= run_end(runs[r], GATE_AFTER)) required = 1;
-        if (e >= runs[r].start - ARMING_MOST && e <= run_end(runs[r], GATE_AFTER)) allowed = 1;
+        if (e >= runs[r].start && e <= run_end) begin
+          gate = 1;
+          if (runs[r].jitter) required = 1;
+        end
       end
-      if (in_reset(e) && (held || !held_known)) allowed = 1;
+      if (resetting(e - 1) && held) required = 1;
+      allowed = allowed || required;
       if (sram_pins::jitter.exists(e)) begin
         value = sram_pins::jitter[e];
         if (value[9]) begin
-          if (held_known && !near_reset(e) && !arming)
-            bench.fail($sformatf("jitter table enable unknown at sclk edge %0d", e));
-        end else if ((allowed || required) && value[8] === 1'b0) begin
+          if (held_known && (gate || resetting(e - 1)))
+            fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
+        end else if (allowed && value[8] === 1'b0) begin
           reads++;
+          if (carrier >= 0) carried[carrier] = e;
         end else if (!access_match(e, 8, value)) begin
-          unexpected++;
-          if (unexpected <= 5)
-            bench.fail($sformatf("jitter table enabled at hclk edge %0d (write %b, word %0d) outside its runs and accesses",
-                                 e, value[8], value[7:0]));
+          if (arming >= 0 && carried.exists(arming))
+            where = $sformatf("in the arming of a run without jitter, a second time after hclk edge %0d",
+                              carried[arming]);
+          else if (arming >= 0 && !runs[arming].jitter && e > arming_to[arming])
+            where = $sformatf("in the arming of a run without jitter, after its first edge at %0d to %0d",
+                              arming_from[arming], arming_to[arming]);
+          else if (resetting(e))
+            where = "in the data-path reset";
+          else
+            where = "outside its runs and accesses";
+          fail("jitter", $sformatf("jitter table enabled at hclk edge %0d (write %b, word %0d) %s", e, value[8],
+                                   value[7:0], where));
         end
-      end else if (required && !near_reset(e)) begin
-        bench.fail($sformatf("jitter table not read at hclk edge %0d of a run with jitter", e));
+      end else if (required) begin
+        fail("jitter missing", $sformatf("jitter table not read at hclk edge %0d%s", e, resetting(e - 1) ?
+                                         " in the data-path reset with the jitter enable held" : " of a run with jitter"));
       end
     end
-    check_access_hits(8, "jitter table");
-    $display("SRAM enables: jitter table read at %0d hclk edges, %0d table accesses", reads, access_count);
+    $display("SRAM enables: jitter table read at %0d hclk edges", reads);
   endfunction
 
   // DELAY LINE
@@ -310,19 +443,19 @@ module bobwhite_cdr_probed_tb;
     foreach (edges[i]) begin
       for (int b = 0; b < 8; b++) pins[b] = sram_pins::regfile[8 * longint'(edges[i]) + b];
       if ($isunknown({pins[3][15], pins[7][15]})) begin
-        if (edges[i] > 64 && note_fault()) bench.fail($sformatf("delay line write enable unknown at qclk edge %0d", edges[i]));
+        if (edges[i] > 64) fail("delay unknown", $sformatf("delay line write enable unknown at qclk edge %0d", edges[i]));
         continue;
       end
       if (pins[3][15] == pins[7][15]) begin
-        if (note_fault()) bench.fail($sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
-                                               edges[i]));
+        fail("write", $sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
+                                edges[i]));
         continue;
       end
       half = pins[7][15];
       entry = {half, pins[half ? 7 : 3][13:7]};
       for (int b = 0; b < 3; b++) begin
         if (pins[b + 4 * (1 - half)][15] !== 1'b0 || pins[b + 4 * half][15] !== pins[4 * half][15]) begin
-          if (note_fault()) bench.fail($sformatf("delay line data quarters written unevenly at qclk edge %0d", edges[i]));
+          fail("write", $sformatf("delay line data quarters written unevenly at qclk edge %0d", edges[i]));
           break;
         end
       end
@@ -330,14 +463,15 @@ module bobwhite_cdr_probed_tb;
       if (pins[4 * half][15] === 1'b1) writes.push_back(edges[i]);
     end
 
-    // the write entry advances by one at every qclk edge outside the data-path reset, whose
-    // release reaches qclk up to three edges after sclk
-    for (int i = 1; i < edges.size(); i++)
-      if (write_entry.exists(edges[i]) && write_entry.exists(edges[i - 1]) && !near_reset(edges[i]) &&
-          !in_reset(edges[i] - 8) &&
-          write_entry[edges[i]] != ((write_entry[edges[i - 1]] + 1) & 255) && note_fault())
-        bench.fail($sformatf("delay line wrote entry %0d at qclk edge %0d after entry %0d", write_entry[edges[i]],
-                             edges[i], write_entry[edges[i - 1]]));
+    // the write entry is 0 after every qclk edge in the data-path reset and advances by one at every other
+    for (int i = 1; i < edges.size(); i++) begin
+      if (!write_entry.exists(edges[i]) || !write_entry.exists(edges[i - 1]) || !bench.history.known[edges[i - 1]])
+        continue;
+      entry = clock_reset(edges[i - 1]) ? 0 : (write_entry[edges[i - 1]] + 1) & 255;
+      if (write_entry[edges[i]] != entry)
+        fail("write", $sformatf("delay line wrote entry %0d at qclk edge %0d after entry %0d, expected %0d",
+                                write_entry[edges[i]], edges[i], write_entry[edges[i - 1]], entry));
+    end
 
     // the first record of each run is written at its run's first data write
     foreach (runs[r]) begin
@@ -360,8 +494,7 @@ module bobwhite_cdr_probed_tb;
       for (int b = 0; b < 8; b++) begin
         if (pins[b][14] !== (delay != 0 && b / 4 == read_entry / 128) ||
             pins[b][14] === 1'b1 && pins[b][6:0] !== 7'(read_entry)) begin
-          if (note_fault())
-            bench.fail($sformatf("delay bank %0d read %b at word %0d at qclk edge %0d, delay %0d, entry %0d written",
+          fail("read", $sformatf("delay bank %0d read %b at word %0d at qclk edge %0d, delay %0d, entry %0d written",
                                  b, pins[b][14], pins[b][6:0], edges[i], delay, write_entry[edges[i]]));
           break;
         end
@@ -369,7 +502,7 @@ module bobwhite_cdr_probed_tb;
       if (delay != 0) reads++;
     end
 
-    // every record written is presented D + 5 qclk edges later, unless a data-path reset comes first
+    // every record written is presented D + 1 qclk edges later, unless rst_n falls in between
     foreach (writes[w]) begin
       delay_known = 0;
       foreach (runs[r]) if (first_write[r] >= 0 && first_write[r] <= writes[w]) begin
@@ -379,28 +512,20 @@ module bobwhite_cdr_probed_tb;
       if (delay_known) expected_count[bench.history.qclk_count[writes[w]] + delay + RECORD_AFTER_WRITE] = writes[w];
     end
     foreach (presented[e])
-      if (!expected_count.exists(bench.history.qclk_count[e]) && note_fault())
-        bench.fail($sformatf("record presented at qclk edge %0d without its delay-line write", e));
+      if (!expected_count.exists(bench.history.qclk_count[e]))
+        fail("presented", $sformatf("record presented at qclk edge %0d without its delay-line write", e));
     foreach (expected_count[count]) begin
       int target;
       target = bench.history.qclk_edge(count);
-      if (target >= 0 && !presented.exists(target) && !in_reset_between(expected_count[count], target) && note_fault())
-        bench.fail($sformatf("delay-line write at qclk edge %0d presented no record", expected_count[count]));
+      if (target >= 0 && !presented.exists(target) && first_low(expected_count[count] + 1, target) < 0)
+        fail("presented", $sformatf("delay-line write at qclk edge %0d presented no record", expected_count[count]));
     end
     $display("SRAM enables: delay line at %0d qclk edges, %0d record writes, %0d reads", edges.size(), writes.size(), reads);
   endfunction
 
-  int faults = 0;
-
-  // True for the first few faults, so that a broken rule does not flood the log
-  function automatic bit note_fault();
-    faults++;
-    return faults <= 5;
-  endfunction
-
-  function automatic bit in_reset_between(int from, int to);
-    for (int e = from; e <= to + RESET_SETTLE; e++) if (in_reset(e)) return 1;
-    return 0;
+  function automatic int first_low(int from, int to);
+    for (int e = from; e <= to; e++) if (low(e)) return e;
+    return -1;
   endfunction
 
 endmodule
