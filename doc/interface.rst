@@ -264,33 +264,60 @@ so the power figure depends on the cycles listed here. In each case no other clo
 the macro enables it. Let m_s be the first and m_e the last active cycle of a run. A table
 access counts as performed when it reaches the data path and is not refused there.
 
+A data-path reset ends a run at once. With E the first sclk edge of the reset (the first
+edge at which ``rst_n`` is low), the cycles up to E-3 are active and no later cycle is, so
+m_e = E-3 for a run that the reset cuts short. An hclk or qclk edge is in the data-path
+reset when the sclk registers are in reset at that edge or at any sclk edge since the
+previous edge of the same clock, because the divided clocks take the reset at once and
+leave it at their own first edge after the sclk release.
+
 The eight coefficient tables are clocked by sclk.
 
 * For every active cycle m, each of the eight tables is read once, at edge m+3, whether
   its slot is taken or not.
 * A performed coefficient access enables the addressed table at exactly one edge, at word
-  f, with a write for a write and a read for a read. A refused access enables no table.
+  f, with a write for a write and a read for a read, while its request is open. A refused
+  access enables no table.
+* An access that is in flight when ``rst_n`` asserts may or may not reach its table (see
+  Rules where requests meet). It enables the addressed table at most once, at its word and
+  direction, and no later than the first sclk edge of the data-path reset.
 * No table is enabled while the data path is idle, in reset or draining, apart from the
   first sclk edge of a data-path reset.
 
 At that edge each table's ``ce_in`` still holds the enable registered at the edge before,
-so every table is read there when the edge is m+3 of an active cycle m, and the word read
-is discarded. The read is not removed by gating the enable with the reset, because the
-reset asserts without a clock and a gated ``ce_in`` could fall inside the macro's setup
-and hold window at any edge. The macro's behaviour, and so the stored coefficients, would
-then be undefined.
+so every table is read there when the edge is m+3 of an active cycle m, that is when the
+run was active at E-3, and the word read is discarded. The read is not removed by gating
+the enable with the reset, because the reset asserts without a clock and a gated
+``ce_in`` could fall inside the macro's setup and hold window at any edge. The macro's
+behaviour, and so the stored coefficients, would then be undefined.
 
 The jitter table is clocked by hclk.
 
 * In a run with jitter enabled, the table is read at every hclk edge from m_s to m_e+13.
-  It may also be read at the hclk edges of the run's arming, which begins at most eight
-  sclk edges before m_s, and at the first of these the jitter enable of the previous run
-  may still apply (0 after a data-path reset). The first read of a run is therefore at
-  an arming edge or at m_s, and the last at m_e+13.
+  It may also be read at the hclk edges of the run's arming. The first read of a run is
+  therefore at an arming edge or at m_s, and the last at m_e+13.
+* The reset gates the table's enable at once. A run with jitter that a data-path reset
+  cuts short is read at every hclk edge from m_s up to the last hclk edge before E, and
+  not at E.
+* The arming begins at the first edge at which the run gate is open. That edge is 2 to 5
+  sclk edges before m_s. When the arming follows a ``CTRL`` write that sets ``RUN``, it is
+  also the fourth or fifth sclk edge after the cfg_clk edge that takes the write, counting
+  the first sclk edge after that cfg_clk edge as the first. The synchronizer takes the
+  level at the first or second of them, because the crossing settles within one sclk
+  period. When ``RUN`` was set during a drain or a data-path reset, the arming begins after
+  it, and only the bound from m_s applies.
+* The jitter enable of the previous run (0 after a data-path reset) applies at the first
+  sclk edge of the arming alone. A run without jitter therefore reads the table at most
+  once in its arming, at that edge and only when it is an hclk edge.
 * A performed jitter-table access enables the table at exactly one hclk edge, at word w,
   with a write for a write and a read for a read.
 * Apart from performed accesses, the table is not enabled at any hclk edge while the
   data path is idle or in reset, whatever the jitter enable of the last run.
+
+The two edges that the synchronizer leaves open cannot be told apart at the ports and
+SRAM pins. A jitter enable loaded one sclk edge late moves the arming read to the fifth
+edge, where a synchronizer that took ``RUN`` one edge later puts it too, so no test can
+see that load.
 
 The delay line consists of eight register files clocked by qclk. An entry is 256 bits in four
 quarters of 64 bits, and banks 0 to 3 hold entries 0 to 127, banks 4 to 7 entries 128 to
@@ -321,8 +348,11 @@ each performed table access. Accesses during the reset itself are refused.
 
 Release 1.0 read the four delay-line banks of entry w-D at every qclk edge from the first
 record of a run with D > 0 until the first record of a later run with D = 0, also while
-idle and in reset, and read the jitter table at every hclk edge in reset if the last run
-had jitter enabled, so these enables were unknown before the first run.
+idle and in reset, so these enables were unknown before the first run. Its jitter table
+followed the run gate with the jitter enable of the last arming, and a data-path reset
+opens the gate from the edge after E to the first edge after the reset ends. A run with
+jitter that the reset cut short was read at every hclk edge from m_s to that edge, and
+after a run with jitter the table was read at every hclk edge from E+1 to that edge.
 
 Resets
 ------
