@@ -166,7 +166,7 @@
          continue;
        end
        read_edge = 0;
-@@ -337,86 +365,78 @@
+@@ -337,79 +365,78 @@
              fail("coefficient missing", $sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d%s",
                                                    j, m + TABLE_READ, m, m + TABLE_READ == cut[r] ?
                                                    ", the first edge of the data-path reset" : ""));
@@ -195,7 +195,6 @@
      bit allowed;
 -    bit held;
 -    bit held_known;
--    bit gate;
      logic [9:0] value;
      string where;
      reads = 0;
@@ -206,14 +205,12 @@
        allowed = 0;
 -      held = 0;
 -      held_known = 0;
--      gate = 0;
        carrier = -1;
        arming = -1;
        foreach (runs[r]) begin
 -        run_end = cut[r] >= 0 ? cut[r] : last_active[r] + GATE_AFTER;
          if (e >= arming_from[r] && e < runs[r].start) begin
            arming = r;
--          gate = 1;
            if (runs[r].jitter) begin
              allowed = 1;
 -          end else if (e <= arming_to[r] && !carried.exists(r) && r > 0 && runs[r - 1].jitter) begin
@@ -226,20 +223,15 @@
 -          held = runs[r].jitter;
 -          held_known = 1;
 -        end
--        if (e >= runs[r].start && e <= run_end) begin
--          gate = 1;
--          if (runs[r].jitter) required = 1;
--        end
 +        run_end = cut[r] >= 0 ? cut[r] - 1 : last_active[r] + GATE_AFTER;
-+        if (runs[r].jitter && e >= runs[r].start && e <= run_end) required = 1;
+         if (runs[r].jitter && e >= runs[r].start && e <= run_end) required = 1;
        end
 -      if (resetting(e - 1) && held) required = 1;
        allowed = allowed || required;
        if (sram_pins::jitter.exists(e)) begin
          value = sram_pins::jitter[e];
          if (value[9]) begin
--          if (held_known && (gate || resetting(e - 1)))
--            fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
+-          if (held_known) fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
 +          unknown++;
 +          fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
          end else if (allowed && value[8] === 1'b0) begin
@@ -276,7 +268,7 @@
    endfunction
  
    // DELAY LINE
-@@ -436,16 +456,29 @@
+@@ -429,16 +456,29 @@
      int reads;
      int expected_count [int];
      bit delay_known;
@@ -310,7 +302,7 @@
        if (pins[3][15] == pins[7][15]) begin
          fail("write", $sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
                                  edges[i]));
-@@ -479,27 +512,64 @@
+@@ -472,27 +512,64 @@
        foreach (writes[w]) if (writes[w] > runs[r].start && first_write[r] < 0) first_write[r] = writes[w];
      end
  
@@ -386,7 +378,7 @@
      end
  
      // every record written is presented D + 1 qclk edges later, unless rst_n falls in between
-@@ -523,6 +593,28 @@
+@@ -516,6 +593,28 @@
      $display("SRAM enables: delay line at %0d qclk edges, %0d record writes, %0d reads", edges.size(), writes.size(), reads);
    endfunction
  

@@ -354,7 +354,6 @@ module bobwhite_cdr_probed_tb;
     bit allowed;
     bit held;
     bit held_known;
-    bit gate;
     logic [9:0] value;
     string where;
     reads = 0;
@@ -363,14 +362,12 @@ module bobwhite_cdr_probed_tb;
       allowed = 0;
       held = 0;
       held_known = 0;
-      gate = 0;
       carrier = -1;
       arming = -1;
       foreach (runs[r]) begin
         run_end = cut[r] >= 0 ? cut[r] : last_active[r] + GATE_AFTER;
         if (e >= arming_from[r] && e < runs[r].start) begin
           arming = r;
-          gate = 1;
           if (runs[r].jitter) begin
             allowed = 1;
           end else if (e <= arming_to[r] && !carried.exists(r) && r > 0 && runs[r - 1].jitter) begin
@@ -382,18 +379,14 @@ module bobwhite_cdr_probed_tb;
           held = runs[r].jitter;
           held_known = 1;
         end
-        if (e >= runs[r].start && e <= run_end) begin
-          gate = 1;
-          if (runs[r].jitter) required = 1;
-        end
+        if (runs[r].jitter && e >= runs[r].start && e <= run_end) required = 1;
       end
       if (resetting(e - 1) && held) required = 1;
       allowed = allowed || required;
       if (sram_pins::jitter.exists(e)) begin
         value = sram_pins::jitter[e];
         if (value[9]) begin
-          if (held_known && (gate || resetting(e - 1)))
-            fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
+          if (held_known) fail("jitter unknown", $sformatf("jitter table enable unknown at hclk edge %0d", e));
         end else if (allowed && value[8] === 1'b0) begin
           reads++;
           if (carrier >= 0) carried[carrier] = e;
