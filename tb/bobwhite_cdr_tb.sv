@@ -1554,6 +1554,7 @@ module bobwhite_cdr_tb;
     end
 
     access_at_data_reset();
+    read_after_register_reset();
 
     // a run after the last release
     read_register(other, value);
@@ -1622,6 +1623,32 @@ module bobwhite_cdr_tb;
     for (int t = 0; t < TAPS; t++)
       coefficient[(address - COEFFICIENTS) >> 8][(address >> 2) & 63][t] = int'($signed(word[7 * t +: 7]));
   endfunction
+
+  // READ AFTER A REGISTER RESET
+  // cfg_rst_n also clears the data-path end of the handshake, which must then wait for a new
+  // request. A read of another word comes first, and the read taken at the fifth cfg_clk edge
+  // after cfg_rst_n rises, the first that can be served, must return its own word.
+  task automatic read_after_register_reset();
+    logic [31:0] value;
+    logic [15:0] probe;
+    logic [15:0] other;
+    probe = COEFFICIENTS + 16'h0234;
+    other = COEFFICIENTS + 16'h0608;
+
+    // At 909 ps the cfg_clk edges meet sclk at two phases in turn, so the release edge takes each
+    for (int parity = 0; parity < 2; parity++) begin
+      read_register(other, value);
+      while (cfg_edge % 2 != parity) wait_cfg(1);
+      register_reset(3);
+      wait_cfg(3);
+      read_register(probe, value);
+      if (access_refused || access_accept_cfg != cfg_reset_release + 5)
+        fail($sformatf("read 0x%04h after cfg_rst_n taken at cfg_clk edge %0d (%s), not served at edge %0d", probe,
+                       access_accept_cfg, access_refused ? "refused" : "served", cfg_reset_release + 5));
+      check_status();
+      wait_cfg(4);
+    end
+  endtask
 
   // WATCHDOG
   initial begin
