@@ -342,6 +342,70 @@ last set up to three sclk edges after loop edge 0, and in 21 runs four edges aft
 the mutant. The sweep was not kept, because it reads the design's internal state for these
 counts and is far too long for the testbench.
 
+Mutant 99 at the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 99 (rtl/level_synchronizer.sv:15) resets the first stage of the table-access request
+synchronizer, ``u_table_access.u_request_sync``, to 1. When the data-path end leaves its
+clear, the second stage takes that 1 while ``request_seen`` is 0, so the end performs the last
+request again with the request fields that the register end still holds. It then sees the
+toggle back at 0 and performs it a second time. For a coefficient read the acknowledge
+toggle is 1 from the fifth to the tenth sclk edge after the clear, with the other word's data
+on the response. The register end ignores the toggle while idle, so the port only shows it
+when a read is taken early enough for its acknowledge synchronizer to sample that window.
+
+In ``test=access_after_reset`` the first served read after ``rst_n`` is taken at the first
+cfg_clk edge with ``DP_RESET`` clear, and its acknowledge synchronizer samples the toggle at
+the edge before, at which ``DP_RESET`` clears one cfg_clk period after the first edge that
+sees the data path's release. At 909 ps the window closes 0.9 ns before it, so all 12 runs pass. At 1.0 ns every
+cfg_clk edge of the run falls on an sclk edge, and the toggle falls at the very edge that
+samples it, which takes the value from before the edge. The run catches the mutant there
+with no margin.
+
+A register reset clears the same end, and its clear follows the port's release at a cfg_clk
+edge, so the window no longer depends on the phase of the two clocks. The task
+``read_after_register_reset``, called from ``test=access_after_reset``, reads word 0x1608,
+pulses ``cfg_rst_n`` and reads word 0x1234 at the fifth cfg_clk edge after ``cfg_rst_n``
+rises, the first edge that serves it (Rules where requests meet in the interface
+specification). The read must return its own word, and the task fails if the read was taken
+at another edge or refused. It does this at both parities of the release edge, because at
+909 ps the cfg_clk edges meet sclk at two phases in turn. The edge that samples the
+acknowledge for that read lies inside the window, 2.0 ns after its start and 3.0 ns before
+its end at 1.0 ns, and 2.9 ns and 1.7 ns at 909 ps. On the mutant the run fails with::
+
+    BENCH FAIL at sclk edge 19025 (17295.000000 ns): coefficient word 0x1234 read 0x00004f80, expected 0x0fe1ce7e
+
+and it fails the same way in the simulator at sclk periods from 0.85 to 1.1 ns. The margin
+holds only while cfg_clk lies between four and six sclk periods, so the check is sensitive at
+the 5 ns cfg_clk of this run and would not be at the 10 ns of ``test=resets``.
+``make check-bench-cases`` lists the mutant as ``request_stage_resets_high.patch``.
+
+=========================================== ======================== ========================
+testbench alone, mutant 99                  before                   after
+=========================================== ======================== ========================
+12 runs, simulator, sclk 1.0 ns             caught, 0x1010 read      caught, 0x1010 and
+                                            0x0000cf7f               0x1234
+12 runs, simulator, sclk 909 ps             survives                 caught, 0x1234 read
+                                                                     0x00004f80
+mutant check of the grade, mutant list      not run here             caught by
+                                                                     ``access_after_reset``
+=========================================== ======================== ========================
+
+The grade's mutant check ran with::
+
+    signoff run signoff/bobwhite_cdr_1g1.toml --only mutants --out build/signoff/m99_1g1
+
+::
+
+    FAIL  mutants      2 of 3 items passed, 536 s
+            fail pending/run: nothing fails under the pending row bobwhite_cdr_1g1:mutants:run: remove the row
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Its survivors are 95, 97 and 102, and its run of mutant 99 is the testbench's own top. The one
+failing item is the pending row of tb/pending, which expects the grade's mutant runs to fail
+and which was left as it is.
+
 Counts
 ~~~~~~
 
