@@ -184,7 +184,6 @@ module bobwhite_cdr_tb;
   int leave_edge = -1;            // the qclk edge at which the last record of the run left
   bit leave_restart = 0;          // RUN was set again before then
   int running_zero_from = 1 << 30;  // cfg_clk edge from which RUNNING must read 0 while idle
-  int stop_clear_cfg = -1;        // cfg_clk edge at which cfg_rst_n clears RUN, while stop_upper waits for it
 
   bit previous_phase = 0;
   bit phase_running = 0;
@@ -839,27 +838,20 @@ module bobwhite_cdr_tb;
   endtask
 
   // cfg_rst_n falls at once, wherever the sclk and cfg_clk edges are, and rises at a cfg_clk negedge.
-  // The port clears RUN at its next cfg_clk edge, so the stop's bound counts from that edge.
+  // The stop's bound counts from the fall, because the specification leaves open at which cfg_clk
+  // edge of the reset RUN clears.
   task automatic register_reset_now(int cycles);
     cfg_rst_n = 0;
     if (run_bit) begin
       stopping = 1;
       stop_lower = edge_count;
-      stop_upper = 1 << 30;
-      stop_clear_cfg = cfg_edge + 1;
+      stop_upper = edge_count + DRAIN_MARGIN;
     end
     run_bit = 0;
     expect_refused = 0;
     expect_address_error = 0;
     reset_registers();
-    repeat (cycles) begin
-      @(negedge cfg_clk);
-      if (stop_clear_cfg >= 0 && cfg_edge >= stop_clear_cfg) begin
-        stop_upper = sclk_before_cfg[stop_clear_cfg] + DRAIN_MARGIN;
-        stop_clear_cfg = -1;
-      end
-    end
-    if (stop_clear_cfg >= 0) fail("cfg_rst_n held for less than a cfg_clk cycle");
+    repeat (cycles) @(negedge cfg_clk);
     cfg_rst_n = 1;
     cfg_reset_release = cfg_edge;
   endtask
