@@ -184,6 +184,7 @@ module bobwhite_cdr_tb;
   int leave_edge = -1;            // the qclk edge at which the last record of the run left
   bit leave_restart = 0;          // RUN was set again before then
   int running_zero_from = 1 << 30;  // cfg_clk edge from which RUNNING must read 0 while idle
+  int run_clear_idle = 1 << 30;   // sclk edge at which RUN cleared before its run's first record
 
   bit previous_phase = 0;
   bit phase_running = 0;
@@ -621,7 +622,9 @@ module bobwhite_cdr_tb;
         start_upper = (current != null ? 1 << 30 : sclk_before_cfg[access_accept_cfg] + DRAIN_MARGIN + 4 +
                        (reset_request ? 1 << 20 : 0));
         running_zero_from = 1 << 30;
+        run_clear_idle = 1 << 30;
       end
+      if (run_bit && !data[0] && current == null) run_clear_idle = edge_count;
       run_bit = data[0];
     end else if (address == STATUS) begin
       access(1, address, data, LOCAL_LIMIT, value);
@@ -671,6 +674,11 @@ module bobwhite_cdr_tb;
         fail($sformatf("STATUS RUNNING read %b after cfg_clk edge %0d, within three edges of cfg_rst_n", value[0],
                        sampled));
       if (value[0] === 1'b0 && current != null && !status_cleared(sampled)) running_zero_edge = access_ack_edge;
+      if (state == 1 && !status_cleared(sampled) && value[0] !== 1'b0)
+        fail($sformatf("STATUS RUNNING read %b after cfg_clk edge %0d, where DP_RESET reads 1", value[0], sampled));
+      if (value[0] === 1'b1 && current == null && !run_bit && state == 0 && access_raise_edge - run_clear_idle > 200)
+        fail($sformatf("STATUS RUNNING read 1 over 200 sclk edges after RUN cleared at edge %0d with no record",
+                       run_clear_idle));
       if (value[0] === 1'b1 && current == null && !run_bit && sampled >= running_zero_from)
         fail($sformatf("STATUS RUNNING read 1 after cfg_clk edge %0d, the fourth after the last record left at edge %0d",
                        sampled, last_run_end));
@@ -827,6 +835,7 @@ module bobwhite_cdr_tb;
       last_run_records = -1;
     end else begin
       reset_rise_edge = edge_count;
+      if (!run_bit) running_zero_from = cfg_edge;
       start_lower = edge_count;
       start_upper = edge_count + 16 + (run_bit ? 0 : 1 << 20);
     end
@@ -846,6 +855,7 @@ module bobwhite_cdr_tb;
       stopping = 1;
       stop_lower = edge_count;
       stop_upper = edge_count + DRAIN_MARGIN;
+      if (current == null) run_clear_idle = edge_count;
     end
     run_bit = 0;
     expect_refused = 0;
