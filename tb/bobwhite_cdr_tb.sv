@@ -614,11 +614,11 @@ module bobwhite_cdr_tb;
       access(1, address, data, LOCAL_LIMIT, value);
       if (run_bit && !data[0]) begin
         stopping = 1;
-        stop_lower = access_raise_edge;
+        stop_lower = sclk_before_cfg[access_accept_cfg];
         stop_upper = sclk_before_cfg[access_accept_cfg] + DRAIN_MARGIN;
       end
       if (!run_bit && data[0]) begin
-        start_lower = access_raise_edge;
+        start_lower = sclk_before_cfg[access_accept_cfg];
         start_upper = (current != null ? 1 << 30 : sclk_before_cfg[access_accept_cfg] + DRAIN_MARGIN + 4 +
                        (reset_request ? 1 << 20 : 0));
         running_zero_from = 1 << 30;
@@ -850,10 +850,12 @@ module bobwhite_cdr_tb;
   // The stop's bound counts from the fall, because the specification leaves open at which cfg_clk
   // edge of the reset RUN clears.
   task automatic register_reset_now(int cycles);
+    int fall_cfg;
+    fall_cfg = cfg_edge;
     cfg_rst_n = 0;
     if (run_bit) begin
       stopping = 1;
-      stop_lower = edge_count;
+      stop_lower = 1 << 30;
       stop_upper = edge_count + DRAIN_MARGIN;
       if (current == null) run_clear_idle = edge_count;
     end
@@ -861,7 +863,10 @@ module bobwhite_cdr_tb;
     expect_refused = 0;
     expect_address_error = 0;
     reset_registers();
-    repeat (cycles) @(negedge cfg_clk);
+    // RUN clears at a cfg_clk edge at the earliest, so records begun before the next one are due
+    @(negedge cfg_clk);
+    if (stopping) stop_lower = sclk_before_cfg[fall_cfg + 1];
+    repeat (cycles - 1) @(negedge cfg_clk);
     cfg_rst_n = 1;
     cfg_reset_release = cfg_edge;
   endtask
