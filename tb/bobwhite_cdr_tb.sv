@@ -84,8 +84,14 @@ module bobwhite_cdr_tb;
     forever #(sclk_period / 2.0) sclk = ~sclk;
   end
 
+  // cfg_clk starts a fifth of an sclk period late. Edges of the two clocks then never coincide at
+  // the periods used, so no result rests on the simulator's order of simultaneous edges.
+  real cfg_offset;
+
   initial begin
     wait (started);
+    cfg_offset = 0.2 * sclk_period;
+    #(cfg_offset);
     forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
   end
 
@@ -95,8 +101,7 @@ module bobwhite_cdr_tb;
   always @(posedge cfg_clk) cfg_edge <= cfg_edge + 1;
 
   // CLOCK EDGES
-  // Each clock edge is also numbered in the other clock, so that no edge is found from a time.
-  // The two clocks never share an edge at the periods used here.
+  // Each clock edge is also numbered in the other clock, so that no edge is found from a time
   int sclk_before_cfg [$];        // by cfg_clk edge: the last sclk edge before it
   int cfg_before_sclk [$];        // by sclk edge: the last cfg_clk edge before it
   bit cfg_reset_low [$];          // by cfg_clk edge: cfg_rst_n low at the edge
@@ -105,20 +110,20 @@ module bobwhite_cdr_tb;
   always @(posedge cfg_clk) begin
     sclk_before_cfg.push_back(edge_count);
     cfg_reset_low.push_back(cfg_rst_n !== 1'b1);
-    check_step("cfg_clk", sclk_before_cfg.size() - 1, cfg_period);
+    check_step("cfg_clk", sclk_before_cfg.size() - 1, cfg_period, cfg_offset);
   end
 
   always @(posedge sclk) begin
     cfg_before_sclk.push_back(cfg_edge);
-    check_step("sclk", cfg_before_sclk.size() - 1, sclk_period);
+    check_step("sclk", cfg_before_sclk.size() - 1, sclk_period, 0.0);
   end
 
-  // Edge n of a clock must be drawn at (n + 0.5) periods, which the edge arithmetic of the
+  // Edge n of a clock must be drawn at its start plus (n + 0.5) periods, which the edge arithmetic of the
   // testbench and the probes assumes. A time precision that cannot hold the half period exactly
   // rounds it and drifts from there by a step each cycle.
-  function automatic void check_step(string name, int number, real period);
+  function automatic void check_step(string name, int number, real period, real start);
     real offset;
-    offset = $realtime - (real'(number) + 0.5) * period;
+    offset = $realtime - start - (real'(number) + 0.5) * period;
     if (!step_failed && (offset > 1.0e-5 || offset < -1.0e-5)) begin
       step_failed = 1;
       fail($sformatf("%s edge %0d drawn %0.3f ps from its edge time, period %0.4f ns", name, number, offset * 1000.0,
