@@ -166,7 +166,7 @@
          continue;
        end
        read_edge = 0;
-@@ -337,79 +365,78 @@
+@@ -337,79 +365,79 @@
              fail("coefficient missing", $sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d%s",
                                                    j, m + TABLE_READ, m, m + TABLE_READ == cut[r] ?
                                                    ", the first edge of the data-path reset" : ""));
@@ -228,6 +228,7 @@
        end
 -      if (resetting(e - 1) && held) required = 1;
        allowed = allowed || required;
++      if (resetting(e)) allowed = 0;
        if (sram_pins::jitter.exists(e)) begin
          value = sram_pins::jitter[e];
          if (value[9]) begin
@@ -268,7 +269,7 @@
    endfunction
  
    // DELAY LINE
-@@ -429,16 +456,29 @@
+@@ -429,16 +457,29 @@
      int reads;
      int expected_count [int];
      bit delay_known;
@@ -302,7 +303,7 @@
        if (pins[3][15] == pins[7][15]) begin
          fail("write", $sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
                                  edges[i]));
-@@ -472,27 +512,64 @@
+@@ -472,27 +513,64 @@
        foreach (writes[w]) if (writes[w] > runs[r].start && first_write[r] < 0) first_write[r] = writes[w];
      end
  
@@ -378,7 +379,7 @@
      end
  
      // every record written is presented D + 1 qclk edges later, unless rst_n falls in between
-@@ -516,6 +593,28 @@
+@@ -516,6 +594,28 @@
      $display("SRAM enables: delay line at %0d qclk edges, %0d record writes, %0d reads", edges.size(), writes.size(), reads);
    endfunction
  
