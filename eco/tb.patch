@@ -88,15 +88,15 @@
    task automatic test_reset_phase();
 --- a/tb/sram_probes.sv
 +++ b/tb/sram_probes.sv
-@@ -100,6 +100,7 @@
-   localparam int GATE_AFTER = 13;         // and closes this many edges after the last active cycle
+@@ -101,6 +101,7 @@
    localparam int RESET_HOLD = 2;          // edges after rst_n rises that are still in the data-path reset
+   localparam int RESET_HOLD_LATE = 3;     // the same for a release one edge later
    localparam int RECORD_AFTER_WRITE = 1;  // qclk edges from a record's write to its presentation, beyond D
 +  localparam int READ_AFTER_ENTRY = 2;    // qclk edges that the banks stay read after an entry, beyond D
  
    localparam int REFUSED = 0;             // outcomes of a table access
    localparam int PERFORMED = 1;
-@@ -120,6 +121,7 @@
+@@ -121,6 +122,7 @@
    int arming_from [$];     // earliest and latest first edge of each run's arming
    int arming_to [$];
    bit presented [int];     // qclk edges with rec_valid
@@ -104,7 +104,7 @@
  
    always @(negedge bench.sclk) begin
      if (bench.edge_count >= 0 && bench.history.edges() > bench.edge_count && bench.history.qclk[bench.edge_count] &&
-@@ -158,11 +160,13 @@
+@@ -159,11 +161,13 @@
          fail("run", $sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
                               runs[r].start));
      if (sram_pins::probes != 17) fail("run", $sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
@@ -118,7 +118,7 @@
    end
  
    // FAULTS
-@@ -210,6 +214,25 @@
+@@ -211,6 +215,25 @@
      return 0;
    endfunction
  
@@ -144,7 +144,7 @@
    function automatic int table_of(logic [15:0] address);
      if (address[1:0] != 0) return -1;
      if (address >= 16'h1000 && address < 16'h1800) return (address - 16'h1000) >> 8;
-@@ -309,15 +332,20 @@
+@@ -310,15 +333,20 @@
      int e;
      int macro;
      int reads;
@@ -166,7 +166,7 @@
          continue;
        end
        read_edge = 0;
-@@ -337,79 +365,79 @@
+@@ -338,79 +366,79 @@
              fail("coefficient missing", $sformatf("coefficient table %0d not read at sclk edge %0d for active cycle %0d%s",
                                                    j, m + TABLE_READ, m, m + TABLE_READ == cut[r] ?
                                                    ", the first edge of the data-path reset" : ""));
@@ -269,7 +269,7 @@
    endfunction
  
    // DELAY LINE
-@@ -429,16 +457,29 @@
+@@ -431,16 +459,29 @@
      int reads;
      int expected_count [int];
      bit delay_known;
@@ -303,7 +303,7 @@
        if (pins[3][15] == pins[7][15]) begin
          fail("write", $sformatf("delay line flag quarters written %b%b at qclk edge %0d", pins[7][15], pins[3][15],
                                  edges[i]));
-@@ -472,27 +513,64 @@
+@@ -476,27 +517,64 @@
        foreach (writes[w]) if (writes[w] > runs[r].start && first_write[r] < 0) first_write[r] = writes[w];
      end
  
@@ -379,7 +379,7 @@
      end
  
      // every record written is presented D + 1 qclk edges later, unless rst_n falls in between
-@@ -516,6 +594,28 @@
+@@ -520,6 +598,28 @@
      $display("SRAM enables: delay line at %0d qclk edges, %0d record writes, %0d reads", edges.size(), writes.size(), reads);
    endfunction
  

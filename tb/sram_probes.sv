@@ -99,6 +99,7 @@ module bobwhite_cdr_probed_tb;
   localparam int RUN_TAKEN = 3;           // or 3 to 4 edges after the first sclk edge after the RUN write
   localparam int GATE_AFTER = 13;         // and closes this many edges after the last active cycle
   localparam int RESET_HOLD = 2;          // edges after rst_n rises that are still in the data-path reset
+  localparam int RESET_HOLD_LATE = 3;     // the same for a release one edge later
   localparam int RECORD_AFTER_WRITE = 1;  // qclk edges from a record's write to its presentation, beyond D
 
   localparam int REFUSED = 0;             // outcomes of a table access
@@ -182,9 +183,9 @@ module bobwhite_cdr_probed_tb;
   endfunction
 
   // rst_n is driven at the sclk falling edge, so the sclk registers take the data-path reset at the
-  // first edge with rst_n low and leave it after the second edge with rst_n high
-  function automatic bit resetting(int e);
-    for (int d = 0; d <= RESET_HOLD; d++) if (low(e - d)) return 1;
+  // first edge with rst_n low and leave it after the second or third edge with rst_n high
+  function automatic bit resetting(int e, int hold = RESET_HOLD);
+    for (int d = 0; d <= hold; d++) if (low(e - d)) return 1;
     return 0;
   endfunction
 
@@ -199,14 +200,14 @@ module bobwhite_cdr_probed_tb;
 
   // Reset seen by a divided clock at its edge e: set at once with the sclk reset and cleared at
   // its own first edge after it
-  function automatic bit clock_reset(int e);
+  function automatic bit clock_reset(int e, int hold = RESET_HOLD);
     int previous;
     previous = bench.history.previous_hclk(e);
     if (bench.history.qclk[e]) begin
       previous = e - 1;
       while (previous >= 0 && !bench.history.qclk[previous]) previous--;
     end
-    for (int d = previous < 0 ? e : previous; d <= e; d++) if (resetting(d)) return 1;
+    for (int d = previous < 0 ? e : previous; d <= e; d++) if (resetting(d, hold)) return 1;
     return 0;
   endfunction
 
@@ -420,6 +421,7 @@ module bobwhite_cdr_probed_tb;
     logic [15:0] pins [8];
     bit half;
     int entry;
+    int late_entry;
     int read_entry;
     int delay;
     int offset;
@@ -461,9 +463,11 @@ module bobwhite_cdr_probed_tb;
       if (!write_entry.exists(edges[i]) || !write_entry.exists(edges[i - 1]) || !bench.history.known[edges[i - 1]])
         continue;
       entry = clock_reset(edges[i - 1]) ? 0 : (write_entry[edges[i - 1]] + 1) & 255;
-      if (write_entry[edges[i]] != entry)
-        fail("write", $sformatf("delay line wrote entry %0d at qclk edge %0d after entry %0d, expected %0d",
-                                write_entry[edges[i]], edges[i], write_entry[edges[i - 1]], entry));
+      late_entry = clock_reset(edges[i - 1], RESET_HOLD_LATE) ? 0 : (write_entry[edges[i - 1]] + 1) & 255;
+      if (write_entry[edges[i]] != entry && write_entry[edges[i]] != late_entry)
+        fail("write", $sformatf("delay line wrote entry %0d at qclk edge %0d after entry %0d, expected %0d%s",
+                                write_entry[edges[i]], edges[i], write_entry[edges[i - 1]], entry,
+                                late_entry != entry ? $sformatf(" or %0d", late_entry) : ""));
     end
 
     // the first record of each run is written at its run's first data write
