@@ -15,7 +15,7 @@
    typedef struct {
      int raise_edge;
      int ack_edge;
-@@ -965,6 +973,7 @@
+@@ -966,6 +974,7 @@
    task automatic test_workload();
      int measured;
      real rate;
@@ -23,7 +23,7 @@
      prbs_source(4.0, 100.0);
      configure(32'h0004_0000, 32'h0003_4000, 4095, 16, 200, 1, 32, 32'h0000_0101);
      load_jitter(1.1);
-@@ -981,6 +990,13 @@
+@@ -982,6 +991,13 @@
      if (rate < 3.99) fail($sformatf("%0.4f UIs per sclk cycle, at least 3.99 expected", rate));
      stop_run();
      check_dp_status();
@@ -37,7 +37,7 @@
    endtask
  
    task automatic test_low_rate();
-@@ -1275,6 +1291,7 @@
+@@ -1276,6 +1292,7 @@
    task automatic test_delays();
      int smallest;
      int largest;
@@ -45,7 +45,7 @@
      // record delay 0 and loop delay 0
      prbs_source(4.0, 0.0);
      configure(32'h0004_0000, 32'h0003_4000, 4095, 0, 0, 0, 0, 32'h0);
-@@ -1310,6 +1327,40 @@
+@@ -1311,6 +1328,40 @@
        fail($sformatf("loop latency %0d to %0d sclk edges at loop delay 16", smallest, largest));
      stop_run();
      check_dp_status();

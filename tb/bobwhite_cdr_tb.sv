@@ -681,7 +681,8 @@ module bobwhite_cdr_tb;
       if (value[0] === 1'b0 && current != null && !status_cleared(sampled)) running_zero_edge = access_ack_edge;
       if (state == 1 && !status_cleared(sampled) && value[0] !== 1'b0)
         fail($sformatf("STATUS RUNNING read %b after cfg_clk edge %0d, where DP_RESET reads 1", value[0], sampled));
-      if (value[0] === 1'b1 && current == null && !run_bit && state == 0 && access_raise_edge - run_clear_idle > 200)
+      if (value[0] === 1'b1 && current == null && !run_bit && state == 0 && run_clear_idle > last_run_end &&
+          access_raise_edge - run_clear_idle > 200)
         fail($sformatf("STATUS RUNNING read 1 over 200 sclk edges after RUN cleared at edge %0d with no record",
                        run_clear_idle));
       if (value[0] === 1'b1 && current == null && !run_bit && sampled >= running_zero_from)
