@@ -189,3 +189,63 @@ Not checked
 * An access in flight when ``rst_n`` falls is made for coefficient tables only, 3 and 4
   sclk edges after the edge that takes it. No run makes one to the jitter table.
 * No run has yet seen a write cut short by ``rst_n`` that was dropped.
+
+Review findings
+---------------
+
+We went over the corrected testbench and probes again and changed six of their rules.
+Each change has its own commit, and the bad cases are listed in tests/cases/bench/cases.txt.
+
+* ``stop_upper`` after ``cfg_rst_n`` counted ``DRAIN_MARGIN`` from the next cfg_clk edge.
+  The specification does not say at which edge of the register reset ``RUN`` clears, so the
+  bound counts from the fall of ``cfg_rst_n`` again, as in 0116e90.
+  run_clear_late_from_register_reset.patch clears ``RUN`` at the third cfg_clk edge of the
+  register reset and passed the previous form. A clear at the second edge passes both forms,
+  because its last record starts one sclk edge inside the bound.
+* ``RUNNING`` was checked after a run only from c4 of a run that ended through its records.
+  It must now read 0 wherever the model gives ``DP_RESET`` = 1 after the data path's reset,
+  from the release of ``rst_n`` while ``RUN`` is clear, and more than 200 sclk edges after a
+  ``RUN`` pulse that gave no record. running_held_in_data_reset.patch holds ``RUNNING``
+  through the data-path reset and passed the previous form. The check after a pulse without
+  records has no case.
+* ``stop_lower`` and ``start_lower`` after a ``CTRL`` write count from the sclk edge before
+  the cfg_clk edge that takes the write, and ``stop_lower`` after ``cfg_rst_n`` from the sclk
+  edge before the first cfg_clk edge after the fall. run_clear_seen_before_accept.patch lets
+  the data path see the clear of ``RUN`` from the raised request. A start seen from the
+  raised request passes both forms, because the run's first cycle follows its arming.
+* cfg_clk starts 0.2 sclk periods late, so that no cfg_clk edge coincides with an sclk edge
+  at 1.0 and 0.909 ns with cfg_clk at 5, 9.5, 10 and 10.5 ns. The edge-step check includes
+  the start. At 1.0 ns and 5 ns the start bound of a ``CTRL`` write now counts the sclk edge
+  that used to share the accepting edge, one edge later. run_set_late_from_ctrl.patch
+  therefore delays the set by 20 sclk cycles instead of 16, and it is now caught by the
+  previous form too.
+* The ECO 1 probe vetoes a jitter-table read in the data-path reset again, also at an
+  arming edge. We made no bad case for it.
+* The probes allow the delay line's write entry to follow a data-path release at the second
+  or third sclk edge after ``rst_n`` rises. We made no bad case for it.
+
+The start offset changed no figure of the sign-off. Only the cycle counts of three runs
+moved:
+
+======================= ======== ========
+run                     before   after
+======================= ======== ========
+workload (bench_cycles) 47,465   47,465
+low_rate                30,410   30,390
+table_after_run         18,015   18,010
+access_after_reset      17,490   17,485
+======================= ======== ========
+
+``ui_per_sclk`` (3.9996) and every latency figure are unchanged. The testbench prints no idle
+start or end figure.
+
+Before the offset, low_rate at 1.0 ns with 9.5 ns and restart_drain at 1.0 ns with 10.5 ns
+failed (``STATUS read sampled cfg_clk edge 4403, wanted 4402``). With an offset of 0.1 or
+0.3 sclk periods, short_runs at 0.909 ns and 10.5 ns failed (``no RUN pulse gave a run of one
+record``), so the one-record search still depends on the phase of the two clocks.
+
+Not checked:
+
+* The probes allow either write entry at each qclk edge that the later release moves, and do
+  not require the same choice for the whole of one release.
+* The ECO 1 veto and the release freedom have no bad case.
