@@ -84,8 +84,14 @@ module bobwhite_cdr_tb;
     forever #(sclk_period / 2.0) sclk = ~sclk;
   end
 
+  // cfg_clk starts a fifth of an sclk period late. Edges of the two clocks then never coincide at
+  // the periods used, so no result rests on the simulator's order of simultaneous edges.
+  real cfg_offset;
+
   initial begin
     wait (started);
+    cfg_offset = 0.2 * sclk_period;
+    #(cfg_offset);
     forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
   end
 
@@ -95,8 +101,7 @@ module bobwhite_cdr_tb;
   always @(posedge cfg_clk) cfg_edge <= cfg_edge + 1;
 
   // CLOCK EDGES
-  // Each clock edge is also numbered in the other clock, so that no edge is found from a time.
-  // The two clocks never share an edge at the periods used here.
+  // Each clock edge is also numbered in the other clock, so that no edge is found from a time
   int sclk_before_cfg [$];        // by cfg_clk edge: the last sclk edge before it
   int cfg_before_sclk [$];        // by sclk edge: the last cfg_clk edge before it
   bit cfg_reset_low [$];          // by cfg_clk edge: cfg_rst_n low at the edge
@@ -105,20 +110,20 @@ module bobwhite_cdr_tb;
   always @(posedge cfg_clk) begin
     sclk_before_cfg.push_back(edge_count);
     cfg_reset_low.push_back(cfg_rst_n !== 1'b1);
-    check_step("cfg_clk", sclk_before_cfg.size() - 1, cfg_period);
+    check_step("cfg_clk", sclk_before_cfg.size() - 1, cfg_period, cfg_offset);
   end
 
   always @(posedge sclk) begin
     cfg_before_sclk.push_back(cfg_edge);
-    check_step("sclk", cfg_before_sclk.size() - 1, sclk_period);
+    check_step("sclk", cfg_before_sclk.size() - 1, sclk_period, 0.0);
   end
 
-  // Edge n of a clock must be drawn at (n + 0.5) periods, which the edge arithmetic of the
+  // Edge n of a clock must be drawn at its start plus (n + 0.5) periods, which the edge arithmetic of the
   // testbench and the probes assumes. A time precision that cannot hold the half period exactly
   // rounds it and drifts from there by a step each cycle.
-  function automatic void check_step(string name, int number, real period);
+  function automatic void check_step(string name, int number, real period, real start);
     real offset;
-    offset = $realtime - (real'(number) + 0.5) * period;
+    offset = $realtime - start - (real'(number) + 0.5) * period;
     if (!step_failed && (offset > 1.0e-5 || offset < -1.0e-5)) begin
       step_failed = 1;
       fail($sformatf("%s edge %0d drawn %0.3f ps from its edge time, period %0.4f ns", name, number, offset * 1000.0,
@@ -184,7 +189,7 @@ module bobwhite_cdr_tb;
   int leave_edge = -1;            // the qclk edge at which the last record of the run left
   bit leave_restart = 0;          // RUN was set again before then
   int running_zero_from = 1 << 30;  // cfg_clk edge from which RUNNING must read 0 while idle
-  int stop_clear_cfg = -1;        // cfg_clk edge at which cfg_rst_n clears RUN, while stop_upper waits for it
+  int run_clear_idle = 1 << 30;   // sclk edge at which RUN cleared before its run's first record
 
   bit previous_phase = 0;
   bit phase_running = 0;
@@ -614,15 +619,17 @@ module bobwhite_cdr_tb;
       access(1, address, data, LOCAL_LIMIT, value);
       if (run_bit && !data[0]) begin
         stopping = 1;
-        stop_lower = access_raise_edge;
+        stop_lower = sclk_before_cfg[access_accept_cfg];
         stop_upper = sclk_before_cfg[access_accept_cfg] + DRAIN_MARGIN;
       end
       if (!run_bit && data[0]) begin
-        start_lower = access_raise_edge;
+        start_lower = sclk_before_cfg[access_accept_cfg];
         start_upper = (current != null ? 1 << 30 : sclk_before_cfg[access_accept_cfg] + DRAIN_MARGIN + 4 +
                        (reset_request ? 1 << 20 : 0));
         running_zero_from = 1 << 30;
+        run_clear_idle = 1 << 30;
       end
+      if (run_bit && !data[0] && current == null) run_clear_idle = edge_count;
       run_bit = data[0];
     end else if (address == STATUS) begin
       access(1, address, data, LOCAL_LIMIT, value);
@@ -672,6 +679,12 @@ module bobwhite_cdr_tb;
         fail($sformatf("STATUS RUNNING read %b after cfg_clk edge %0d, within three edges of cfg_rst_n", value[0],
                        sampled));
       if (value[0] === 1'b0 && current != null && !status_cleared(sampled)) running_zero_edge = access_ack_edge;
+      if (state == 1 && !status_cleared(sampled) && value[0] !== 1'b0)
+        fail($sformatf("STATUS RUNNING read %b after cfg_clk edge %0d, where DP_RESET reads 1", value[0], sampled));
+      if (value[0] === 1'b1 && current == null && !run_bit && state == 0 && run_clear_idle > last_run_end &&
+          access_raise_edge - run_clear_idle > 200)
+        fail($sformatf("STATUS RUNNING read 1 over 200 sclk edges after RUN cleared at edge %0d with no record",
+                       run_clear_idle));
       if (value[0] === 1'b1 && current == null && !run_bit && sampled >= running_zero_from)
         fail($sformatf("STATUS RUNNING read 1 after cfg_clk edge %0d, the fourth after the last record left at edge %0d",
                        sampled, last_run_end));
@@ -828,6 +841,7 @@ module bobwhite_cdr_tb;
       last_run_records = -1;
     end else begin
       reset_rise_edge = edge_count;
+      if (!run_bit) running_zero_from = cfg_edge;
       start_lower = edge_count;
       start_upper = edge_count + 16 + (run_bit ? 0 : 1 << 20);
     end
@@ -839,27 +853,26 @@ module bobwhite_cdr_tb;
   endtask
 
   // cfg_rst_n falls at once, wherever the sclk and cfg_clk edges are, and rises at a cfg_clk negedge.
-  // The port clears RUN at its next cfg_clk edge, so the stop's bound counts from that edge.
+  // The stop's bound counts from the fall, because the specification leaves open at which cfg_clk
+  // edge of the reset RUN clears.
   task automatic register_reset_now(int cycles);
+    int fall_cfg;
+    fall_cfg = cfg_edge;
     cfg_rst_n = 0;
     if (run_bit) begin
       stopping = 1;
-      stop_lower = edge_count;
-      stop_upper = 1 << 30;
-      stop_clear_cfg = cfg_edge + 1;
+      stop_lower = 1 << 30;
+      stop_upper = edge_count + DRAIN_MARGIN;
+      if (current == null) run_clear_idle = edge_count;
     end
     run_bit = 0;
     expect_refused = 0;
     expect_address_error = 0;
     reset_registers();
-    repeat (cycles) begin
-      @(negedge cfg_clk);
-      if (stop_clear_cfg >= 0 && cfg_edge >= stop_clear_cfg) begin
-        stop_upper = sclk_before_cfg[stop_clear_cfg] + DRAIN_MARGIN;
-        stop_clear_cfg = -1;
-      end
-    end
-    if (stop_clear_cfg >= 0) fail("cfg_rst_n held for less than a cfg_clk cycle");
+    // RUN clears at a cfg_clk edge at the earliest, so records begun before the next one are due
+    @(negedge cfg_clk);
+    if (stopping) stop_lower = sclk_before_cfg[fall_cfg + 1];
+    repeat (cycles - 1) @(negedge cfg_clk);
     cfg_rst_n = 1;
     cfg_reset_release = cfg_edge;
   endtask
