@@ -30,14 +30,14 @@ bobwhite_cdr,setup_slack_ns,0.060486
 bobwhite_cdr,synth_cells,20287
 bobwhite_cdr,timed_endpoints,25154
 bobwhite_cdr,wire_length_um,172287
-bobwhite_cdr_1g1,bench_cycles,53925
+bobwhite_cdr_1g1,bench_cycles,53879
 bobwhite_cdr_1g1,bench_div_sync_after_reset_latency_sclk,20
 bobwhite_cdr_1g1,bench_div_sync_phase0_latency_sclk,20
 bobwhite_cdr_1g1,bench_div_sync_phase1_latency_sclk,20
 bobwhite_cdr_1g1,bench_div_sync_phase2_latency_sclk,20
 bobwhite_cdr_1g1,bench_div_sync_phase3_latency_sclk,20
-bobwhite_cdr_1g1,bench_idle_end_ns,48950
-bobwhite_cdr_1g1,bench_idle_start_ns,46680
+bobwhite_cdr_1g1,bench_idle_end_ns,48962
+bobwhite_cdr_1g1,bench_idle_start_ns,46691
 bobwhite_cdr_1g1,bench_loop_latency_sclk_delay16_max,47
 bobwhite_cdr_1g1,bench_loop_latency_sclk_delay16_min,46
 bobwhite_cdr_1g1,bench_loop_latency_sclk_max,15
