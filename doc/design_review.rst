@@ -580,6 +580,153 @@ table and the screen's counts recompute, SLVT at SS on INVx1 is 32.7% faster tha
 the outline, macros, grid and feed points equal release 1.2's, power and IR drop scale as
 the plan says, and the releases' DEFs were unchanged.
 
+The testbench at the grade's period (release 2.1)
+-------------------------------------------------
+
+Release 2.0 failed its sign-off on the testbench alone. Two faults of the testbench
+showed at 909 ps, and the testbench's listed gaps were closed with them. The RTL, the ECO
+patch of the RTL and every layout are unchanged. Each row names the bad input that the
+earlier testbench passed and the corrected one fails (tests/cases/bench and
+tests/cases/bench_eco1, ``make check-bench-cases``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - short_runs at 908 ps: 38 ``STATUS`` reads accepted at the third or fourth cfg_clk
+       edge after ``cfg_rst_n`` rises read ``DP_RESET`` = 1, as the interface specification
+       (Register port) gives, where the testbench expected 0. Its expectation followed
+       ``rst_n`` alone, with loose windows of three and five cfg_clk edges.
+     - high
+     - ``DP_RESET``, and the refusal, acknowledge limit and ``REFUSED`` of every table and
+       ``DP_STATUS`` access, are expected from both resets at exact cfg_clk edges. Either
+       value is allowed only at the one sclk edge by which the data path's reset
+       synchronizer may release later. The flag's edges are stated in the specification.
+     - resets, access_after_reset and short_runs; cases
+       ``status_uncleared_by_register_reset``, ``dp_reset_rises_one_edge_late``,
+       ``dp_ready_two_edges_late``, ``remote_waits_for_status``
+   * - 2
+     - Every run at ``+period_ns=0.909``: the 1 ps time step drew a 910 ps clock while the
+       testbench's edge arithmetic used 909 ps, so the grade's bench had to run at 908 ps.
+     - medium
+     - The testbench, the probes, the simulator default and the sign-off's description
+       step in 1 fs. The grade's description takes 909 ps from the grade table. Every sclk
+       and cfg_clk edge must sit within 10 fs of its numbered time.
+     - every run; seen failing at sclk edge 0 with a 1 ps step
+   * - 3
+     - Waits and bounds counted in the wrong clock: the stop and start bounds after a
+       ``CTRL`` write counted from the acknowledge, after ``cfg_rst_n`` from its fall, the
+       "``RUNNING`` long after a run" check in sclk edges, the read held over ``cfg_rst_n``
+       in sclk edges, and the one-record search of short_runs in sclk steps. At cfg_clk
+       periods of 9.5 and 10.5 ns a ``RUNNING`` check met the register port in reset.
+     - medium
+     - Each bound counts from the edge of the clock that times it (runs/12_testbench_grade_period.rst
+       names each one).
+     - cases ``running_uncleared_by_register_reset``, ``running_echo_after_stop``,
+       ``run_clear_late_from_ctrl``, ``run_set_late_from_ctrl``; the probe at 9.5 and
+       10.5 ns
+   * - 4
+     - An access in flight to the data path when ``rst_n`` asserts is specified (Rules where
+       requests meet) but no run made one.
+     - medium
+     - access_after_reset makes a table read and a table write in flight at the reset and
+       checks read data 0, ``REFUSED``, the acknowledge limit, and the old or the new word.
+     - case ``cut_short_not_refused``
+   * - 5
+     - The SRAM probes counted the enables per access for coefficient table 0 and the
+       jitter table only, so a missing enable of an access to tables 1 to 7, or a second
+       one at its word, passed. An enable was credited to the first access whose window
+       matched, and a refused access could enable its table once.
+     - medium
+     - All nine tables are counted. An enable is credited only to an access of the same
+       macro, word and direction, a performed access enables its table exactly once and a
+       refused one never.
+     - case ``table_four_twice``
+   * - 6
+     - Around a data-path reset the probes accepted coefficient reads in a drain cut short
+       by the reset and enables at a refused access's word, and required no read from four
+       sclk edges before the reset on, so the specified read at its first edge was never
+       checked. The jitter table and the delay line had the same four-edge slack.
+     - medium
+     - The specification (SRAM enables) gives the run's end at E-3 and the edges of the
+       divided clocks in reset. Every coefficient read up to E is required and no other
+       enable allowed, the jitter table is read up to the hclk edge before E, and the
+       delay-line write entry is checked at every qclk edge.
+     - cases ``reset_read_gated``, ``write_entry_late``
+   * - 7
+     - The ECO 1 probes accepted one jitter-table read with the previous run's enable
+       anywhere in the arming of a run without jitter.
+     - low
+     - The arming's first edge is bounded by the ``RUN`` write's crossing (the fourth or
+       fifth sclk edge after the cfg_clk edge that takes it) and by m_s (2 to 5 edges),
+       and the read is allowed at that edge alone. A load one sclk edge late cannot be told
+       from a synchronizer that takes ``RUN`` one edge later, which the specification
+       states.
+     - case ``run_gate_early`` (releases 1.0 and 1.1)
+   * - 8
+     - Mutant 22 (the jitter table's ``ce_in`` stuck at 1) survived the port-level
+       testbench. It also writes the jitter word at the address of a coefficient write.
+     - medium
+     - table_after_run checks that a coefficient write leaves the jitter word of the same
+       address bits alone, and the reverse.
+     - the sign-off's mutant runs; case ``jitter_enable_stuck`` in table_after_run
+   * - 9
+     - Mutant 99 (the data-path end's request synchronizer resets its first stage to 1)
+       performs the last request again after each clear. At 1.0 GHz a read after ``rst_n``
+       caught it, but only because that cfg_clk edge coincided with an sclk edge. At 909 ps
+       the port-level testbench passed it.
+     - medium
+     - access_after_reset reads another word, pulses ``cfg_rst_n`` and reads at the first
+       edge that can serve the read, at both cfg_clk edge parities.
+     - case ``request_stage_resets_high``; the grade's mutant runs
+   * - 10
+     - The corrected testbench first bounded the stop after ``cfg_rst_n`` from the next
+       cfg_clk edge, which the specification does not give, so a ``RUN`` cleared at the
+       third edge of the register reset passed. ``RUNNING`` was checked after a run only from
+       c4 of a run that ended through its records. The lower stop and start bounds counted
+       from the raised request.
+     - medium
+     - The stop bound counts from the fall again. ``RUNNING`` must read 0 wherever
+       ``DP_RESET`` reads 1 and after a ``RUN`` pulse without records. The lower bounds count
+       from the edge that takes the write.
+     - cases ``run_clear_late_from_register_reset``, ``running_held_in_data_reset``,
+       ``run_clear_seen_before_accept``
+   * - 11
+     - At 1.0 GHz with a 5 ns cfg_clk every cfg_clk edge coincided with an sclk edge, so the
+       exact ``DP_RESET`` model rested on the simulator's order of simultaneous edges.
+     - low
+     - cfg_clk starts 0.2 sclk periods late in every run, and the edge check includes it.
+       With 0.1 or 0.3 the one-record search of short_runs fails at 909 ps and 10.5 ns,
+       which is listed.
+     - every run; the probe at 9.5 and 10.5 ns
+   * - 12
+     - ECO 1 gates the jitter table's ``ce_in`` with the hclk reset, which asserts without a
+       clock, so the enable can fall inside the macro's setup and hold window at an hclk edge
+       of a run with jitter. The coefficient tables keep their read at the first edge of the
+       reset for this reason.
+     - medium
+     - Open. The RTL and the ECO patch are frozen, and the specification states the
+       behaviour. A fix drops the reset from the gate, so that the table keeps its
+       registered enable at the first hclk edge of the reset as the coefficient tables do,
+       with that read stated in the specification. It is a metal change on release 1.2's
+       database.
+     - none; found by reading the ECO patch, and no probe can see it
+
+The reader who had no part in the change listed every check that it removed, narrowed or
+widened against the interface specification. Three widenings stand, each on a section of
+the specification: ``DP_RESET`` either value at the one sclk edge by which the data path's
+release may come later (Timing of a UI, Register port), a request held over ``cfg_rst_n``
+counting its limit from the port's release (Resets, Rules where requests meet), and the
+delay-line write entry at either release edge (SRAM enables). One further widening, the
+stop bound after ``cfg_rst_n``, had no such section and was undone (row 10).
+
+
 Planted faults
 --------------
 

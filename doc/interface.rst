@@ -421,7 +421,8 @@ address  register          bits  reset        function
 
 Bits that a register does not hold read as 0 and are ignored on write. While the data
 path is in reset, ``RUNNING`` reads 0 and ``DP_RESET`` 1. ``DP_STATUS`` is read from the
-data path. Tables and ``DP_STATUS`` have no reset value.
+data path. Tables and ``DP_STATUS`` have no reset value. A write to a word of one table
+changes no word of another table.
 
 A ``STATUS`` read returns the status bits as they stood after the cfg_clk edge before the
 one that accepts the read. ``DP_RESET`` is the data path's own reset flag, registered on

@@ -615,7 +615,8 @@ SPECIALNETS section) and the feed points of the grid stage (``make 1g1-check-dro
 Testbench period
 ~~~~~~~~~~~~~~~~
 
-The testbench steps in whole picoseconds and computes its edge times from the period it
-is given. At 909 ps it would drive 910 ps while counting 909 ps, and its checks drift by a
-cycle's worth every thousand cycles. The grade's testbench runs at 908 ps, the nearest
-period with a whole-picosecond half, while the grade is timed at 909 ps.
+The testbench computes its edge times from the period it is given, so it must draw that
+period exactly. In whole picoseconds a 909 ps clock would be drawn at 910 ps and drift by a
+cycle's worth every thousand cycles. The testbench steps in 1 fs, which holds the 454.5 ps
+half period, and checks every edge at its numbered time, so the grade's testbench,
+gate-level runs and throughput are at 909 ps (release 2.1).

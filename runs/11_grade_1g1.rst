@@ -167,6 +167,11 @@ fourth cfg_clk edge after cfg_rst_n rises. Its waits count sclk edges, so at 908
 read lands at the last edge of that window. It stays in and is listed, with the coverage,
 mutant and gate-level runs that need it (tb/pending).
 
+Release 2.1 corrected the testbench instead: it steps in 1 fs and runs the grade at 909 ps,
+and it expects ``DP_RESET`` from both resets at exact cfg_clk edges
+(runs/12_testbench_grade_period.rst). All twelve runs pass at 909 ps, and the grade signs
+off (run ``release_2_1``).
+
 Releases 1.0 to 1.2 unchanged
 -----------------------------
 

@@ -236,8 +236,9 @@ table_after_run         18,015   18,010
 access_after_reset      17,490   17,485
 ======================= ======== ========
 
-``ui_per_sclk`` (3.9996) and every latency figure are unchanged. The testbench prints no idle
-start or end figure.
+``ui_per_sclk`` (3.9996) and every latency figure are unchanged. The idle window that the
+ECO 1 copy of the testbench prints moved on the grade alone, with its period: from 46,680
+and 48,950 ns at 908 ps to 46,691 and 48,962 ns at 909 ps.
 
 Before the offset, low_rate at 1.0 ns with 9.5 ns and restart_drain at 1.0 ns with 10.5 ns
 failed (``STATUS read sampled cfg_clk edge 4403, wanted 4402``). With an offset of 0.1 or
