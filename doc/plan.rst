@@ -397,6 +397,7 @@ eco/spare_plan.py places the groups and writes eco/spare_groups.txt:
 
 On the built layout the farthest control cell stands 28.5 um from a whole group (a delay
 line cell, group g25, runs/09_spares.rst).
+
 * Each group takes the clock of its SRAM (tables sclk, delay banks qclk, jitter table
   hclk), or for a control group the clock of most registers within 10 um.
 

@@ -87,15 +87,15 @@ to ``u_loop.loop_step[5]`` (36 levels, 1,669 ps of logic and wire) held only +70
 ``grade_budget_slvt`` takes every path under 5% of its own budget plus 20 ps, and judges a
 cell's hold on all its outputs: 57 paths, 583 cells, 552 swapped, none kept for hold.
 
-==================== ================= ================ =================
-figure               grade_pins_route  grade_budget_slvt release 1.2
-==================== ================= ================ =================
-sclk setup           +66.7             +66.7            +50.3
-hclk setup           +70.8             +254.0           +328.8 (1.0 GHz)
-qclk setup           +167.9            +167.9           +260.0 (1.0 GHz)
-sclk hold at FF      +13.4             +13.4            +14.2
-SLVT cells           496 (1.91%)       552 (2.12%)      0
-==================== ================= ================ =================
+==================== ================= ================== =================
+figure               grade_pins_route  grade_budget_slvt  release 1.2
+==================== ================= ================== =================
+sclk setup           +66.7             +66.7              +50.3
+hclk setup           +70.8             +254.0             +328.8 (1.0 GHz)
+qclk setup           +167.9            +167.9             +260.0 (1.0 GHz)
+sclk hold at FF      +13.4             +13.4              +14.2
+SLVT cells           496 (1.91%)       552 (2.12%)        0
+==================== ================= ================== =================
 
 Spare groups
 ------------
@@ -141,7 +141,8 @@ votes, record setup          (1.0 GHz)      +423.5, +490.5
 delay, register setup                       +1,451.6, +387.2
 insertion sclk/hclk/qclk SS  269.0/268.9/   273.3/271.3/
                              270.7          275.1
-skew sclk, hclk, qclk SS     12.1, 8.9, 13.0 11.3, 9.1, 14.4
+skew sclk, hclk, qclk SS     12.1, 8.9,     11.3, 9.1,
+                             13.0           14.4
 sample ports SS / FF         261.2 / 146.0  265.6 / 149.0
 record ports SS / FF         260.2 / 139.2  265.3 / 148.7
 register ports SS / FF       137.8 / 79.5   141.3 / 80.2

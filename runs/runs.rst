@@ -44,6 +44,10 @@ grade_budget_slvt         0965d99 routed    +66.7   0     +13.4  0        0     
 grade_record              539abae sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 release_2_0_first         9f2b8fb sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
 release_2_0               3a21b80 sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
+grade_testbench_909       250d72b sign-off  n/r     n/r   n/r    n/r      n/r   n/r
+grade_signoff_2_1         9617e78 sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
+grade_bench_record        fb9a1f6 sign-off  n/r     n/r   n/r    n/r      n/r   n/r
+release_2_1               fb9a1f6 sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -138,3 +142,22 @@ SIGNOFF PASS for releases 1.0, 1.1 and 1.2, whose final DEFs are those of ``rele
 byte for byte, and for the grade 27 checks passed with its three faults and its 36
 recorded figures, and the listed testbench items failed under the release bars
 (runs/release_2_0.txt).
+
+The release 2.1 runs judged the corrected testbench on the grade's layout of run
+``release_2_0``, which none of them changed (runs/12_testbench_grade_period.rst,
+runs/13_sram_probes.rst, runs/03_mutants.rst). ``grade_testbench_909`` ran the grade's
+testbench, gate-level, coverage and mutant checks with the testbench at 909 ps: every run
+passed, and each check failed only on its pending row, which no longer had anything to
+hold. The rows went. ``grade_signoff_2_1`` is the grade's whole sign-off with the release
+bars on the same layout: SIGNOFF PASS, 31 checks with its three faults and 36 recorded
+figures, mutant 99 still surviving the port-level testbench at 909 ps (answered later by
+a read after ``cfg_rst_n``, runs/03_mutants.rst). ``grade_bench_record`` wrote the
+grade's testbench figures at 909 ps into runs/signoff.csv (workload 53,925 to 53,879 sclk
+cycles, idle window 46,680 to 46,691 ns and 48,950 to 48,962 ns). ``release_2_1`` is
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of fb9a1f6 (61 min 34 s): SIGNOFF
+PASS with the release bars for releases 1.0, 1.1 and 1.2 and for the grade, whose final
+DEFs are those of ``release_2_0`` byte for byte, and every own check and its 66 failing
+cases (runs/release_2_1.txt). By the port-level testbench alone, which binds at a release,
+the mutants rose from 28 to 29 of 30 on every configuration (17 of 20 in control logic as
+before), and coverage from 96.86% to 97.96% of lines and 95.64% to 97.09% of branches on
+release 1.0 (96.88% to 97.97% and 95.68% to 97.12% on releases 1.1, 1.2 and the grade).
