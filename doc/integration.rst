@@ -23,8 +23,10 @@ layer, shape and place, the macros, the power grid and its feed points are relea
 (sign-off check ``frozen`` and ``make 1g1-check-drop-in``), and so are the port budgets in
 ns, the function and every latency in cycles. Its layout is new, so the netlist, SPEF,
 DEF, GDS, database, LEF and Liberty models all come from ``make 1g1-views``
-(``build/1g1/spares/views``). Release 2.0 is not signed off (README, Open), and its
-figures are from run ``grade_record`` on commit 539abae.
+(``build/1g1/spares/views``). Release 2.1 is release 2.0 with its testbench corrected and
+the same layout and views, and it signs off (run ``release_2_1`` on commit fb9a1f6). The
+layout figures below are from run ``grade_record`` on commit 539abae, and run
+``release_2_1`` gave the same.
 
 The top changes these:
 
