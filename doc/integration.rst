@@ -25,8 +25,9 @@ ns, the function and every latency in cycles. Its layout is new, so the netlist,
 DEF, GDS, database, LEF and Liberty models all come from ``make 1g1-views``
 (``build/1g1/spares/views``). Release 2.1 is release 2.0 with its testbench corrected and
 the same layout and views, and it signs off (run ``release_2_1`` on commit fb9a1f6). The
-layout figures below are from run ``grade_record`` on commit 539abae, and run
-``release_2_1`` gave the same.
+layout figures below are from run ``grade_record`` on commit 539abae. Run ``release_2_1``
+gave the same, apart from the workload power, 73.35 mW with the testbench at exactly
+909 ps.
 
 The top changes these:
 
