@@ -182,9 +182,9 @@ Releases 1.0 and 1.1 keep ``bench_cycles`` 47,465 and 49,965 and 3.9996 UIs per 
 Not checked
 -----------
 
-* The grade's bench item failed only on the row of tb/pending for short_runs, which no
-  longer fails and must be removed.
-* Coverage, mutants and gate-level runs of the grade were not run.
+* The grade's bench item first failed only on its row of tb/pending for short_runs, which no
+  longer failed. The row went with those of the grade's gate-level, coverage and mutant
+  checks, and run ``release_2_1`` passed all four at 909 ps (runs/runs.rst).
 * ``RUNNING`` is not modelled from the data path's edges, only at c1, c4 and from c4 on.
 * An access in flight when ``rst_n`` falls is made for coefficient tables only, 3 and 4
   sclk edges after the edge that takes it. No run makes one to the jitter table.
