@@ -49,7 +49,7 @@ export SDC_SHIFT  := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
 	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt \
 	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
@@ -399,6 +399,39 @@ eco1-picture: $(ECO1_PNR)/6_final.odb
 eco1-views: $(ECO1_PNR)/6_final.odb
 	$(call write_views,$(ECO1_PNR),$(ECO1)/views,$(ECO1)/views_work)
 	$(MAKE) --no-print-directory check-views PNR=$(ECO1_PNR) VIEWS=$(ECO1)/views VIEWS_WORK=$(ECO1)/views_work
+
+# ECO 2
+# Releases 1.3 and 2.2 take the reset term off two SRAM enables of ECO 1. The ECO 2 patches
+# apply to copies on top of ECO 1's, and rtl/, tb/ and eco/rtl.patch stay as they are.
+ECO2      := build/eco2
+ECO2_SRC  := $(ECO2)/src
+ECO2_LIST := $(ECO2_SRC)/files.f
+ECO2_TB   := $(ECO2_SRC)/tb
+
+# Takes the folder and its two patches
+define apply_eco2_patches
+	rm -rf $(ECO2_SRC)/$(1) && mkdir -p $(ECO2_SRC) && cp -r $(1) $(ECO2_SRC)/
+	cd $(ECO2_SRC) && patch -s -p1 < $(CURDIR)/$(2) && patch -s -p1 < $(CURDIR)/$(3)
+endef
+
+$(ECO2_SRC)/rtl.sha: FORCE
+	$(call stamp,eco/rtl.patch eco/eco2_rtl.patch rtl/files.f $(RTL_FILES),)
+
+$(ECO2_SRC)/tb.sha: FORCE
+	$(call stamp,eco/tb.patch eco/eco2_tb.patch $(wildcard tb/*),)
+
+$(ECO2_LIST): $(ECO2_SRC)/rtl.sha
+	$(call apply_eco2_patches,rtl,eco/rtl.patch,eco/eco2_rtl.patch)
+	sed 's|^rtl/|$(ECO2_SRC)/rtl/|' rtl/files.f > $@
+
+$(ECO2_TB)/runs.txt: $(ECO2_SRC)/tb.sha
+	$(call apply_eco2_patches,tb,eco/tb.patch,eco/eco2_tb.patch)
+	touch $@
+
+$(ECO2)/design.json: design.json $(ECO2_LIST)
+	sed -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' design.json > $@
+
+eco2-source: $(ECO2_LIST) $(ECO2_TB)/runs.txt $(ECO2)/design.json
 
 # SPARE CELLS
 # Release 1.2 is release 1.1 with spare groups on its routed database. The groups and the

@@ -296,9 +296,13 @@ The jitter table is clocked by hclk.
 * In a run with jitter enabled, the table is read at every hclk edge from m_s to m_e+13.
   It may also be read at the hclk edges of the run's arming. The first read of a run is
   therefore at an arming edge or at m_s, and the last at m_e+13.
-* The reset gates the table's enable at once. A run with jitter that a data-path reset
-  cuts short is read at every hclk edge from m_s up to the last hclk edge before E, and
-  not at E.
+* The table's enable is formed from two sclk registers, the run gate, which the
+  data-path reset sets at E, and the jitter enable, which it clears at E. At E the
+  enable still holds what the edge before registered, so the table is read at E exactly
+  when E is an hclk edge at which the rules of this list would read it without the
+  reset, and the word read there is discarded. A run with jitter that a data-path reset
+  cuts short while active is therefore read at every hclk edge from m_s up to the last
+  hclk edge before E, and at E when E is an hclk edge.
 * The arming begins at the first edge at which the run gate is open. That edge is 2 to 5
   sclk edges before m_s. When the arming follows a ``CTRL`` write that sets ``RUN``, it is
   also the fourth or fifth sclk edge after the cfg_clk edge that takes the write, counting
@@ -311,8 +315,9 @@ The jitter table is clocked by hclk.
   once in its arming, at that edge and only when it is an hclk edge.
 * A performed jitter-table access enables the table at exactly one hclk edge, at word w,
   with a write for a write and a read for a read.
-* Apart from performed accesses, the table is not enabled at any hclk edge while the
-  data path is idle or in reset, whatever the jitter enable of the last run.
+* Apart from performed accesses and the read at E, the table is not enabled at any hclk
+  edge while the data path is idle or in reset, whatever the jitter enable of the last
+  run.
 
 The two edges that the synchronizer leaves open cannot be told apart at the ports and
 SRAM pins. A jitter enable loaded one sclk edge late moves the arming read to the fifth
@@ -328,12 +333,15 @@ every qclk edge after the reset. In this section Q_t is the t-th qclk edge.
 * At every qclk edge, the flag quarter of entry w is written, also while idle and in
   reset, so an entry that receives no record is marked empty. The other three quarters
   are written only when a record enters the line, D+1 qclk edges before its presentation.
-* The four banks of entry w-D are read at Q_t when the held delay D is not 0, the data
-  path is not in reset at Q_t, and a record entered the line at one of Q_(t-D-2) to
-  Q_(t-1) with no qclk edge in reset since (entry w-255 when D is 256, which is read one
-  edge early and registered). In a run whose first record enters at Q_f and last at Q_l,
-  the first read is at Q_(f+1) and the last at Q_(l+D+2), or at the last qclk edge before
-  a data-path reset that cuts the run short. No bank is read when D is 0.
+* The four banks of entry w-D are read at Q_t when the held delay D is not 0 and a
+  record entered the line at one of Q_(t-D-2) to Q_(t-1) with no qclk edge of a
+  data-path reset from that entry to Q_(t-1) (entry w-255 when D is 256, which is read
+  one edge early and registered). The read enables come from qclk registers that take
+  the reset at its first qclk edge, so Q_t can be that edge, with D and w as held before
+  it, and the word read there is discarded. In a run whose first record enters at Q_f
+  and last at Q_l, the first read is at Q_(f+1) and the last at Q_(l+D+2), or at the
+  first qclk edge of a data-path reset that comes before Q_(l+D+2). No bank is read when
+  D is 0.
 * The held delay is the ``RECORD_DELAY`` of the run whose first record entered the line
   last.
 
@@ -353,6 +361,15 @@ followed the run gate with the jitter enable of the last arming, and a data-path
 opens the gate from the edge after E to the first edge after the reset ends. A run with
 jitter that the reset cut short was read at every hclk edge from m_s to that edge, and
 after a run with jitter the table was read at every hclk edge from E+1 to that edge.
+
+Releases 1.1, 1.2, 2.0 and 2.1 (ECO 1) gated the jitter table's enable and the banks'
+read enables with the data-path reset itself. Their jitter table was not read at E, so a
+run with jitter that the reset cut short was read from m_s up to the last hclk edge
+before E, and their banks were read at Q_t only when the data path was not in reset at
+Q_t, so the last read of a run that the reset cut short was at the last qclk edge before
+the reset. That reset asserts without a clock, so the gated enables could fall inside the
+macro's setup and hold window. Releases 1.3 and 2.2 (ECO 2) take the reset off both
+enables and keep the read at the reset's first edge, as the coefficient tables do.
 
 Resets
 ------
