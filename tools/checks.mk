@@ -260,6 +260,20 @@ bench-eco1: eco1-source $(SRAM_MODELS)
 check-bench-cases-eco1: eco1-source $(SRAM_MODELS) tests/cases/bench_eco1/cases.txt
 	$(call bench_cases,$(ECO1_SRC)/rtl,$(ECO1_SRC)/files.f,$(BENCH_ECO1_FILES),tests/cases/bench_eco1,$(BENCH_ECO1))
 
+# ECO 2 TESTBENCH
+# The same on the ECO 2 copies, whose probes hold the SRAM enables to the ECO 2 rule
+ECO2_SRC         ?= build/eco2/src
+BENCH_ECO2       := build/eco2/bench
+BENCH_ECO2_FILES := $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
+
+.PHONY: bench-eco2 check-bench-cases-eco2
+
+bench-eco2: eco2-source $(SRAM_MODELS)
+	$(call bench_runs,$(ECO2_SRC)/files.f,$(BENCH_ECO2_FILES),$(ECO2_SRC)/tb/runs.txt,$(BENCH_ECO2))
+
+check-bench-cases-eco2: eco2-source $(SRAM_MODELS) tests/cases/bench_eco2/cases.txt
+	$(call bench_cases,$(ECO2_SRC)/rtl,$(ECO2_SRC)/files.f,$(BENCH_ECO2_FILES),tests/cases/bench_eco2,$(BENCH_ECO2))
+
 # ECO 1 CONTROL KNOWN
 # The control check with every SRAM enable pin watched from the data-path reset on, on the
 # patched copy of the RTL. Release 1.0 must fail it, and only on the read enables of the
