@@ -49,8 +49,8 @@ export SDC_SHIFT  := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
-	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt \
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
+	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan \
 	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -433,6 +433,30 @@ $(ECO2)/design.json: design.json $(ECO2_LIST)
 
 eco2-source: $(ECO2_LIST) $(ECO2_TB)/runs.txt $(ECO2)/design.json
 
+# The ECO 2 stage reconnects pins of the routed database of release 1.2, or of the grade's
+# release 2.1 with the 1g1- target, and reroutes only their nets. eco2-plan writes the
+# pins, tie cells and nets that it would change, and stops.
+ECO2_BASE := build/spares/pnr
+ECO2_PNR  := $(ECO2)/pnr
+
+$(ECO2_PNR)/inputs.sha: $(ECO2_BASE)/6_final.odb FORCE
+	$(call stamp,eco/eco2.tcl $(ECO2_BASE)/inputs.sha $(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) \
+		THREADS=$(THREADS) GRADE=$(GRADE))
+
+$(ECO2_PNR)/6_final.odb: $(ECO2_PNR)/inputs.sha
+	@mkdir -p $(ECO2_PNR)/logs
+	BASE_BUILD=$(ECO2_BASE) FLOW_BUILD=$(ECO2_PNR) $(PNR_RUN) eco/eco2.tcl \
+		> $(ECO2_PNR)/logs/7_eco2.log 2>&1 || { tail -n 40 $(ECO2_PNR)/logs/7_eco2.log; exit 1; }
+	@sed -n '/^[a-z ]*  *[0-9]*$$/p' $(ECO2_PNR)/reports/7_eco2.txt
+
+eco2: $(ECO2_PNR)/6_final.odb
+
+eco2-plan: $(ECO2_BASE)/6_final.odb
+	@mkdir -p $(ECO2)/plan/logs
+	BASE_BUILD=$(ECO2_BASE) FLOW_BUILD=$(ECO2)/plan ECO2_PLAN_ONLY=1 $(PNR_RUN) eco/eco2.tcl \
+		> $(ECO2)/plan/logs/7_eco2_plan.log 2>&1 || { tail -n 40 $(ECO2)/plan/logs/7_eco2_plan.log; exit 1; }
+	@cat $(ECO2)/plan/reports/7_eco2_plan.txt
+
 # SPARE CELLS
 # Release 1.2 is release 1.1 with spare groups on its routed database. The groups and the
 # cells of one group come from eco/spare_plan.py, which read the release 1.1 DEF.
@@ -660,6 +684,15 @@ GRADE_1G1_SPARE_VARS = $(GRADE_1G1_VARS) SPARES=$(GRADE_1G1_SPARES) SPARE_BASE=$
 
 1g1-spare-plan 1g1-spares: eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_SPARE_VARS)
+
+# Release 2.2 is ECO 2 on the grade's release 2.1 database, at the grade's periods
+GRADE_1G1_ECO2 := $(GRADE_1G1)/eco2
+GRADE_1G1_ECO2_VARS = $(GRADE_1G1_VARS) ECO2_BASE=$(GRADE_1G1_SPARES)/pnr ECO2_PNR=$(GRADE_1G1_ECO2)/pnr \
+	ECO2=$(GRADE_1G1_ECO2)
+
+1g1-eco2 1g1-eco2-plan: eco1-source $(SPARES_PNR)/6_final.odb
+	$(MAKE) --no-print-directory $(GRADE_1G1_SPARES)/pnr/6_final.odb $(GRADE_1G1_SPARE_VARS)
+	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_ECO2_VARS)
 
 # The grade's picture for its run record: cells by unit, with the SLVT cells and the spare
 # groups marked. The README's picture stays release 1.0's.
