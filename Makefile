@@ -670,6 +670,56 @@ GRADE_1G1_SPARE_VARS = $(GRADE_1G1_VARS) SPARES=$(GRADE_1G1_SPARES) SPARE_BASE=$
 		> $(GRADE_1G1_SPARES)/pnr/logs/picture.log 2>&1 || { tail -n 20 $(GRADE_1G1_SPARES)/pnr/logs/picture.log; exit 1; }
 	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(GRADE_1G1_SPARES)/pnr/logs/picture.log
 
+# RESET REACH
+# Every SRAM input is walked back through logic, clock gates and the asynchronous sets and
+# clears of registers. An input that rst_n or cfg_rst_n reaches this way can change without
+# a clock. ECO 1 gated the jitter table's enable and the read enables of the eight
+# delay-line banks with the data-path reset, so releases 1.1, 1.2 and 2.1 fail on exactly
+# these nine pins, and ECO 2 takes the term off for releases 1.3 and 2.2.
+RELEASE_1_0_DEF := build/pnr/6_final.def
+RELEASE_1_1_DEF := build/eco1/pnr/6_final.def
+RELEASE_1_3_DEF := build/eco2/pnr/6_final.def
+RELEASE_2_1_DEF := build/1g1/spares/pnr/6_final.def
+RELEASE_2_2_DEF := build/1g1/eco2/pnr/6_final.def
+RESET_REACH_DEF ?= $(PNR)/6_final.def
+RESET_REACH_CHECKS := $(CHECKS)/reset_reach
+ECO1_RESET_PINS   := u_loop.u_jitter_table.u_sram/ce_in $(foreach bank,0 1 2 3 4 5 6 7,u_records.u_delay.u_bank_$(bank).u_sram/ren_in)
+ECO1_RESET_PATTERN := u_loop\.u_jitter_table\.u_sram/ce_in|u_records\.u_delay\.u_bank_[0-7]\.u_sram/ren_in
+
+.PHONY: check-reset-reach check-reset-reach-releases
+
+reset_reach_check = $(PYTHON) checks/reset_reach.py $(1) $(SPARE_LEFS)
+reset_reach_log = $(RESET_REACH_CHECKS)/release_$(subst .,_,$(1)).log
+
+# Shell text that is true when log $(1) has exactly $(2) FAIL lines, each on a macro pin
+# that matches $(3). Takes the label as $(4).
+reset_reach_only = lines=$$(grep -c '^FAIL' $(1)); others=$$(grep '^FAIL' $(1) | grep -cvE '^FAIL ($(3)): reaches '); \
+	grep '^FIGURE' $(1); \
+	if [ $$lines -eq $(2) ] && [ $$others -eq 0 ]; then echo "$(strip $(4)): the expected pins and no other"; \
+	else echo "FAIL $(strip $(4)): $$lines FAIL lines where $(2) are expected, $$others on other pins, see $(1)"; false; fi
+
+# A release that must pass, and a release of ECO 1 that must fail on its nine pins only
+reset_reach_clean = echo "reset reach of release $(1), $(2)"; \
+	$(call judge,$(call reset_reach_log,$(1)),reset reach release $(1),$(call reset_reach_check,$(2)))
+reset_reach_eco1 = echo "reset reach of release $(1), $(2)"; \
+	$(call expect_named,$(call reset_reach_log,$(1)),reset reach release $(1),$(call reset_reach_check,$(2)),$(ECO1_RESET_PINS)) \
+	&& { $(call reset_reach_only,$(call reset_reach_log,$(1)),9,$(ECO1_RESET_PATTERN),reset reach release $(1)); }
+
+check-reset-reach: checks/reset_reach.py checks/layout_netlist.py
+	@echo "reset reach of $(RESET_REACH_DEF)"
+	@$(call judge,$(RESET_REACH_CHECKS)/reset_reach.log,reset reach,$(call reset_reach_check,$(RESET_REACH_DEF)))
+
+# Every release is checked, and a release that fails does not stop the rest.
+check-reset-reach-releases: checks/reset_reach.py checks/layout_netlist.py
+	@failed=0; \
+	( $(call reset_reach_clean,1.0,$(RELEASE_1_0_DEF)) ) || failed=1; \
+	( $(call reset_reach_eco1,1.1,$(RELEASE_1_1_DEF)) ) || failed=1; \
+	( $(call reset_reach_eco1,1.2,$(RELEASE_1_2_DEF)) ) || failed=1; \
+	( $(call reset_reach_eco1,2.1,$(RELEASE_2_1_DEF)) ) || failed=1; \
+	( $(call reset_reach_clean,1.3,$(RELEASE_1_3_DEF)) ) || failed=1; \
+	( $(call reset_reach_clean,2.2,$(RELEASE_2_2_DEF)) ) || failed=1; \
+	exit $$failed
+
 # SIGN-OFF
 early: $(PNR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR)/4_place.def
