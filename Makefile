@@ -686,7 +686,7 @@ RESET_REACH_CHECKS := $(CHECKS)/reset_reach
 ECO1_RESET_PINS   := u_loop.u_jitter_table.u_sram/ce_in $(foreach bank,0 1 2 3 4 5 6 7,u_records.u_delay.u_bank_$(bank).u_sram/ren_in)
 ECO1_RESET_PATTERN := u_loop\.u_jitter_table\.u_sram/ce_in|u_records\.u_delay\.u_bank_[0-7]\.u_sram/ren_in
 
-.PHONY: check-reset-reach check-reset-reach-releases
+.PHONY: check-reset-reach check-reset-reach-releases check-reset-reach-case
 
 reset_reach_check = $(PYTHON) checks/reset_reach.py $(1) $(SPARE_LEFS)
 reset_reach_log = $(RESET_REACH_CHECKS)/release_$(subst .,_,$(1)).log
@@ -719,6 +719,22 @@ check-reset-reach-releases: checks/reset_reach.py checks/layout_netlist.py
 	( $(call reset_reach_clean,1.3,$(RELEASE_1_3_DEF)) ) || failed=1; \
 	( $(call reset_reach_clean,2.2,$(RELEASE_2_2_DEF)) ) || failed=1; \
 	exit $$failed
+
+# The release 1.0 layout with one write enable of a delay-line bank moved onto the net
+# that sets u_clock.h_rst, which the sclk reset synchronizer drives from rst_n
+RESET_REACH_CASE := write_enable_on_reset
+
+check-reset-reach-case: checks/reset_reach.py checks/layout_netlist.py tests/cases/reset_reach/$(RESET_REACH_CASE).sed
+	@echo "reset reach with tests/cases/reset_reach/$(RESET_REACH_CASE).sed on $(RELEASE_1_0_DEF)"
+	@mkdir -p $(RESET_REACH_CHECKS)
+	@sed -f tests/cases/reset_reach/$(RESET_REACH_CASE).sed $(RELEASE_1_0_DEF) > $(RESET_REACH_CHECKS)/$(RESET_REACH_CASE).def
+	@! cmp -s $(RELEASE_1_0_DEF) $(RESET_REACH_CHECKS)/$(RESET_REACH_CASE).def \
+		|| { echo "FAIL reset reach $(RESET_REACH_CASE): the script changed nothing"; exit 1; }
+	@$(call expect_named,$(RESET_REACH_CHECKS)/$(RESET_REACH_CASE).log,reset reach $(RESET_REACH_CASE),\
+		$(call reset_reach_check,$(RESET_REACH_CHECKS)/$(RESET_REACH_CASE).def),\
+		'u_records.u_delay.u_bank_3.u_sram/wen_in: reaches rst_n' 'RESETN of u_clock.u_sclk_reset.stage2')
+	@$(call reset_reach_only,$(RESET_REACH_CHECKS)/$(RESET_REACH_CASE).log,1,u_records\.u_delay\.u_bank_3\.u_sram/wen_in,\
+		reset reach $(RESET_REACH_CASE))
 
 # SIGN-OFF
 early: $(PNR)/4_place.odb
