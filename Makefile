@@ -49,8 +49,8 @@ export SDC_SHIFT  := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
-	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan \
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan eco2-synth eco2-equivalence eco2-equivalence-case spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
+	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan 1g1-eco2-source 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case \
 	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -428,16 +428,23 @@ $(ECO2_TB)/runs.txt: $(ECO2_SRC)/tb.sha
 	$(call apply_eco2_patches,tb,eco/tb.patch,eco/eco2_tb.patch)
 	touch $@
 
-$(ECO2)/design.json: design.json $(ECO2_LIST)
-	sed -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' design.json > $@
+# The testbench runs are those of the patched list, which adds reset_cut
+$(ECO2)/design.json: design.json $(ECO2_LIST) $(ECO2_TB)/runs.txt
+	sed -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' design.json > $@.next
+	$(PYTHON) -c "import json; \
+	design = json.load(open('$@.next')); \
+	design['bench']['plusargs'] = [line.strip() for line in open('$(ECO2_TB)/runs.txt') if line.strip()]; \
+	json.dump(design, open('$@', 'w'), indent=2)"
+	rm -f $@.next
 
 eco2-source: $(ECO2_LIST) $(ECO2_TB)/runs.txt $(ECO2)/design.json
 
 # The ECO 2 stage reconnects pins of the routed database of release 1.2, or of the grade's
 # release 2.1 with the 1g1- target, and reroutes only their nets. eco2-plan writes the
 # pins, tie cells and nets that it would change, and stops.
+ECO2_OUT  := $(ECO2)
 ECO2_BASE := build/spares/pnr
-ECO2_PNR  := $(ECO2)/pnr
+ECO2_PNR  := $(ECO2_OUT)/pnr
 
 $(ECO2_PNR)/inputs.sha: $(ECO2_BASE)/6_final.odb FORCE
 	$(call stamp,eco/eco2.tcl $(ECO2_BASE)/inputs.sha $(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$(PNR_VERSION) \
@@ -452,10 +459,38 @@ $(ECO2_PNR)/6_final.odb: $(ECO2_PNR)/inputs.sha
 eco2: $(ECO2_PNR)/6_final.odb
 
 eco2-plan: $(ECO2_BASE)/6_final.odb
-	@mkdir -p $(ECO2)/plan/logs
-	BASE_BUILD=$(ECO2_BASE) FLOW_BUILD=$(ECO2)/plan ECO2_PLAN_ONLY=1 $(PNR_RUN) eco/eco2.tcl \
-		> $(ECO2)/plan/logs/7_eco2_plan.log 2>&1 || { tail -n 40 $(ECO2)/plan/logs/7_eco2_plan.log; exit 1; }
-	@cat $(ECO2)/plan/reports/7_eco2_plan.txt
+	@mkdir -p $(ECO2_OUT)/plan/logs
+	BASE_BUILD=$(ECO2_BASE) FLOW_BUILD=$(ECO2_OUT)/plan ECO2_PLAN_ONLY=1 $(PNR_RUN) eco/eco2.tcl \
+		> $(ECO2_OUT)/plan/logs/7_eco2_plan.log 2>&1 || { tail -n 40 $(ECO2_OUT)/plan/logs/7_eco2_plan.log; exit 1; }
+	@cat $(ECO2_OUT)/plan/reports/7_eco2_plan.txt
+
+# Synthesis of the ECO 2 RTL, the reference of the equivalence checks
+ECO2_NETLIST = $(ECO2_OUT)/synth/$(TOP).v
+
+eco2-synth: eco2-source
+	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO2_LIST) SYNTH=$(ECO2_OUT)/synth
+
+# The ECO 2 layout against that synthesis, and the start against it, which must differ
+ECO2_EQ        = $(ECO2_OUT)/equivalence
+ECO2_EQ_LAYOUT = $(ECO2_PNR)/6_final.odb
+
+eco2-equivalence: eco2-synth
+	rm -rf $(ECO2_EQ) && mkdir -p $(ECO2_EQ)/in
+	sed -e 's/, scan_out);/);/' -e '/^  output \[7:0\] scan_out;/d' \
+		-e 's/\.Y(scan_out\[\([0-7]\)\])/.Y(scan_out_unused_\1)/' $(ECO2_NETLIST) > $(ECO2_EQ)/in/golden.v
+	ODB=$(ECO2_EQ_LAYOUT) OUT=$(ECO2_EQ)/in/eco.v DROP_PORTS='scan_out*' \
+		$(PNR_EXPORT) > $(ECO2_EQ)/export.log 2>&1 || { tail -n 40 $(ECO2_EQ)/export.log; exit 1; }
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@GOLDEN@|in/golden.v|' -e 's|@CANDIDATE@|in/eco.v|' \
+		-e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
+		$(EQ_NETLISTS_JOB) > $(ECO2_EQ)/job.yaml
+	cd $(ECO2_EQ) && cd "$$(pwd -P)" && $(EQ_RUN) job.yaml
+
+eco2-equivalence-case: eco2-synth
+	@status=0; $(MAKE) --no-print-directory eco2-equivalence ECO2_EQ=$(ECO2_OUT)/equivalence_case \
+		ECO2_EQ_LAYOUT=$(ECO2_BASE)/6_final.odb > $(ECO2_OUT)/equivalence_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(ECO2_OUT)/equivalence_case.log; then \
+		echo "caught: the start $(ECO2_BASE) against the ECO 2 synthesis"; \
+	else echo "FAIL equivalence case: $(ECO2_BASE) was not found different, see $(ECO2_OUT)/equivalence_case.log"; exit 1; fi
 
 # SPARE CELLS
 # Release 1.2 is release 1.1 with spare groups on its routed database. The groups and the
@@ -687,10 +722,19 @@ GRADE_1G1_SPARE_VARS = $(GRADE_1G1_VARS) SPARES=$(GRADE_1G1_SPARES) SPARE_BASE=$
 
 # Release 2.2 is ECO 2 on the grade's release 2.1 database, at the grade's periods
 GRADE_1G1_ECO2 := $(GRADE_1G1)/eco2
-GRADE_1G1_ECO2_VARS = $(GRADE_1G1_VARS) ECO2_BASE=$(GRADE_1G1_SPARES)/pnr ECO2_PNR=$(GRADE_1G1_ECO2)/pnr \
-	ECO2=$(GRADE_1G1_ECO2)
+GRADE_1G1_ECO2_VARS = $(GRADE_1G1_VARS) ECO2_BASE=$(GRADE_1G1_SPARES)/pnr ECO2_OUT=$(GRADE_1G1_ECO2)
 
-1g1-eco2 1g1-eco2-plan: eco1-source $(SPARES_PNR)/6_final.odb
+$(GRADE_1G1_ECO2)/design.json: $(ECO2)/design.json constraints/grades.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import json, re, sys; \
+	period = int(re.search(r'1g1 (\d+)', open('constraints/grades.tcl').read()).group(1)) / 1000; \
+	design = json.load(open('$<')); \
+	[clock.update(period_ns=period, target_ns=period) for clock in design['clocks'] if clock['port'] == 'sclk']; \
+	json.dump(design, open('$@', 'w'), indent=2)"
+
+1g1-eco2-source: eco2-source $(GRADE_1G1_ECO2)/design.json
+
+1g1-eco2 1g1-eco2-plan 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case: eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(GRADE_1G1_SPARES)/pnr/6_final.odb $(GRADE_1G1_SPARE_VARS)
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_ECO2_VARS)
 
