@@ -49,8 +49,8 @@ export SDC_SHIFT  := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
-	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan eco2-synth eco2-equivalence eco2-equivalence-case spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
-	signoff-quick-spares 1g1-source signoff-quick-1g1 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan 1g1-eco2-source 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case \
+	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan eco2-synth eco2-equivalence eco2-equivalence-case eco2-checks eco2-check-cases eco2-views eco2-picture spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
+	signoff-quick-spares 1g1-source signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan 1g1-eco2-source 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case 1g1-eco2-checks 1g1-eco2-check-cases 1g1-eco2-views 1g1-eco2-picture \
 	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -428,14 +428,8 @@ $(ECO2_TB)/runs.txt: $(ECO2_SRC)/tb.sha
 	$(call apply_eco2_patches,tb,eco/tb.patch,eco/eco2_tb.patch)
 	touch $@
 
-# The testbench runs are those of the patched list, which adds reset_cut
-$(ECO2)/design.json: design.json $(ECO2_LIST) $(ECO2_TB)/runs.txt
-	sed -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' design.json > $@.next
-	$(PYTHON) -c "import json; \
-	design = json.load(open('$@.next')); \
-	design['bench']['plusargs'] = [line.strip() for line in open('$(ECO2_TB)/runs.txt') if line.strip()]; \
-	json.dump(design, open('$@', 'w'), indent=2)"
-	rm -f $@.next
+$(ECO2)/design.json: design.json $(ECO2_LIST)
+	sed -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' design.json > $@
 
 eco2-source: $(ECO2_LIST) $(ECO2_TB)/runs.txt $(ECO2)/design.json
 
@@ -492,6 +486,39 @@ eco2-equivalence-case: eco2-synth
 		echo "caught: the start $(ECO2_BASE) against the ECO 2 synthesis"; \
 	else echo "FAIL equivalence case: $(ECO2_BASE) was not found different, see $(ECO2_OUT)/equivalence_case.log"; exit 1; fi
 
+# The own checks on the ECO 2 layout. The spare check accepts the tie pins that the stage
+# lists and holds every other spare to its rule.
+ECO2_CHECK_VARS = CHECK_LAYOUT=$(ECO2_PNR)/6_final.odb CHECK_PARASITICS=$(ECO2_PNR)/6_final.spef \
+	SCAN_NETLIST=$(ECO2_PNR)/6_final.v CHECKS=build/checks/eco2
+ECO2_SPARE_VARS = CHECKS=build/checks/eco2 SPARES_DEF=$(ECO2_PNR)/6_final.def \
+	SPARE_USED=$(ECO2_PNR)/reports/7_eco2_used.txt
+
+eco2-checks: $(ECO2_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
+		$(ECO2_CHECK_VARS)
+	$(PYTHON) checks/slvt_share.py $(ECO2_PNR)/6_final.def
+	$(MAKE) --no-print-directory check-spares $(ECO2_SPARE_VARS)
+	$(MAKE) --no-print-directory check-control-known-eco2
+
+eco2-check-cases: $(ECO2_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-cases $(ECO2_CHECK_VARS) PNR=$(ECO2_PNR) VIEWS=$(ECO2_OUT)/views \
+		VIEWS_WORK=$(ECO2_OUT)/views_work
+	$(MAKE) --no-print-directory check-spares-cases check-spares-used-cases $(ECO2_SPARE_VARS)
+	$(MAKE) --no-print-directory eco2-equivalence-case
+
+eco2-views: $(ECO2_PNR)/6_final.odb
+	$(call write_views,$(ECO2_PNR),$(ECO2_OUT)/views,$(ECO2_OUT)/views_work)
+	$(MAKE) --no-print-directory check-views PNR=$(ECO2_PNR) VIEWS=$(ECO2_OUT)/views VIEWS_WORK=$(ECO2_OUT)/views_work
+
+# The changed nets and the used tie cells marked on the layout, for the run record
+ECO2_PICTURE ?= runs/14_eco2.png
+
+eco2-picture: $(ECO2_PNR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_PNR)/6_final.def PICTURE_FILE=$(ECO2_PICTURE) \
+		PICTURE_USED=$(ECO2_PNR)/reports/7_eco2_used.txt PICTURE_NETS=$(ECO2_PNR)/reports/7_eco2.txt \
+		openroad -no_init -no_splash -exit eco/eco2_picture.tcl > $(ECO2_PNR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(ECO2_PNR)/logs/picture.log; exit 1; }
+
 # SPARE CELLS
 # Release 1.2 is release 1.1 with spare groups on its routed database. The groups and the
 # cells of one group come from eco/spare_plan.py, which read the release 1.1 DEF.
@@ -539,9 +566,12 @@ spare-plan: $(SPARE_BASE)/6_final.odb
 SPARES_DEF   ?= $(SPARES_PNR)/6_final.def
 SPARE_CHECKS := $(CHECKS)/spares
 
-.PHONY: check-spares check-spares-cases
+.PHONY: check-spares check-spares-cases check-spares-used-cases
 
-spare_check = $(PYTHON) checks/spares.py $(1) $(SPARE_LEFS) --groups $(or $(2),$(SPARE_GROUPS)) --cells $(SPARE_CELLS)
+# An ECO that uses spares passes the list that its stage wrote as SPARE_USED
+SPARE_USED ?=
+spare_check = $(PYTHON) checks/spares.py $(1) $(SPARE_LEFS) --groups $(or $(2),$(SPARE_GROUPS)) --cells $(SPARE_CELLS) \
+	$(if $(or $(3),$(SPARE_USED)),--used $(or $(3),$(SPARE_USED)))
 
 check-spares:
 	@echo "spares of $(SPARES_DEF)"
@@ -570,6 +600,18 @@ check-spares-cases:
 	$(call spare_def_case,flops_share_leaf,'net clknet_leaf_5__05323_: leaf net of 2 spare flops')
 	$(call spare_case,short_group_row,$(SPARE_GROUPS),\
 		$(call spare_check,$(SPARES_DEF),$(SPARE_CHECKS)/short_group_row.txt),'4 columns where 5 are expected')
+
+# ECO 2 uses tie pins of the spare groups. A case drops the first of them from the list,
+# which the check must then name on its tie net, and another points a row at a pin that
+# its net does not carry.
+check-spares-used-cases:
+	@mkdir -p $(SPARE_CHECKS)
+	@sed '/^#/d' $(SPARE_USED) | sed -n 1p | awk '{ split($$3, pin, "/"); print "carries " pin[1] " " pin[2] }' \
+		> $(SPARE_CHECKS)/used_not_listed.expected
+	$(call spare_case,used_not_listed,$(SPARE_USED),\
+		$(call spare_check,$(SPARES_DEF),,$(SPARE_CHECKS)/used_not_listed.txt),"$$(cat $(SPARE_CHECKS)/used_not_listed.expected)")
+	$(call spare_case,used_pin_off_net,$(SPARE_USED),\
+		$(call spare_check,$(SPARES_DEF),,$(SPARE_CHECKS)/used_pin_off_net.txt),'is not on spare_g')
 
 # The spare layout against the release 1.1 layout, both with their scan chains
 SPARES_EQ        := $(SPARES)/equivalence
@@ -656,6 +698,13 @@ $(GRADE_1G1)/design.json: $(ECO1)/design.json constraints/grades.tcl
 signoff-quick-1g1: 1g1-source
 	signoff run signoff/$(TOP)_1g1.toml --only lock,design,bench --out build/signoff/quick_1g1
 
+# The ECO 2 configurations of releases 1.3 and 2.2 on their copies
+signoff-quick-eco2: eco2-source
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench --out build/signoff/quick_eco2
+
+signoff-quick-1g1-eco2: 1g1-eco2-source
+	signoff run signoff/$(TOP)_1g1_eco2.toml --only lock,design,bench --out build/signoff/quick_1g1_eco2
+
 # The spare layout against the grade's routed layout, both with their scan chains
 1g1-spares-equivalence: eco1-source
 	$(MAKE) --no-print-directory spares-equivalence $(GRADE_1G1_SPARE_VARS) \
@@ -737,6 +786,32 @@ $(GRADE_1G1_ECO2)/design.json: $(ECO2)/design.json constraints/grades.tcl
 1g1-eco2 1g1-eco2-plan 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case: eco1-source $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory $(GRADE_1G1_SPARES)/pnr/6_final.odb $(GRADE_1G1_SPARE_VARS)
 	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_ECO2_VARS)
+
+# The grade's own checks on release 2.2, as on release 2.1
+GRADE_1G1_ECO2_CHECK_VARS = $(GRADE_1G1_SPARE_VARS) CHECK_LAYOUT=$(GRADE_1G1_ECO2)/pnr/6_final.odb \
+	CHECK_PARASITICS=$(GRADE_1G1_ECO2)/pnr/6_final.spef SCAN_NETLIST=$(GRADE_1G1_ECO2)/pnr/6_final.v \
+	CHECKS=build/checks/1g1_eco2 PORT_REFERENCE_DIR=build/checks/spares/clock_tree
+GRADE_1G1_ECO2_SPARE_VARS = SPARES_DEF=$(GRADE_1G1_ECO2)/pnr/6_final.def \
+	SPARE_USED=$(GRADE_1G1_ECO2)/pnr/reports/7_eco2_used.txt
+
+1g1-eco2-checks: eco1-source $(SPARES_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree $(SPARES_CHECK_VARS)
+	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
+		check-spares $(GRADE_1G1_ECO2_CHECK_VARS) $(GRADE_1G1_ECO2_SPARE_VARS)
+	$(PYTHON) checks/slvt_share.py $(GRADE_1G1_ECO2)/pnr/6_final.def 20
+	@echo "drop-in of $(GRADE_1G1_ECO2)/pnr/6_final.def against $(RELEASE_1_2_DEF)"
+	@$(call judge,build/checks/1g1_eco2/drop_in/check.log,drop-in,$(call drop_in_check,$(GRADE_1G1_ECO2)/pnr/6_final.def))
+	$(MAKE) --no-print-directory check-control-known-eco2
+
+1g1-eco2-check-cases: eco1-source
+	$(MAKE) --no-print-directory check-cases $(GRADE_1G1_ECO2_CHECK_VARS) PNR=$(GRADE_1G1_ECO2)/pnr \
+		VIEWS=$(GRADE_1G1_ECO2)/views VIEWS_WORK=$(GRADE_1G1_ECO2)/views_work
+	$(MAKE) --no-print-directory check-spares-cases check-spares-used-cases $(GRADE_1G1_ECO2_CHECK_VARS) \
+		$(GRADE_1G1_ECO2_SPARE_VARS)
+	$(MAKE) --no-print-directory 1g1-eco2-equivalence-case
+
+1g1-eco2-views 1g1-eco2-picture: eco1-source
+	$(MAKE) --no-print-directory $(patsubst 1g1-%,%,$@) $(GRADE_1G1_ECO2_VARS) ECO2_PICTURE=runs/14_eco2_1g1.png
 
 # The grade's picture for its run record: cells by unit, with the SLVT cells and the spare
 # groups marked. The README's picture stays release 1.0's.
@@ -860,6 +935,13 @@ signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_
 	$(MAKE) --no-print-directory spares-equivalence spares-checks spares-check-cases
 	$(MAKE) --no-print-directory 1g1-source 1g1-spares 1g1-views 1g1-spares-equivalence 1g1-checks 1g1-check-cases
 	signoff run signoff/$(TOP)_1g1.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco2-source eco2 eco2-synth eco2-views eco2-equivalence eco2-checks eco2-check-cases \
+		bench-eco2 check-bench-cases-eco2
+	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory 1g1-eco2-source 1g1-eco2 1g1-eco2-synth 1g1-eco2-views 1g1-eco2-equivalence \
+		1g1-eco2-checks 1g1-eco2-check-cases
+	signoff run signoff/$(TOP)_1g1_eco2.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory check-reset-reach-releases check-reset-reach-case
 
 # Every installed program that the flow calls
 tools-check:
@@ -868,7 +950,7 @@ tools-check:
 	done
 
 test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
-	signoff-quick-spares signoff-quick-1g1 place equivalence early check-targets
+	signoff-quick-spares signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 place equivalence early check-targets
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(SPARES) $(GRADE_1G1)
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1)

@@ -68,9 +68,23 @@ def read_group_table(path):
     return groups
 
 
+# A used tie pin: the spare tie cell, its net and the functional pin that the net now holds
+def read_used_list(path):
+    used = []
+    for where, (cell, net, pin, distance) in table_rows(path, 4):
+        if not cell.startswith("spare_") or "/" not in pin:
+            raise Failure(f"{where}: {cell} is no spare or {pin} is no instance pin")
+        inst, pin_name = pin.rsplit("/", 1)
+        try:
+            used.append((where, cell, net, inst, pin_name, float(distance)))
+        except ValueError:
+            raise Failure(f"{where}: distance {distance} is not a number")
+    return used
+
+
 # CHECK
 class SpareCheck:
-    def __init__(self, layout, pins, groups, kinds):
+    def __init__(self, layout, pins, groups, kinds, used=()):
         self.layout = layout
         self.cells = layout.cells
         self.pins = pins
@@ -78,6 +92,8 @@ class SpareCheck:
         self.kinds = kinds
         self.failures = []
         self.figures = []
+        self.used = used
+        self.used_cells = {cell for where, cell, net, inst, pin, distance in used}
         self.by_master = collections.defaultdict(list)
         for (macro, pin), (direction, use) in pins.items():
             self.by_master[macro].append((pin, direction, use))
@@ -104,6 +120,7 @@ class SpareCheck:
 
     def run(self):
         self.check_cells()
+        self.check_used()
         self.check_ties()
         self.check_outputs()
         self.check_flops()
@@ -140,6 +157,34 @@ class SpareCheck:
         self.figures.append(f"spare_groups {len(self.groups)}")
         self.figures.append(f"spare_cells {len(spares)}")
 
+    # USED TIE PINS
+    # Only a tie cell may be used, and each listed pin must be on the net that its tie cell
+    # drives, at the distance listed.
+    def check_used(self):
+        dbu = self.layout.dbu
+        for where, cell, net, inst, pin, distance in self.used:
+            if cell not in self.cells:
+                self.fail(f"{where}: used spare {cell} is not in the layout")
+                continue
+            kind = cell.rsplit("_", 1)[-1]
+            if kind not in TIE_CELLS.values():
+                self.fail(f"{where}: used spare {cell} is no tie cell")
+                continue
+            tie_pins = self.master_pins(self.cells[cell][0], "OUTPUT")
+            if not any(self.net_of_pin.get((cell, tie_pin)) == net for tie_pin in tie_pins):
+                self.fail(f"{where}: {cell} does not drive {net}")
+            if (inst, pin) not in set(self.layout.nets.get(net, [])):
+                self.fail(f"{where}: {inst} {pin} is not on {net}")
+                continue
+            if inst not in self.cells or self.cells[inst][1] is None or self.cells[cell][1] is None:
+                self.fail(f"{where}: {inst} or {cell} is not placed")
+                continue
+            measured = (abs(self.cells[inst][1] - self.cells[cell][1]) + abs(self.cells[inst][2] - self.cells[cell][2])) / dbu
+            if abs(measured - distance) > 0.001:
+                self.fail(f"{where}: {inst} is {measured:.3f} um from {cell}, the list gives {distance:.3f}")
+            self.figures.append(f"spare_used {cell} {net} {inst}/{pin} {measured:.3f}")
+        self.figures.append(f"spare_used_pins {len(self.used)}")
+
     # TIES
     def check_ties(self):
         tie_nets = 0
@@ -154,6 +199,9 @@ class SpareCheck:
                     if kind_tie == tie:
                         name = self.spare_name(group, kind)
                         allowed.update((name, pin) for pin in self.master_pins(master, "INPUT", "SIGNAL"))
+                listed = {(inst, pin) for where, cell, used_net, inst, pin, distance in self.used
+                          if cell == tie_cell and used_net == net}
+                allowed |= listed
                 for pin in self.master_pins(self.cells[tie_cell][0], "OUTPUT"):
                     if self.net_of_pin.get((tie_cell, pin)) != net:
                         self.fail(f"{tie_cell}: output {pin} is on {self.net_of_pin.get((tie_cell, pin), 'no net')}, "
@@ -169,7 +217,7 @@ class SpareCheck:
                                   f"tied {tie} nor its {tie_kind} output")
                 for port in self.layout.ports.get(net, []):
                     self.fail(f"net {net}: carries the port {port}")
-                loads = len(connections) - 1
+                loads = len(connections) - 1 - len(listed & set(connections))
                 if loads > TIE_FANOUT_LIMIT:
                     self.fail(f"net {net}: {loads} loads, more than the tie fanout limit of {TIE_FANOUT_LIMIT}")
 
@@ -260,7 +308,7 @@ class SpareCheck:
         places = {}
         for group in self.groups:
             points = [self.cells[name][1:] for name in (self.spare_name(group, kind) for kind in self.kinds)
-                      if name in self.cells and self.cells[name][1] is not None]
+                      if name in self.cells and self.cells[name][1] is not None and name not in self.used_cells]
             if points:
                 places[group] = points
         control = [name for name, (master, x, y) in self.cells.items()
@@ -300,11 +348,13 @@ def main():
     parser.add_argument("lef", nargs="+", help="cell and macro LEFs of every master in the DEF")
     parser.add_argument("--groups", default="eco/spare_groups.txt")
     parser.add_argument("--cells", default="eco/spare_cells.txt")
+    parser.add_argument("--used", help="tie pins that an ECO uses, as its stage lists them")
     arguments = parser.parse_args()
 
     try:
         kinds = read_cell_list(arguments.cells)
         groups = read_group_table(arguments.groups)
+        used = read_used_list(arguments.used) if arguments.used else []
         pins = read_pins(arguments.lef)
         layout = read_def(arguments.def_file)
         macros = {macro for macro, pin in pins}
@@ -322,7 +372,7 @@ def main():
         print(f"FAIL spares: {error}")
         sys.exit(1)
 
-    check = SpareCheck(layout, pins, groups, kinds)
+    check = SpareCheck(layout, pins, groups, kinds, used)
     check.run()
     for figure in check.figures:
         print(f"FIGURE {figure}")
@@ -330,7 +380,8 @@ def main():
         print("\n".join(check.failures))
         sys.exit(1)
     print(f"PASS spares: {len(groups)} groups of {len(kinds)} cells, tied, open and clocked as listed, "
-          f"every control cell within {DISTANCE_UM:g} um of a whole group")
+          f"{len(used)} used tie pins as listed, every control cell within {DISTANCE_UM:g} um of a whole group"
+          + (" without the used cells" if used else ""))
 
 
 if __name__ == "__main__":

@@ -69,15 +69,17 @@ output_ns = [0.0, 0.4]
 
 # EXTRA BENCH
 # The testbench with pin probes on every SRAM, which check the enables against the SRAM
-# rule. It runs the same tests, and it is kept apart from the testbench because that one
-# must stay at the ports for the gate-level runs.
+# rule. It is kept apart from the testbench because that one must stay at the ports for
+# the gate-level runs. A bench holds twelve runs at most, so reset_cut, which cuts runs at
+# each phase of the reset to hclk and qclk, takes the place of invalid_samples here.
+# make bench-eco2 runs all thirteen with the probes.
 [[extra_bench]]
 top = "bobwhite_cdr_probed_tb"
 files = ["models/fakeram7_64x28.sv", "models/fakeregfile_128x64.sv", "models/fakeram7_256x32.sv",
          "build/eco2/src/tb/cdr_model.sv", "build/eco2/src/tb/bobwhite_cdr_tb.sv", "build/eco2/src/tb/sram_probes.sv"]
 plusargs = ["+test=workload", "+test=low_rate", "+test=div_sync", "+test=resets", "+test=delays",
             "+test=reset_phase", "+test=config_in_reset", "+test=table_after_run", "+test=restart_drain",
-            "+test=invalid_samples", "+test=short_runs", "+test=access_after_reset", "+test=reset_cut"]
+            "+test=short_runs", "+test=access_after_reset", "+test=reset_cut"]
 
 # MACROS
 [[macro]]
