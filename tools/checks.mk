@@ -306,6 +306,23 @@ check-control-known-eco1-case: rtl/files.f $(RTL_FILES) $(SRAM_MODELS) checks/co
 	then echo "release 1.0 fails on the delay-line read enables and the jitter table enable"; \
 	else echo "FAIL control known release 1.0 SRAM enables: failed for another reason, see $(ECO1_KNOWN)/release_1_0.log"; false; fi
 
+# ECO 2 CONTROL KNOWN
+# The same watch on the ECO 2 copy, whose enables keep their registered value at the first
+# edge of the reset, so each is known from the edge after
+ECO2_FILES := build/eco2/src/files.f
+ECO2_KNOWN := $(CHECKS)/eco2/control_known
+
+.PHONY: check-control-known-eco2
+
+known_eco2 = $(call control_known,$(ECO2_FILES),$(ECO2_KNOWN)/run_$(1)ps.log,\
+	control known ECO 2 SRAM enables cfg_clk +$(1) ps,judge,+sram_enables +cfg_delay_ps=$(1))
+
+check-control-known-eco2: $(ECO2_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call known_eco2,0)
+	$(call known_eco2,1000)
+	$(call known_eco2,2000)
+	$(call known_eco2,3000)
+
 # MUTANT PROOFS
 # Each line of the list names a mutant's RTL patch under tests/mutants and the verdict that the
 # equivalence checker must reach against the unchanged RTL: equivalent (exit 0) or different
