@@ -715,8 +715,9 @@ tests/cases/bench_eco1, ``make check-bench-cases``).
        behaviour. A fix drops the reset from the gate, so that the table keeps its
        registered enable at the first hclk edge of the reset as the coefficient tables do,
        with that read stated in the specification. It is a metal change on release 1.2's
-       database.
-     - none; found by reading the ECO patch, and no probe can see it
+       database. Made as ECO 2 in releases 1.3 and 2.2, which also takes the reset off the
+       read enables of the delay-line banks (section ECO 2 below).
+     - none in release 2.1; found by reading the ECO patch, and no probe can see it
 
 The reader who had no part in the change listed every check that it removed, narrowed or
 widened against the interface specification. Three widenings stand, each on a section of
@@ -726,6 +727,72 @@ counting its limit from the port's release (Resets, Rules where requests meet), 
 delay-line write entry at either release edge (SRAM enables). One further widening, the
 stop bound after ``cfg_rst_n``, had no such section and was undone (row 10).
 
+
+ECO 2 (releases 1.3 and 2.2)
+----------------------------
+
+ECO 2 takes the data-path reset off the jitter table's enable and the delay-line banks'
+read enables. Its plan was read before the work by a reader who had no part in it, with
+the ECO 1 patch, the frozen RTL, the spare groups of both layouts, the sign-off
+configurations and the project's checks. Four faults were shown, each with a failing
+case, and the plan was fixed before the work began. The reader found the delay-line rule,
+the ``fresh`` register, ``cfg_rst_n`` alone, scan mode, the first run after a reset, the
+metal-only route and the timing sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The jitter table's enable comes from sclk registers (``run_enable``, set by the
+       reset, and ``jitter_enable``, cleared by it), not from hclk ones. With E off an
+       hclk edge the enable falls after E, so the ECO 2 RTL does not read at the first
+       hclk edge of the reset, where a rule written per hclk edge would ask for a read. A
+       probe written from that rule fails on a correct fix.
+     - high
+     - The jitter table takes the coefficient tables' rule: it is read at E exactly when
+       E is an hclk edge at which it would be read without the reset, and otherwise its
+       last read is at the hclk edge before E (specification, SRAM enables).
+     - ``test=reset_cut`` of the ECO 2 probed testbench, which cuts runs with jitter with
+       E on an hclk edge and off one and fails if either is not met; cases
+       ``jitter_reset_term``, ``jitter_enable_kept_in_reset``, ``jitter_clear_late``
+   * - 2
+     - The probed testbench is an extra testbench that the sign-off runs on the RTL copy
+       only, for coverage and mutants, and the port-level testbench passes releases 1.2
+       and 1.3 alike. No run then shows that a layout without the fix fails, and the
+       probed rule gates neither release.
+     - medium
+     - The failing case is a planted fault of both ECO 2 configurations that puts ECO 1's
+       reset terms back into the ECO 2 copy, which the probed testbench must catch. The
+       layouts are tied to the ECO 2 RTL by the sign-off's equivalence check, and the
+       start layouts are found different from the ECO 2 synthesis once, as a bad input.
+     - fault ``eco2_reset_terms_back``; the sign-off's ``equiv``;
+       ``make eco2-equivalence-case`` and ``make 1g1-eco2-equivalence-case``
+   * - 3
+     - ECO 1's terms come from ``u_clock.h_rst`` and ``u_clock.q_rst``, which are
+       registers with an asynchronous set, not a synchronizer's output. A query that
+       stops at every register reaches neither reset port, names none of the nine pins
+       on release 1.2, and so passes release 1.3 with or without the fix.
+     - medium
+     - The query walks through the asynchronous set and clear pins of registers and stops
+       only at clocked data inputs and ports.
+     - ``make check-reset-reach-releases``: nine pins on releases 1.1, 1.2 and 2.1, none
+       on 1.0, 1.3 and 2.2; ``make check-reset-reach-case``
+   * - 4
+     - The spare check fails a tie net that carries a functional pin, and a spare output
+       on a functional net, which are the two means of the fix. It fails releases 1.3 and
+       2.2 whatever the fix does.
+     - low
+     - The stage writes the tie pins that it uses. The spare check of releases 1.3 and 2.2
+       accepts exactly those, holds every other spare to its rule, and measures the
+       distance to a whole group without the used cells.
+     - ``make eco2-checks`` and ``make 1g1-eco2-checks``; cases ``used_not_listed`` and
+       ``used_pin_off_net`` (``make eco2-check-cases``)
 
 Planted faults
 --------------

@@ -621,3 +621,88 @@ period exactly. In whole picoseconds a 909 ps clock would be drawn at 910 ps and
 cycle's worth every thousand cycles. The testbench steps in 1 fs, which holds the 454.5 ps
 half period, and checks every edge at its numbered time, so the grade's testbench,
 gate-level runs and throughput are at 909 ps (release 2.1).
+
+ECO 2 (releases 1.3 and 2.2)
+----------------------------
+
+ECO 1 gates two SRAM enables with a data-path reset that asserts without a clock: the
+jitter table's ``ce_in`` (``run_enable && jitter_enable && !rst`` in the loop filter, with
+``u_clock.h_rst``) and the read enable ``ren_in`` of all eight delay-line banks
+(``read_needed = !rst && busy_count != 0`` in the delay line, with ``u_clock.q_rst``).
+Both reset registers are set asynchronously from the sclk reset synchronizer, so when
+``rst_n`` falls the enables fall at any point of the hclk or qclk period, also inside the
+macro's setup and hold window. A jitter-table word that the register port loaded could
+then change, and a later run with jitter would use a wrong offset with no flag. That is
+the hazard for which the coefficient tables keep their read at E (Table-enable fix above).
+
+ECO 2 takes the reset term off both enables (eco/eco2_rtl.patch, applied after
+eco/rtl.patch to a copy). Every input of every SRAM then comes only from clocked
+registers through logic, and each enable falls at the first edge at which its registers
+take the reset. The jitter table's enable comes from sclk registers that the reset sets
+(``run_enable``) and clears (``jitter_enable``) at E, so the table is read at E only
+when E is an hclk edge at which it would be read without the reset. The banks are read
+at the first qclk edge of the reset when a record is in the line. Each word read there
+is discarded, and every port, record and latency stays as it is. The interface
+specification gives the rule (section SRAM enables).
+
+Metal fix
+~~~~~~~~~
+
+Release 1.3 is ECO 2 on the routed database of release 1.2 and release 2.2 is ECO 2 on
+the grade's routed database of release 2.1. No cell is added, removed, moved or resized,
+fill included, and the clock tree is not touched. eco/eco2.tcl finds the change by query
+on the database that it is given:
+
+* From every macro input it walks back through logic to registers, macros, tie cells and
+  ports, and marks each cell input whose net a reset register drives, directly or through
+  buffers and inverters. A reset register is a flop with an asynchronous set or clear on
+  a net that no tie cell drives.
+* Each such entry pin is tied to the value that its net holds out of reset, which gives
+  the cone's function without the reset term. The stage stops if an entry cell's output
+  reaches any pin other than the SRAM enables, because a tie would change that pin too
+  and a spare gate would be needed. Neither layout has such a cell, so no spare gate is
+  used. Every other load of the reset nets keeps the reset.
+* Each entry pin joins the tie net of the nearest spare tie cell of its value. Only the
+  reset nets that lose a pin and the tie nets that gain one are routed again, with every
+  other net held as it was drawn.
+
+``make eco2-plan`` and ``make 1g1-eco2-plan`` derive the change from the start's netlist
+before any routing:
+
+======= ================== ========= ======================= =================== ===========
+release entry pin          cone      reset net               tie cell            distance um
+======= ================== ========= ======================= =================== ===========
+1.3     ``eco1__22563_`` D jitter    ``h_rst`` (QN, 1)       ``spare_g22_tiehi`` 15.1
+1.3     ``eco1__23067_`` D banks 0-3 ``q_rst`` (QN, 1)       ``spare_g03_tiehi`` 16.0
+1.3     ``eco1__22767_`` D banks 4-7 ``q_rst`` (QN, 1)       ``spare_g22_tiehi`` 22.2
+2.2     ``_22922_`` D      jitter    ``h_rst`` (QN, 1)       ``spare_g21_tiehi`` 12.4
+2.2     ``_23119_`` B      banks 0-7 ``q_rst`` (inverted, 0) ``spare_g02_tielo`` 7.6
+======= ================== ========= ======================= =================== ===========
+
+In release 1.3 the AND4 cells that ECO 1 added each take the reset on one input. In the
+grade's synthesis one OR3 serves both read enables. Both releases therefore reroute two
+reset nets and two tie nets, four nets in all, and these counts are the goals of their
+sign-off configurations. Every distance is within the 30 um that the spare groups are
+planned for. The tie nets of groups g22 and g03 then carry 18 and 17 inputs against the 16
+of the group's own spares, which a tie cell holds without a timing arc.
+
+Checks
+~~~~~~
+
+* A query over each final layout walks back from every macro input through logic and
+  through the asynchronous set and clear pins of registers, and stops only at clocked
+  data inputs and ports (``make check-reset-reach-releases``). It names the nine enable
+  pins on releases 1.1, 1.2 and 2.1 and none on releases 1.0, 1.3 and 2.2. A walk that
+  stopped at every register would find nothing, since ``h_rst`` and ``q_rst`` are
+  registers.
+* The ECO 2 testbench (eco/eco2_tb.patch) holds both enables to the new rule in its SRAM
+  probes, and its run ``reset_cut`` cuts a run with jitter with E on an hclk edge and off
+  one, and cuts runs so that the banks' first qclk edge of the reset reads. The sign-off
+  runs the probed testbench on the RTL copy only, so the failing case of the rule is a
+  planted fault that puts ECO 1's reset terms back into the ECO 2 copy.
+* The layouts are tied to the ECO 2 RTL by the sign-off's equivalence check against the
+  ECO 2 synthesis. The equivalence checker finds the start layouts different from that
+  synthesis (``make eco2-equivalence-case``).
+* The stage writes the tie pins that it uses (reports/7_eco2_used.txt). The spare check
+  of releases 1.3 and 2.2 accepts exactly those, holds every other spare to its rule, and
+  measures the distance to a whole group without the used cells.
