@@ -793,6 +793,53 @@ metal-only route and the timing sound.
        distance to a whole group without the used cells.
      - ``make eco2-checks`` and ``make 1g1-eco2-checks``; cases ``used_not_listed`` and
        ``used_pin_off_net`` (``make eco2-check-cases``)
+   * - 5
+     - The first ECO 2 probes failed correct RTL when a reset cut a run in its arming or
+       before its first record (a run was known only from its first record, so the reads
+       of its arming and at E were taken as reads outside any run), or in its drain (the
+       run was taken as cut at E-3, so coefficient reads up to E-3 and jitter reads up to
+       E were required). No run cut a run there, so every run passed.
+     - medium
+     - The testbench records a run cut in its arming or drain with the bounds of its
+       ``RUN`` write or clear. The probes take its arming from the write and its m_s or
+       m_e from the coefficient reads within the specification's bounds, and a drain cut
+       keeps its reads up to m_e+13. ``reset_cut`` cuts runs in the arming, before the
+       first record and in the drain.
+     - ``test=reset_cut``, which failed on correct RTL with the first probes and the new
+       cuts
+   * - 6
+     - The first ``reset_cut`` counted the branches that it met in coarse groups, so a run
+       whose cuts missed a phase, or met no bank read at D = 256, still passed, and no cut
+       checked where its first edge landed.
+     - low
+     - Every cut checks the phase and offset of its first edge, and the run fails unless
+       each kind of cut was met, with bank reads at D = 256 and below counted apart.
+     - ``test=reset_cut``, its FIGURE lines (runs/14_eco2.rst)
+
+A reader who had no part in the testbench patch listed every check of the ECO 1 testbench
+that it removed, narrowed or widened, and the second version's changes were listed the
+same way. Each stands on a sentence of the specification:
+
+* Widened: a run with jitter that a reset cuts while active must be read at E when E is
+  an hclk edge (SRAM enables). Narrowed: a read at E is accepted where the rules without
+  the reset give one, and every later hclk edge of the reset still refuses it (SRAM
+  enables).
+* The banks are checked with the reset counted up to Q_(t-1): at the reset's first qclk
+  edge a read of entry w-D with the held D and w is required while a record is in the
+  line and refused otherwise, and every later qclk edge of the reset still refuses one.
+  ECO 1's condition that Q_t is out of reset is removed (SRAM enables). The reset stretch
+  of ``test=delays`` that must show no reads starts after the reset's first qclk edge.
+* For a run cut in its drain, the required jitter reads end at the earlier of E and
+  m_e+13 and the coefficient reads at m_e (SRAM enables, Run control). For a run cut
+  before its first record, reads at its arming's hclk edges and at E are accepted, and a
+  run cut after m_s must show its reads (SRAM enables). The previous run's jitter enable
+  is looked up to the arming's first edge instead of m_s, which is the same for runs that
+  are not cut (SRAM enables).
+* ``test=reset_cut`` fails unless each kind of cut was met. No sentence asks for this. It
+  is a demand on the testbench's own reach.
+* Two bad cases of ECO 1 are not carried over: ``jitter_read_in_reset``, whose read at E
+  is now the rule, and ``eco_undone``, since the release 1.0 RTL fails the ECO 2 testbench
+  in ``test=delays`` and ``test=reset_cut`` anyway.
 
 Planted faults
 --------------
@@ -811,6 +858,11 @@ run.
      - guards
      - planted change
      - caught by
+   * - ``eco2_reset_terms_back``
+     - ECO 2 rows 1 and 2
+     - eco/eco2_rtl.patch reduced to its comments, so both enables keep ECO 1's reset term
+     - the ECO 2 probed testbench, ``jitter table not read at hclk edge`` in
+       ``test=delays`` and ``test=reset_cut`` (releases 1.3 and 2.2)
    * - ``divider_reset``
      - first round 4
      - ``rst_n`` clears the divider counter

@@ -14,6 +14,37 @@ clean clone of commit 654b7a7 (record Release 1.0). It rebuilt the layout and th
 hand-off views, passed the whole sign-off with the release bars, and ran the project's
 own checks. Each table names its run, so a later run's figures can replace them.
 
+Releases 1.3 and 2.2, ECO 2
+---------------------------
+
+Release 1.3 replaces release 1.2, and release 2.2 replaces the grade's release 2.1. Both
+are ECO 2, a change in metal only that takes the data-path reset off the jitter table's
+enable and the delay-line banks' read enables (Bobwhite-CDR plan, section ECO 2). The
+jitter table is then read at the first sclk edge of a data-path reset when that edge is
+an hclk edge at which it would be read without the reset, and the banks at the first
+qclk edge of the reset while a record is in the line, as the coefficient tables already
+are (interface specification, SRAM enables). Nothing that the top sees at the ports
+changes, and the latencies stay as they were.
+
+* Pins, pin order, outline, macros, power grid, cells, fill and clock tree are those of
+  the start, which the sign-off's frozen check holds (base layers, clock tree, ports,
+  pins, pin order and outline). No cell was added, removed, moved or resized.
+* The LEF and both written SDCs of the views are equal byte for byte to those of the
+  release that each replaces. The Liberty models have the same pins, arcs and tables,
+  and their values moved by at most 0.02 ps (release 1.3) and 0.35 ps (release 2.2),
+  from the four rerouted nets.
+* The netlist, SPEF, DEF, GDS and database differ by three reconnected pins (two in
+  release 2.2) and four rerouted nets, so the top takes all of them from
+  ``make eco2-views`` (build/eco2/views) or ``make 1g1-eco2-views``
+  (build/1g1/eco2/views).
+* Two spare tie cells of each release now hold functional pins: ``spare_g22_tiehi`` (two)
+  and ``spare_g03_tiehi`` (one) in release 1.3, ``spare_g21_tiehi`` and
+  ``spare_g02_tielo`` (one each) in release 2.2. A later ECO must leave those nets at
+  their value. Every other spare is as before.
+
+Figures are from runs ``eco2_record`` and ``1g1_eco2_record``; the sign-off's figures of
+both releases equal those of the release that each replaces within the rounding shown.
+
 Release 2.0, the 1.1 GHz grade
 ------------------------------
 

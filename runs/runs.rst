@@ -48,6 +48,8 @@ grade_testbench_909       250d72b sign-off  n/r     n/r   n/r    n/r      n/r   
 grade_signoff_2_1         9617e78 sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 grade_bench_record        fb9a1f6 sign-off  n/r     n/r   n/r    n/r      n/r   n/r
 release_2_1               fb9a1f6 sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
+eco2_record               6bf513f sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
+1g1_eco2_record           33d40de sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -161,3 +163,12 @@ cases (runs/release_2_1.txt). By the port-level testbench alone, which binds at 
 the mutants rose from 28 to 29 of 30 on every configuration (17 of 20 in control logic as
 before), and coverage from 96.86% to 97.96% of lines and 95.64% to 97.09% of branches on
 release 1.0 (96.88% to 97.97% and 95.68% to 97.12% on releases 1.1, 1.2 and the grade).
+
+``eco2_record`` and ``1g1_eco2_record`` are the whole sign-offs of releases 1.3 and 2.2
+with ``--record`` (runs/14_eco2.rst), each on the ECO 2 stage's layout of the release 1.2
+or grade database. Both gave SIGNOFF PASS with 30 checks, the frozen check of base layers,
+clock tree, pins and outline, the goals of no cell added, removed, moved or resized and
+four nets rerouted, and the planted fault ``eco2_reset_terms_back``. They wrote 34
+figures each into runs/signoff.csv. ``eco2_record`` ran on the working tree of 6bf513f,
+and the ECO 2 testbench's second version landed during it, which changes no figure that
+it recorded.

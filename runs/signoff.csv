@@ -64,6 +64,40 @@ bobwhite_cdr_1g1,setup_slack_ns,0.070441
 bobwhite_cdr_1g1,synth_cells,20766
 bobwhite_cdr_1g1,timed_endpoints,25154
 bobwhite_cdr_1g1,wire_length_um,175218
+bobwhite_cdr_1g1_eco2,bench_cycles,53879
+bobwhite_cdr_1g1_eco2,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_1g1_eco2,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_1g1_eco2,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_1g1_eco2,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_1g1_eco2,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_1g1_eco2,bench_idle_end_ns,48962
+bobwhite_cdr_1g1_eco2,bench_idle_start_ns,46691
+bobwhite_cdr_1g1_eco2,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_1g1_eco2,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_1g1_eco2,bench_loop_latency_sclk_max,15
+bobwhite_cdr_1g1_eco2,bench_loop_latency_sclk_min,14
+bobwhite_cdr_1g1_eco2,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_1g1_eco2,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_1g1_eco2,bench_record_latency_qclk,5
+bobwhite_cdr_1g1_eco2,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_1g1_eco2,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_1g1_eco2,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_1g1_eco2,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_1g1_eco2,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_1g1_eco2,bench_ui_per_sclk,3.9996
+bobwhite_cdr_1g1_eco2,cell_area_um2,3860.61
+bobwhite_cdr_1g1_eco2,core_area_um2,12325.6
+bobwhite_cdr_1g1_eco2,die_area_um2,13323.1
+bobwhite_cdr_1g1_eco2,excepted_endpoints,476
+bobwhite_cdr_1g1_eco2,exceptions,12
+bobwhite_cdr_1g1_eco2,hold_slack_ns,0.012577
+bobwhite_cdr_1g1_eco2,max_delays_ns,0.909
+bobwhite_cdr_1g1_eco2,period_ns,0.909
+bobwhite_cdr_1g1_eco2,power_mw,73.3531
+bobwhite_cdr_1g1_eco2,setup_slack_ns,0.070441
+bobwhite_cdr_1g1_eco2,synth_cells,20631
+bobwhite_cdr_1g1_eco2,timed_endpoints,25154
+bobwhite_cdr_1g1_eco2,wire_length_um,175235
 bobwhite_cdr_eco1,bench_cycles,49965
 bobwhite_cdr_eco1,bench_div_sync_after_reset_latency_sclk,20
 bobwhite_cdr_eco1,bench_div_sync_phase0_latency_sclk,20
@@ -98,6 +132,40 @@ bobwhite_cdr_eco1,setup_slack_ns,0.060478
 bobwhite_cdr_eco1,synth_cells,20288
 bobwhite_cdr_eco1,timed_endpoints,25154
 bobwhite_cdr_eco1,wire_length_um,173365
+bobwhite_cdr_eco2,bench_cycles,49965
+bobwhite_cdr_eco2,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_eco2,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_eco2,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_eco2,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_eco2,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_eco2,bench_idle_end_ns,49949
+bobwhite_cdr_eco2,bench_idle_start_ns,47451
+bobwhite_cdr_eco2,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_eco2,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_eco2,bench_loop_latency_sclk_max,15
+bobwhite_cdr_eco2,bench_loop_latency_sclk_min,14
+bobwhite_cdr_eco2,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_eco2,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_eco2,bench_record_latency_qclk,5
+bobwhite_cdr_eco2,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_eco2,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_eco2,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_eco2,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_eco2,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_eco2,bench_ui_per_sclk,3.9996
+bobwhite_cdr_eco2,cell_area_um2,3809.23
+bobwhite_cdr_eco2,core_area_um2,12325.6
+bobwhite_cdr_eco2,die_area_um2,13323.1
+bobwhite_cdr_eco2,excepted_endpoints,476
+bobwhite_cdr_eco2,exceptions,12
+bobwhite_cdr_eco2,hold_slack_ns,0.010986
+bobwhite_cdr_eco2,max_delays_ns,1
+bobwhite_cdr_eco2,period_ns,1
+bobwhite_cdr_eco2,power_mw,66.8667
+bobwhite_cdr_eco2,setup_slack_ns,0.060484
+bobwhite_cdr_eco2,synth_cells,20289
+bobwhite_cdr_eco2,timed_endpoints,25154
+bobwhite_cdr_eco2,wire_length_um,173885
 bobwhite_cdr_spares,bench_cycles,49965
 bobwhite_cdr_spares,bench_div_sync_after_reset_latency_sclk,20
 bobwhite_cdr_spares,bench_div_sync_phase0_latency_sclk,20
