@@ -42,8 +42,10 @@ changes, and the latencies stay as they were.
   ``spare_g02_tielo`` (one each) in release 2.2. A later ECO must leave those nets at
   their value. Every other spare is as before.
 
-Figures are from runs ``eco2_record`` and ``1g1_eco2_record``; the sign-off's figures of
-both releases equal those of the release that each replaces within the rounding shown.
+The sign-off's figures of both releases equal those of the release that each replaces
+(run ``release_2_2``, commit 076ec4a): +60.5 and +11.0 ps, 66.87 mW and 1.76% for release
+1.3, +70.4 and +12.6 ps, 73.35 mW and 1.93% for release 2.2, with power and IR drop as
+estimates. The view comparison above is from the views of that run's builds.
 
 Release 2.0, the 1.1 GHz grade
 ------------------------------

@@ -345,6 +345,11 @@ every qclk edge after the reset. In this section Q_t is the t-th qclk edge.
 * The held delay is the ``RECORD_DELAY`` of the run whose first record entered the line
   last.
 
+Only ``rst_n`` makes the reads at the first edges of a reset. ``cfg_rst_n`` alone clears
+``RUN``, so the run ends at its next record boundary and every enable follows that end as
+after any stop. In ``scan_mode`` the reset synchronizers hold the data-path reset
+inactive, so no edge is the first edge of a reset.
+
 Between reads each bank holds the last word it read, which in the half not read last can
 be a record of an earlier run. A word from the banks is presented only if the banks were
 read at the qclk edge before its presentation, so a held word is never presented.

@@ -100,6 +100,12 @@ coverage, lines / branches              97.97 / 97.12%  97.97 / 97.12%
 Mutants and coverage count the port-level testbench alone, as the release bars do. Release
 1.2's sign-off had no goal on resized cells and recorded no figure for it.
 
+Run ``release_2_2`` (``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+076ec4a, 88 min 3 s) gave SIGNOFF PASS with the release bars for both releases, 31
+checks each with 36 recorded figures, and for releases 1.0 to 1.2 and 2.1, whose final
+DEFs are those of run ``release_2_1`` byte for byte (runs/release_2_2.txt). Its layouts of
+releases 1.3 and 2.2 equal the stage's earlier ones byte for byte.
+
 The project's checks
 --------------------
 

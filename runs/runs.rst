@@ -50,6 +50,7 @@ grade_bench_record        fb9a1f6 sign-off  n/r     n/r   n/r    n/r      n/r   
 release_2_1               fb9a1f6 sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 eco2_record               6bf513f sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
 1g1_eco2_record           33d40de sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
+release_2_2               076ec4a sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -172,3 +173,10 @@ four nets rerouted, and the planted fault ``eco2_reset_terms_back``. They wrote 
 figures each into runs/signoff.csv. ``eco2_record`` ran on the working tree of 6bf513f,
 and the ECO 2 testbench's second version landed during it, which changes no figure that
 it recorded.
+
+``release_2_2`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 076ec4a
+(88 min 3 s): SIGNOFF PASS with the release bars for all six releases, 1.0 to 1.2, 2.1,
+1.3 and 2.2, every own check on the six layouts, the reset-reach query on all of them and
+each of the 123 failing cases caught (runs/release_2_2.txt). The final DEFs of releases
+1.0, 1.1, 1.2 and 2.1 are those of ``release_2_1`` byte for byte. The row gives the
+grade's figures, and release 1.3 signed off at +60.5 and +11.0 ps with 3,809 um2.
