@@ -51,6 +51,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan eco2-synth eco2-equivalence eco2-equivalence-case eco2-checks eco2-check-cases eco2-views eco2-picture spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
 	signoff-quick-spares 1g1-source signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan 1g1-eco2-source 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case 1g1-eco2-checks 1g1-eco2-check-cases 1g1-eco2-views 1g1-eco2-picture \
+	taps3-source signoff-quick-taps3 $(addprefix taps3-,$(TAPS3_STAGES)) \
 	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -822,6 +823,56 @@ GRADE_1G1_ECO2_SPARE_VARS = SPARES_DEF=$(GRADE_1G1_ECO2)/pnr/6_final.def \
 		> $(GRADE_1G1_SPARES)/pnr/logs/picture.log 2>&1 || { tail -n 20 $(GRADE_1G1_SPARES)/pnr/logs/picture.log; exit 1; }
 	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(GRADE_1G1_SPARES)/pnr/logs/picture.log
 
+# THREE-TAP DERIVATIVE
+# Release 3.0 is the function of release 1.3 (the RTL with ECO 1 and ECO 2) at three taps,
+# laid out afresh on an outline of its own by the same stage scripts, which select the table
+# macro and the outline by TAPS. The testbench cannot set a parameter, so the copy's top
+# carries TAPS = 3 as its default. Any stage runs as taps3-TARGET, for example make
+# taps3-place. The thread count is pinned, as for the grade.
+TAPS3      := build/taps3
+TAPS3_SRC  := $(TAPS3)/src
+TAPS3_LIST := $(TAPS3_SRC)/files.f
+TAPS3_TB   := $(TAPS3_SRC)/tb
+BASE_RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
+
+# Takes the folder and its three patches
+define apply_taps3_patches
+	rm -rf $(TAPS3_SRC)/$(1) && mkdir -p $(TAPS3_SRC) && cp -r $(1) $(TAPS3_SRC)/
+	cd $(TAPS3_SRC) && patch -s -p1 < $(CURDIR)/$(2) && patch -s -p1 < $(CURDIR)/$(3) \
+		&& patch -s -p1 < $(CURDIR)/$(4)
+endef
+
+$(TAPS3_SRC)/rtl.sha: FORCE
+	$(call stamp,eco/rtl.patch eco/eco2_rtl.patch eco/taps3_rtl.patch rtl/files.f $(BASE_RTL_FILES),)
+
+$(TAPS3_SRC)/tb.sha: FORCE
+	$(call stamp,eco/tb.patch eco/eco2_tb.patch eco/taps3_tb.patch $(wildcard tb/*),)
+
+$(TAPS3_LIST): $(TAPS3_SRC)/rtl.sha
+	$(call apply_taps3_patches,rtl,eco/rtl.patch,eco/eco2_rtl.patch,eco/taps3_rtl.patch)
+	sed 's|^rtl/|$(TAPS3_SRC)/rtl/|' rtl/files.f > $@
+
+$(TAPS3_TB)/runs.txt: $(TAPS3_SRC)/tb.sha
+	$(call apply_taps3_patches,tb,eco/tb.patch,eco/eco2_tb.patch,eco/taps3_tb.patch)
+	touch $@
+
+# The sign-off's description names the copies and the 64x21 table
+$(TAPS3)/design.json: design.json $(TAPS3_LIST)
+	sed -e 's|"rtl/|"$(TAPS3_SRC)/rtl/|' -e 's|"tb/|"$(TAPS3_SRC)/tb/|' -e 's|fakeram7_64x28|fakeram7_64x21|g' design.json > $@
+
+taps3-source: $(TAPS3_LIST) $(TAPS3_TB)/runs.txt $(TAPS3)/design.json
+
+TAPS3_PNR  := $(TAPS3)/pnr
+TAPS3_VARS  = TAPS=3 GRADE=1g0 THREADS=8 RTL_LIST=$(TAPS3_LIST) SYNTH=$(TAPS3)/synth PNR=$(TAPS3_PNR) \
+	EQ=$(TAPS3)/equivalence SIGNOFF_CONFIG=signoff/$(TOP)_taps3.toml TARGET_CASES=tests/cases/floorplan_taps3
+TAPS3_STAGES := synth floorplan pdn place cts route finish route-trial equivalence equivalence-synth early check-targets
+
+$(addprefix taps3-,$(TAPS3_STAGES)): $(TAPS3_LIST)
+	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_VARS)
+
+signoff-quick-taps3: taps3-source
+	signoff run signoff/$(TOP)_taps3.toml --only lock,design,bench --out build/signoff/quick_taps3
+
 # RESET REACH
 # Every SRAM input is walked back through logic, clock gates and the asynchronous sets and
 # clears of registers. An input that rst_n or cfg_rst_n reaches this way can change without
@@ -889,11 +940,14 @@ check-reset-reach-case: checks/reset_reach.py checks/layout_netlist.py tests/cas
 		reset reach $(RESET_REACH_CASE))
 
 # SIGN-OFF
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+TARGET_CASES   ?= tests/cases/floorplan
+
 early: $(PNR)/4_place.odb
-	signoff run signoff/$(TOP).toml --early $(PNR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/4_place.def
 
 check-targets: $(PNR)/4_place.odb
-	$(PYTHON) flow/check_targets.py
+	$(PYTHON) flow/check_targets.py --cases $(TARGET_CASES)
 
 # design.json lists the RTL for sign-off and must follow rtl/files.f
 design-files:

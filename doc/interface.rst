@@ -133,8 +133,9 @@ own coefficient table (table j), whose tap t (0 to TAPS-1) is the signed 7-bit f
     y   = sat_8((acc + 16) >>> 5)
 
 so a table whose taps sum to 32 has unit gain. The decision of a sample is 1 when y is
-0 or more. TAPS is 4 in this design (tables of 64 words of 28 bits). For a taken slot
-the indices used lie in -13 to 17.
+0 or more. TAPS is 4 in releases 1.x and 2.x (tables of 64 words of 28 bits), and for a
+taken slot the indices used lie in -13 to 17. Release 3.0 has three taps, and what
+changes with them is given in Three-tap derivative.
 
 A taken slot is *valid* when every window index that its data and edge taps use lies
 in an input cycle that was registered with ``smp_valid`` = 1 and outside the data-path
@@ -489,3 +490,42 @@ Rules where requests meet
   starts the new run once it has drained. Clearing ``RUN`` while a table access is
   in flight cannot happen, because requests are served one at a time.
 * Any other address acknowledges with read data 0, has no effect and sets ``ADDR_ERROR``.
+
+Three-tap derivative
+--------------------
+
+Release 3.0 is release 1.3 with TAPS = 3. Every rule above holds for it, apart from the
+four points below, and its ports, registers, records and latencies in cycles are those of
+release 1.3.
+
+Table word. A coefficient table holds 64 words of 21 bits (``fakeram7_64x21``). Tap t
+(0 to 2) is ``word[7t+6:7t]``. A write to a coefficient address stores ``cfg_wdata[20:0]``
+and ignores bits 31 to 21. A read returns the stored word in bits 20 to 0 and 0 in bits
+31 to 21. Addresses are those of the register map.
+
+Window indices. Interpolator j computes::
+
+    acc = tap_0 * window[i - 1] + tap_1 * window[i] + tap_2 * window[i + 1]
+
+and rounding, saturation and the decision are as above. For a taken slot the indices
+used lie in -13 to 16. The valid-slot rule of Interpolation applies to these indices: a
+slot needs cycle m-1 when an index that it uses is -1 or less, cycle m when one lies in 0
+to 15, and cycle m+1 when one is 16. Only a data sample with i = 15 reaches index 16, where
+four taps reach cycle m+1 from i = 14.
+
+Table enables. The 64x21 tables are clocked by sclk and follow every rule that SRAM
+enables gives for the coefficient tables, including the read at the first sclk edge of a
+data-path reset.
+
+Coefficients of the testbench. For table j and phase f, with mu = f/64, the testbench
+takes the three-point Lagrange weights::
+
+    w_0 = mu (mu - 1) / 2
+    w_1 = (1 - mu) (1 + mu)
+    w_2 = mu (mu + 1) / 2
+
+rounds 32 w_t to the nearest integer, adds the difference between 32 and the sum to the
+first largest tap, and where f mod 8 = j adds 1 to tap 1 and takes 1 from tap 2, so that no two
+tables are equal. Every set sums to 32, so every phase of every table has unit gain, and
+every tap lies in -4 to 33. The testbench writes bits 31 to 21 of each word with a
+pattern that must not reach the table.
