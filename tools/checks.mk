@@ -274,6 +274,21 @@ bench-eco2: eco2-source $(SRAM_MODELS)
 check-bench-cases-eco2: eco2-source $(SRAM_MODELS) tests/cases/bench_eco2/cases.txt
 	$(call bench_cases,$(ECO2_SRC)/rtl,$(ECO2_SRC)/files.f,$(BENCH_ECO2_FILES),tests/cases/bench_eco2,$(BENCH_ECO2))
 
+# THREE-TAP TESTBENCH
+# The same on the copies of release 3.0, whose testbench, model and probes are those of
+# ECO 2 at three taps
+TAPS3_SRC         ?= build/taps3/src
+BENCH_TAPS3       := build/taps3/bench
+BENCH_TAPS3_FILES := $(addprefix $(TAPS3_SRC)/,$(BENCH_FILES))
+
+.PHONY: bench-taps3 check-bench-cases-taps3
+
+bench-taps3: taps3-source $(SRAM_MODELS)
+	$(call bench_runs,$(TAPS3_SRC)/files.f,$(BENCH_TAPS3_FILES),$(TAPS3_SRC)/tb/runs.txt,$(BENCH_TAPS3))
+
+check-bench-cases-taps3: taps3-source $(SRAM_MODELS) tests/cases/bench_taps3/cases.txt
+	$(call bench_cases,$(TAPS3_SRC)/rtl,$(TAPS3_SRC)/files.f,$(BENCH_TAPS3_FILES),tests/cases/bench_taps3,$(BENCH_TAPS3))
+
 # ECO 1 CONTROL KNOWN
 # The control check with every SRAM enable pin watched from the data-path reset on, on the
 # patched copy of the RTL. Release 1.0 must fail it, and only on the read enables of the
