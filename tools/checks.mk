@@ -55,7 +55,8 @@ endif
 CHECK_TIMER ?= $(PNR_RUN)
 TIMING_SCRIPTS := checks/read_layout.tcl checks/timing_setup.tcl flow/settings.tcl
 TIMING_INPUTS  := $(filter %.spef,$(CHECK_PARASITICS)) $(TIMING_SCRIPTS)
-TIMING_ENV      = LAYOUT=$(CHECK_LAYOUT) PARASITICS=$(CHECK_PARASITICS)
+CHECK_CLOCKS   ?= propagated
+TIMING_ENV      = LAYOUT=$(CHECK_LAYOUT) PARASITICS=$(CHECK_PARASITICS) CLOCKS=$(CHECK_CLOCKS)
 
 # The checks take the layout as it stands and never start a layout stage. What they derive
 # from a database is written again whenever the database is newer.
