@@ -145,7 +145,9 @@ define write_views
 	FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEW_PART=database openroad -no_init -no_splash -threads $(THREADS) -exit \
 		flow/views.tcl > $(3)/database.log 2>&1 || { tail -n 20 $(3)/database.log; exit 1; }
 	for kind in odb gds v spef def; do cp $(1)/6_final.$$kind $(2)/$(TOP).$$kind; done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(2)/source/
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+		sed 's/^set coefficient_table fakeram7_64x28$$/set coefficient_table $(COEF_TABLE)/' $$sdc > $(2)/source/$$(basename $$sdc); \
+	done
 	sed 's/^set grade 1g0$$/set grade $(GRADE)/' constraints/grades.tcl > $(2)/source/grades.tcl
 endef
 
@@ -872,6 +874,68 @@ $(addprefix taps3-,$(TAPS3_STAGES)): $(TAPS3_LIST)
 
 signoff-quick-taps3: taps3-source
 	signoff run signoff/$(TOP)_taps3.toml --only lock,design,bench --out build/signoff/quick_taps3
+
+# The derivative carries spare groups of its own, planned from its routed layout by the
+# release 1.2 rule and added by the release 1.2 stage. Its final layout is build/taps3/spares/pnr.
+# Its delay-line logic channel is as full as the grade's, so the plan takes the grade's
+# options for room.
+TAPS3_SPARES := $(TAPS3)/spares
+TAPS3_FINAL  := $(TAPS3_SPARES)/pnr
+TAPS3_SPARE_VARS = $(TAPS3_VARS) SPARES=$(TAPS3_SPARES) SPARE_BASE=$(TAPS3_PNR) \
+	SPARE_BASE_STAMP=$(TAPS3_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_taps3.txt \
+	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
+	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "release 3.0" --source "routed release 3.0"'
+
+taps3-spare-plan taps3-spares taps3-spares-picture: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_SPARE_VARS)
+
+# The spare layout against the routed layout, both with their scan chains, and the release
+# 1.0 layout in place of the routed one, which must differ
+taps3-spares-equivalence taps3-spares-equivalence-case: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_SPARE_VARS) \
+		SPARES_EQ=$(TAPS3_SPARES)/equivalence SPARES_EQ_GOLDEN=$(TAPS3_PNR)/6_final.odb
+
+taps3-views: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory spares-views $(TAPS3_SPARE_VARS)
+
+# The own checks on the final layout. The target check reads its floorplan and placement.
+TAPS3_CHECK_VARS = $(TAPS3_SPARE_VARS) CHECK_LAYOUT=$(TAPS3_FINAL)/6_final.odb \
+	CHECK_PARASITICS=$(TAPS3_FINAL)/6_final.spef SCAN_NETLIST=$(TAPS3_FINAL)/6_final.v \
+	CHECKS=build/checks/taps3 SPARES_DEF=$(TAPS3_FINAL)/6_final.def
+TAPS3_CHECKS := clock-tree clock-relations path-classes scan-shift spares
+.PHONY: taps3-spare-plan taps3-spares taps3-spares-picture taps3-spares-equivalence taps3-spares-equivalence-case \
+	taps3-views taps3-checks taps3-check-cases taps3-picture taps3-classes-place $(addprefix taps3-check-,$(TAPS3_CHECKS))
+
+$(addprefix taps3-check-,$(TAPS3_CHECKS)): $(TAPS3_LIST)
+	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_CHECK_VARS)
+
+taps3-checks: taps3-source
+	$(MAKE) --no-print-directory $(addprefix check-,$(TAPS3_CHECKS)) $(TAPS3_CHECK_VARS)
+	$(MAKE) --no-print-directory check-targets $(TAPS3_VARS)
+	$(PYTHON) checks/slvt_share.py $(TAPS3_FINAL)/6_final.def
+	$(MAKE) --no-print-directory check-reset-reach TAPS=3 RESET_REACH_DEF=$(TAPS3_FINAL)/6_final.def CHECKS=build/checks/taps3
+	$(MAKE) --no-print-directory check-control-known-taps3
+
+taps3-check-cases: taps3-source
+	$(MAKE) --no-print-directory check-cases $(TAPS3_CHECK_VARS) PNR=$(TAPS3_FINAL) VIEWS=$(TAPS3_SPARES)/views \
+		VIEWS_WORK=$(TAPS3_SPARES)/views_work
+	$(MAKE) --no-print-directory check-spares-cases $(TAPS3_CHECK_VARS) SPARE_CASES=tests/cases/spares_taps3
+	$(MAKE) --no-print-directory check-slvt-case taps3-spares-equivalence-case
+
+# Risk classes at the first placement, before the tree, with ideal clocks and the
+# placement's wire estimates
+taps3-classes-place: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory check-path-classes $(TAPS3_VARS) CHECK_LAYOUT=$(TAPS3_PNR)/4_place.odb \
+		CHECK_PARASITICS=placement CHECK_CLOCKS=ideal PATH_CLASS_RUNS=SS:setup CHECKS=build/checks/taps3/place
+
+# The derivative's picture for its run record, with SLVT cells and spare groups marked
+taps3-picture: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory $(TAPS3_FINAL)/6_final.odb $(TAPS3_SPARE_VARS)
+	@mkdir -p $(TAPS3_FINAL)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_MARKS=1 PICTURE_DEF=$(TAPS3_FINAL)/6_final.def \
+		PICTURE_FILE=runs/15_taps3.png TAPS=3 openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(TAPS3_FINAL)/logs/picture.log 2>&1 || { tail -n 20 $(TAPS3_FINAL)/logs/picture.log; exit 1; }
+	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(TAPS3_FINAL)/logs/picture.log
 
 # RESET REACH
 # Every SRAM input is walked back through logic, clock gates and the asynchronous sets and

@@ -26,8 +26,9 @@ foreach lib $MACRO_LIB_FILES {
 }
 
 # CONSTRAINTS
-# The clocks are propagated on every layout, on a placed one too, where the wires stay ideal.
-set ::clock_tree_built 1
+# The clocks are propagated on every layout, on a placed one too, where the wires stay
+# ideal. CLOCKS=ideal times a placement before its tree with ideal clocks instead.
+set ::clock_tree_built [expr {![info exists ::env(CLOCKS)] || $::env(CLOCKS) ne "ideal"}]
 read_sdc $::env(SDC)
 
 # The constraints run at the top level, so the names of this script are set after them.

@@ -36,7 +36,12 @@ set_disable_timing -from B1 -to Y [get_cells u_clock.u_cfg_mux.u_cell]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeregfile_128x64 */fakeram7_256x32}]
+# Four taps read 64x28 coefficient tables, three taps 64x21 ones.
+set coefficient_table fakeram7_64x28
+if {[info exists ::env(TAPS)] && $::env(TAPS) == 3} {
+    set coefficient_table fakeram7_64x21
+}
+set sram_cells [get_lib_cells [list */$coefficient_table */fakeregfile_128x64 */fakeram7_256x32]]
 # The SRAMs have typical views only, so they carry twice the derate.
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 # Typical views only, as above.

@@ -17,7 +17,6 @@ PIN_SIDES = [
     (["cfg_*"], "north"),
     (["scan_*"], "south"),
 ]
-TABLE_MASTER = "fakeram7_64x28"
 BANK_MASTER = "fakeregfile_128x64"
 JITTER_MASTER = "fakeram7_256x32"
 PINS_EAST = {"FN", "S"}
@@ -27,10 +26,12 @@ SETTINGS = [
     "MACRO_ROWS_HALO_Y", "SCAN_CHAINS", "SCAN_DOMAIN_GATES", "SCAN_DOMAIN_PORTS",
     "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "POWER_MESH_LAYERS",
     "PDN_STRAPS", "IO_PLACER_H", "IO_PLACER_V", "MACRO_MASTERS", "SYNC_FIRST_STAGE_PATTERN",
-    "TECH_LEF",
+    "TECH_LEF", "TABLE_MASTER",
 ]
 OUTLINE_TOLERANCE = 0.001
 OUTLINE_ASPECT = 1.5
+UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 0.05
 ASPECT_TOLERANCE = 0.1
 # The root gates sit side by side in the row through the core centre, their span
 # centred within this many um of it
@@ -247,7 +248,9 @@ def check_outline(design, settings, sizes, result):
         if master not in sizes:
             raise Failure(f"no LEF size for {master}")
         area += sizes[master][0] * sizes[master][1]
-    result.note("outline", f"utilization {100.0 * area / (width * height):.1f}% of the fixed core")
+    utilization = 100.0 * area / (width * height)
+    result.check("outline", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"utilization {utilization:.2f}% of the fixed core against {UTILIZATION:.1f}%")
 
 
 def check_root_gates(design, settings, sizes, result):
@@ -383,6 +386,7 @@ def check_macros(design, settings, lef, result):
     cx0, cy0, cx1, cy1 = [value / units for value in core_box(design)]
     centre = (cx0 + cx1) / 2.0
     channel = setting(settings, "TABLE_CHANNEL", float)
+    table_master = setting(settings, "TABLE_MASTER")
     macros = macros_of(design, settings)
     tables, banks, jitter = {}, {}, []
     for name, component in macros.items():
@@ -390,7 +394,7 @@ def check_macros(design, settings, lef, result):
         if box is None:
             raise Failure(f"macro {name} is not placed")
         orient = component[1][2]
-        if component[0] == TABLE_MASTER:
+        if component[0] == table_master:
             tables[int(re.search(r"u_interp_(\d+)", name).group(1))] = (name, box, orient)
         elif component[0] == BANK_MASTER:
             banks[int(re.search(r"u_bank_(\d+)", name).group(1))] = (name, box, orient)

@@ -19,7 +19,7 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 # Macros and root gates as placement left them, to be held to after repair
 set fixed_places {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getName] in $ROOT_GATES} {
+    if {[[$inst getMaster] isBlock] || [$inst getName] in [concat $ROOT_GATES $ROOT_SIDE_GATES]} {
         dict set fixed_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] \
             [$inst getPlacementStatus]]
     }

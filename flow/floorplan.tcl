@@ -48,18 +48,14 @@ set jitter_tables {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    switch $master {
-        fakeram7_64x28 {
-            regexp {u_interp_(\d+)} $name -> index
-            dict set tables $index $inst
-        }
-        fakeregfile_128x64 {
-            regexp {u_bank_(\d+)} $name -> index
-            dict set banks $index $inst
-        }
-        fakeram7_256x32 {
-            lappend jitter_tables $inst
-        }
+    if {$master eq $TABLE_MASTER} {
+        regexp {u_interp_(\d+)} $name -> index
+        dict set tables $index $inst
+    } elseif {$master eq "fakeregfile_128x64"} {
+        regexp {u_bank_(\d+)} $name -> index
+        dict set banks $index $inst
+    } elseif {$master eq "fakeram7_256x32"} {
+        lappend jitter_tables $inst
     }
 }
 if {[dict size $tables] != 8 || [dict size $banks] != 8 || [llength $jitter_tables] != 1} {
@@ -123,7 +119,20 @@ set delay_width [expr {4 * $bank_width + 2 * $DELAY_PIN_CHANNEL + $DELAY_LOGIC_C
 set delay_height [expr {2 * $bank_height + $DELAY_SPINE}]
 set south_width [expr {$table_row_width + $JITTER_GAP + $jitter_width + $delay_width + $OUTPUT_STRIP}]
 
-if {$south_width > $core_width} {
+# At the core centre the jitter table splits the south edge, and each part must fit.
+set jitter_x [expr {$core_x0 + $table_row_width + $JITTER_GAP}]
+if {$JITTER_AT_CENTRE} {
+    set jitter_x [expr {$core_xc - $jitter_width / 2.0}]
+    set west_room [expr {$jitter_x - $JITTER_GAP - $core_x0}]
+    set east_room [expr {$core_x1 - $jitter_x - $jitter_width}]
+    if {$table_row_width > $west_room || $delay_width + $OUTPUT_STRIP > $east_room} {
+        utl::error FLW 16 "West of the centred jitter table [format %.2f $west_room] um hold the\
+            [format %.2f $table_row_width] um table row, and east of it [format %.2f $east_room] um\
+            hold the [format %.2f [expr {$delay_width + $OUTPUT_STRIP}]] um delay line and output strip."
+    }
+}
+
+if {!$JITTER_AT_CENTRE && $south_width > $core_width} {
     utl::error FLW 2 "The south edge needs [format %.2f $south_width] um (table row\
         [format %.2f $table_row_width], jitter gap $JITTER_GAP, jitter table $jitter_width,\
         delay line [format %.2f $delay_width], output strip $OUTPUT_STRIP), but the core\
@@ -215,9 +224,20 @@ proc place_on_track {inst x y orientation direction} {
 
 # Coefficient tables: tables 0-3 run west to east in the north row and 4-7 in the south
 # row. The first table of a pair is mirrored so that both pin edges face the channel.
+# Beside a centred jitter table each pair stands in the middle of its half of the west
+# part, so that its interpolators have the room around the channel's mouth.
+set pair_x [list $core_x0 [expr {$core_x0 + $pair_width}]]
+if {$JITTER_AT_CENTRE} {
+    set share [expr {$west_room / 2.0}]
+    set pair_x {}
+    foreach pair {0 1} {
+        set x [expr {$core_x0 + ($pair + 0.5) * $share - $pair_width / 2.0}]
+        lappend pair_x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    }
+}
 dict for {index inst} $tables {
     set slot [expr {$index % 4}]
-    set x [expr {$core_x0 + ($slot / 2) * $pair_width}]
+    set x [lindex $pair_x [expr {$slot / 2}]]
     if {$slot % 2} {
         set x [expr {$x + $table_width + $TABLE_CHANNEL}]
         set orientation R0
@@ -231,9 +251,9 @@ dict for {index inst} $tables {
     }
 }
 
-# Jitter table: flush south just east of the table row, pins west towards the loop
+# Jitter table: flush south just east of the table row, or at the core centre, with its
+# pins west towards the loop
 set jitter_table [lindex $jitter_tables 0]
-set jitter_x [expr {$core_x0 + $table_row_width + $JITTER_GAP}]
 place_on_track $jitter_table $jitter_x $core_y0 R0 1
 
 # Delay line: bank = 4 * row + column, row 0 north of the spine. Columns 0-1 and 2-3

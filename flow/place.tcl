@@ -42,6 +42,7 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 # The three root gates stand side by side in the row at the core centre and are fixed
 # before global placement, so that the sclk trunk from the west pin is short, every
 # branch starts at one point, and their enables and the schedule counter gather there.
+# Gates of ROOT_SIDE_GATES follow them in the same row.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -65,13 +66,15 @@ set site_width [[$centre_row getSite] getWidth]
 
 set gates {}
 set gates_width 0
-foreach name $ROOT_GATES {
+foreach name [concat $ROOT_GATES $ROOT_SIDE_GATES] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         utl::error FLW 41 "Root gate $name is missing."
     }
     lappend gates $inst
-    incr gates_width [[$inst getMaster] getWidth]
+    if {$name in $ROOT_GATES} {
+        incr gates_width [[$inst getMaster] getWidth]
+    }
 }
 
 set x [expr {$centre_x - $gates_width / 2}]

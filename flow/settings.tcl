@@ -57,22 +57,31 @@ set SETUP_CORNER SS
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # GRADE
-# The 1.1 GHz grade reads the SLVT cells too, and puts them only on its setup-critical
-# cones after the tree, so repair may not choose them.
+# The 1.1 GHz grade and the three-tap derivative read the SLVT cells too, and put them only
+# on their setup-critical cones after the tree, so repair may not choose them.
 set GRADE 1g0
 if {[info exists ::env(GRADE)]} {
     set GRADE $::env(GRADE)
 }
-set SLVT_CONES [expr {$GRADE eq "1g1"}]
+set SLVT_CONES [expr {$GRADE eq "1g1" || $::env(TAPS) == 3}]
 if {$SLVT_CONES} {
     lappend DONT_USE_CELLS *_ASAP7_75t_SL
 }
 
 # FLOORPLAN
 # The outline is frozen. It came from 54% utilization at aspect 1.5 at the first
-# synthesis, and a later netlist changes only the utilization.
-set DIE_AREA {0 0 140.184 95.040}
-set CORE_AREA {2.16 2.16 138.024 92.880}
+# synthesis, and a later netlist changes only the utilization. The three-tap derivative
+# has an outline of its own, from its own first synthesis.
+if {$::env(TAPS) == 3} {
+    set DIE_AREA {0 0 133.758 90.720}
+    set CORE_AREA {2.16 2.16 131.598 88.560}
+} else {
+    set DIE_AREA {0 0 140.184 95.040}
+    set CORE_AREA {2.16 2.16 138.024 92.880}
+}
+# The 64x21 table row is about 36 um shorter than the 64x28 row, so at three taps the
+# jitter table stands at the core centre and the table pairs share out the west half.
+set JITTER_AT_CENTRE [expr {$::env(TAPS) == 3}]
 set TABLE_CHANNEL 6.0
 # The jitter table's lowest pins leave through this gap beside the south table row. At
 # 1.08 um the rails in front of the jitter table end under an M5 strap and lose their vias.
@@ -129,6 +138,10 @@ set PDN_LAYER_RESISTANCE {M8 8.4e-3 M9 8.9e-3}
 # PLACEMENT
 set PLACE_DENSITY 0.62
 set ROOT_GATES {u_clock.u_gate_sclk.u_icg u_clock.u_gate_hclk.u_icg u_clock.u_gate_qclk.u_icg}
+# The distribution's setup gate clocks the offset registers that start the base recursion.
+# Placed by its sinks, it made them 28 ps late at the derivative's base registers, so there
+# it is fixed beside the root gates and its branch starts at the root.
+set ROOT_SIDE_GATES [expr {$::env(TAPS) == 3 ? {u_samples.u_distribution.u_setup_gate.u_icg} : {}}]
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
