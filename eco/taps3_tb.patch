@@ -1,0 +1,230 @@
+--- a/tb/bobwhite_cdr_tb.sv
++++ b/tb/bobwhite_cdr_tb.sv
+@@ -723,10 +723,10 @@
+ 
+   function automatic void check_coefficient(logic [15:0] address, logic [31:0] value);
+     logic [31:0] expected;
+-    expected = '0;
+-    for (int t = 0; t < TAPS; t++)
+-      expected[7 * t +: 7] = coefficient[(address - COEFFICIENTS) >> 8][(address >> 2) & 63][t][6:0];
+-    if (value !== expected)
++    expected = coefficient_word(address);
++    if (value >> WORD !== '0)
++      fail($sformatf("coefficient word 0x%04h read 0x%08h, bits 31 to %0d not 0", address, value, WORD));
++    else if (value !== expected)
+       fail($sformatf("coefficient word 0x%04h read 0x%08h, expected 0x%08h", address, value, expected));
+   endfunction
+ 
+@@ -915,12 +915,12 @@
+   // SET-UP
+   task automatic load_coefficients();
+     int taps [TAPS];
+-    logic [27:0] word;
++    logic [WORD-1:0] word;
+     for (int j = 0; j < INTERPOLATORS; j++)
+       for (int f = 0; f < PHASES; f++) begin
+         lagrange_taps(j, f, taps);
+         word = pack_taps(taps);
+-        write_register(COEFFICIENTS + 16'(256 * j + 4 * f), {4'(j + f), word});
++        write_register(COEFFICIENTS + 16'(256 * j + 4 * f), coefficient_junk(j, f) | 32'(word));
+       end
+   endtask
+ 
+@@ -1587,7 +1587,7 @@
+     write_register(jitter_address, 32'hA5C3_0F96);
+     read_register(coefficient_address, value);
+     lagrange_taps(5, 9, taps);
+-    write_register(coefficient_address, {4'hF, pack_taps(taps)});
++    write_register(coefficient_address, 32'hFFFF_FFFF << WORD | 32'(pack_taps(taps)));
+     read_register(jitter_address, value);
+   endtask
+ 
+@@ -1620,6 +1620,7 @@
+   endtask
+ 
+   task automatic test_invalid_samples();
++    logic [31:0] held_bases [2] = '{32'h0002_8000, 32'h003E_8000};
+     prbs_source(4.0, 100.0);
+     configure(32'h0004_0000, 32'h0003_4000, 1024, 4, 200, 0, 6, 32'h0);
+     write_register(CTRL, 1);
+@@ -1629,6 +1630,21 @@
+     stop_run();
+     check_dp_status();
+     if (invalid_records < 30) fail($sformatf("only %0d records flagged invalid", invalid_records));
++
++    // reach of the three taps at a held base
++    // With the loop off the base stays at its start. At 2.5 samples the data of slot 3 has i = 14
++    // and uses cycle m alone, and at -1.5 samples the data of slot 0 has i = -2 and uses cycle m-1
++    // alone, so single invalid cycles on either side must leave these slots valid.
++    foreach (held_bases[b]) begin
++      prbs_source(4.0, 0.0);
++      configure(32'h0004_0000, held_bases[b], 0, 0, 0, 0, 2, 32'h0);
++      write_register(CTRL, 1);
++      wait_records(10, 400);
++      for (int k = 0; k < 20; k++) invalid_at[edge_count + 20 + 13 * k] = 1;
++      wait_records(80, 800);
++      stop_run();
++      check_dp_status();
++    end
+   endtask
+ 
+   // The access that follows raises its request at the next cfg_clk negedge, so every RUN write
+@@ -1806,11 +1822,12 @@
+       if (write) begin
+         access(0, address, 0, CROSSING_LIMIT, value);
+         if (remote_refused(address, data_path_busy(), value)) fail("read-back after rst_n refused");
+-        else if (value === new_word) set_coefficient_word(address, new_word);
++        else if (value === stored_word(new_word)) set_coefficient_word(address, new_word);
+         else if (value !== old_word)
+           fail($sformatf("word 0x%04h read 0x%08h after a write cut short by rst_n, neither 0x%08h nor 0x%08h",
+-                         address, value, old_word, new_word));
+-        $display("write 0x%04h cut short by rst_n: %s", address, value === new_word ? "performed" : "dropped");
++                         address, value, old_word, stored_word(new_word)));
++        $display("write 0x%04h cut short by rst_n: %s", address, value === stored_word(new_word) ? "performed" :
++                 "dropped");
+       end
+     end
+   endtask
+@@ -1823,6 +1840,11 @@
+     return word;
+   endfunction
+ 
++  // A coefficient write keeps bits 20 to 0
++  function automatic logic [31:0] stored_word(logic [31:0] data);
++    return data & ~(32'hFFFF_FFFF << WORD);
++  endfunction
++
+   function automatic void set_coefficient_word(logic [15:0] address, logic [31:0] word);
+     for (int t = 0; t < TAPS; t++)
+       coefficient[(address - COEFFICIENTS) >> 8][(address >> 2) & 63][t] = int'($signed(word[7 * t +: 7]));
+--- a/tb/cdr_model.sv
++++ b/tb/cdr_model.sv
+@@ -3,7 +3,8 @@
+ 
+   localparam longint SAMPLE = 64'sd65536;   // one sample in phase units
+   localparam int SLOTS = 4;
+-  localparam int TAPS = 4;
++  localparam int TAPS = 3;
++  localparam int WORD = 7 * TAPS;        // coefficient table word
+   localparam int PHASES = 64;
+   localparam int INTERPOLATORS = 8;
+ 
+@@ -115,17 +116,17 @@
+   // Kept outside the classes: Verilator 5.046 dropped local updates in class methods that call
+   // other methods inside a loop.
+   function automatic int filter(input_history history, int m, int whole, int tap0, int tap1, int tap2,
+-                                int tap3, output bit usable, output bit in_range);
++                                output bit usable, output bit in_range);
+     int taps [TAPS];
+     longint total;
+     int index;
+     int cycle;
+     logic [127:0] word;
+     logic signed [7:0] value;
+-    taps = '{tap0, tap1, tap2, tap3};
++    taps = '{tap0, tap1, tap2};
+     total = 0;
+     usable = 1;
+-    in_range = whole - 1 >= -16 && whole + 2 <= 31;
++    in_range = whole - 1 >= -13 && whole + TAPS - 2 <= 16;
+     if (!in_range) begin
+       usable = 0;
+       return 0;
+@@ -240,7 +241,7 @@
+       whole = int'(position >>> 16);
+       phase = int'((position >> 10) & 63);
+       result = filter(history, m, whole, coefficient[table_index][phase][0], coefficient[table_index][phase][1],
+-                      coefficient[table_index][phase][2], coefficient[table_index][phase][3], usable, in_range);
++                      coefficient[table_index][phase][2], usable, in_range);
+       if (!in_range && !fault) begin
+         fault = 1;
+         fault_text = $sformatf("cycle %0d: window index %0d out of range", m, whole);
+@@ -557,7 +558,7 @@
+   endfunction
+ 
+   // TABLE CONTENTS
+-  // Cubic Lagrange taps for window[i-1..i+2], rounded to sum to 32. Each table leans one unit
++  // Quadratic Lagrange taps for window[i-1..i+1], rounded to sum to 32. Each table leans one unit
+   // towards tap 1 at its own eighth of the phases so that the interpolators can be told apart.
+   function automatic void lagrange_taps(int table_index, int phase, output int taps [TAPS]);
+     real mu;
+@@ -565,10 +566,9 @@
+     int total;
+     int largest;
+     mu = phase / 64.0;
+-    weight[0] = -mu * (mu - 1.0) * (mu - 2.0) / 6.0;
+-    weight[1] = (mu + 1.0) * (mu - 1.0) * (mu - 2.0) / 2.0;
+-    weight[2] = -(mu + 1.0) * mu * (mu - 2.0) / 2.0;
+-    weight[3] = (mu + 1.0) * mu * (mu - 1.0) / 6.0;
++    weight[0] = mu * (mu - 1.0) / 2.0;
++    weight[1] = (1.0 - mu) * (1.0 + mu);
++    weight[2] = mu * (mu + 1.0) / 2.0;
+     total = 0;
+     largest = 0;
+     for (int t = 0; t < TAPS; t++) begin
+@@ -583,10 +583,18 @@
+     end
+   endfunction
+ 
+-  function automatic logic [27:0] pack_taps(int taps [TAPS]);
+-    logic [27:0] word;
++  function automatic logic [WORD-1:0] pack_taps(int taps [TAPS]);
++    logic [WORD-1:0] word;
+     for (int t = 0; t < TAPS; t++) word[7 * t +: 7] = taps[t][6:0];
+     return word;
+   endfunction
+ 
++  // Bits 31 to 21 of a coefficient write, which the table must not store. Every one of them is
++  // set in some words and clear in others, bit 21 in every other word of a table.
++  function automatic logic [31:0] coefficient_junk(int table_index, int phase);
++    logic [10:0] pattern;
++    pattern = 11'(phase ^ (table_index << 6) ^ (phase << 5) ^ 11'h2A5);
++    return 32'(pattern) << WORD;
++  endfunction
++
+ endpackage
+--- a/tb/sram_probes.sv
++++ b/tb/sram_probes.sv
+@@ -10,6 +10,7 @@
+ package sram_pins;
+   real sclk_period = 1.0;
+   int probes = 0;
++  int table_probes = 0;       // on the 64x21 coefficient tables
+ 
+   // Enabled edges only, keyed by 8 * sclk edge + macro: {unknown, write, address}
+   logic [9:0] coefficient [longint];
+@@ -42,6 +43,7 @@
+     index = KIND == 0 ? sram_pins::index_after($sformatf("%m"), "u_interp_") : 0;
+     if (index < 0 || index > 7) $error("no table number in %m");
+     sram_pins::probes++;
++    if (KIND == 0) sram_pins::table_probes++;
+   end
+ 
+   always @(posedge clock) begin
+@@ -79,7 +81,7 @@
+   end
+ endmodule
+ 
+-bind fakeram7_64x28 sram_pin_probe #(.KIND(0)) u_pin_probe (
++bind fakeram7_64x21 sram_pin_probe #(.KIND(0)) u_pin_probe (
+   .clock (clk), .enable (ce_in), .write (we_in), .address ({2'b00, addr_in}));
+ bind fakeram7_256x32 sram_pin_probe #(.KIND(1)) u_pin_probe (
+   .clock (clk), .enable (ce_in), .write (we_in), .address (addr_in));
+@@ -177,6 +179,9 @@
+         fail("run", $sformatf("run from cycle %0d still open at the end, so its SRAM enables are not checked",
+                              runs[r].start));
+     if (sram_pins::probes != 17) fail("run", $sformatf("%0d SRAM probes bound, 17 expected", sram_pins::probes));
++    if (sram_pins::table_probes != 8)
++      fail("run", $sformatf("%0d probes bound to fakeram7_64x21 coefficient tables, 8 expected",
++                            sram_pins::table_probes));
+     known_from = first_reset_clock();
+     place_runs();
+     check_coefficient_tables();
+@@ -477,6 +482,7 @@
+                                                   ", the first edge of the data-path reset" : ""));
+     $display("SRAM enables: coefficient tables read at %0d edges in %0d runs, %0d unknown", reads / 8, runs.size(),
+              unknown);
++    if (reads == 0) fail("coefficient missing", "no coefficient table read at any edge of an active cycle");
+   endfunction
+ 
+   // JITTER TABLE
