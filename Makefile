@@ -583,10 +583,18 @@ check-spares:
 # Each case edits a copy of the DEF or of the group table with its script. A script that
 # leaves its copy as it was fails too, since the case would then test nothing. Takes the
 # case, the file to edit, the check of the copy and the texts its FAIL lines must hold.
+# A layout of its own may take a case from SPARE_CASES, where the names of its clock nets
+# differ from release 1.2's.
+SPARE_CASES       ?= tests/cases/spares
+SPARE_QCLK_LEAF   ?= clknet_leaf_1__05323_
+SPARE_ROOT_NET    ?= clknet_0__05324_
+SPARE_SHARED_LEAF ?= clknet_leaf_5__05323_
+spare_case_script = $(or $(wildcard $(SPARE_CASES)/$(1).sed),tests/cases/spares/$(1).sed)
+
 define spare_case
-	@echo "spares with tests/cases/spares/$(1).sed on $(2)"
+	@echo "spares with $(call spare_case_script,$(1)) on $(2)"
 	@mkdir -p $(SPARE_CHECKS)
-	@sed -f tests/cases/spares/$(1).sed $(2) > $(SPARE_CHECKS)/$(1)$(suffix $(2))
+	@sed -f $(call spare_case_script,$(1)) $(2) > $(SPARE_CHECKS)/$(1)$(suffix $(2))
 	@! cmp -s $(2) $(SPARE_CHECKS)/$(1)$(suffix $(2)) || { echo "FAIL spares $(1): the script changed nothing"; exit 1; }
 	@$(call expect_named,$(SPARE_CHECKS)/$(1).log,spares $(1),$(3),$(4))
 endef
@@ -598,9 +606,9 @@ check-spares-cases:
 	$(call spare_def_case,group_removed,'group g27: missing')
 	$(call spare_def_case,output_on_functional_net,'spare_g18_buf: output Y drives net')
 	$(call spare_def_case,functional_input_on_tie,'net spare_g18_low: carries u_run.ctl_active')
-	$(call spare_def_case,flop_on_other_clock,'spare_g01_flop: clock pin CLK is on leaf net clknet_leaf_1__05323_ of qclk')
-	$(call spare_def_case,flop_off_leaf,'spare_g19_flop: clock pin CLK is on clknet_0__05324_$(comma) which is no leaf')
-	$(call spare_def_case,flops_share_leaf,'net clknet_leaf_5__05323_: leaf net of 2 spare flops')
+	$(call spare_def_case,flop_on_other_clock,'spare_g01_flop: clock pin CLK is on leaf net $(SPARE_QCLK_LEAF) of qclk')
+	$(call spare_def_case,flop_off_leaf,'spare_g19_flop: clock pin CLK is on $(SPARE_ROOT_NET)$(comma) which is no leaf')
+	$(call spare_def_case,flops_share_leaf,'net $(SPARE_SHARED_LEAF): leaf net of 2 spare flops')
 	$(call spare_case,short_group_row,$(SPARE_GROUPS),\
 		$(call spare_check,$(SPARES_DEF),$(SPARE_CHECKS)/short_group_row.txt),'4 columns where 5 are expected')
 
@@ -632,9 +640,9 @@ spares-equivalence: $(SPARES_PNR)/6_final.odb $(SPARES_EQ_GOLDEN)
 	cd $(SPARES_EQ) && cd "$$(pwd -P)" && $(EQ_RUN) job.yaml
 
 # The release 1.0 layout as the golden side must differ, since ECO 1 lies between them
-spares-equivalence-case: $(SPARES_PNR)/6_final.odb $(PNR)/6_final.odb
+spares-equivalence-case: $(SPARES_PNR)/6_final.odb build/pnr/6_final.odb
 	@status=0; $(MAKE) --no-print-directory spares-equivalence SPARES_EQ=$(SPARES)/equivalence_case \
-		SPARES_EQ_GOLDEN=$(PNR)/6_final.odb > $(SPARES)/equivalence_case.log 2>&1 || status=$$?; \
+		SPARES_EQ_GOLDEN=build/pnr/6_final.odb > $(SPARES)/equivalence_case.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(SPARES)/equivalence_case.log; then \
 		echo "caught: the spare layout against the release 1.0 layout"; \
 	else echo "FAIL equivalence case: the release 1.0 layout was not found different, see $(SPARES)/equivalence_case.log"; exit 1; fi
@@ -866,7 +874,8 @@ taps3-source: $(TAPS3_LIST) $(TAPS3_TB)/runs.txt $(TAPS3)/design.json
 
 TAPS3_PNR  := $(TAPS3)/pnr
 TAPS3_VARS  = TAPS=3 GRADE=1g0 THREADS=8 RTL_LIST=$(TAPS3_LIST) SYNTH=$(TAPS3)/synth PNR=$(TAPS3_PNR) \
-	EQ=$(TAPS3)/equivalence SIGNOFF_CONFIG=signoff/$(TOP)_taps3.toml TARGET_CASES=tests/cases/floorplan_taps3
+	EQ=$(TAPS3)/equivalence EQ_VT='LVT RVT SLVT' SIGNOFF_CONFIG=signoff/$(TOP)_taps3.toml \
+	TARGET_CASES=tests/cases/floorplan_taps3
 TAPS3_STAGES := synth floorplan pdn place cts route finish route-trial equivalence equivalence-synth early check-targets
 
 $(addprefix taps3-,$(TAPS3_STAGES)): $(TAPS3_LIST)
@@ -891,9 +900,11 @@ taps3-spare-plan taps3-spares taps3-spares-picture: $(TAPS3_LIST)
 
 # The spare layout against the routed layout, both with their scan chains, and the release
 # 1.0 layout in place of the routed one, which must differ
-taps3-spares-equivalence taps3-spares-equivalence-case: $(TAPS3_LIST)
-	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_SPARE_VARS) \
-		SPARES_EQ=$(TAPS3_SPARES)/equivalence SPARES_EQ_GOLDEN=$(TAPS3_PNR)/6_final.odb
+taps3-spares-equivalence: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory spares-equivalence $(TAPS3_SPARE_VARS) SPARES_EQ_GOLDEN=$(TAPS3_PNR)/6_final.odb
+
+taps3-spares-equivalence-case: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory spares-equivalence-case $(TAPS3_SPARE_VARS)
 
 taps3-views: $(TAPS3_LIST)
 	$(MAKE) --no-print-directory spares-views $(TAPS3_SPARE_VARS)
@@ -919,7 +930,8 @@ taps3-checks: taps3-source
 taps3-check-cases: taps3-source
 	$(MAKE) --no-print-directory check-cases $(TAPS3_CHECK_VARS) PNR=$(TAPS3_FINAL) VIEWS=$(TAPS3_SPARES)/views \
 		VIEWS_WORK=$(TAPS3_SPARES)/views_work
-	$(MAKE) --no-print-directory check-spares-cases $(TAPS3_CHECK_VARS) SPARE_CASES=tests/cases/spares_taps3
+	$(MAKE) --no-print-directory check-spares-cases $(TAPS3_CHECK_VARS) SPARE_CASES=tests/cases/spares_taps3 \
+		SPARE_QCLK_LEAF=clknet_leaf_1__04956_ SPARE_ROOT_NET=clknet_0__04956_ SPARE_SHARED_LEAF=clknet_leaf_3__04956_
 	$(MAKE) --no-print-directory check-slvt-case taps3-spares-equivalence-case
 
 # Risk classes at the first placement, before the tree, with ideal clocks and the

@@ -438,7 +438,8 @@ address  register          bits  reset        function
 0x0024   ``DP_STATUS``     15:0               records made in the last run
                            31:16              slips in the last run, saturating
 0x1000   coefficient       27:0               table j at 0x1000 + 0x100*j + 4*f,
-         tables                               j = 0 to 7, f = 0 to 63
+         tables                               j = 0 to 7, f = 0 to 63, bits 20:0
+                                              at three taps
 0x2000   jitter table      31:0               word w at 0x2000 + 4*w, w = 0 to 255
 ======== ================= ===== ============ =========================================
 
@@ -524,7 +525,7 @@ takes the three-point Lagrange weights::
     w_1 = (1 - mu) (1 + mu)
     w_2 = mu (mu + 1) / 2
 
-rounds 32 w_t to the nearest integer, adds the difference between 32 and the sum to the
+rounds 32 w_t to the nearest integer (halves upward), adds the difference between 32 and the sum to the
 first largest tap, and where f mod 8 = j adds 1 to tap 1 and takes 1 from tap 2, so that no two
 tables are equal. Every set sums to 32, so every phase of every table has unit gain, and
 every tap lies in -4 to 33. The testbench writes bits 31 to 21 of each word with a
