@@ -339,6 +339,24 @@ check-control-known-eco2: $(ECO2_FILES) $(SRAM_MODELS) checks/control_known_tb.s
 	$(call known_eco2,2000)
 	$(call known_eco2,3000)
 
+# THREE-TAP CONTROL KNOWN
+# The control check and the SRAM enable watch on the three-tap copy, whose enables follow
+# the ECO 2 rules
+TAPS3_FILES := build/taps3/src/files.f
+TAPS3_KNOWN := $(CHECKS)/taps3/control_known
+
+.PHONY: check-control-known-taps3
+
+known_taps3 = $(call control_known,$(TAPS3_FILES),$(TAPS3_KNOWN)/run_$(1)ps.log,\
+	control known release 3.0 SRAM enables cfg_clk +$(1) ps,judge,+sram_enables +cfg_delay_ps=$(1))
+
+check-control-known-taps3: $(TAPS3_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,$(TAPS3_FILES),$(TAPS3_KNOWN)/run.log,control known release 3.0,judge)
+	$(call known_taps3,0)
+	$(call known_taps3,1000)
+	$(call known_taps3,2000)
+	$(call known_taps3,3000)
+
 # MUTANT PROOFS
 # Each line of the list names a mutant's RTL patch under tests/mutants and the verdict that the
 # equivalence checker must reach against the unchanged RTL: equivalent (exit 0) or different
