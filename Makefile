@@ -632,6 +632,8 @@ spares-equivalence: $(SPARES_PNR)/6_final.odb $(SPARES_EQ_GOLDEN)
 	rm -rf $(SPARES_EQ) && mkdir -p $(SPARES_EQ)/in
 	ODB=$(SPARES_EQ_GOLDEN) OUT=$(SPARES_EQ)/in/release_1_1.v DROP_PORTS='scan_out*' \
 		$(PNR_EXPORT) > $(SPARES_EQ)/export_1_1.log 2>&1 || { tail -n 40 $(SPARES_EQ)/export_1_1.log; exit 1; }
+	$(if $(SPARES_EQ_GOLDEN_EDIT),sed -f $(SPARES_EQ_GOLDEN_EDIT) $(SPARES_EQ)/in/release_1_1.v > $(SPARES_EQ)/edited.v \
+		&& ! cmp -s $(SPARES_EQ)/in/release_1_1.v $(SPARES_EQ)/edited.v && mv $(SPARES_EQ)/edited.v $(SPARES_EQ)/in/release_1_1.v)
 	ODB=$(SPARES_PNR)/6_final.odb OUT=$(SPARES_EQ)/in/spares.v DROP_PORTS='scan_out*' \
 		$(PNR_EXPORT) > $(SPARES_EQ)/export.log 2>&1 || { tail -n 40 $(SPARES_EQ)/export.log; exit 1; }
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@GOLDEN@|in/release_1_1.v|' -e 's|@CANDIDATE@|in/spares.v|' \
@@ -903,8 +905,16 @@ taps3-spare-plan taps3-spares taps3-spares-picture: $(TAPS3_LIST)
 taps3-spares-equivalence: $(TAPS3_LIST)
 	$(MAKE) --no-print-directory spares-equivalence $(TAPS3_SPARE_VARS) SPARES_EQ_GOLDEN=$(TAPS3_PNR)/6_final.odb
 
+# The routed layout with its first AND2 made an OR2 must differ from the spare layout
+TAPS3_EQ_CASE := $(TAPS3_SPARES)/equivalence_case
+
 taps3-spares-equivalence-case: $(TAPS3_LIST)
-	$(MAKE) --no-print-directory spares-equivalence-case $(TAPS3_SPARE_VARS)
+	@status=0; $(MAKE) --no-print-directory spares-equivalence $(TAPS3_SPARE_VARS) SPARES_EQ=$(TAPS3_EQ_CASE) \
+		SPARES_EQ_GOLDEN=$(TAPS3_PNR)/6_final.odb SPARES_EQ_GOLDEN_EDIT=tests/cases/equivalence/and_to_or.sed \
+		> $(TAPS3_EQ_CASE).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(TAPS3_EQ_CASE).log; then \
+		echo "caught: the spare layout against the routed layout with one gate changed"; \
+	else echo "FAIL equivalence case: the changed routed layout was not found different, see $(TAPS3_EQ_CASE).log"; exit 1; fi
 
 taps3-views: $(TAPS3_LIST)
 	$(MAKE) --no-print-directory spares-views $(TAPS3_SPARE_VARS)
@@ -915,7 +925,7 @@ TAPS3_CHECK_VARS = $(TAPS3_SPARE_VARS) CHECK_LAYOUT=$(TAPS3_FINAL)/6_final.odb \
 	CHECKS=build/checks/taps3 SPARES_DEF=$(TAPS3_FINAL)/6_final.def
 TAPS3_CHECKS := clock-tree clock-relations path-classes scan-shift spares
 .PHONY: taps3-spare-plan taps3-spares taps3-spares-picture taps3-spares-equivalence taps3-spares-equivalence-case \
-	taps3-views taps3-checks taps3-check-cases taps3-picture taps3-classes-place $(addprefix taps3-check-,$(TAPS3_CHECKS))
+	taps3-views taps3-checks taps3-check-cases taps3-picture taps3-classes-place taps3-early-synth $(addprefix taps3-check-,$(TAPS3_CHECKS))
 
 $(addprefix taps3-check-,$(TAPS3_CHECKS)): $(TAPS3_LIST)
 	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_CHECK_VARS)
@@ -933,6 +943,12 @@ taps3-check-cases: taps3-source
 	$(MAKE) --no-print-directory check-spares-cases $(TAPS3_CHECK_VARS) SPARE_CASES=tests/cases/spares_taps3 \
 		SPARE_QCLK_LEAF=clknet_leaf_1__04956_ SPARE_ROOT_NET=clknet_0__04956_ SPARE_SHARED_LEAF=clknet_leaf_3__04956_
 	$(MAKE) --no-print-directory check-slvt-case taps3-spares-equivalence-case
+
+# The early sign-off on the synthesized netlist, which holds both SDC files to the
+# derivative's macros in every mode and corner
+taps3-early-synth: $(TAPS3_LIST)
+	$(MAKE) --no-print-directory $(TAPS3)/synth/$(TOP).v $(TAPS3_VARS)
+	signoff run signoff/$(TOP)_taps3.toml --early $(TAPS3)/synth/$(TOP).v
 
 # Risk classes at the first placement, before the tree, with ideal clocks and the
 # placement's wire estimates
@@ -1080,7 +1096,8 @@ tools-check:
 	done
 
 test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
-	signoff-quick-spares signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 place equivalence early check-targets
+	signoff-quick-spares signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 bench-taps3 check-bench-cases-taps3 \
+	signoff-quick-taps3 taps3-early-synth place equivalence early check-targets
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1)

@@ -706,3 +706,176 @@ Checks
 * The stage writes the tie pins that it uses (reports/7_eco2_used.txt). The spare check
   of releases 1.3 and 2.2 accepts exactly those, holds every other spare to its rule, and
   measures the distance to a whole group without the used cells.
+
+Three-tap derivative (release 3.0)
+----------------------------------
+
+Release 3.0 is the smallest variant that the specification accepts, for a chip top that
+takes a smaller block. It has three taps per interpolator and eight ``fakeram7_64x21``
+coefficient tables, runs at 1.0 GHz, and is laid out from synthesis to GDS on an outline of
+its own. Its function is that of release 1.3 with ``TAPS`` = 3, and every target of the
+specification holds as for release 1.0. It is not a drop-in for release 1.x: the pins keep
+their sides and order, and their positions follow the new outline. The interface
+specification states what differs at three taps (section Three-tap derivative).
+
+The testbench cannot set a parameter, so the derivative's RTL copy carries ``TAPS`` = 3 as
+the top's default, through eco/taps3_rtl.patch applied after eco/rtl.patch and
+eco/eco2_rtl.patch. Its testbench is the ECO 2 copy with eco/taps3_tb.patch. rtl/, tb/ and
+the earlier patches stay as they are. The derivative is built in build/taps3 by the same
+stage scripts (``make taps3-TARGET``) and signed off by signoff/bobwhite_cdr_taps3.toml.
+
+Scripts by TAPS
+~~~~~~~~~~~~~~~
+
+Every script and constraint that named the 64x28 table or release 1.0's outline selects it
+by ``TAPS``, with release 1.0's values as the default:
+
+* flow/settings.tcl holds ``TABLE_MASTER``, the die and core of each outline, and the
+  placement of the jitter table (``JITTER_AT_CENTRE``).
+* flow/floorplan.tcl finds the tables by ``TABLE_MASTER``, and the pdn stage already gave
+  the table straps by it.
+* flow/check_targets.py takes the table master from the settings, so its macro and pair
+  checks hold for both tables.
+* constraints/func.sdc and constraints/shift.sdc derate the table of ``TAPS`` with the
+  other SRAMs. A list that names only the 64x28 matches nothing at three taps and leaves
+  the typical-only 64x21 at half its derate.
+
+The final DEFs of releases 1.0 to 2.2 do not change with these scripts.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the three-tap copy gives 17,455 cells (17,423 logic cells), against
+20,304 at four taps. The outline is taken from it as release 1.0's was: the cells at the
+floorplan are summed from their LEF sizes after the scan swap, without tap cells. The
+synthesis report counts the macros at their Liberty area, so its total is not the cell
+area.
+
+================================== ============== ================
+figure                             release 1.0    release 3.0
+================================== ============== ================
+cells at synthesis                 20,304         17,455
+scan flops swapped                 4,539          4,228
+standard cells at the floorplan    3,355.9 um2    2,946.6 um2
+macros                             3,300.5 um2    3,092.0 um2
+core at 54%                        12,326 um2     11,183 um2
+core (width x height)              135.864 x      129.438 x
+                                   90.720 um      86.400 um
+die, with a 2.16 um margin         140.184 x      133.758 x
+                                   95.040 um      90.720 um
+die area                           13,323 um2     12,134 um2
+utilization at the floorplan       54.0%          54.0%
+================================== ============== ================
+
+At 3:2 the core's height rounds to 40 steps of 2.16 um (86.400 um) and its width to 2,397
+sites (129.438 um). The macros are eight tables of 61.7 um2, eight banks of 280.9 um2 and
+the jitter table of 351.1 um2. The die of 12,134 um2 is within the specification's
+12,200 um2, which leaves room for a netlist about 1% larger. The outline is now fixed.
+
+Floorplan
+~~~~~~~~~
+
+The 64x21 table is 5.51 um wide and 11.2 um high, with all 53 pins on its long west edge on
+M4. A facing pair (MY beside R0) with its 6 um pin channel is 17 um wide, so a row of four
+is 34 um instead of release 1.0's 71 um. The core narrows by only 6.4 um, so the jitter
+table cannot stay after the table row: it would land 25 um west of the centre, and the gap
+to the delay line would grow from 4.8 to 35 um against the data flow from the loop to the
+packer.
+
+* The jitter table stands flush south at the core centre (+0.01 um), with its pins west
+  towards the loop. The loop and the root gates sit beside it by the centre.
+* The west part, from the core edge to the jitter table, is shared out between the two
+  pairs of each row. Each pair stands in the middle of its half (tables 0 and 1 from 8.41
+  um, tables 2 and 3 from 37.93 um), flush with the north or south edge, so that each
+  interpolator's product stage has room at the mouth of its channel and the eight
+  interpolators spread over the west half.
+* The input stage at the west edge, the delay line in four columns of two in the east half
+  (its 46.4 by 70.4 um block in a core 4.3 um lower) and the output strip at the east edge
+  are release 1.0's. The gap from the jitter table to the delay line is 9.8 um.
+* The pins keep release 1.0's sides and order, placed by the same constraints on the new
+  edges.
+
+The trial global route of the placed layout (``make taps3-route-trial``) left one track of
+overflow on one gcell edge, horizontal, at the east pin edge of bank 4 (x 88.4 um, y 31.9
+um, capacity 6, usage 7), where release 1.0's trial had none. The route stage's global
+route after the tree had no overflow and detailed routing ended with no violation, so the
+delay line's pin channels of 4.32 um were kept and the trial's miss stands in the run
+record.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's: rails and straps on M1 to M7, the M8 and M9 mesh, and the
+chip's bumps on a 30 um pitch in a VDD and VSS checkerboard, placed over the new die. The
+power-grid stage writes the feed points again (24 VDD and 54 VSS points under 12 bumps),
+and the sign-off configuration takes them. IR drop takes 2 mW per table and 1 mW per other
+macro.
+
+Timing
+~~~~~~
+
+Three taps change neither of release 1.0's worst classes: the phase class is the base
+recursion of the distribution, and the sample class is the interpolator's 8 by 7 bit
+product, whose depth does not depend on the number of taps. Every class was measured at
+the derivative's first placement (``make taps3-classes-place``, ideal clocks and the
+placement's wire estimates) and again after routing:
+
+============ =============== =============== =============== ===============
+class        first placement routed, first   second          routed, second
+                             layout          placement       layout
+============ =============== =============== =============== ===============
+sample       +92.7           +37.3           +92.2           +70.8
+phase        +65.1           +28.8           +80.1           +68.1
+votes        +546.2          \+              +519.7          +498.8
+record       +613.9          \+              +567.0          +591.4
+delay        +1,813.9        \+              +1,775.4        +1,755.7
+register     +537.3          \+              +554.2          +555.5
+============ =============== =============== =============== ===============
+
+Slack is in ps at SS from the router's timer. Every class was above the 5% keep at the
+first placement, but the first routed layout fell under it in two classes:
+
+* Phase, +28.8 ps. The offset registers that start the base recursion are clocked through
+  the distribution's setup gate, which the placer put by its sinks, so they arrived 28.0
+  ps after the base registers. This is the move that the phase-class record proposed for
+  release 1.0: the setup gate is now fixed beside the root gates before placement
+  (``ROOT_SIDE_GATES``), so its branch starts at the root. The tree stage's setup slack on
+  sclk rose from +30.3 to +60.8 ps.
+* Sample, +37.3 ps. The worst paths are the product stage (16 to 17 levels, 840 ps of
+  cells, 47 ps of wire), logic depth that placement cannot shorten. The derivative takes
+  the grade's means: SLVT on the setup-critical cones after routing, on every path under
+  5% of its budget plus 20 ps, with hold judged at FF on every output. It swapped 105
+  cells (0.48% of the cells, against the specification's 32%).
+
+Hold is repaired at FF with release 1.0's margins (15 ps at the tree, 10 ps after
+routing), and the worst hold slack is +12.4 ps.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has release 1.0's structure: three root gates at the core centre on one trunk
+from the west pin, tree cells of release 1.0's flavors, and the setup gate beside the
+roots. The project's clock-tree check on the final layout gives, at SS:
+
+============================= ============= ===========
+figure                        limit         release 3.0
+============================= ============= ===========
+insertion sclk / hclk / qclk  350 / 420 /   263.4 /
+                              420 ps        266.2 /
+                                            262.9 ps
+skew within sclk, hclk, qclk  80 ps         16.0, 13.5,
+                                            14.8 ps
+skew sclk-hclk, sclk-qclk     80 ps         20.2, 10.1 ps
+============================= ============= ===========
+
+Spares
+~~~~~~
+
+The derivative carries 34 spare groups of 15 cells (510 cells), planned from its own
+routed layout by the release 1.2 rule (eco/spare_groups_taps3.txt, written by
+``make taps3-spare-plan``) and added by the release 1.2 stage. Its delay-line logic
+channel is as full as the grade's, so the plan takes the grade's options: a group that
+finds no place with room for three groups' cells within reach may take one with room for
+two, each group places its widest cells first, and a spare may stand 7 um from its group's
+place. The spare check and the reset-reach query run on the final layout, which no reset
+reaches at any SRAM input.
