@@ -1,0 +1,244 @@
+Bobwhite-CDR releases
+=====================
+
+Bobwhite-CDR is one flat block, ``bobwhite_cdr``, on ASAP7. Each release is made from an
+earlier one, most of them by a change to its routed database, and releases 1.x and 2.x
+share one outline, one set of pins and one power grid, so that each drops into the chip
+top in the place of the one before. Releases 1.3 and 2.2 are the current blocks at 1.0 and
+1.1 GHz, and release 3.0 is a three-tap derivative that has not signed off yet.
+
+Every figure below names the run that gave it. The runs are listed in the run table
+(Runs), and the verdict lines of each release run are kept beside it
+(``runs/release_1_0.txt`` to ``runs/release_2_2.txt``).
+
+======= =============================== ===================================== =================
+release made from                       change                                release run
+======= =============================== ===================================== =================
+3.0     release 1.3 RTL with TAPS = 3   three taps, own outline and layout    not run yet
+2.2     release 2.1 routed database     ECO 2, in metal                       ``release_2_2``
+1.3     release 1.2 routed database     ECO 2, in metal                       ``release_2_2``
+2.1     release 2.0                     testbench corrected                   ``release_2_1``
+2.0     release 1.1 RTL at sclk 909 ps  new layout with its own spare groups  ``release_2_0``
+1.2     release 1.1 routed database     27 spare groups in the base layers    ``release_1_2``
+1.1     release 1.0 routed database     ECO 1                                 ``release_1_1``
+1.0     the frozen RTL                  first layout                          ``release_1_0``
+======= =============================== ===================================== =================
+
+Release 3.0, the three-tap derivative
+-------------------------------------
+
+Release 3.0 is release 1.3 with TAPS = 3 at 1.0 GHz. Each interpolator has three taps, the
+eight coefficient tables are 64x21 macros (``fakeram7_64x21``), and the block is laid out
+afresh on an outline of its own with spare groups of its own (Bobwhite-CDR interface
+specification, section Three-tap derivative). Its limits are those of release 1.0 with the
+64x21 tables at 2 mW each in the IR drop, at most 35,000 cells and a die of at most 12,200
+um2 (``signoff/bobwhite_cdr_taps3.limits.toml``). Every stage runs as ``make
+taps3-TARGET``, and its figures will come from its own sign-off run, which has not been
+made yet.
+
+Releases 1.3 and 2.2, ECO 2
+---------------------------
+
+Release 1.3 replaces release 1.2, and release 2.2 replaces the grade's release 2.1. Both
+are ECO 2, a change in metal only that takes the data-path reset off the jitter table's
+enable and off the read enables of the eight delay-line banks. ECO 1 had gated them with
+``u_clock.h_rst`` and ``u_clock.q_rst``, which the reset sets without a clock, so the
+enables could fall inside the SRAMs' setup and hold window. Every SRAM input now comes
+from clocked registers through logic, and the first edge of a reset may still read, as the
+coefficient tables always did (Bobwhite-CDR interface specification, section SRAM enables;
+Bobwhite-CDR plan, section ECO 2; record "Releases 1.3 and 2.2: ECO 2").
+
+``make eco2`` and ``make 1g1-eco2`` find the cones by query on the routed databases of
+releases 1.2 and 2.1 and tie the reset inputs of the enable logic to spare tie cells. That
+is three pins in release 1.3 and two in release 2.2, with four nets rerouted in each and
+no cell added, removed, moved or resized. The RTL change is ``eco/eco2_rtl.patch`` and the
+testbench change ``eco/eco2_tb.patch``, both applied to copies after ECO 1's patches. The
+record "Releases 1.3 and 2.2: ECO 2" draws the changed nets and tie cells.
+
+Both releases sign off. In run ``release_2_2`` (commit 076ec4a, the figures below), ``make
+signoff SIGNOFF_ARGS=--release`` from a clean clone rebuilt all six releases in 88 min 3
+s. The sign-off gave SIGNOFF PASS with the release bars for releases 1.3
+(``signoff/bobwhite_cdr_eco2.toml``) and 2.2 (``signoff/bobwhite_cdr_1g1_eco2.toml``),
+each with 31 checks, its frozen table, its goals, its planted faults and 36 recorded
+figures, and for releases 1.0, 1.1, 1.2 and 2.1 as before. Every own check passed on all
+six layouts and each of the 123 failing cases was caught (``runs/release_2_2.txt``). The
+final DEFs of releases 1.0, 1.1, 1.2 and 2.1 are those of run ``release_2_1`` byte for
+byte, and those of releases 1.3 and 2.2 equal the ones that the stage wrote before the
+run.
+
+====================================== ============== ============== ============== ==============
+figure (sign-off unless noted)         release 1.2    release 1.3    release 2.1    release 2.2
+====================================== ============== ============== ============== ==============
+cells added, removed, moved, resized   (start)        0, 0, 0, 0     (start)        0, 0, 0, 0
+nets rerouted                          (start)        4              (start)        4
+SRAM inputs that a reset reaches (own) 9              0              9              0
+setup slack, func SS                   +60.5 ps       +60.5 ps       +70.4 ps       +70.4 ps
+hold slack, func FF                    +11.0 ps       +11.0 ps       +12.6 ps       +12.6 ps
+power, sign-off workload               66.87 mW       66.87 mW       73.35 mW       73.35 mW
+static IR drop, worst rail             1.76%          1.76%          1.93%          1.93%
+mutants, all / control                 29 / 17        29 / 17        29 / 17        29 / 17
+coverage, lines / branches             97.97 / 97.12% 97.97 / 97.12% 97.97 / 97.12% 97.97 / 97.12%
+control cell to a spare group (own)    28.5 um        28.5 um        26.8 um        26.8 um
+====================================== ============== ============== ============== ==============
+
+Power and IR drop are estimates, as for every release. Mutants and coverage count the
+port-level testbench alone, as the release bars do. The spare distance of releases 1.3 and
+2.2 is measured without the used tie cells.
+
+Release 2.1, the 1.1 GHz grade signed off
+-----------------------------------------
+
+Release 2.1 is release 2.0 with its testbench corrected, and nothing else. The RTL, the
+ECO patch of the RTL and every layout are unchanged. The testbench now draws exactly the
+period of its description (909 ps for the grade, 1,000 ps for releases 1.0 to 1.2, in 1 fs
+steps), expects ``DP_RESET`` from both resets at exact ``cfg_clk`` edges, counts its waits
+in the clock that times them and makes an access in flight at ``rst_n``. Its SRAM probes
+hold every table access and the data-path reset to the specification's exact edges
+(records "Testbench at the grade's period", "SRAM probes" and "Mutants").
+
+Release 2.1 signs off. In run ``release_2_1`` (commit fb9a1f6, the figures below), ``make
+signoff SIGNOFF_ARGS=--release`` from a clean clone rebuilt all four releases in 61 min 34
+s, and the sign-off gave SIGNOFF PASS with the release bars for the grade
+(``signoff/bobwhite_cdr_1g1.toml``, 31 checks with its three faults and 36 recorded
+figures) and for releases 1.0, 1.1 and 1.2. Every own check passed on all four layouts and
+each of the 66 failing cases was caught (``runs/release_2_1.txt``). The final DEFs of all
+four releases are those of run ``release_2_0`` byte for byte, as the testbench changed
+nothing that builds them. The starting utilization is 54.3% against 54%, a listed miss.
+
+=================================== =================== ============== ==================
+target (release 2.0 layout)         limit               release 1.2    release 2.0
+=================================== =================== ============== ==================
+sclk period                         909 ps              1,000 ps       909 ps
+setup slack, func SS                0                   +60.5 ps       +70.4 ps
+hold slack, func FF                 0                   +11.0 ps       +12.6 ps
+setup slack, shift SS               0                   +955.3 ps      +817.4 ps
+sample / phase class setup, SS      5% of budget (45.5  +55.0 / +50.3  +66.4 / +73.6 ps
+                                    ps at 909)          (1.0 GHz)      (7.3 / 8.1%)
+insertion sclk / hclk / qclk, SS    350 / 420 / 420 ps  269.0 / 268.9  273.3 / 271.3 /
+                                                        / 270.7 ps     275.1 ps
+skew within sclk, hclk, qclk, SS    at most 80 ps       12.1, 8.9,     11.3, 9.1, 14.4 ps
+                                                        13.0 ps
+port registers against release 1.2  within 10 ps        0              +9.5 ps worst
+                                                                       (record, FF)
+SLVT share                          at most 32% (plan   0.0%           2.1% (552)
+                                    20%)
+static IR drop, worst rail          at most 3%          1.76%          1.93% (estimate)
+power, sign-off workload            none                66.9 mW        73.4 mW (estimate)
+records per sclk cycle              at least 3.99       3.9996         3.9996 (909 ps)
+loop latency / record constant      14 to 15 sclk / 5   14 to 15 / 5   14 to 15 / 5
+                                    qclk
+starting utilization                54%                 54.0%          54.3% (miss)
+control cell to a whole spare group at most 30 um       28.5 um (27    26.8 um (33
+                                                        groups)        groups)
+mutants, all / control              85% / 70%           97% / 85%      97% / 85%
+coverage, lines / branches          90% / 90%           98.0 / 97.1%   98.0 / 97.1%
+=================================== =================== ============== ==================
+
+Insertion, skew, classes, port registers, SLVT and spares are the project's own checks
+(``make 1g1-checks``), the rest the sign-off's. Mutants and coverage count the port-level
+testbench alone, as the release bars do.
+
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 is the same block at sclk 909 ps (1.1 GHz, 17.6 GS/s, 4.4 Gbaud) that drops
+into the chip top in place of release 1.2. The outline, pins and pin order, macros, power
+grid and feed points, port budgets, function and latencies are release 1.2's. It is the
+release 1.1 RTL synthesized and laid out afresh at the grade's periods by the same stage
+scripts, with SLVT on its setup-critical cones after routing and spare groups of its own
+(``make 1g1-spares``; Bobwhite-CDR plan, section 1.1 GHz grade; record "1.1 GHz grade",
+with the grade's picture). Releases 1.0 to 1.2 build as before, and their final DEFs are
+unchanged byte for byte.
+
+Run ``release_2_0`` (commit 3a21b80, 52 min 32 s) gave SIGNOFF PASS for releases 1.0, 1.1
+and 1.2, whose final DEFs are those of ``release_1_2`` byte for byte. The grade passed 27
+checks with its three faults and its 36 recorded figures, but its listed testbench items
+failed under the release bars (``runs/release_2_0.txt``), which release 2.1 answered.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with 27 groups of spare cells in its base layers, so that a
+later functional fix can be made in metal only (Bobwhite-CDR plan, section Spare cells).
+The spares are a stage of their own on the release 1.1 routed database (``make spares``,
+record "Release 1.2: spare cells", which also draws the groups). It added 405 cells on
+fill sites, one group near the enable logic of each SRAM and ten in the control logic,
+moved and removed none, and routed the 54 tie nets and the 27 leaf clock nets that took a
+spare flop. Every other cell and wire stayed as release 1.1 placed and routed it, and the
+function is unchanged. Nothing changed at the block's pins, and the Bobwhite-CDR
+integration notes list the spares.
+
+Run ``release_1_2`` (commit a8c8bfe, 33 min 13 s) first signed it off. The figures below
+come from commit fb9a1f6, run ``release_2_1``, in which ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone rebuilt releases 1.0, 1.1, 1.2 and 2.0 from
+synthesis to GDS with their hand-off views. The sign-off gave SIGNOFF PASS with the
+release bars for all four configurations, ``signoff/bobwhite_cdr.toml`` (release 1.0),
+``signoff/bobwhite_cdr_eco1.toml`` (release 1.1), ``signoff/bobwhite_cdr_spares.toml``
+(release 1.2) and ``signoff/bobwhite_cdr_1g1.toml`` (the grade). The project's own checks
+passed on every layout and each of their failing cases failed (``runs/release_2_1.txt``).
+The final DEFs of releases 1.0 to 1.2 are those of run ``release_1_2`` byte for byte.
+
+Slack, IR drop, power, mutants and coverage are the sign-off's, insertion, skew, SLVT and
+the spare distance the project's own checks, and latencies and throughput the testbench's,
+all from ``release_2_1`` on the release 1.2 layout.
+
+=================================== =================== ==================================
+target                              limit               measured
+=================================== =================== ==================================
+sclk, hclk, qclk, ``cfg_clk``       1.0 GHz, /2, /4,    met in func and shift at SS, TT
+                                    100 MHz             and FF
+setup slack, func, SS               0                   +60.5 ps
+hold slack, func, FF                0                   +11.0 ps
+setup / hold slack, shift           0                   +955.3 ps (SS) / +11.0 ps (FF)
+records per sclk cycle (4 Gbaud)    at least 3.99 UIs   3.9996 (testbench workload)
+loop latency at zero loop delay     at most 9 hclk      14 to 15 sclk edges (7.5 hclk)
+record latency constant             at most 8 qclk      5 qclk after every reset and
+                                                        ``div_sync`` phase
+insertion sclk / hclk / qclk, SS    350 / 420 / 420 ps  269.0 / 268.9 / 270.7 ps
+skew within sclk, hclk, qclk, SS    at most 80 ps       12.1, 8.9, 13.0 ps
+skew sclk-hclk, sclk-qclk, SS       at most 80 ps       10.3, 11.9 ps
+edge relation of every path         both corners        SS and FF: no path cut, no
+                                                        multicycle path
+SLVT share                          at most 32%         0.0%
+static IR drop, worst rail          at most 3%          1.76% (estimate)
+die area                            at most 13,330 um2  13,323 um2 (140.184 x 95.040 um)
+starting utilization                54%                 54.0% at floorplan
+signal / power layers               M1-M7 / M8, M9      as stated, checked by sign-off
+DRC and LVS                         clean               0 violations, LVS matched
+mutants, all / control              85% / 70%           97% (29 of 30) / 85% (17 of 20)
+coverage, lines / branches          90% / 90%           98.0% / 97.1%
+cells                               at most 41,000      20,288 synthesized, 25,578 placed
+spare cells added / moved / removed 405 / 0 / 0         405 / 0 / 0
+spare nets rerouted                 81                  81
+control cell to a whole spare group at most 30 um       28.5 um
+power (func, TT workload)           none                66.9 mW (estimate)
+=================================== =================== ==================================
+
+The customer estimated 48,000 instances. The block has 20,288 cells at synthesis with four
+taps, the most accepted, and the Bobwhite-CDR plan gives each unit's share (section Size).
+
+Release 1.1, ECO 1
+------------------
+
+Release 1.1 is release 1.0 with ECO 1, which stops the delay-line and jitter-table reads
+while the data path is idle or in reset and makes every SRAM enable known after reset
+(Bobwhite-CDR interface specification, section SRAM enables; ``make eco1``; record "ECO 1:
+no SRAM read while idle or in reset"). The record draws the 89 cells that ECO 1 adds. Run
+``release_1_1`` (commit bea45ed) signed it off, and its figures stay in that record.
+
+Release 1.0
+-----------
+
+Release 1.0 is the frozen RTL laid out by the stage scripts, and its layout is the one in
+the layout picture of the Bobwhite-CDR README. Run ``release_1_0`` (commit 654b7a7) signed
+it off, and its figures stay in the record "Release 1.0". Releases 1.0 and 1.1 stay
+buildable as they were.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 65cb562, the last commit that changed ``rtl/``. Later RTL
+changes need a reason from a report, a review or a failing test, and are made as ECOs. ECO
+1 changes the RTL and the testbench through ``eco/rtl.patch`` and ``eco/tb.patch``, which
+make applies to copies in the build folder, and ECO 2 through ``eco/eco2_rtl.patch`` and
+``eco/eco2_tb.patch``, applied after them.
