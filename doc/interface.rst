@@ -496,8 +496,8 @@ Three-tap derivative
 --------------------
 
 Release 3.0 is release 1.3 with TAPS = 3. Every rule above holds for it, apart from the
-four points below, and its ports, registers, records and latencies in cycles are those of
-release 1.3.
+four points below. Its ports, records and latencies in cycles are those of release 1.3,
+and so are its registers apart from the width of the coefficient word.
 
 Table word. A coefficient table holds 64 words of 21 bits (``fakeram7_64x21``). Tap t
 (0 to 2) is ``word[7t+6:7t]``. A write to a coefficient address stores ``cfg_wdata[20:0]``
@@ -509,8 +509,8 @@ Window indices. Interpolator j computes::
     acc = tap_0 * window[i - 1] + tap_1 * window[i] + tap_2 * window[i + 1]
 
 and rounding, saturation and the decision are as above. For a taken slot the indices
-used lie in -13 to 16. The valid-slot rule of Interpolation applies to these indices: a
-slot needs cycle m-1 when an index that it uses is -1 or less, cycle m when one lies in 0
+used lie in -13 to 16. The valid-slot rule of Interpolation applies to these indices,
+i-1 to i+1 of each sample whatever its taps hold: a slot needs cycle m-1 when an index that it uses is -1 or less, cycle m when one lies in 0
 to 15, and cycle m+1 when one is 16. Only a data sample with i = 15 reaches index 16, where
 four taps reach cycle m+1 from i = 14.
 

@@ -1,0 +1,124 @@
+Release 3.0, the three-tap derivative
+=====================================
+
+Release 3.0 is release 1.3's function at three taps (eight 64x21 coefficient tables),
+laid out from synthesis to GDS on its own outline by the release 1.0 stage scripts, which
+now select the table and the outline by ``TAPS`` (Bobwhite-CDR plan, section Three-tap
+derivative). These runs built it in build/taps3, measured its risk classes and closed
+them.
+
+.. image:: 15_taps3.png
+   :alt: Release 3.0 placed cells by unit, with SLVT cells and spare groups marked
+
+Placed cells of the final layout by unit, with the 105 SLVT cells as white dots and the
+34 spare groups as red dots (``make taps3-picture``). The eight tables stand in facing
+pairs flush north and south in the west half, the jitter table at the centre of the south
+edge, and the delay line in the east half.
+
+Outline
+-------
+
+The first synthesis of the three-tap copy gave 17,455 cells. The floorplan stage summed
+the cells from their LEF sizes after the scan swap, with the provisional outline of the
+plan (``taps3_floorplan``)::
+
+    scan flops          4228
+    cell area           2946.6 um2
+    macro area          3092.0 um2
+    core                129.438 x 86.400 um, fixed
+    die                 133.758 x 90.720 um, fixed
+    utilization         54.0 %
+
+That is the outline that 54% gives, so it was fixed as it stood: a die of 12,134.5 um2
+against the specification's 12,200 um2.
+
+First layout
+------------
+
+The first layout (``taps3_first``) placed the tables by the new rule and the jitter table
+at the core centre, with release 1.0's closure otherwise. At the first placement, with
+ideal clocks and the placement's wire estimates, every class kept its 5% (sample +92.7
+ps, phase +65.1 ps). The routed layout lost two classes, by the project's path-class
+check on the router's SPEF::
+
+    FAIL path classes setup SS: sample: setup slack 37.3 ps is under the keep of 5% of its 1000 ps budget at u_samples.u_interp_2.product[0][13]$_DFF_P_, 6 endpoints under the keep
+    FAIL path classes setup SS: phase: setup slack 28.8 ps is under the keep of 5% of its 1000 ps budget at u_samples.u_distribution.edge_base[20]$_DFF_P_, 8 endpoints under the keep
+
+* Phase. ``slot_offset[3][1]`` to ``edge_base[20]``, 22 levels, 833.9 ps of cells, 50.2
+  ps of wire and 28.0 ps of clock skew. The offset registers are clocked through the
+  distribution's setup gate, which the placer put by its sinks, so their branch started
+  late. The tree stage's sclk setup slack fell from +65.1 ps at placement to +30.3 ps.
+* Sample. ``coefficients[2]`` to ``product[0][13]`` in interpolator 2, 17 levels, 840.9
+  ps of cells, 46.7 ps of wire: the 8 by 7 bit product, logic depth.
+
+Second layout
+-------------
+
+Two changes went into the next run (``taps3_second``), each at its cause:
+
+* The setup gate is fixed beside the root gates before placement (``ROOT_SIDE_GATES`` at
+  three taps), the move that the phase-class record proposed for release 1.0.
+* SLVT on the setup-critical cones after routing, as the grade does: every logic cell on
+  the worst path to an endpoint under 5% of its budget plus 20 ps, unless a path at FF
+  holds by less than 25 ps through it. The route log reports 7 paths, 112 cells, 105
+  swapped and 2 kept for hold.
+
+======================= =============== =============== ===============
+figure                  first layout    second layout   limit
+======================= =============== =============== ===============
+sample, placed          +92.7 ps        +92.2 ps        50 ps (5%)
+phase, placed           +65.1 ps        +80.1 ps        50 ps (5%)
+sclk setup, tree stage  +30.3 ps        +60.8 ps
+sample, routed          +37.3 ps        +70.8 ps        50 ps (5%)
+phase, routed           +28.8 ps        +68.1 ps        50 ps (5%)
+hold, routed, FF        +10.3 ps        +12.4 ps        0
+SLVT cells              0               105 (0.48%)     32%
+cells (area)            3,314.9 um2     3,312.5 um2
+======================= =============== =============== ===============
+
+Slack from the router's timer. The other classes stayed far above their keep (votes
++498.8, record +591.4, delay +1,755.7, register +555.5 ps on the second layout).
+
+The trial global route of the second placement (``taps3_route_trial``) left one track of
+overflow on one gcell edge, horizontal, at the east pin edge of bank 4 (x 88.4 um, y 31.9
+um, capacity 6, usage 7). The route stage's global route after the tree had none, and
+detailed routing ended with no violation, so the delay line's channels were kept. The
+trial's miss is recorded here and nothing was changed for it.
+
+Spares and checks
+-----------------
+
+``make taps3-spare-plan`` found no place with room for a whole group within reach of one
+control cell of the delay line (``no place with room for a group within 24.5 um of
+(104.814, 54.27)``), as for the grade. With the grade's options it planned 34 groups, and
+the spare stage added 510 cells with 102 nets routed and 23,765 held, and no router
+violation. ``make taps3-checks`` passed on the final layout: clock tree (insertion 263.4,
+266.2 and 262.9 ps, skew 16.0, 13.5 and 14.8 ps, between crossing registers 20.2 and
+10.1 ps at SS), clock relations, path classes at SS and FF, scan chains and shift,
+spares, targets (utilization 54.00% at the floorplan), SLVT share 0.48%, reset reach
+(no SRAM input reached) and the four-state control check on the copy. ``make
+taps3-check-cases`` caught every failing case, with spare cases of its own for its clock
+nets and an equivalence case that changes one gate of the golden side.
+
+Sign-off
+--------
+
+The first whole sign-off of signoff/bobwhite_cdr_taps3.toml (``taps3_try1``, 17 min 33 s)
+failed only ``record``, which had no rows yet::
+
+    SIGNOFF FAIL bobwhite_cdr_taps3 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures: setup +72.0 ps (SS), hold +11.5 ps (FF), shift +978.5 ps, power 66.27 mW,
+static IR drop 1.58%, both estimates, mutants 29 of 30 and 17 of 20 (28 of 30 by the
+port-level testbench alone), coverage 97.97% of lines and 97.12% of branches, 7 of 7
+faults outside the release set. Mutant 25 survived both testbenches: window bit 101
+(index -1, bit 5) inverted in interpolator 6's tap select. Interpolator 6 makes the edge
+sample of slot 2, which reaches index -1 only at a base near -6.5 samples with T = 4.0,
+and no run held the base there.
+
+Not checked
+-----------
+
+* The trial route's overflow of one track (above).
+* Shift mode was timed by the sign-off only. The project's path-class check times
+  function mode.
