@@ -1,6 +1,47 @@
 --- a/tb/bobwhite_cdr_tb.sv
 +++ b/tb/bobwhite_cdr_tb.sv
-@@ -723,10 +723,10 @@
+@@ -199,6 +199,14 @@
+   bit previous_valid = 0;
+   logic [255:0] previous_data = '0;
+ 
++  // HELD-BASE COUNTS
++  bit held_counting = 0;
++  int held_slot = 0;
++  int held_reach = 0;              // neighbour cycle m-1, m, m+1 as 0, 1, 2
++  int held_invalid [3];            // slots made invalid through cycle m-1, m, m+1
++  int held_met = 0;                // held_slot beside an invalid held_reach cycle
++  int held_met_valid = 0;
++
+   // INPUT DRIVER
+   function automatic void drive_inputs(int e);
+     bit valid;
+@@ -337,6 +345,25 @@
+     if (rec_data[241]) realigned_records++;
+     if (rec_data[240]) slip_records++;
+     if (window_first >= 0 && window_last < 0) window_uis += $countones(rec_data[31:16]);
++    if (held_counting) count_held_slots(expected.first_cycle);
++  endfunction
++
++  // The counts follow the model's valid decisions and its record of the invalid cycles that
++  // each slot used, so a run that never meets its case shows even when the RTL agrees.
++  function automatic void count_held_slots(int first_cycle);
++    cycle_result result;
++    for (int c = first_cycle; c < first_cycle + 4; c++) begin
++      if (!current.cycles.exists(c)) continue;
++      result = current.cycles[c];
++      for (int k = 0; k < result.taken; k++) begin
++        if (!result.valid[k])
++          for (int r = 0; r < 3; r++) if (result.missing[k][r]) held_invalid[r]++;
++        if (k == held_slot && !history.valid[c + held_reach - 1]) begin
++          held_met++;
++          if (result.valid[k]) held_met_valid++;
++        end
++      end
++    end
+   endfunction
+ 
+   // OUTPUT MONITOR
+@@ -723,10 +750,10 @@
  
    function automatic void check_coefficient(logic [15:0] address, logic [31:0] value);
      logic [31:0] expected;
@@ -15,7 +56,7 @@
        fail($sformatf("coefficient word 0x%04h read 0x%08h, expected 0x%08h", address, value, expected));
    endfunction
  
-@@ -915,12 +915,12 @@
+@@ -915,12 +942,12 @@
    // SET-UP
    task automatic load_coefficients();
      int taps [TAPS];
@@ -30,24 +71,48 @@
        end
    endtask
  
-@@ -1587,7 +1587,7 @@
+@@ -1582,13 +1609,21 @@
+     logic [15:0] coefficient_address;
+     logic [15:0] jitter_address;
+     int taps [TAPS];
++    int phases [2] = '{41, 9};
+     coefficient_address = COEFFICIENTS + 16'(256 * 5 + 4 * 9);
+     jitter_address = JITTER_TABLE + 16'(4 * (64 + 9));
      write_register(jitter_address, 32'hA5C3_0F96);
      read_register(coefficient_address, value);
-     lagrange_taps(5, 9, taps);
+-    lagrange_taps(5, 9, taps);
 -    write_register(coefficient_address, {4'hF, pack_taps(taps)});
-+    write_register(coefficient_address, 32'hFFFF_FFFF << WORD | 32'(pack_taps(taps)));
-     read_register(jitter_address, value);
+-    read_register(jitter_address, value);
++
++    // Write another phase's taps first, because the word already holds those of phase 9 and a
++    // dropped write would read back as if stored. Each read of the coefficient word checks that
++    // bits 31 to 21 are 0 and bits 20 to 0 hold the stored taps.
++    foreach (phases[k]) begin
++      lagrange_taps(5, phases[k], taps);
++      write_register(coefficient_address, 32'hFFFF_FFFF << WORD | 32'(pack_taps(taps)));
++      read_register(coefficient_address, value);
++      read_register(jitter_address, value);
++    end
    endtask
  
-@@ -1620,6 +1620,7 @@
+   task automatic test_restart_drain();
+@@ -1620,6 +1655,15 @@
    endtask
  
    task automatic test_invalid_samples();
-+    logic [31:0] held_bases [2] = '{32'h0002_8000, 32'h003E_8000};
++    logic [31:0] held_bases [3] = '{32'h0002_8000, 32'h003E_8000, 32'h003F_8000};
++    string held_names [3] = '{"2p5", "minus1p5", "minus0p5"};
++    int target_slots [3] = '{3, 0, 0};
++    int target_reaches [3] = '{2, 1, 1};      // cycle m-1, m, m+1 as 0, 1, 2
++    bit target_valid [3] = '{1, 1, 0};        // what the valid-slot rule gives there
++    string reach_names [3] = '{"previous", "current", "next"};
++    string reach_cycles [3] = '{"m-1", "m", "m+1"};
++    string base_text;
++    int expected_valid;
      prbs_source(4.0, 100.0);
      configure(32'h0004_0000, 32'h0003_4000, 1024, 4, 200, 0, 6, 32'h0);
      write_register(CTRL, 1);
-@@ -1629,6 +1630,21 @@
+@@ -1629,6 +1673,45 @@
      stop_run();
      check_dp_status();
      if (invalid_records < 30) fail($sformatf("only %0d records flagged invalid", invalid_records));
@@ -55,21 +120,45 @@
 +    // reach of the three taps at a held base
 +    // With the loop off the base stays at its start. At 2.5 samples the data of slot 3 has i = 14
 +    // and uses cycle m alone, and at -1.5 samples the data of slot 0 has i = -2 and uses cycle m-1
-+    // alone, so single invalid cycles on either side must leave these slots valid.
++    // alone, so single invalid cycles on either side must leave these slots valid. At -0.5 samples
++    // the data of slot 0 has i = -1 and reaches cycle m through index 0 alone, so an invalid cycle
++    // m must clear it.
 +    foreach (held_bases[b]) begin
 +      prbs_source(4.0, 0.0);
 +      configure(32'h0004_0000, held_bases[b], 0, 0, 0, 0, 2, 32'h0);
++      held_slot = target_slots[b];
++      held_reach = target_reaches[b];
++      held_invalid = '{0, 0, 0};
++      held_met = 0;
++      held_met_valid = 0;
++      held_counting = 1;
 +      write_register(CTRL, 1);
 +      wait_records(10, 400);
 +      for (int k = 0; k < 20; k++) invalid_at[edge_count + 20 + 13 * k] = 1;
 +      wait_records(80, 800);
 +      stop_run();
++      held_counting = 0;
 +      check_dp_status();
++
++      // what the run met
++      foreach (reach_names[r])
++        $display("FIGURE held_base_%s_invalid_through_%s %0d", held_names[b], reach_names[r], held_invalid[r]);
++      $display("FIGURE held_base_%s_slot%0d_beside_invalid_%s %0d", held_names[b], held_slot,
++               reach_names[held_reach], held_met);
++      $display("FIGURE held_base_%s_slot%0d_kept_valid %0d", held_names[b], held_slot, held_met_valid);
++      base_text = $sformatf("%0.1f", real'(sign_extend(held_bases[b], 22)) / real'(SAMPLE));
++      expected_valid = target_valid[b] ? held_met : 0;
++      if (held_met == 0)
++        fail($sformatf("held base %s samples: slot %0d never beside invalid cycle %s", base_text, held_slot,
++                       reach_cycles[held_reach]));
++      else if (held_met_valid != expected_valid)
++        fail($sformatf("held base %s samples: slot %0d valid in %0d of %0d records beside invalid cycle %s, expected %0d",
++                       base_text, held_slot, held_met_valid, held_met, reach_cycles[held_reach], expected_valid));
 +    end
    endtask
  
    // The access that follows raises its request at the next cfg_clk negedge, so every RUN write
-@@ -1806,11 +1822,12 @@
+@@ -1806,11 +1889,12 @@
        if (write) begin
          access(0, address, 0, CROSSING_LIMIT, value);
          if (remote_refused(address, data_path_busy(), value)) fail("read-back after rst_n refused");
@@ -85,7 +174,7 @@
        end
      end
    endtask
-@@ -1823,6 +1840,11 @@
+@@ -1823,6 +1907,11 @@
      return word;
    endfunction
  
@@ -109,12 +198,20 @@
    localparam int PHASES = 64;
    localparam int INTERPOLATORS = 8;
  
-@@ -115,17 +116,17 @@
+@@ -25,6 +26,7 @@
+     bit [3:0] early;
+     bit [3:0] late;
+     bit [31:0] sample;
++    bit [SLOTS-1:0][2:0] missing;   // invalid cycles m-1, m, m+1 that a slot uses
+     int balance;            // early minus late votes seen by the loop
+     bit voted;
+   } cycle_result;
+@@ -115,17 +117,18 @@
    // Kept outside the classes: Verilator 5.046 dropped local updates in class methods that call
    // other methods inside a loop.
    function automatic int filter(input_history history, int m, int whole, int tap0, int tap1, int tap2,
 -                                int tap3, output bit usable, output bit in_range);
-+                                output bit usable, output bit in_range);
++                                output bit usable, output bit in_range, output bit [2:0] missing);
      int taps [TAPS];
      longint total;
      int index;
@@ -126,20 +223,64 @@
      total = 0;
      usable = 1;
 -    in_range = whole - 1 >= -16 && whole + 2 <= 31;
++    missing = '0;
 +    in_range = whole - 1 >= -13 && whole + TAPS - 2 <= 16;
      if (!in_range) begin
        usable = 0;
        return 0;
-@@ -240,7 +241,7 @@
+@@ -136,7 +139,10 @@
+       word = history.samples[cycle];
+       value = word[8 * (index & 15) +: 8];
+       total = total + longint'(taps[t]) * longint'(value);
+-      if (!history.valid[cycle]) usable = 0;
++      if (!history.valid[cycle]) begin
++        usable = 0;
++        missing[cycle - m + 1] = 1;
++      end
+       for (int e = cycle - 3; e <= cycle; e++)
+         if (e < 0 || history.reset_low[e]) usable = 0;
+     end
+@@ -232,7 +238,7 @@
+     endfunction
+ 
+     // INTERPOLATION
+-    function int interpolate(int table_index, longint position, int m, output bit usable);
++    function int interpolate(int table_index, longint position, int m, output bit usable, output bit [2:0] missing);
+       int phase;
+       int whole;
+       bit in_range;
+@@ -240,7 +246,7 @@
        whole = int'(position >>> 16);
        phase = int'((position >> 10) & 63);
        result = filter(history, m, whole, coefficient[table_index][phase][0], coefficient[table_index][phase][1],
 -                      coefficient[table_index][phase][2], coefficient[table_index][phase][3], usable, in_range);
-+                      coefficient[table_index][phase][2], usable, in_range);
++                      coefficient[table_index][phase][2], usable, in_range, missing);
        if (!in_range && !fault) begin
          fault = 1;
          fault_text = $sformatf("cycle %0d: window index %0d out of range", m, whole);
-@@ -557,7 +558,7 @@
+@@ -306,6 +312,8 @@
+       int edge_value;
+       bit data_usable;
+       bit edge_usable;
++      bit [2:0] data_missing;
++      bit [2:0] edge_missing;
+       bit slot_valid;
+       bit decision;
+       bit edge_decision;
+@@ -326,9 +334,10 @@
+       // interpolation, decisions and votes
+       for (k = 0; k < result.taken; k++) begin
+         position = base + k * period;
+-        data_value = interpolate(k, position, m, data_usable);
+-        edge_value = interpolate(SLOTS + k, position - (period >>> 1), m, edge_usable);
++        data_value = interpolate(k, position, m, data_usable, data_missing);
++        edge_value = interpolate(SLOTS + k, position - (period >>> 1), m, edge_usable, edge_missing);
+         slot_valid = data_usable && edge_usable;
++        result.missing[k] = data_missing | edge_missing;
+         decision = data_value >= 0;
+         edge_decision = edge_value >= 0;
+         if (slot_valid) begin
+@@ -557,7 +566,7 @@
    endfunction
  
    // TABLE CONTENTS
@@ -148,7 +289,7 @@
    // towards tap 1 at its own eighth of the phases so that the interpolators can be told apart.
    function automatic void lagrange_taps(int table_index, int phase, output int taps [TAPS]);
      real mu;
-@@ -565,10 +566,9 @@
+@@ -565,10 +574,9 @@
      int total;
      int largest;
      mu = phase / 64.0;
@@ -162,7 +303,7 @@
      total = 0;
      largest = 0;
      for (int t = 0; t < TAPS; t++) begin
-@@ -583,10 +583,18 @@
+@@ -583,10 +591,18 @@
      end
    endfunction
  
