@@ -152,13 +152,15 @@ define write_views
 endef
 
 # Release 1.0 in build/views, release 1.1 in build/eco1/views, release 1.2 in
-# build/spares/views and release 2.0 in build/1g1/spares/views
+# build/spares/views, release 2.0 in build/1g1/spares/views and release 3.0 in
+# build/taps3/spares/views
 views: $(PNR)/6_final.odb
 	$(call write_views,$(PNR),$(VIEWS),$(VIEWS_WORK))
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory eco1-views
 	$(MAKE) --no-print-directory spares-views
 	$(MAKE) --no-print-directory 1g1-views
+	$(MAKE) --no-print-directory taps3-views
 
 # VIEW CHECKS
 # Each SDC is read back at each corner into the netlist, and with the SPEF it must give
@@ -1087,6 +1089,9 @@ signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_
 	$(MAKE) --no-print-directory 1g1-eco2-source 1g1-eco2 1g1-eco2-synth 1g1-eco2-views 1g1-eco2-equivalence \
 		1g1-eco2-checks 1g1-eco2-check-cases
 	signoff run signoff/$(TOP)_1g1_eco2.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory taps3-source taps3-spares taps3-spares-equivalence taps3-checks \
+		taps3-check-cases bench-taps3 check-bench-cases-taps3
+	signoff run signoff/$(TOP)_taps3.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-reset-reach-releases check-reset-reach-case
 
 # Every installed program that the flow calls
@@ -1100,4 +1105,4 @@ test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-c
 	signoff-quick-taps3 taps3-early-synth place equivalence early check-targets
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1)
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3)

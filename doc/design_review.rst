@@ -841,6 +841,122 @@ same way. Each stands on a sentence of the specification:
   is now the rule, and ``eco_undone``, since the release 1.0 RTL fails the ECO 2 testbench
   in ``test=delays`` and ``test=reset_cut`` anyway.
 
+Three-tap derivative (release 3.0)
+----------------------------------
+
+The derivative's plan, its draft limits and the testbench lock were read before the work
+by a reader who had no part in them, against the block as released (the RTL's three-tap
+branch, the floorplan and target scripts, the constraints, the sign-off configurations and
+the run records) and a synthesis of the three-tap ECO 2 copy. Four faults were shown, each
+with a failing case, and the plan and the limits were fixed before the work began. The
+reader found the RTL's three-tap branch (taps at window indices i-1 to i+1, a 21-bit
+word), the macro and scan-swap areas, the south-edge line of macros, the pin sides and the
+testbench lock sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The draft took the cell area as the synthesis total less the macros' LEF area, but
+       synthesis counts the macros at their Liberty area (2,997.0 um2), so the cells came
+       out 95 um2 short, and it added tap cells, which release 1.0's core and the
+       utilization reports leave out. Sized that way the die is about 12,424 um2 against a
+       drafted ceiling of 12,300 um2 once the cells are counted right, and the plan's own
+       core reports 52.7%, not 54%.
+     - high
+     - The cells at the floorplan are summed from LEF sizes after the scan swap, without
+       tap cells (2,946.6 um2), as for release 1.0 (3,355.7 um2). Core 11,183 um2, 129.438
+       by 86.400 um, die 133.758 by 90.720 um (12,134 um2) against a ceiling of 12,200 um2.
+     - the floorplan report (54.0%) and the target check's utilization item, which a
+       failing case fails; the sign-off's die-area goal (12,134.5 um2)
+   * - 2
+     - The floorplan's macro query matched only ``fakeram7_64x28`` and stopped with "found
+       0, 8 and 1". The settings held one die and core, the target check's table master was
+       the 64x28, so a correct layout failed its macro check and the mirrored-pair fault
+       could never print its message, and both SDC files derated ``*/fakeram7_64x28``,
+       which matches nothing on the derivative and leaves the typical-only 64x21 at half
+       its derate.
+     - high
+     - Every script and constraint that named the four-tap macro or release 1.0's outline
+       selects it by ``TAPS``, with release 1.0's values as the default, and the rebuilds of
+       releases 1.0 to 2.2 keep their final DEFs.
+     - the early sign-off of the derivative's netlist in CI (``make taps3-early-synth``);
+       the target check and its mirrored-pair fault ``table_unmirrored`` on the derivative;
+       the final DEFs of releases 1.0 to 2.2 against run ``release_2_2``
+   * - 3
+     - The floorplan script placed the jitter table after the table row. With a 34 um row it
+       lands 25.0 um west of the core centre, outside the target check's 10% of the core
+       width, and the gap to the delay line grows from 4.8 to 34.8 um, against the data
+       flow from the loop to the packer.
+     - medium
+     - The jitter table stands at the core centre, with the loop and the root gates beside
+       it, and the table pairs share out the west half (plan, section Three-tap
+       derivative).
+     - the target check on the placed layout (+0.01 um from the centre line); the picture
+       of run record "Release 3.0, the three-tap derivative"
+   * - 4
+     - The plan kept 5% on every class because three taps shorten the sum, but release
+       1.0's worst sample path is the product stage and its phase class the base recursion
+       at +50.3 ps, 0.3 ps above 5%, seen to move 19 ps between two placements of one
+       netlist. Neither changes with three taps, and a new outline gives no reason for
+       either to hold.
+     - low
+     - Every class is measured at the first placement and after routing. One under 5% is
+       fixed at its cause, by the setup-gate move that the phase-class record proposes and
+       then SLVT on that cone within 32%.
+     - ``make taps3-classes-place`` and the path-class check on the routed layout: the
+       first layout routed at +28.8 ps (phase) and +37.3 ps (sample), the second at +68.1
+       and +70.8 ps with the setup gate beside the roots and 105 SLVT cells
+   * - 5
+     - The first three-tap testbench passed the valid terms computed with the four-tap reach
+       (cycle m+1 needed from i = 14), because in ``test=invalid_samples`` the base never
+       lay in 2 to 3 samples while invalid cycles were injected.
+     - medium
+     - ``test=invalid_samples`` holds the base with the loop off at 2.5 and -1.5 samples
+       beside single invalid cycles.
+     - cases ``next_cycle_four_tap_reach`` and ``current_cycle_four_tap_reach``
+   * - 6
+     - A reading of the testbench patch found three weak points: a slot at i = -1 next to an
+       invalid cycle m was met in one record only (a fault that needs cycle m from i = 0
+       was caught once), the held-base runs did not check that they met their reach, and
+       the last write of the tables-apart check was never read back.
+     - low
+     - A third held base at -0.5 samples, counts per held base of the slots made invalid
+       through cycles m-1, m and m+1 with a failure when a run misses its reach or the
+       model's decision disagrees with the valid-slot rule, and the tables-apart writes
+       read back.
+     - case ``current_cycle_from_index_0`` (caught in 21 records); the FIGURE lines of
+       ``test=invalid_samples``
+
+A reader who had no part in the three-tap testbench patch read it against the
+specification and worked its cases (the taps and indices of data and edge samples near
+i = -2, -1, 14 and 15, the valid bits next to an invalid cycle, a write with bits 31 to 21
+set and its read-back, the coefficient sets at f = 0, 8, 32, 42, 43 and 63 for tables 0
+and 3, and the 64x21 probe at the first edge of a reset). No fault was found, and no check
+of the ECO 2 testbench was removed or narrowed. Each change stands on a sentence of the
+specification:
+
+* Widened: a coefficient read returns 0 in bits 31 to 21 and the stored word in bits 20 to
+  0 (Three-tap derivative, Table word).
+* Widened: every coefficient write carries a pattern in bits 31 to 21, each bit set in
+  half the writes, and the tables-apart write sets them all (Table word, Coefficients of
+  the testbench, Register port).
+* Changed to the rule: the interpolator sum uses window indices i-1 to i+1, the model
+  fails outside -13 to 16 instead of the whole window, cycle m+1 is needed from data
+  i = 15 and cycle m from i = -1 (Window indices), and the coefficient sets are the
+  three-point Lagrange weights (Coefficients of the testbench).
+* Same strength: the write cut short by ``rst_n`` compares the stored bits 20 to 0 (Rules
+  where requests meet, Table word).
+* New: held-base runs in ``test=invalid_samples`` with their own reach counts (Window
+  indices, Interpolation), eight probes bound to 64x21 tables, and at least one table
+  read in an active cycle (SRAM enables).
+
 Planted faults
 --------------
 
@@ -954,6 +1070,14 @@ threads, of which 2.7 minutes are the clean testbench). A release run cannot be 
 one check, so the two release faults were planted through a copy of the configuration
 without their release flag, in run ``faults_3`` (33 seconds). Both runs used the routed
 release layout.
+
+The derivative's configuration carries release 1.0's eight faults, with the RTL faults'
+builds making the three-tap copy again and the layout faults built and checked on its own
+layout (``make taps3-floorplan``, ``make taps3-place``, ``make taps3-check-targets``,
+``make taps3-check-clock-relations``, ``make check-control-known-taps3``), and
+``eco2_reset_terms_back``, which its probed testbench catches with ``jitter table not read
+at hclk edge``. The seven faults outside the release set were caught in run
+``taps3_try1``.
 
 The grade's configuration plants three faults of its own: its constraints fall back to
 the 1.0 GHz period (caught by ``sdc``), every endpoint's worst path takes SLVT (caught by

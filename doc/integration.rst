@@ -14,6 +14,65 @@ clean clone of commit 654b7a7 (record Release 1.0). It rebuilt the layout and th
 hand-off views, passed the whole sign-off with the release bars, and ran the project's
 own checks. Each table names its run, so a later run's figures can replace them.
 
+Release 3.0, the three-tap derivative
+-------------------------------------
+
+Release 3.0 is a smaller block for a chip top of its own: three taps per interpolator and
+eight ``fakeram7_64x21`` coefficient tables, at 1.0 GHz, with the function, ports, port
+budgets, clocks, resets and latencies of release 1.3. It is not a drop-in for release 1.x.
+The pins keep their sides and order, and their positions follow the new outline. The
+layout is its own, so every view comes from ``make taps3-views``
+(``build/taps3/spares/views``). The figures below are from run ``taps3_try1`` for release
+3.0 and from run ``release_2_2`` for release 1.3.
+
+What differs for the top:
+
+* Outline. The die is 133.758 by 90.720 um (12,134.5 um2) with the core 2.16 um inside it,
+  against release 1.x's 140.184 by 95.040 um.
+* Coefficient tables. A table word is 21 bits. A write to a coefficient address stores
+  ``cfg_wdata[20:0]``, and a read returns 0 in bits 31 to 21 (interface specification,
+  Three-tap derivative). Software that loads four-tap sets must load three-tap ones.
+* Constraints. The source SDCs derate the table of ``TAPS``; in the views' source folder
+  they name the 64x21 as the default. The written SDCs hold every figure resolved.
+* Power. The feed points are 24 VDD and 54 VSS crossings of the M9 mesh under 12 bumps
+  of release 1.0's 30 um pitch and checkerboard, placed over the new die
+  (build/taps3/pnr/reports/power_sources.toml and the derivative's sign-off
+  configuration).
+
+====== ========================================================= ======= =====================
+side   pins                                                      layer   span along the edge
+====== ========================================================= ======= =====================
+west   ``smp_data``, ``smp_valid``, ``sclk`` (y 45.372),         M4      y 25.452 to 65.292 um
+       ``rst_n`` (65.196), ``div_sync`` (65.292)
+east   ``rec_data``, ``rec_valid``, ``rec_phase``                M4      y 27.084 to 69.132 um
+north  ``cfg_*``                                                 M5      x 75.276 to 83.340 um
+south  ``scan_*``                                                M5      x 104.748 to 106.380
+                                                                         um
+====== ========================================================= ======= =====================
+
+=================================== ==================== =======================
+item                                release 1.3          release 3.0
+=================================== ==================== =======================
+cells at synthesis                  20,289               17,438
+setup slack, func SS                +60.5 ps             +72.0 ps
+hold slack, func FF                 +11.0 ps             +11.5 ps
+setup slack, shift SS               +955.3 ps            +978.5 ps
+insertion sclk / hclk / qclk, SS    269.1 / 268.9 /      263.4 / 266.2 /
+                                    270.7 ps             262.9 ps
+port insertion sample / record /    261.2 / 260.2 /      252.3 / 257.4 /
+register, SS                        137.8 ps             145.8 ps
+power, sign-off workload            66.87 mW             66.27 mW
+static IR drop, worst rail          1.76%                1.58%
+SLVT cells                          0                    105 (0.48%)
+spare groups                        27 of 15 cells       34 of 15 cells
+=================================== ==================== =======================
+
+Power and IR drop are estimates. Insertion is the project's clock-tree check, the rest
+the sign-off's. The spare groups of release 3.0 are listed in eco/spare_groups_taps3.txt,
+and no spare is used. The latency constant is 5 qclk after every reset and ``div_sync``
+phase, the loop latency 14 to 15 sclk edges at zero loop delay, and the workload delivers
+3.9996 UIs per sclk cycle, as in release 1.3.
+
 Releases 1.3 and 2.2, ECO 2
 ---------------------------
 
