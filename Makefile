@@ -1101,7 +1101,7 @@ tools-check:
 	done
 
 test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
-	signoff-quick-spares signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 bench-taps3 check-bench-cases-taps3 \
+	signoff-quick-spares signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 check-bench-cases-taps3 \
 	signoff-quick-taps3 taps3-early-synth place equivalence early check-targets
 
 clean:
