@@ -1,6 +1,6 @@
 --- a/tb/bobwhite_cdr_tb.sv
 +++ b/tb/bobwhite_cdr_tb.sv
-@@ -199,6 +199,14 @@
+@@ -199,6 +199,15 @@
    bit previous_valid = 0;
    logic [255:0] previous_data = '0;
  
@@ -11,11 +11,12 @@
 +  int held_invalid [3];            // slots made invalid through cycle m-1, m, m+1
 +  int held_met = 0;                // held_slot beside an invalid held_reach cycle
 +  int held_met_valid = 0;
++  int held_positions [INTERPOLATORS][48];   // checked decisions by integer position i + 16
 +
    // INPUT DRIVER
    function automatic void drive_inputs(int e);
      bit valid;
-@@ -337,6 +345,25 @@
+@@ -337,6 +346,31 @@
      if (rec_data[241]) realigned_records++;
      if (rec_data[240]) slip_records++;
      if (window_first >= 0 && window_last < 0) window_uis += $countones(rec_data[31:16]);
@@ -23,13 +24,19 @@
 +  endfunction
 +
 +  // The counts follow the model's valid decisions and its record of the invalid cycles that
-+  // each slot used, so a run that never meets its case shows even when the RTL agrees.
++  // each slot used, so a run that never meets its case shows even when the RTL agrees. An edge
++  // sample counts at its position only where it cast a vote, since the record shows it nowhere else.
 +  function automatic void count_held_slots(int first_cycle);
 +    cycle_result result;
++    longint position;
 +    for (int c = first_cycle; c < first_cycle + 4; c++) begin
 +      if (!current.cycles.exists(c)) continue;
 +      result = current.cycles[c];
 +      for (int k = 0; k < result.taken; k++) begin
++        position = result.base + k * current.period;
++        if (result.valid[k]) held_positions[k][int'(position >>> 16) + 16]++;
++        position -= current.period >>> 1;
++        if (result.early[k] || result.late[k]) held_positions[SLOTS + k][int'(position >>> 16) + 16]++;
 +        if (!result.valid[k])
 +          for (int r = 0; r < 3; r++) if (result.missing[k][r]) held_invalid[r]++;
 +        if (k == held_slot && !history.valid[c + held_reach - 1]) begin
@@ -41,7 +48,7 @@
    endfunction
  
    // OUTPUT MONITOR
-@@ -723,10 +750,10 @@
+@@ -723,10 +757,10 @@
  
    function automatic void check_coefficient(logic [15:0] address, logic [31:0] value);
      logic [31:0] expected;
@@ -56,7 +63,7 @@
        fail($sformatf("coefficient word 0x%04h read 0x%08h, expected 0x%08h", address, value, expected));
    endfunction
  
-@@ -915,12 +942,12 @@
+@@ -915,12 +949,12 @@
    // SET-UP
    task automatic load_coefficients();
      int taps [TAPS];
@@ -71,7 +78,7 @@
        end
    endtask
  
-@@ -1582,13 +1609,21 @@
+@@ -1582,13 +1616,21 @@
      logic [15:0] coefficient_address;
      logic [15:0] jitter_address;
      int taps [TAPS];
@@ -96,36 +103,51 @@
    endtask
  
    task automatic test_restart_drain();
-@@ -1620,6 +1655,15 @@
+@@ -1620,6 +1662,23 @@
    endtask
  
    task automatic test_invalid_samples();
-+    logic [31:0] held_bases [3] = '{32'h0002_8000, 32'h003E_8000, 32'h003F_8000};
-+    string held_names [3] = '{"2p5", "minus1p5", "minus0p5"};
-+    int target_slots [3] = '{3, 0, 0};
-+    int target_reaches [3] = '{2, 1, 1};      // cycle m-1, m, m+1 as 0, 1, 2
-+    bit target_valid [3] = '{1, 1, 0};        // what the valid-slot rule gives there
++    // targets of the held bases -7.5 to 3.5 samples
++    int target_slots [12] = '{-1, -1, -1, -1, -1, -1, 0, 0, -1, -1, 3, 3};   // -1 for no invalid cycles
++    int target_reaches [12] = '{0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 2, 2};        // cycle m-1, m, m+1 as 0, 1, 2
++    bit target_valid [12] = '{0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 1, 0};          // what the valid-slot rule gives there
 +    string reach_names [3] = '{"previous", "current", "next"};
 +    string reach_cycles [3] = '{"m-1", "m", "m+1"};
++    longint period;
++    longint base;
++    longint offset;
++    string base_name;
 +    string base_text;
 +    int expected_valid;
++    int lowest;
++    int highest;
++    int first_met;
++    int last_met;
++    int distinct;
      prbs_source(4.0, 100.0);
      configure(32'h0004_0000, 32'h0003_4000, 1024, 4, 200, 0, 6, 32'h0);
      write_register(CTRL, 1);
-@@ -1629,6 +1673,45 @@
+@@ -1629,6 +1688,83 @@
      stop_run();
      check_dp_status();
      if (invalid_records < 30) fail($sformatf("only %0d records flagged invalid", invalid_records));
 +
-+    // reach of the three taps at a held base
++    // held-base sweep
 +    // With the loop off the base stays at its start. At 2.5 samples the data of slot 3 has i = 14
 +    // and uses cycle m alone, and at -1.5 samples the data of slot 0 has i = -2 and uses cycle m-1
 +    // alone, so single invalid cycles on either side must leave these slots valid. At -0.5 samples
-+    // the data of slot 0 has i = -1 and reaches cycle m through index 0 alone, so an invalid cycle
-+    // m must clear it.
-+    foreach (held_bases[b]) begin
-+      prbs_source(4.0, 0.0);
-+      configure(32'h0004_0000, held_bases[b], 0, 0, 0, 0, 2, 32'h0);
++    // the data of slot 0 has i = -1 and reaches cycle m through index 0 alone, and at 3.5 samples
++    // the data of slot 3 has i = 15 and reaches cycle m+1 through index 16 alone, so an invalid
++    // cycle there must clear it. The other bases run with every cycle valid.
++    // The source's UI boundaries are placed 0.1 samples before the edge samples, where the edge
++    // interpolation of a transition comes out within a few units of 0. A tap fault then turns
++    // votes over, whereas at the middle of a UI it would need to move the sample by 100.
++    period = 4 * SAMPLE;
++    held_positions = '{default: '{default: 0}};
++    foreach (target_slots[b]) begin
++      base = longint'(2 * b - 15) * (SAMPLE / 2);
++      prbs_source(4.0, 0.0, real'(base) / real'(SAMPLE) - 2.1 - 64.0);
++      configure(32'(period), 32'(base) & 32'h003F_FFFF, 0, 0, 0, 0, 2, 32'h0);
 +      held_slot = target_slots[b];
 +      held_reach = target_reaches[b];
 +      held_invalid = '{0, 0, 0};
@@ -134,19 +156,25 @@
 +      held_counting = 1;
 +      write_register(CTRL, 1);
 +      wait_records(10, 400);
-+      for (int k = 0; k < 20; k++) invalid_at[edge_count + 20 + 13 * k] = 1;
-+      wait_records(80, 800);
++      if (held_slot >= 0) begin
++        for (int k = 0; k < 20; k++) invalid_at[edge_count + 20 + 13 * k] = 1;
++        wait_records(80, 800);
++      end else begin
++        wait_records(30, 400);
++      end
 +      stop_run();
 +      held_counting = 0;
 +      check_dp_status();
++      if (held_slot < 0) continue;
 +
 +      // what the run met
++      base_name = $sformatf("%s%0dp5", b < 8 ? "minus" : "", b < 8 ? 7 - b : b - 8);
 +      foreach (reach_names[r])
-+        $display("FIGURE held_base_%s_invalid_through_%s %0d", held_names[b], reach_names[r], held_invalid[r]);
-+      $display("FIGURE held_base_%s_slot%0d_beside_invalid_%s %0d", held_names[b], held_slot,
++        $display("FIGURE held_base_%s_invalid_through_%s %0d", base_name, reach_names[r], held_invalid[r]);
++      $display("FIGURE held_base_%s_slot%0d_beside_invalid_%s %0d", base_name, held_slot,
 +               reach_names[held_reach], held_met);
-+      $display("FIGURE held_base_%s_slot%0d_kept_valid %0d", held_names[b], held_slot, held_met_valid);
-+      base_text = $sformatf("%0.1f", real'(sign_extend(held_bases[b], 22)) / real'(SAMPLE));
++      $display("FIGURE held_base_%s_slot%0d_kept_valid %0d", base_name, held_slot, held_met_valid);
++      base_text = $sformatf("%0.1f", real'(base) / real'(SAMPLE));
 +      expected_valid = target_valid[b] ? held_met : 0;
 +      if (held_met == 0)
 +        fail($sformatf("held base %s samples: slot %0d never beside invalid cycle %s", base_text, held_slot,
@@ -155,10 +183,35 @@
 +        fail($sformatf("held base %s samples: slot %0d valid in %0d of %0d records beside invalid cycle %s, expected %0d",
 +                       base_text, held_slot, held_met_valid, held_met, reach_cycles[held_reach], expected_valid));
 +    end
++
++    // reach of the sweep
++    // A held base lies in -8 to 16 - 3T samples, the lowest without a slip and the highest with
++    // four taken slots, so each interpolator must have decided at every i of its own span.
++    for (int j = 0; j < INTERPOLATORS; j++) begin
++      offset = (j % SLOTS) * period - (j < SLOTS ? 0 : period >>> 1);
++      lowest = int'((-8 * SAMPLE + offset) >>> 16);
++      highest = int'((16 * SAMPLE - (SLOTS - 1) * period - 1 + offset) >>> 16);
++      first_met = 99;
++      last_met = -99;
++      distinct = 0;
++      for (int i = -16; i < 32; i++) begin
++        if (held_positions[j][i + 16] == 0) continue;
++        if (i < first_met) first_met = i;
++        last_met = i;
++        distinct++;
++      end
++      $display("FIGURE sweep_interpolator%0d_lowest_i %0d", j, first_met);
++      $display("FIGURE sweep_interpolator%0d_highest_i %0d", j, last_met);
++      $display("FIGURE sweep_interpolator%0d_positions %0d", j, distinct);
++      for (int i = lowest; i <= highest; i++)
++        if (held_positions[j][i + 16] == 0)
++          fail($sformatf("held-base sweep: interpolator %0d made no checked %s at i = %0d, expected every i from %0d to %0d",
++                         j, j < SLOTS ? "data decision" : "vote", i, lowest, highest));
++    end
    endtask
  
    // The access that follows raises its request at the next cfg_clk negedge, so every RUN write
-@@ -1806,11 +1889,12 @@
+@@ -1806,11 +1942,12 @@
        if (write) begin
          access(0, address, 0, CROSSING_LIMIT, value);
          if (remote_refused(address, data_path_busy(), value)) fail("read-back after rst_n refused");
@@ -174,7 +227,7 @@
        end
      end
    endtask
-@@ -1823,6 +1907,11 @@
+@@ -1823,6 +1960,11 @@
      return word;
    endfunction
  
