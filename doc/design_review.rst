@@ -933,6 +933,20 @@ testbench lock sound.
        read back.
      - case ``current_cycle_from_index_0`` (caught in 21 records); the FIGURE lines of
        ``test=invalid_samples``
+   * - 7
+     - Mutant 25 of the sign-off's draw (window index -1, bit 5, inverted in one tap-select
+       term of interpolator 6) survived both testbenches in run ``taps3_try1``.
+       Interpolator 6 makes the edge sample of slot 2, which uses index -1 only at a base
+       near -6.5 samples with T = 4.0, and no run held the base there.
+     - medium
+     - ``test=invalid_samples`` sweeps the held base from -7.5 to 3.5 samples at T = 4.0,
+       with the source's UI boundaries 0.1 samples before the edge samples so that edge
+       decisions near 0 turn into votes. Every interpolator decides at each of the 12
+       positions that it can reach, and the run fails on a missed one. A fourth
+       invalid-cycle target at 3.5 samples clears slot 3 through cycle m+1.
+     - cases ``edge_slot2_index_minus1_tap0`` to ``tap2``, ``edge_slot0_index_minus11``
+       and ``data_slot3_index_16``, the first four passed by the earlier patch; the
+       mutants check of run ``taps3_record``
 
 A reader who had no part in the three-tap testbench patch read it against the
 specification and worked its cases (the taps and indices of data and edge samples near
@@ -956,6 +970,16 @@ specification:
 * New: held-base runs in ``test=invalid_samples`` with their own reach counts (Window
   indices, Interpolation), eight probes bound to 64x21 tables, and at least one table
   read in an active cycle (SRAM enables).
+
+The later changes of rows 6 and 7 were listed the same way. Widened: the held bases at
+-0.5 and 3.5 samples with their reach through cycles m and m+1, and the failure when a
+held base misses its reach or the model's decision disagrees with the valid-slot rule
+(Interpolation, Three-tap derivative); the sweep of held bases with a failure on a missed
+position (Interpolation, Phase detector, Timing of a UI); the tables-apart writes read
+back (Register port, Table word). Narrowed: the held-base FIGURE lines are printed for
+the four invalid-cycle targets only. Nothing was removed. Edge slot 0 reaches index -13
+only at T = 8.0 with a base below -7 samples, where the base cannot be held, so an
+inversion there passes every run.
 
 Planted faults
 --------------

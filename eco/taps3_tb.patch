@@ -127,7 +127,7 @@
      prbs_source(4.0, 100.0);
      configure(32'h0004_0000, 32'h0003_4000, 1024, 4, 200, 0, 6, 32'h0);
      write_register(CTRL, 1);
-@@ -1629,6 +1688,83 @@
+@@ -1629,6 +1688,85 @@
      stop_run();
      check_dp_status();
      if (invalid_records < 30) fail($sformatf("only %0d records flagged invalid", invalid_records));
@@ -168,7 +168,9 @@
 +      if (held_slot < 0) continue;
 +
 +      // what the run met
-+      base_name = $sformatf("%s%0dp5", b < 8 ? "minus" : "", b < 8 ? 7 - b : b - 8);
++      // A string literal in ?: takes the width of the longer one in some simulators, so
++      // each name is formatted whole.
++      base_name = b < 8 ? $sformatf("minus%0dp5", 7 - b) : $sformatf("%0dp5", b - 8);
 +      foreach (reach_names[r])
 +        $display("FIGURE held_base_%s_invalid_through_%s %0d", base_name, reach_names[r], held_invalid[r]);
 +      $display("FIGURE held_base_%s_slot%0d_beside_invalid_%s %0d", base_name, held_slot,
@@ -211,7 +213,7 @@
    endtask
  
    // The access that follows raises its request at the next cfg_clk negedge, so every RUN write
-@@ -1806,11 +1942,12 @@
+@@ -1806,11 +1944,12 @@
        if (write) begin
          access(0, address, 0, CROSSING_LIMIT, value);
          if (remote_refused(address, data_path_busy(), value)) fail("read-back after rst_n refused");
@@ -227,7 +229,7 @@
        end
      end
    endtask
-@@ -1823,6 +1960,11 @@
+@@ -1823,6 +1962,11 @@
      return word;
    endfunction
  

@@ -116,6 +116,33 @@ faults outside the release set. Mutant 25 survived both testbenches: window bit 
 sample of slot 2, which reaches index -1 only at a base near -6.5 samples with T = 4.0,
 and no run held the base there.
 
+Testbench and record
+--------------------
+
+Mutant 25 got a better test: ``test=invalid_samples`` now sweeps the held base from -7.5
+to 3.5 samples at T = 4.0 with the loop off, so that every interpolator decides at each of
+the 12 positions it can reach, and fails on a missed one. Five bad cases that invert one
+window bit in one tap-select term (three of them the mutant's index -1 in interpolator 6)
+are caught there, and the earlier patch passed four of them.
+
+The record run (``taps3_record``, 16 min 1 s) wrote 34 figures into runs/signoff.csv and
+caught all 30 mutants of the draw (29 by the port-level testbench alone, mutant 28 of
+interpolator 4's table enable by the probed one) and 17 of the 20 in control logic, the
+same three survivors as release 1.0 (95, 97 and 102, argued in the mutant record). It
+failed ``bench`` on one line of the new sweep::
+
+    the line 'FIGURE held_base_     2p5_invalid_through_previous 20' is not 'FIGURE name number'
+
+The sign-off's simulator pads a string literal of a ``?:`` to the width of the longer one,
+where the project's simulator does not. The name is now formatted whole, and ``lock``,
+``design`` and ``bench`` passed again (``taps3_bench``, 16 of 16 items). The two faults
+that only a release plants were caught through a copy of the configuration without their
+release flag (``taps3_release_faults``): ``off their relation`` and ``pins not facing``.
+
+An early sign-off of the derivative's netlist with the four-tap table left in the derate
+list (``taps3_early_wrong_table``) failed ``sdc`` with ``cell 'fakeram7_64x28' not found``
+in both files, which is the failing case that CI's early sign-off guards.
+
 Not checked
 -----------
 

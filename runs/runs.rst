@@ -51,6 +51,14 @@ release_2_1               fb9a1f6 sign-off  +70.4   0     +12.6  0        0     
 eco2_record               6bf513f sign-off  +60.5   0     +11.0  0        0     3,809 (58.5%)
 1g1_eco2_record           33d40de sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
 release_2_2               076ec4a sign-off  +70.4   0     +12.6  0        0     3,861 (n/r)
+taps3_floorplan           ae468bc floorplan n/r     n/r   n/r    n/r      n/r   2,947 (54.0%)
+taps3_place_1             (none)  placed    +65.1   0     n/r    n/r      n/r   2,947 (54.0%)
+taps3_route_1             (none)  routed    +28.8   0     +10.3  0        0     3,315 (57.3%)
+taps3_place_2             44e8aeb placed    +80.1   0     n/r    n/r      n/r   2,947 (54.0%)
+taps3_route_trial         44e8aeb global    n/r     n/r   n/r    1        n/r   n/r
+taps3_route_2             44e8aeb routed    +68.1   0     +12.4  0        0     3,313 (57.3%)
+taps3_try1                9b1ed68 sign-off  +72.0   0     +11.5  0        0     3,365 (58.8%)
+taps3_record              04c75bf sign-off  +72.0   0     +11.5  0        0     3,365 (58.8%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -180,3 +188,18 @@ it recorded.
 each of the 123 failing cases caught (runs/release_2_2.txt). The final DEFs of releases
 1.0, 1.1, 1.2 and 2.1 are those of ``release_2_1`` byte for byte. The row gives the
 grade's figures, and release 1.3 signed off at +60.5 and +11.0 ps with 3,809 um2.
+
+The ``taps3_`` runs built release 3.0, the three-tap derivative, in build/taps3 (record
+"Release 3.0, the three-tap derivative", runs/15_taps3.rst). ``taps3_floorplan`` is its
+first floorplan, whose 2,946.6 um2 of cells and 3,092.0 um2 of macros fill the derived
+core to 54.0%. The first layout (``taps3_place_1``, ``taps3_route_1``, on the working tree
+before 44e8aeb) lost the phase and sample classes after routing. The second
+(``taps3_place_2``, ``taps3_route_2``) fixed the setup gate beside the root gates and put
+SLVT on the setup-critical cones. Placed slack is the place stage's, with ideal clocks.
+``taps3_route_trial`` is the trial global route of the second placement, with one track of
+overflow at bank 4's pin edge. ``taps3_try1`` is the derivative's first whole sign-off,
+which failed only ``record``. ``taps3_record`` wrote its 34 figures into runs/signoff.csv
+and failed only ``bench``, on a FIGURE name that the sign-off's simulator padded, and the
+fixed testbench passed ``lock``, ``design`` and ``bench`` in ``taps3_bench``. An early sign-off of the derivative's netlist with the
+four-tap table in the derate list failed ``sdc`` on "cell 'fakeram7_64x28' not found" in
+both files (``taps3_early_wrong_table``, a copy of the configuration that did not land).

@@ -200,3 +200,37 @@ bobwhite_cdr_spares,setup_slack_ns,0.060484
 bobwhite_cdr_spares,synth_cells,20288
 bobwhite_cdr_spares,timed_endpoints,25154
 bobwhite_cdr_spares,wire_length_um,173886
+bobwhite_cdr_taps3,bench_cycles,49965
+bobwhite_cdr_taps3,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_taps3,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_taps3,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_taps3,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_taps3,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_taps3,bench_idle_end_ns,49949
+bobwhite_cdr_taps3,bench_idle_start_ns,47451
+bobwhite_cdr_taps3,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_taps3,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_taps3,bench_loop_latency_sclk_max,15
+bobwhite_cdr_taps3,bench_loop_latency_sclk_min,14
+bobwhite_cdr_taps3,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_taps3,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_taps3,bench_record_latency_qclk,5
+bobwhite_cdr_taps3,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_taps3,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_taps3,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_taps3,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_taps3,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_taps3,bench_ui_per_sclk,3.9996
+bobwhite_cdr_taps3,cell_area_um2,3365.02
+bobwhite_cdr_taps3,core_area_um2,11183.4
+bobwhite_cdr_taps3,die_area_um2,12134.5
+bobwhite_cdr_taps3,excepted_endpoints,476
+bobwhite_cdr_taps3,exceptions,12
+bobwhite_cdr_taps3,hold_slack_ns,0.011545
+bobwhite_cdr_taps3,max_delays_ns,1
+bobwhite_cdr_taps3,period_ns,1
+bobwhite_cdr_taps3,power_mw,66.2704
+bobwhite_cdr_taps3,setup_slack_ns,0.072006
+bobwhite_cdr_taps3,synth_cells,17438
+bobwhite_cdr_taps3,timed_endpoints,23487
+bobwhite_cdr_taps3,wire_length_um,147380

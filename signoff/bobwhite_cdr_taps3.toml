@@ -210,9 +210,10 @@ name = "step_word_multicycle"
 patch = "tests/faults/step_word_multicycle.patch"
 command = "make taps3-check-clock-relations"
 says = "off their relation"
+needs = ["build/taps3/spares/pnr/6_final.odb", "build/taps3/spares/pnr/6_final.spef"]
 release = true
 
-# A mirrored table pair
+# A table pair that is no longer mirrored
 [[fault]]
 name = "table_unmirrored"
 patch = "tests/faults/table_unmirrored.patch"
