@@ -113,7 +113,9 @@ endef
 
 # A grade that drops in for another release copies its pins from that release's DEF.
 export PIN_SOURCE_DEF ?=
-$(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST) $(PIN_SOURCE_DEF)))
+# The derivative places its pins from a table of release 1.0's pins, by edge and in order.
+export PIN_TABLE ?=
+$(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST) $(PIN_SOURCE_DEF) $(PIN_TABLE)))
 $(eval $(call layout_stage,pdn,3_pdn,$(PNR)/2_floorplan.odb))
 $(eval $(call layout_stage,place,4_place,$(PNR)/3_pdn.odb))
 $(eval $(call layout_stage,cts,5_cts,$(PNR)/4_place.odb))
@@ -879,7 +881,9 @@ taps3-source: $(TAPS3_LIST) $(TAPS3_TB)/runs.txt $(TAPS3)/design.json
 TAPS3_PNR  := $(TAPS3)/pnr
 TAPS3_VARS  = TAPS=3 GRADE=1g0 THREADS=8 RTL_LIST=$(TAPS3_LIST) SYNTH=$(TAPS3)/synth PNR=$(TAPS3_PNR) \
 	EQ=$(TAPS3)/equivalence EQ_VT='LVT RVT SLVT' SIGNOFF_CONFIG=signoff/$(TOP)_taps3.toml \
-	TARGET_CASES=tests/cases/floorplan_taps3
+	TARGET_CASES=tests/cases/floorplan_taps3 PIN_TABLE=$(TAPS3_PIN_TABLE)
+# Release 1.0's pins by edge and in order, which make pin-table writes from its final DEF
+TAPS3_PIN_TABLE := flow/release_1_0_pins.txt
 TAPS3_STAGES := synth floorplan pdn place cts route finish route-trial equivalence equivalence-synth early check-targets
 
 $(addprefix taps3-,$(TAPS3_STAGES)): $(TAPS3_LIST)
@@ -932,9 +936,38 @@ TAPS3_CHECKS := clock-tree clock-relations path-classes scan-shift spares
 $(addprefix taps3-check-,$(TAPS3_CHECKS)): $(TAPS3_LIST)
 	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_CHECK_VARS)
 
+# PINS
+# The derivative's pins take release 1.0's edges and order from the table, moved with
+# their edges. The check holds its final layout to the table, and the table to release
+# 1.0's DEF. The case swaps two west pins.
+PIN_ORDER_CHECKS := build/checks/taps3/pin_order
+pin_order_check = $(PYTHON) checks/pin_order.py $(TAPS3_PIN_TABLE) $(1)
+
+.PHONY: pin-table check-pin-order check-pin-order-case
+
+pin-table: $(PNR)/6_final.odb
+	$(PYTHON) flow/pin_table.py $(PNR)/6_final.def $(TAPS3_PIN_TABLE)
+
+check-pin-order:
+	@echo "pin order of $(TAPS3_FINAL)/6_final.def and $(PNR)/6_final.def against $(TAPS3_PIN_TABLE)"
+	@failed=0; \
+	{ $(call judge,$(PIN_ORDER_CHECKS)/release_3_0.log,pin order release 3.0,$(call pin_order_check,$(TAPS3_FINAL)/6_final.def)); } || failed=1; \
+	{ $(call judge,$(PIN_ORDER_CHECKS)/release_1_0.log,pin order release 1.0,$(call pin_order_check,$(PNR)/6_final.def)); } || failed=1; \
+	exit $$failed
+
+check-pin-order-case:
+	@echo "pin order with tests/cases/pin_order/swapped.sed on $(TAPS3_FINAL)/6_final.def"
+	@mkdir -p $(PIN_ORDER_CHECKS)
+	@sed -f tests/cases/pin_order/swapped.sed $(TAPS3_FINAL)/6_final.def > $(PIN_ORDER_CHECKS)/swapped.def
+	@! cmp -s $(TAPS3_FINAL)/6_final.def $(PIN_ORDER_CHECKS)/swapped.def \
+		|| { echo "FAIL pin order swapped: the script changed nothing"; exit 1; }
+	@$(call expect_named,$(PIN_ORDER_CHECKS)/swapped.log,pin order swapped,\
+		$(call pin_order_check,$(PIN_ORDER_CHECKS)/swapped.def),'west edge: pin 1 is smp_data\[19\]')
+
 taps3-checks: taps3-source
 	$(MAKE) --no-print-directory $(addprefix check-,$(TAPS3_CHECKS)) $(TAPS3_CHECK_VARS)
 	$(MAKE) --no-print-directory check-targets $(TAPS3_VARS)
+	$(MAKE) --no-print-directory check-pin-order
 	$(PYTHON) checks/slvt_share.py $(TAPS3_FINAL)/6_final.def
 	$(MAKE) --no-print-directory check-reset-reach TAPS=3 RESET_REACH_DEF=$(TAPS3_FINAL)/6_final.def CHECKS=build/checks/taps3
 	$(MAKE) --no-print-directory check-control-known-taps3
@@ -944,7 +977,7 @@ taps3-check-cases: taps3-source
 		VIEWS_WORK=$(TAPS3_SPARES)/views_work
 	$(MAKE) --no-print-directory check-spares-cases $(TAPS3_CHECK_VARS) SPARE_CASES=tests/cases/spares_taps3 \
 		SPARE_QCLK_LEAF=clknet_leaf_1__04956_ SPARE_ROOT_NET=clknet_0__04956_ SPARE_SHARED_LEAF=clknet_leaf_3__04956_
-	$(MAKE) --no-print-directory check-slvt-case taps3-spares-equivalence-case
+	$(MAKE) --no-print-directory check-slvt-case taps3-spares-equivalence-case check-pin-order-case
 
 # The early sign-off on the synthesized netlist, which holds both SDC files to the
 # derivative's macros in every mode and corner

@@ -792,8 +792,13 @@ packer.
 * The input stage at the west edge, the delay line in four columns of two in the east half
   (its 46.4 by 70.4 um block in a core 4.3 um lower) and the output strip at the east edge
   are release 1.0's. The gap from the jitter table to the delay line is 9.8 um.
-* The pins keep release 1.0's sides and order, placed by the same constraints on the new
-  edges.
+* The pins keep release 1.0's sides and order. flow/release_1_0_pins.txt lists release
+  1.0's signal pins by edge and in order (written from its final DEF by ``make
+  pin-table``), and each pin moves with its edge and keeps its distance from the middle of
+  that edge, in whole tracks of its layer: 2.16 um down on the west and east edges and
+  3.216 um west on the north and south edges. The spacing of every edge is release 1.0's.
+  A placement of the pins afresh would keep the sides but not the order, which the pin
+  placer takes from the cells.
 
 The trial global route of the placed layout (``make taps3-route-trial``) left one track of
 overflow on one gcell edge, horizontal, at the east pin edge of bank 4 (x 88.4 um, y 31.9

@@ -309,6 +309,36 @@ if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
     if {$copied != $signal_pins} {
         utl::error FLW 15 "$copied pins copied from $::env(PIN_SOURCE_DEF), not every signal pin."
     }
+} elseif {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    # The derivative keeps release 1.0's pin sides and order. Each pin moves with its edge
+    # and keeps its distance from the middle of that edge, in whole tracks of its layer.
+    set table [open $::env(PIN_TABLE)]
+    set rows [lsearch -all -inline -not -regexp [split [read $table] "\n"] {^#|^$}]
+    close $table
+    lassign [lindex $rows 0] - source_width source_height
+    set grow_x [expr {round(($die_x1 - $die_x0 - $source_width) * $dbu)}]
+    set grow_y [expr {round(($die_y1 - $die_y0 - $source_height) * $dbu)}]
+    set shift_x [expr {round($grow_x / 2.0 / $m5_pitch) * $m5_pitch}]
+    set shift_y [expr {round($grow_y / 2.0 / $track_pitch) * $track_pitch}]
+    foreach row [lrange $rows 1 end] {
+        lassign $row name edge layer x y width height status
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        switch $edge {
+            west  { incr y $shift_y }
+            east  { incr x $grow_x; incr y $shift_y }
+            south { incr x $shift_x }
+            north { incr x $shift_x; incr y $grow_y }
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -pin_size [list $width $height]
+        foreach bpin [[$block findBTerm $name] getBPins] {
+            $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        }
+    }
+    if {[llength $rows] - 1 != [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]} {
+        utl::error FLW 17 "[expr {[llength $rows] - 1}] pins in $::env(PIN_TABLE), not every signal pin."
+    }
 } else {
     proc port_names {patterns} {
         set names {}

@@ -163,8 +163,9 @@ set ROUTER_SEED 0
 set UPPER_ROUTING_LAYERS M6-M7
 set UPPER_LAYER_ADJUSTMENT 0.15
 # The grade's netlist left one track of overflow in the delay-line spine at the placement's
-# 0.25, so its global route holds back less on M2 to M7.
-set GLOBAL_ROUTE_ADJUSTMENT [expr {$GRADE eq "1g1" ? 0.2 : $ROUTING_LAYER_ADJUSTMENT}]
+# 0.25, and the derivative two at the pin edges of banks 0 and 1, so their global route
+# holds back less on M2 to M7.
+set GLOBAL_ROUTE_ADJUSTMENT [expr {$GRADE eq "1g1" || $::env(TAPS) == 3 ? 0.2 : $ROUTING_LAYER_ADJUSTMENT}]
 set ROUTED_SETUP_MARGIN 10
 set ROUTED_HOLD_MARGIN 10
 # A path whose setup slack on the routed wires is under this share of its budget, and the
