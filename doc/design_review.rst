@@ -947,6 +947,16 @@ testbench lock sound.
      - cases ``edge_slot2_index_minus1_tap0`` to ``tap2``, ``edge_slot0_index_minus11``
        and ``data_slot3_index_16``, the first four passed by the earlier patch; the
        mutants check of run ``taps3_record``
+   * - 8
+     - The first layouts placed the pins afresh by release 1.0's side constraints. The pin
+       placer orders each edge by the cells, so 129 of 132 west pins, 255 of 258 east pins
+       and 61 of 85 north pins stood elsewhere in the order than in release 1.0, which the
+       derivative must keep. The target check holds only the sides.
+     - medium
+     - The floorplan takes release 1.0's pins from a table written from its final DEF and
+       moves each with its edge by whole tracks. A check holds the final layout and release
+       1.0's DEF to the table.
+     - ``make check-pin-order`` and its case ``swapped`` (``make check-pin-order-case``)
 
 A reader who had no part in the three-tap testbench patch read it against the
 specification and worked its cases (the taps and indices of data and edge samples near

@@ -22,13 +22,14 @@ eight ``fakeram7_64x21`` coefficient tables, at 1.0 GHz, with the function, port
 budgets, clocks, resets and latencies of release 1.3. It is not a drop-in for release 1.x.
 The pins keep their sides and order, and their positions follow the new outline. The
 layout is its own, so every view comes from ``make taps3-views``
-(``build/taps3/spares/views``). The figures below are from run ``taps3_try1`` for release
-3.0 and from run ``release_2_2`` for release 1.3.
+(``build/taps3/spares/views``). The figures below are from run ``taps3_record2`` (commit
+cc27c70) for release 3.0 and from run ``release_2_2`` for release 1.3.
 
 What differs for the top:
 
 * Outline. The die is 133.758 by 90.720 um (12,134.5 um2) with the core 2.16 um inside it,
-  against release 1.x's 140.184 by 95.040 um.
+  against release 1.x's 140.184 by 95.040 um. The pins are release 1.0's, moved with their
+  edges (below).
 * Coefficient tables. A table word is 21 bits. A write to a coefficient address stores
   ``cfg_wdata[20:0]``, and a read returns 0 in bits 31 to 21 (interface specification,
   Three-tap derivative). Software that loads four-tap sets must load three-tap ones.
@@ -39,14 +40,19 @@ What differs for the top:
   (build/taps3/pnr/reports/power_sources.toml and the derivative's sign-off
   configuration).
 
+The pins keep release 1.0's sides, order and spacing. Each edge's pins moved with the
+edge by whole tracks, 2.16 um down on the west and east edges and 3.216 um west on the
+north and south edges, so each keeps its distance from the middle of its edge
+(flow/release_1_0_pins.txt lists release 1.0's pins in order).
+
 ====== ========================================================= ======= =====================
 side   pins                                                      layer   span along the edge
 ====== ========================================================= ======= =====================
-west   ``smp_data``, ``smp_valid``, ``sclk`` (y 45.372),         M4      y 25.452 to 65.292 um
-       ``rst_n`` (65.196), ``div_sync`` (65.292)
-east   ``rec_data``, ``rec_valid``, ``rec_phase``                M4      y 27.084 to 69.132 um
-north  ``cfg_*``                                                 M5      x 75.276 to 83.340 um
-south  ``scan_*``                                                M5      x 104.748 to 106.380
+west   ``smp_data``, ``smp_valid``, ``sclk`` (y 45.372),         M4      y 25.404 to 61.788 um
+       ``rst_n`` (60.444), ``div_sync`` (61.788)
+east   ``rec_data``, ``rec_valid``, ``rec_phase``                M4      y 30.012 to 68.892 um
+north  ``cfg_*``                                                 M5      x 75.324 to 83.388 um
+south  ``scan_*``                                                M5      x 118.908 to 120.540
                                                                          um
 ====== ========================================================= ======= =====================
 
@@ -54,17 +60,17 @@ south  ``scan_*``                                                M5      x 104.7
 item                                release 1.3          release 3.0
 =================================== ==================== =======================
 cells at synthesis                  20,289               17,438
-setup slack, func SS                +60.5 ps             +72.0 ps
-hold slack, func FF                 +11.0 ps             +11.5 ps
-setup slack, shift SS               +955.3 ps            +978.5 ps
-insertion sclk / hclk / qclk, SS    269.1 / 268.9 /      263.4 / 266.2 /
-                                    270.7 ps             262.9 ps
-port insertion sample / record /    261.2 / 260.2 /      252.3 / 257.4 /
-register, SS                        137.8 ps             145.8 ps
-power, sign-off workload            66.87 mW             66.27 mW
-static IR drop, worst rail          1.76%                1.58%
-SLVT cells                          0                    105 (0.48%)
-spare groups                        27 of 15 cells       34 of 15 cells
+setup slack, func SS                +60.5 ps             +72.6 ps
+hold slack, func FF                 +11.0 ps             +13.4 ps
+setup slack, shift SS               +955.3 ps            +961.6 ps
+insertion sclk / hclk / qclk, SS    269.1 / 268.9 /      254.9 / 258.0 /
+                                    270.7 ps             250.5 ps
+port insertion sample / record /    261.2 / 260.2 /      244.1 / 244.3 /
+register, SS                        137.8 ps             143.1 ps
+power, sign-off workload            66.87 mW             66.23 mW
+static IR drop, worst rail          1.76%                1.43%
+SLVT cells                          0                    135 (0.61%)
+spare groups                        27 of 15 cells       28 of 15 cells
 =================================== ==================== =======================
 
 Power and IR drop are estimates. Insertion is the project's clock-tree check, the rest

@@ -800,12 +800,15 @@ packer.
   A placement of the pins afresh would keep the sides but not the order, which the pin
   placer takes from the cells.
 
-The trial global route of the placed layout (``make taps3-route-trial``) left one track of
-overflow on one gcell edge, horizontal, at the east pin edge of bank 4 (x 88.4 um, y 31.9
-um, capacity 6, usage 7), where release 1.0's trial had none. The route stage's global
-route after the tree had no overflow and detailed routing ended with no violation, so the
-delay line's pin channels of 4.32 um were kept and the trial's miss stands in the run
-record.
+The trial global route of the placed layout (``make taps3-route-trial``) leaves two
+tracks of overflow, horizontal, at the east pin edge of bank 0 (x 88.4 um, y 54.7 and
+58.7 um, capacity 6, usage 7), where release 1.0's trial had none. The delay line's block
+is release 1.0's in a core 4.3 um lower, so less room is left above and below it for the
+wires that go round its pin channels. With release 1.0's pin order the route stage's
+global route after the tree also left two tracks at the pin edges of banks 0 and 1, so the
+derivative's global route holds back 0.2 of M2 to M7 instead of 0.25, as the grade's does,
+and then has no overflow, and detailed routing ends with no violation. The channels of
+4.32 um were kept.
 
 Power grid
 ~~~~~~~~~~
@@ -825,19 +828,21 @@ product, whose depth does not depend on the number of taps. Every class was meas
 the derivative's first placement (``make taps3-classes-place``, ideal clocks and the
 placement's wire estimates) and again after routing:
 
-============ =============== =============== =============== ===============
-class        first placement routed, first   second          routed, second
-                             layout          placement       layout
-============ =============== =============== =============== ===============
-sample       +92.7           +37.3           +92.2           +70.8
-phase        +65.1           +28.8           +80.1           +68.1
-votes        +546.2          \+              +519.7          +498.8
-record       +613.9          \+              +567.0          +591.4
-delay        +1,813.9        \+              +1,775.4        +1,755.7
-register     +537.3          \+              +554.2          +555.5
-============ =============== =============== =============== ===============
+============ ========= ========= ========= ========= ========= =========
+class        first layout        second layout       final layout
+------------ ------------------- ------------------- -------------------
+\            placed    routed    placed    routed    placed    routed
+============ ========= ========= ========= ========= ========= =========
+sample       +92.7     +37.3     +92.2     +70.8     +72.2     +71.7
+phase        +65.1     +28.8     +80.1     +68.1     +65.7     +64.5
+votes        +546.2    \+        +519.7    +498.8    +517.6    +481.3
+record       +613.9    \+        +567.0    +591.4    +568.1    +542.7
+delay        +1,813.9  \+        +1,775.4  +1,755.7  +1,826.2  +1,794.1
+register     +537.3    \+        +554.2    +555.5    +492.4    +494.1
+============ ========= ========= ========= ========= ========= =========
 
-Slack is in ps at SS from the router's timer. Every class was above the 5% keep at the
+Slack is in ps at SS from the router's timer, placed with ideal clocks. The final layout
+is the second with release 1.0's pin order. Every class was above the 5% keep at the
 first placement, but the first routed layout fell under it in two classes:
 
 * Phase, +28.8 ps. The offset registers that start the base recursion are clocked through
@@ -850,10 +855,11 @@ first placement, but the first routed layout fell under it in two classes:
   cells, 47 ps of wire), logic depth that placement cannot shorten. The derivative takes
   the grade's means: SLVT on the setup-critical cones after routing, on every path under
   5% of its budget plus 20 ps, with hold judged at FF on every output. It swapped 105
-  cells (0.48% of the cells, against the specification's 32%).
+  cells on the second layout and 135 on the final one (0.61% of the cells, against the
+  specification's 32%).
 
 Hold is repaired at FF with release 1.0's margins (15 ps at the tree, 10 ps after
-routing), and the worst hold slack is +12.4 ps.
+routing), and the worst hold slack of the final layout is +13.9 ps.
 
 Clock tree
 ~~~~~~~~~~
@@ -865,18 +871,18 @@ roots. The project's clock-tree check on the final layout gives, at SS:
 ============================= ============= ===========
 figure                        limit         release 3.0
 ============================= ============= ===========
-insertion sclk / hclk / qclk  350 / 420 /   263.4 /
-                              420 ps        266.2 /
-                                            262.9 ps
-skew within sclk, hclk, qclk  80 ps         16.0, 13.5,
-                                            14.8 ps
-skew sclk-hclk, sclk-qclk     80 ps         20.2, 10.1 ps
+insertion sclk / hclk / qclk  350 / 420 /   254.9 /
+                              420 ps        258.0 /
+                                            250.5 ps
+skew within sclk, hclk, qclk  80 ps         17.0, 13.0,
+                                            11.1 ps
+skew sclk-hclk, sclk-qclk     80 ps         18.8, 6.3 ps
 ============================= ============= ===========
 
 Spares
 ~~~~~~
 
-The derivative carries 34 spare groups of 15 cells (510 cells), planned from its own
+The derivative carries 28 spare groups of 15 cells (420 cells), planned from its own
 routed layout by the release 1.2 rule (eco/spare_groups_taps3.txt, written by
 ``make taps3-spare-plan``) and added by the release 1.2 stage. Its delay-line logic
 channel is as full as the grade's, so the plan takes the grade's options: a group that

@@ -10,8 +10,8 @@ them.
 .. image:: 15_taps3.png
    :alt: Release 3.0 placed cells by unit, with SLVT cells and spare groups marked
 
-Placed cells of the final layout by unit, with the 105 SLVT cells as white dots and the
-34 spare groups as red dots (``make taps3-picture``). The eight tables stand in facing
+Placed cells of the final layout by unit, with the 135 SLVT cells as white dots and the
+28 spare groups as red dots (``make taps3-picture``). The eight tables stand in facing
 pairs flush north and south in the west half, the jitter table at the centre of the south
 edge, and the delay line in the east half.
 
@@ -85,20 +85,59 @@ um, capacity 6, usage 7). The route stage's global route after the tree had none
 detailed routing ended with no violation, so the delay line's channels were kept. The
 trial's miss is recorded here and nothing was changed for it.
 
+Pins in release 1.0's order
+---------------------------
+
+The first two layouts placed the pins afresh by release 1.0's side constraints, which
+kept the sides but not the order: the pin placer orders each edge by the cells, so 129 of
+the 132 west pins, 255 of the 258 east pins and 61 of the 85 north pins stood elsewhere
+in the order than in release 1.0. The derivative now takes release 1.0's pins from a
+table written from its final DEF (flow/release_1_0_pins.txt, ``make pin-table``) and
+moves each with its edge by whole tracks (2.16 um on the west and east edges, 3.216 um on
+the north and south edges). The pin-order check holds the final layout and release 1.0's
+DEF to the table, and fails on a DEF with two west pins swapped.
+
+With those pins the route stage's global route left two tracks of overflow
+(``taps3_pins_route``), horizontal at the east pin edge of bank 0 (x 88.4 um, y 55.3 um,
+capacity 7, usage 8) and vertical at the west pin edge of bank 1 by the spine (x 93.5 um,
+y 43.3 um, capacity 17, usage 18), and the stage stopped. The delay line keeps release
+1.0's block in a core 4.3 um lower, with less room round its pin channels, and the grade
+met the same at the spine. The derivative's global route now holds back 0.2 of M2 to M7
+as the grade's does, and the final layout (``taps3_route_3``) routed with no overflow and
+no violation:
+
+======================= =============== =============== ===============
+figure                  second layout   final layout    limit
+======================= =============== =============== ===============
+sample, placed          +92.2 ps        +72.2 ps        50 ps (5%)
+phase, placed           +80.1 ps        +65.7 ps        50 ps (5%)
+sclk setup, tree stage  +60.8 ps        +49.7 ps
+sample, routed          +70.8 ps        +71.7 ps        50 ps (5%)
+phase, routed           +68.1 ps        +64.5 ps        50 ps (5%)
+SLVT cells              105             135 (0.61%)     32%
+hold, routed, FF        +12.4 ps        +13.9 ps        0
+======================= =============== =============== ===============
+
+The trial global route of the final placement still leaves two tracks of overflow at bank
+0's east pin edge (x 88.4 um, y 54.7 and 58.7 um, capacity 6, usage 7), at the trial's
+0.25.
+
 Spares and checks
 -----------------
 
 ``make taps3-spare-plan`` found no place with room for a whole group within reach of one
 control cell of the delay line (``no place with room for a group within 24.5 um of
-(104.814, 54.27)``), as for the grade. With the grade's options it planned 34 groups, and
-the spare stage added 510 cells with 102 nets routed and 23,765 held, and no router
-violation. ``make taps3-checks`` passed on the final layout: clock tree (insertion 263.4,
-266.2 and 262.9 ps, skew 16.0, 13.5 and 14.8 ps, between crossing registers 20.2 and
-10.1 ps at SS), clock relations, path classes at SS and FF, scan chains and shift,
-spares, targets (utilization 54.00% at the floorplan), SLVT share 0.48%, reset reach
-(no SRAM input reached) and the four-state control check on the copy. ``make
+(104.814, 54.27)``), as for the grade. With the grade's options it planned the groups from
+the final routed layout, 28 of them, and the spare stage added 420 cells with 84 nets
+routed and 23,852 held, and no router violation. ``make taps3-checks`` passed on the final
+layout: clock tree (insertion 254.9, 258.0 and 250.5 ps, skew 17.0, 13.0 and 11.1 ps,
+between crossing registers 18.8 and 6.3 ps at SS), clock relations, path classes at SS
+and FF, scan chains and shift, spares (worst control cell 26.8 um from a whole group),
+targets (utilization 54.00% at the floorplan), pin order, SLVT share 0.61%, reset reach
+(none of 1,451 macro inputs) and the four-state control check on the copy. ``make
 taps3-check-cases`` caught every failing case, with spare cases of its own for its clock
-nets and an equivalence case that changes one gate of the golden side.
+nets, an equivalence case that changes one gate of the golden side, and the pin-order
+case.
 
 Sign-off
 --------
@@ -138,6 +177,17 @@ where the project's simulator does not. The name is now formatted whole, and ``l
 ``design`` and ``bench`` passed again (``taps3_bench``, 16 of 16 items). The two faults
 that only a release plants were caught through a copy of the configuration without their
 release flag (``taps3_release_faults``): ``off their relation`` and ``pins not facing``.
+
+The final layout's record run (``taps3_record2``, commit cc27c70, 22 min 37 s) gave
+SIGNOFF PASS without the release bars and wrote its figures into runs/signoff.csv, the
+held-base and sweep figures of the testbench among them::
+
+    SIGNOFF PASS bobwhite_cdr_taps3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup +72.6 ps (SS), hold +13.4 ps (FF), shift +961.6 ps, power 66.23 mW and static IR
+drop 1.43% (estimates), 22,274 cells placed, die 12,134.5 um2, mutants 30 of 30 (29 by the
+port-level testbench) and 17 of 20, coverage 97.97% and 97.12%, 7 of 7 faults outside the
+release set.
 
 An early sign-off of the derivative's netlist with the four-tap table left in the derate
 list (``taps3_early_wrong_table``) failed ``sdc`` with ``cell 'fakeram7_64x28' not found``

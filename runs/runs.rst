@@ -59,6 +59,9 @@ taps3_route_trial         44e8aeb global    n/r     n/r   n/r    1        n/r   
 taps3_route_2             44e8aeb routed    +68.1   0     +12.4  0        0     3,313 (57.3%)
 taps3_try1                9b1ed68 sign-off  +72.0   0     +11.5  0        0     3,365 (58.8%)
 taps3_record              04c75bf sign-off  +72.0   0     +11.5  0        0     3,365 (58.8%)
+taps3_pins_route          (none)  global    n/r     n/r   n/r    2        n/r   n/r
+taps3_route_3             cc27c70 routed    +61.7   0     +14.6  0        0     3,315 (57.3%)
+taps3_record2             cc27c70 sign-off  +72.6   0     +13.4  0        0     3,359 (58.8%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -200,6 +203,11 @@ SLVT on the setup-critical cones. Placed slack is the place stage's, with ideal 
 overflow at bank 4's pin edge. ``taps3_try1`` is the derivative's first whole sign-off,
 which failed only ``record``. ``taps3_record`` wrote its 34 figures into runs/signoff.csv
 and failed only ``bench``, on a FIGURE name that the sign-off's simulator padded, and the
-fixed testbench passed ``lock``, ``design`` and ``bench`` in ``taps3_bench``. An early sign-off of the derivative's netlist with the
+fixed testbench passed ``lock``, ``design`` and ``bench`` in ``taps3_bench``. The first two
+layouts had the pins placed afresh, on release 1.0's sides but not in its order.
+``taps3_pins_route`` took release 1.0's order and stopped at two tracks of global-route
+overflow by the delay line, and ``taps3_route_3``, with the global route holding back 0.2
+as the grade's does, is the final layout. ``taps3_record2`` signed it off without the release
+bars and wrote its figures into runs/signoff.csv. An early sign-off of the derivative's netlist with the
 four-tap table in the derate list failed ``sdc`` on "cell 'fakeram7_64x28' not found" in
 both files (``taps3_early_wrong_table``, a copy of the configuration that did not land).

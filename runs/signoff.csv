@@ -206,6 +206,26 @@ bobwhite_cdr_taps3,bench_div_sync_phase0_latency_sclk,20
 bobwhite_cdr_taps3,bench_div_sync_phase1_latency_sclk,20
 bobwhite_cdr_taps3,bench_div_sync_phase2_latency_sclk,20
 bobwhite_cdr_taps3,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_taps3,bench_held_base_2p5_invalid_through_current,80
+bobwhite_cdr_taps3,bench_held_base_2p5_invalid_through_next,0
+bobwhite_cdr_taps3,bench_held_base_2p5_invalid_through_previous,20
+bobwhite_cdr_taps3,bench_held_base_2p5_slot3_beside_invalid_next,20
+bobwhite_cdr_taps3,bench_held_base_2p5_slot3_kept_valid,20
+bobwhite_cdr_taps3,bench_held_base_3p5_invalid_through_current,80
+bobwhite_cdr_taps3,bench_held_base_3p5_invalid_through_next,20
+bobwhite_cdr_taps3,bench_held_base_3p5_invalid_through_previous,0
+bobwhite_cdr_taps3,bench_held_base_3p5_slot3_beside_invalid_next,20
+bobwhite_cdr_taps3,bench_held_base_3p5_slot3_kept_valid,0
+bobwhite_cdr_taps3,bench_held_base_minus0p5_invalid_through_current,80
+bobwhite_cdr_taps3,bench_held_base_minus0p5_invalid_through_next,0
+bobwhite_cdr_taps3,bench_held_base_minus0p5_invalid_through_previous,20
+bobwhite_cdr_taps3,bench_held_base_minus0p5_slot0_beside_invalid_current,20
+bobwhite_cdr_taps3,bench_held_base_minus0p5_slot0_kept_valid,0
+bobwhite_cdr_taps3,bench_held_base_minus1p5_invalid_through_current,60
+bobwhite_cdr_taps3,bench_held_base_minus1p5_invalid_through_next,0
+bobwhite_cdr_taps3,bench_held_base_minus1p5_invalid_through_previous,40
+bobwhite_cdr_taps3,bench_held_base_minus1p5_slot0_beside_invalid_current,20
+bobwhite_cdr_taps3,bench_held_base_minus1p5_slot0_kept_valid,20
 bobwhite_cdr_taps3,bench_idle_end_ns,49949
 bobwhite_cdr_taps3,bench_idle_start_ns,47451
 bobwhite_cdr_taps3,bench_loop_latency_sclk_delay16_max,47
@@ -220,17 +240,41 @@ bobwhite_cdr_taps3,bench_reset_release_phase0_record_latency_qclk,7
 bobwhite_cdr_taps3,bench_reset_release_phase1_record_latency_qclk,7
 bobwhite_cdr_taps3,bench_reset_release_phase2_record_latency_qclk,7
 bobwhite_cdr_taps3,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_taps3,bench_sweep_interpolator0_highest_i,3
+bobwhite_cdr_taps3,bench_sweep_interpolator0_lowest_i,-8
+bobwhite_cdr_taps3,bench_sweep_interpolator0_positions,12
+bobwhite_cdr_taps3,bench_sweep_interpolator1_highest_i,7
+bobwhite_cdr_taps3,bench_sweep_interpolator1_lowest_i,-4
+bobwhite_cdr_taps3,bench_sweep_interpolator1_positions,12
+bobwhite_cdr_taps3,bench_sweep_interpolator2_highest_i,11
+bobwhite_cdr_taps3,bench_sweep_interpolator2_lowest_i,0
+bobwhite_cdr_taps3,bench_sweep_interpolator2_positions,12
+bobwhite_cdr_taps3,bench_sweep_interpolator3_highest_i,15
+bobwhite_cdr_taps3,bench_sweep_interpolator3_lowest_i,4
+bobwhite_cdr_taps3,bench_sweep_interpolator3_positions,12
+bobwhite_cdr_taps3,bench_sweep_interpolator4_highest_i,1
+bobwhite_cdr_taps3,bench_sweep_interpolator4_lowest_i,-10
+bobwhite_cdr_taps3,bench_sweep_interpolator4_positions,12
+bobwhite_cdr_taps3,bench_sweep_interpolator5_highest_i,5
+bobwhite_cdr_taps3,bench_sweep_interpolator5_lowest_i,-6
+bobwhite_cdr_taps3,bench_sweep_interpolator5_positions,12
+bobwhite_cdr_taps3,bench_sweep_interpolator6_highest_i,9
+bobwhite_cdr_taps3,bench_sweep_interpolator6_lowest_i,-2
+bobwhite_cdr_taps3,bench_sweep_interpolator6_positions,12
+bobwhite_cdr_taps3,bench_sweep_interpolator7_highest_i,13
+bobwhite_cdr_taps3,bench_sweep_interpolator7_lowest_i,2
+bobwhite_cdr_taps3,bench_sweep_interpolator7_positions,12
 bobwhite_cdr_taps3,bench_ui_per_sclk,3.9996
-bobwhite_cdr_taps3,cell_area_um2,3365.02
+bobwhite_cdr_taps3,cell_area_um2,3358.59
 bobwhite_cdr_taps3,core_area_um2,11183.4
 bobwhite_cdr_taps3,die_area_um2,12134.5
 bobwhite_cdr_taps3,excepted_endpoints,476
 bobwhite_cdr_taps3,exceptions,12
-bobwhite_cdr_taps3,hold_slack_ns,0.011545
+bobwhite_cdr_taps3,hold_slack_ns,0.013366
 bobwhite_cdr_taps3,max_delays_ns,1
 bobwhite_cdr_taps3,period_ns,1
-bobwhite_cdr_taps3,power_mw,66.2704
-bobwhite_cdr_taps3,setup_slack_ns,0.072006
+bobwhite_cdr_taps3,power_mw,66.2297
+bobwhite_cdr_taps3,setup_slack_ns,0.072583
 bobwhite_cdr_taps3,synth_cells,17438
 bobwhite_cdr_taps3,timed_endpoints,23487
-bobwhite_cdr_taps3,wire_length_um,147380
+bobwhite_cdr_taps3,wire_length_um,148474
