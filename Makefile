@@ -154,15 +154,15 @@ define write_views
 endef
 
 # Release 1.0 in build/views, release 1.1 in build/eco1/views, release 1.2 in
-# build/spares/views, release 2.0 in build/1g1/spares/views and release 3.0 in
-# build/taps3/spares/views
+# build/spares/views and release 2.0 in build/1g1/spares/views. Release 3.0's views are
+# written by taps3-views, after the other sign-offs, so that their project copies stay
+# under the size at which the sign-off leaves out large built files.
 views: $(PNR)/6_final.odb
 	$(call write_views,$(PNR),$(VIEWS),$(VIEWS_WORK))
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory eco1-views
 	$(MAKE) --no-print-directory spares-views
 	$(MAKE) --no-print-directory 1g1-views
-	$(MAKE) --no-print-directory taps3-views
 
 # VIEW CHECKS
 # Each SDC is read back at each corner into the netlist, and with the SPEF it must give
@@ -1122,7 +1122,7 @@ signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_
 	$(MAKE) --no-print-directory 1g1-eco2-source 1g1-eco2 1g1-eco2-synth 1g1-eco2-views 1g1-eco2-equivalence \
 		1g1-eco2-checks 1g1-eco2-check-cases
 	signoff run signoff/$(TOP)_1g1_eco2.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory taps3-source taps3-spares taps3-spares-equivalence taps3-checks \
+	$(MAKE) --no-print-directory taps3-source taps3-spares taps3-views taps3-spares-equivalence taps3-checks \
 		taps3-check-cases bench-taps3 check-bench-cases-taps3
 	signoff run signoff/$(TOP)_taps3.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-reset-reach-releases check-reset-reach-case

@@ -201,6 +201,7 @@ name = "step_word_multicycle"
 patch = "tests/faults/step_word_multicycle.patch"
 command = "make check-clock-relations THREADS=4"
 says = "off their relation"
+needs = ["build/pnr/6_final.odb", "build/pnr/6_final.spef"]
 release = true
 
 [[fault]]
