@@ -23,7 +23,9 @@ budgets, clocks, resets and latencies of release 1.3. It is not a drop-in for re
 The pins keep their sides and order, and their positions follow the new outline. The
 layout is its own, so every view comes from ``make taps3-views``
 (``build/taps3/spares/views``). The figures below are from run ``taps3_record2`` (commit
-cc27c70) for release 3.0 and from run ``release_2_2`` for release 1.3.
+cc27c70) for release 3.0 and from run ``release_2_2`` for release 1.3. Run ``release_3_0``
+(commit 63c34ba) rebuilt the views of release 3.0 from a clean clone, read them back and
+signed the layout off with the release bars, with the same figures.
 
 What differs for the top:
 

@@ -5,16 +5,17 @@ Bobwhite-CDR is one flat block, ``bobwhite_cdr``, on ASAP7. Each release is made
 earlier one, most of them by a change to its routed database, and releases 1.x and 2.x
 share one outline, one set of pins and one power grid, so that each drops into the chip
 top in the place of the one before. Releases 1.3 and 2.2 are the current blocks at 1.0 and
-1.1 GHz, and release 3.0 is a three-tap derivative that has not signed off yet.
+1.1 GHz, and release 3.0 is a three-tap derivative for a smaller chip top. All seven
+releases signed off in run ``release_3_0``.
 
 Every figure below names the run that gave it. The runs are listed in the run table
 (Runs), and the verdict lines of each release run are kept beside it
-(``runs/release_1_0.txt`` to ``runs/release_2_2.txt``).
+(``runs/release_1_0.txt`` to ``runs/release_3_0.txt``).
 
 ======= =============================== ===================================== =================
 release made from                       change                                release run
 ======= =============================== ===================================== =================
-3.0     release 1.3 RTL with TAPS = 3   three taps, own outline and layout    not run yet
+3.0     release 1.3 RTL with TAPS = 3   three taps, own outline and layout    ``release_3_0``
 2.2     release 2.1 routed database     ECO 2, in metal                       ``release_2_2``
 1.3     release 1.2 routed database     ECO 2, in metal                       ``release_2_2``
 2.1     release 2.0                     testbench corrected                   ``release_2_1``
@@ -27,14 +28,57 @@ release made from                       change                                re
 Release 3.0, the three-tap derivative
 -------------------------------------
 
-Release 3.0 is release 1.3 with TAPS = 3 at 1.0 GHz. Each interpolator has three taps, the
-eight coefficient tables are 64x21 macros (``fakeram7_64x21``), and the block is laid out
-afresh on an outline of its own with spare groups of its own (Bobwhite-CDR interface
-specification, section Three-tap derivative). Its limits are those of release 1.0 with the
-64x21 tables at 2 mW each in the IR drop, at most 35,000 cells and a die of at most 12,200
-um2 (``signoff/bobwhite_cdr_taps3.limits.toml``). Every stage runs as ``make
-taps3-TARGET``, and its figures will come from its own sign-off run, which has not been
-made yet.
+Release 3.0 is release 1.3 with TAPS = 3 at 1.0 GHz, for a chip top that takes a smaller
+block. Each interpolator has three taps, the eight coefficient tables are 64x21 macros
+(``fakeram7_64x21``), and the block is laid out afresh on an outline of its own, with
+release 1.0's pin sides and order and spare groups of its own (Bobwhite-CDR interface
+specification, section Three-tap derivative; Bobwhite-CDR plan, section Three-tap
+derivative; record "Release 3.0, the three-tap derivative"). Its limits are those of
+release 1.0 with the 64x21 tables at 2 mW each in the IR drop, at most 35,000 cells and a
+die of at most 12,200 um2 (``signoff/bobwhite_cdr_taps3.limits.toml``). Every stage runs as
+``make taps3-TARGET``.
+
+Its first synthesis gave 17,455 cells, 2,946.6 um2 at the floorplan after the scan swap,
+which with 3,092.0 um2 of macros fills a core of 129.438 by 86.400 um to 54.0%. The die is
+133.758 by 90.720 um. The first routed layout fell under the 5% keep in the phase and
+sample classes, and the final one keeps it, with the distribution's setup gate fixed
+beside the root gates, SLVT on 135 cells after routing, and the global route holding back
+0.2 as the grade's does. The testbench patch (``eco/taps3_tb.patch``) was written from the
+specification and read against it by a second reader, and a sweep of held bases in
+``test=invalid_samples`` was added for a mutant that survived the first sign-off.
+
+================================== =================================== ===================
+figure                             limit                               ``taps3_record2``
+================================== =================================== ===================
+setup slack, func SS               0                                   +72.6 ps
+hold slack, func FF                0                                   +13.4 ps
+setup slack, shift SS              0                                   +961.6 ps
+die area                           at most 12,200 um2                  12,134.5 um2
+starting utilization               54%                                 54.0%
+cells at synthesis                 at most 35,000                      17,438
+power, sign-off workload           none                                66.23 mW (estimate)
+static IR drop, worst rail         at most 3%                          1.43% (estimate)
+mutants, all / control             85% / 70%                           30 of 30 (29 by the
+                                                                       port-level
+                                                                       testbench) / 17 of
+                                                                       20
+coverage, lines / branches         90% / 90%                           97.97% / 97.12%
+records per sclk cycle             at least 3.99 UIs                   3.9996
+================================== =================================== ===================
+
+Run ``taps3_record2`` is the whole sign-off of commit cc27c70 without the release bars,
+with SIGNOFF PASS.
+
+In run ``release_3_0`` (commit 63c34ba), ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone rebuilt all seven releases in 222 min 23 s. The sign-off gave SIGNOFF PASS with
+the release bars for release 3.0 (``signoff/bobwhite_cdr_taps3.toml``, 30 checks, its nine
+planted faults and 80 recorded figures, which matched those of ``taps3_record2``) and for
+releases 1.0, 1.1, 1.2, 2.1, 1.3 and 2.2 as before. Every own check passed on all seven
+layouts and each of the 158 failing cases was caught (``runs/release_3_0.txt``). The final
+DEFs of releases 1.0, 1.1 and 1.2 are those of run ``release_2_2`` byte for byte, and those
+of releases 2.1, 1.3 and 2.2 match that run's digests in their first eight hex digits, the
+part of them that was kept, with every recorded figure of the three unchanged. The run
+record lists the full digests of all seven.
 
 Releases 1.3 and 2.2, ECO 2
 ---------------------------

@@ -1,5 +1,5 @@
 Release 1.2: spare cells
-=======================
+========================
 
 Release 1.1 held no spare cells, so every later functional fix would have needed new base
 layers. Release 1.2 adds 27 spare groups of 15 cells to the routed release 1.1 database,

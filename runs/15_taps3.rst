@@ -189,6 +189,19 @@ drop 1.43% (estimates), 22,274 cells placed, die 12,134.5 um2, mutants 30 of 30 
 port-level testbench) and 17 of 20, coverage 97.97% and 97.12%, 7 of 7 faults outside the
 release set.
 
+The release run (``release_3_0``, commit 63c34ba, ``make signoff SIGNOFF_ARGS=--release``
+from a clean clone) rebuilt the derivative after the six four-tap releases and signed it
+off with the release bars, all nine faults and the record check of those figures::
+
+    PASS  faults       9 of 9 items passed, 994 s
+    PASS  record       80 of 80 items passed, 0 s
+    SIGNOFF PASS bobwhite_cdr_taps3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures are those of ``taps3_record2`` (setup +72.6 ps, hold +13.4 ps, 66.23 mW,
+17,438 cells at synthesis), and its own checks gave the same insertion (254.9, 258.0 and
+250.5 ps at SS) and skew, the utilization of 54.00% at the floorplan, the pin order, 28
+spare groups within 26.8 um, and all of their failing cases caught (runs/release_3_0.txt).
+
 An early sign-off of the derivative's netlist with the four-tap table left in the derate
 list (``taps3_early_wrong_table``) failed ``sdc`` with ``cell 'fakeram7_64x28' not found``
 in both files, which is the failing case that CI's early sign-off guards.

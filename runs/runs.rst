@@ -62,6 +62,8 @@ taps3_record              04c75bf sign-off  +72.0   0     +11.5  0        0     
 taps3_pins_route          (none)  global    n/r     n/r   n/r    2        n/r   n/r
 taps3_route_3             cc27c70 routed    +61.7   0     +14.6  0        0     3,315 (57.3%)
 taps3_record2             cc27c70 sign-off  +72.6   0     +13.4  0        0     3,359 (58.8%)
+release_3_0_first         40e364c sign-off  +60.5   0     +10.6  0        0     3,760 (58.2%)
+release_3_0               63c34ba sign-off  +72.6   0     +13.4  0        0     3,359 (58.8%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -208,6 +210,26 @@ layouts had the pins placed afresh, on release 1.0's sides but not in its order.
 ``taps3_pins_route`` took release 1.0's order and stopped at two tracks of global-route
 overflow by the delay line, and ``taps3_route_3``, with the global route holding back 0.2
 as the grade's does, is the final layout. ``taps3_record2`` signed it off without the release
-bars and wrote its figures into runs/signoff.csv. An early sign-off of the derivative's netlist with the
+bars and wrote its figures into runs/signoff.csv. ``release_3_0_first`` was ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone of 40e364c. It built release 3.0 with the other
+views ahead of release 1.0's sign-off, which took the project over the size at which the
+sign-off's fault copies leave out large built files, and release 1.0's multicycle fault
+then found no layout in its copy (``the command fails without the fault``), so release 1.0
+failed ``faults`` and the run stopped. Release 3.0 is now built after the other sign-offs,
+and that fault names the layout that it reads. An early sign-off of the derivative's netlist with the
 four-tap table in the derate list failed ``sdc`` on "cell 'fakeram7_64x28' not found" in
 both files (``taps3_early_wrong_table``, a copy of the configuration that did not land).
+
+``release_3_0`` is ``make signoff SIGNOFF_ARGS=--release THREADS=8`` from a clean clone of
+63c34ba (222 min 23 s on a host of 15 cores, against 88 min for ``release_2_2``): SIGNOFF
+PASS with the release bars for all seven releases, 1.0 to 1.2, 2.1, 1.3, 2.2 and 3.0, every
+own check on the seven layouts, the reset-reach query on the six four-tap ones and each of
+the 158 failing cases caught (runs/release_3_0.txt, which also gives the final DEFs'
+digests). The final DEFs of releases 1.0, 1.1 and 1.2 are those of ``release_2_2`` byte for
+byte by their full digests (record "1.1 GHz grade"). For releases 2.1, 1.3 and 2.2 the
+full digests of ``release_2_2`` were not committed; the first eight hex digits noted from
+that run match, and the sign-off's ``record`` check found every recorded figure of the
+three unchanged. The derivative's layout gave the figures of ``taps3_record2`` again
+(+72.6 and +13.4 ps, 66.23 mW, 17,438 cells), which the row gives, and its own checks gave
+the same insertion and skew. In the copies of the derivative's faults the sign-off left out
+274 built files of over 1 MB, and every fault still ran with the files that it needs.
