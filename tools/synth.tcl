@@ -46,7 +46,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 set_dont_touch [get_cells {*.u_icg u_clock.u_cfg_mux.u_cell}]
 
 # BUILD
-synthesize -effort medium -stages $out_dir/stages
+# SYNTH_OPTIONS replaces the effort and goal, for a release that maps for less area.
+set options {-effort medium}
+if {[info exists ::env(SYNTH_OPTIONS)] && $::env(SYNTH_OPTIONS) ne ""} {
+    set options $::env(SYNTH_OPTIONS)
+}
+synthesize {*}$options -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
 # REPORTS

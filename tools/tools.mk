@@ -3,6 +3,10 @@ SYNTH_TOOL    := gatesyn
 SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_VERSION  = $(shell $(SYNTH_TOOL) --version)
 
+# Release 2.3 maps the grade at high effort, which searches longer on the sized cells
+# and keeps the smaller of its high and medium builds.
+SYNTH_AREA_OPTIONS := -effort high
+
 # Cells by module, with every module kept as a level
 SYNTH_UNITS_RUN = $(SYNTH_TOOL) tools/unit_counts.tcl
 
