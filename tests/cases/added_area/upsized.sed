@@ -1,0 +1,1 @@
+s/ BUFx2_ASAP7_75t_R + / BUFx16f_ASAP7_75t_R + /
