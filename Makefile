@@ -51,7 +51,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 .PHONY: all synth unit-counts floorplan pdn place cts route finish route-trial views check-views check-views-cases picture counts equivalence equivalence-synth \
 	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan eco2-synth eco2-equivalence eco2-equivalence-case eco2-checks eco2-check-cases eco2-views eco2-picture spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
 	signoff-quick-spares 1g1-source signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan 1g1-eco2-source 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case 1g1-eco2-checks 1g1-eco2-check-cases 1g1-eco2-views 1g1-eco2-picture \
-	taps3-source signoff-quick-taps3 $(addprefix taps3-,$(TAPS3_STAGES)) \
+	taps3-source signoff-quick-taps3 $(addprefix taps3-,$(TAPS3_STAGES)) $(addprefix 1g1b-,$(GRADE_1G1B_STAGES)) \
 	signoff-quick signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -69,12 +69,16 @@ endef
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_FILES) $(CELL_LIBS) $(MACRO_LIBS)
 
+# SYNTH_OPTIONS, empty for every release but 2.3, replaces the tool's effort and goal.
+SYNTH_OPTIONS ?=
+
 $(SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT) GRADE=$(GRADE))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) TAPS=$(TAPS) VT=$(SYNTH_VT) GRADE=$(GRADE)$(if \
+		$(SYNTH_OPTIONS), OPTIONS=$(SYNTH_OPTIONS)))
 
 $(NETLIST): $(SYNTH)/inputs.sha
 	SYNTH_DIR=$(SYNTH) RTL_LIST=$(RTL_LIST) CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
-		$(SYNTH_RUN) > $(SYNTH)/synth.log 2>&1 || { tail -n 40 $(SYNTH)/synth.log; exit 1; }
+		SYNTH_OPTIONS='$(SYNTH_OPTIONS)' $(SYNTH_RUN) > $(SYNTH)/synth.log 2>&1 || { tail -n 40 $(SYNTH)/synth.log; exit 1; }
 
 synth: $(NETLIST)
 
@@ -89,7 +93,7 @@ counts:
 # flat netlist, and the table in the plan comes from this count.
 unit-counts: $(SYNTH)/inputs.sha
 	@mkdir -p $(SYNTH)/units
-	SYNTH_DIR=$(SYNTH)/units RTL_LIST=rtl/files.f CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	SYNTH_DIR=$(SYNTH)/units RTL_LIST=$(RTL_LIST) CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
 		$(SYNTH_UNITS_RUN) > $(SYNTH)/units/synth.log 2>&1 || { tail -n 40 $(SYNTH)/units/synth.log; exit 1; }
 	$(PYTHON) flow/unit_counts.py $(SYNTH)/units/cells_by_module.rpt > $(SYNTH)/units/unit_counts.txt
 	cat $(SYNTH)/units/unit_counts.txt
@@ -102,7 +106,8 @@ FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/views.tcl f
 
 define layout_stage
 $(PNR)/$(2).sha: $(3) FORCE
-	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$$(PNR_VERSION) THREADS=$(THREADS) GRADE=$(GRADE))
+	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$$(PNR_VERSION) THREADS=$(THREADS) GRADE=$(GRADE)$$(if \
+		$$(LAYOUT_REVISION), REVISION=$$(LAYOUT_REVISION)))
 
 $(PNR)/$(2).odb: $(PNR)/$(2).sha
 	@mkdir -p $(PNR)/logs
@@ -111,6 +116,8 @@ $(PNR)/$(2).odb: $(PNR)/$(2).sha
 $(1): $(PNR)/$(2).odb
 endef
 
+# Release 2.3 is layout revision b of the grade; every other release leaves it empty.
+export LAYOUT_REVISION ?=
 # A grade that drops in for another release copies its pins from that release's DEF.
 export PIN_SOURCE_DEF ?=
 # The derivative places its pins from a table of release 1.0's pins, by edge and in order.
@@ -839,6 +846,176 @@ GRADE_1G1_ECO2_SPARE_VARS = SPARES_DEF=$(GRADE_1G1_ECO2)/pnr/6_final.def \
 		> $(GRADE_1G1_SPARES)/pnr/logs/picture.log 2>&1 || { tail -n 20 $(GRADE_1G1_SPARES)/pnr/logs/picture.log; exit 1; }
 	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(GRADE_1G1_SPARES)/pnr/logs/picture.log
 
+# GRADE AREA RECOVERY
+# Release 2.3 is the grade laid out again from the ECO 2 copy of the RTL, mapped at the
+# synthesis tool's higher effort so that its cells fill release 1.2's outline to at most 54%.
+# It is layout revision b of the grade and drops in for release 2.2. Any stage runs as
+# 1g1b-TARGET, for example make 1g1b-place. The floorplan copies release 1.2's pins, so
+# release 1.2 is built first.
+GRADE_1G1B     := build/1g1b
+GRADE_1G1B_PNR := $(GRADE_1G1B)/pnr
+GRADE_1G1B_VARS = GRADE=1g1 THREADS=8 LAYOUT_REVISION=b RTL_LIST=$(ECO2_LIST) SYNTH=$(GRADE_1G1B)/synth \
+	PNR=$(GRADE_1G1B_PNR) EQ=$(GRADE_1G1B)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF) EQ_VT='LVT RVT SLVT' \
+	SYNTH_OPTIONS='$(SYNTH_AREA_OPTIONS)' SIGNOFF_CONFIG=signoff/$(TOP)_1g1b.toml TARGET_ARGS=--drop-in
+GRADE_1G1B_STAGES := synth floorplan pdn place cts route finish route-trial equivalence early check-targets
+
+$(addprefix 1g1b-,$(GRADE_1G1B_STAGES)): eco2-source
+	$(MAKE) --no-print-directory $(patsubst 1g1b-%,%,$@) $(GRADE_1G1B_VARS)
+
+$(GRADE_1G1B)/design.json: $(ECO2)/design.json constraints/grades.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import json, re, sys; \
+	period = int(re.search(r'1g1 (\d+)', open('constraints/grades.tcl').read()).group(1)) / 1000; \
+	design = json.load(open('$<')); \
+	[clock.update(period_ns=period, target_ns=period) for clock in design['clocks'] if clock['port'] == 'sclk']; \
+	json.dump(design, open('$@', 'w'), indent=2)"
+
+1g1b-source: eco2-source $(GRADE_1G1B)/design.json
+
+signoff-quick-1g1b: 1g1b-source
+	signoff run signoff/$(TOP)_1g1b.toml --only lock,design,bench --out build/signoff/quick_1g1b
+
+# Spare groups planned from release 2.3's routed layout by the grade's rule, and added by
+# the release 1.2 stage
+GRADE_1G1B_SPARES := $(GRADE_1G1B)/spares
+GRADE_1G1B_FINAL  := $(GRADE_1G1B_SPARES)/pnr
+GRADE_1G1B_SPARE_VARS = $(GRADE_1G1B_VARS) SPARES=$(GRADE_1G1B_SPARES) SPARE_BASE=$(GRADE_1G1B_PNR) \
+	SPARE_BASE_STAMP=$(GRADE_1G1B_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_1g1b.txt \
+	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
+	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "release 2.3" --source "routed release 2.3"'
+.PHONY: 1g1b-source signoff-quick-1g1b 1g1b-spare-plan 1g1b-spares 1g1b-spares-equivalence 1g1b-views 1g1b-checks \
+	1g1b-check-cases 1g1b-spares-equivalence-case 1g1b-check-slvt 1g1b-check-drop-in-case 1g1b-check-added-area 1g1b-check-added-area-case 1g1b-check-endpoints \
+	1g1b-check-endpoints-case 1g1b-check-utilization-case 1g1b-screen-place 1g1b-picture
+
+1g1b-spare-plan 1g1b-spares: eco2-source
+	$(MAKE) --no-print-directory $(patsubst 1g1b-%,%,$@) $(GRADE_1G1B_SPARE_VARS)
+
+1g1b-spares-equivalence: eco2-source
+	$(MAKE) --no-print-directory spares-equivalence $(GRADE_1G1B_SPARE_VARS) \
+		SPARES_EQ=$(GRADE_1G1B_SPARES)/equivalence SPARES_EQ_GOLDEN=$(GRADE_1G1B_PNR)/6_final.odb
+
+1g1b-views: eco2-source
+	$(MAKE) --no-print-directory spares-views $(GRADE_1G1B_SPARE_VARS)
+
+# OWN CHECKS OF RELEASE 2.3
+# As for the grade, the clock-tree check holds the port registers to release 1.2's logs.
+GRADE_1G1B_CHECKS := build/checks/1g1b
+GRADE_1G1B_CHECK_VARS = $(GRADE_1G1B_SPARE_VARS) CHECK_LAYOUT=$(GRADE_1G1B_FINAL)/6_final.odb \
+	CHECK_PARASITICS=$(GRADE_1G1B_FINAL)/6_final.spef SCAN_NETLIST=$(GRADE_1G1B_FINAL)/6_final.v \
+	CHECKS=$(GRADE_1G1B_CHECKS) PORT_REFERENCE_DIR=build/checks/spares/clock_tree \
+	SPARES_DEF=$(GRADE_1G1B_FINAL)/6_final.def
+
+# The drop-in check against release 1.2, with release 2.3's feed points
+drop_in_check_1g1b = $(PYTHON) checks/drop_in.py $(1) $(RELEASE_1_2_DEF) \
+	--sources $(GRADE_1G1B_PNR)/reports/power_sources.toml build/pnr/reports/power_sources.toml
+
+# The area that the stages after the floorplan add, spares left out, against release 2.1's
+added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.def $(1) $(SPARE_LEFS) \
+	--groups eco/spare_groups_1g1b.txt --cells $(SPARE_CELLS) \
+	--reference $(GRADE_1G1_PNR)/2_floorplan.def $(GRADE_1G1_SPARES)/pnr/6_final.def eco/spare_groups_1g1.txt
+
+# The grade's plan allows 20% of SLVT cells against the specification's 32%.
+1g1b-check-slvt:
+	$(PYTHON) checks/slvt_share.py $(GRADE_1G1B_FINAL)/6_final.def 20
+
+1g1b-check-added-area:
+	@echo "added area of $(GRADE_1G1B_FINAL)/6_final.def against release 2.1"
+	@$(call judge,$(GRADE_1G1B_CHECKS)/added_area/check.log,added area,\
+		$(call added_area_check,$(GRADE_1G1B_FINAL)/6_final.def))
+
+# Every endpoint of the final layout keeps 5% of its own budget at SS on the extracted wires.
+1g1b-check-endpoints: eco2-source
+	$(MAKE) --no-print-directory check-endpoints $(GRADE_1G1B_CHECK_VARS) SCREEN_REQUIRE=1 \
+		SCREEN_DIR=$(GRADE_1G1B_CHECKS)/endpoints
+
+1g1b-checks: eco2-source $(SPARES_PNR)/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree $(SPARES_CHECK_VARS)
+	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
+		check-spares $(GRADE_1G1B_CHECK_VARS)
+	$(MAKE) --no-print-directory 1g1b-check-targets 1g1b-check-endpoints 1g1b-check-added-area
+	$(MAKE) --no-print-directory 1g1b-check-slvt
+	@echo "drop-in of $(GRADE_1G1B_FINAL)/6_final.def against $(RELEASE_1_2_DEF)"
+	@$(call judge,$(GRADE_1G1B_CHECKS)/drop_in/check.log,drop-in,$(call drop_in_check_1g1b,$(GRADE_1G1B_FINAL)/6_final.def))
+	$(MAKE) --no-print-directory check-reset-reach RESET_REACH_DEF=$(GRADE_1G1B_FINAL)/6_final.def CHECKS=$(GRADE_1G1B_CHECKS)
+	$(MAKE) --no-print-directory check-control-known-eco2
+
+# FAILING CASES OF RELEASE 2.3
+# Release 1.2's spare cases serve, but for two flops on one leaf net, where group g03's
+# flop joins the leaf of group g02's in release 2.3.
+# The drop-in case moves a macro by one site and a pin by one row. The added-area case
+# upsizes the final layout's BUFx2 cells. The endpoint case cuts one endpoint's slack to
+# 2% of its budget. The utilization case gives release 2.1's floorplan, at 54.3%, to the
+# drop-in rule.
+1g1b-check-drop-in-case:
+	@echo "drop-in with tests/cases/drop_in/moved.sed on release 2.3"
+	@mkdir -p $(GRADE_1G1B_CHECKS)/drop_in
+	@sed -f tests/cases/drop_in/moved.sed $(GRADE_1G1B_FINAL)/6_final.def > $(GRADE_1G1B_CHECKS)/drop_in/moved.def
+	@! cmp -s $(GRADE_1G1B_FINAL)/6_final.def $(GRADE_1G1B_CHECKS)/drop_in/moved.def \
+		|| { echo "FAIL drop-in moved: the script changed nothing"; exit 1; }
+	@$(call expect_named,$(GRADE_1G1B_CHECKS)/drop_in/moved.log,drop-in moved,\
+		$(call drop_in_check_1g1b,$(GRADE_1G1B_CHECKS)/drop_in/moved.def),'macro u_records.u_delay.u_bank_1.u_sram' 'pin rst_n')
+
+1g1b-check-added-area-case:
+	@echo "added area with tests/cases/added_area/upsized.sed on release 2.3"
+	@mkdir -p $(GRADE_1G1B_CHECKS)/added_area
+	@sed -f tests/cases/added_area/upsized.sed $(GRADE_1G1B_FINAL)/6_final.def > $(GRADE_1G1B_CHECKS)/added_area/upsized.def
+	@! cmp -s $(GRADE_1G1B_FINAL)/6_final.def $(GRADE_1G1B_CHECKS)/added_area/upsized.def \
+		|| { echo "FAIL added area upsized: the script changed nothing"; exit 1; }
+	@$(call expect_named,$(GRADE_1G1B_CHECKS)/added_area/upsized.log,added area upsized,\
+		$(call added_area_check,$(GRADE_1G1B_CHECKS)/added_area/upsized.def),"more than the reference")
+
+1g1b-check-endpoints-case:
+	@echo "endpoint screen with tests/cases/endpoints/short.sed on release 2.3"
+	@sed -f tests/cases/endpoints/short.sed $(GRADE_1G1B_CHECKS)/endpoints/screen.txt > $(GRADE_1G1B_CHECKS)/endpoints/short.txt
+	@! cmp -s $(GRADE_1G1B_CHECKS)/endpoints/screen.txt $(GRADE_1G1B_CHECKS)/endpoints/short.txt \
+		|| { echo "FAIL endpoint screen short: the script changed nothing"; exit 1; }
+	@$(call expect_named,$(GRADE_1G1B_CHECKS)/endpoints/short.log,endpoint screen short,\
+		$(PYTHON) checks/endpoint_screen.py $(GRADE_1G1B_CHECKS)/endpoints/short.txt --require-keep,"is under 5% of its budget")
+
+1g1b-check-utilization-case:
+	@echo "utilization of $(GRADE_1G1_PNR)/2_floorplan.def under the drop-in rule"
+	@$(call expect_named,$(GRADE_1G1B_CHECKS)/utilization_case.log,utilization release 2.1,\
+		$(PYTHON) flow/check_targets.py --drop-in --only outline --cases none --floorplan $(GRADE_1G1_PNR)/2_floorplan.def,\
+		"utilization 54.3")
+
+1g1b-check-cases: eco2-source
+	$(MAKE) --no-print-directory check-cases $(GRADE_1G1B_CHECK_VARS) PNR=$(GRADE_1G1B_FINAL) \
+		VIEWS=$(GRADE_1G1B_SPARES)/views VIEWS_WORK=$(GRADE_1G1B_SPARES)/views_work
+	$(MAKE) --no-print-directory check-spares-cases $(GRADE_1G1B_CHECK_VARS) SPARE_CASES=tests/cases/spares_1g1b \
+		SPARE_SHARED_LEAF=clknet_leaf_3__05323_
+	$(MAKE) --no-print-directory 1g1b-check-drop-in-case 1g1b-check-added-area-case 1g1b-check-endpoints-case \
+		1g1b-check-utilization-case
+	$(MAKE) --no-print-directory 1g1b-spares-equivalence-case
+
+# The routed layout with its first AND2 made an OR2 must differ from the spare layout
+GRADE_1G1B_EQ_CASE := $(GRADE_1G1B_SPARES)/equivalence_case
+
+1g1b-spares-equivalence-case: eco2-source
+	@status=0; $(MAKE) --no-print-directory spares-equivalence $(GRADE_1G1B_SPARE_VARS) SPARES_EQ=$(GRADE_1G1B_EQ_CASE) \
+		SPARES_EQ_GOLDEN=$(GRADE_1G1B_PNR)/6_final.odb SPARES_EQ_GOLDEN_EDIT=tests/cases/equivalence/and_to_or.sed \
+		> $(GRADE_1G1B_EQ_CASE).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(GRADE_1G1B_EQ_CASE).log; then \
+		echo "caught: the spare layout against the routed layout with one gate changed"; \
+	else echo "FAIL equivalence case: the changed routed layout was not found different, see $(GRADE_1G1B_EQ_CASE).log"; exit 1; fi
+
+# Every endpoint at the first placement, with ideal clocks, against release 2.1's placement
+SCREEN_PLACE_VARS = CHECK_PARASITICS=placement CHECK_CLOCKS=ideal
+
+1g1b-screen-place: eco2-source
+	$(MAKE) --no-print-directory check-endpoints $(GRADE_1G1B_VARS) $(SCREEN_PLACE_VARS) \
+		CHECK_LAYOUT=$(GRADE_1G1_PNR)/4_place.odb SCREEN_DIR=$(GRADE_1G1B_CHECKS)/place/release_2_1
+	$(MAKE) --no-print-directory check-endpoints $(GRADE_1G1B_VARS) $(SCREEN_PLACE_VARS) \
+		CHECK_LAYOUT=$(GRADE_1G1B_PNR)/4_place.odb SCREEN_DIR=$(GRADE_1G1B_CHECKS)/place \
+		SCREEN_REFERENCE=$(GRADE_1G1B_CHECKS)/place/release_2_1/screen.txt
+
+# Release 2.3's picture for its run record, with SLVT cells and spare groups marked
+1g1b-picture: eco2-source
+	@mkdir -p $(GRADE_1G1B_FINAL)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_MARKS=1 PICTURE_DEF=$(GRADE_1G1B_FINAL)/6_final.def \
+		PICTURE_FILE=runs/16_grade_area.png openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(GRADE_1G1B_FINAL)/logs/picture.log 2>&1 || { tail -n 20 $(GRADE_1G1B_FINAL)/logs/picture.log; exit 1; }
+	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(GRADE_1G1B_FINAL)/logs/picture.log
+
 # THREE-TAP DERIVATIVE
 # Release 3.0 is the function of release 1.3 (the RTL with ECO 1 and ECO 2) at three taps,
 # laid out afresh on an outline of its own by the same stage scripts, which select the table
@@ -1066,6 +1243,26 @@ check-reset-reach-case: checks/reset_reach.py checks/layout_netlist.py tests/cas
 	@$(call reset_reach_only,$(RESET_REACH_CHECKS)/$(RESET_REACH_CASE).log,1,u_records\.u_delay\.u_bank_3\.u_sram/wen_in,\
 		reset reach $(RESET_REACH_CASE))
 
+# ENDPOINT SCREEN
+# The worst setup path of every endpoint at SS, against a keep of its own budget and, where
+# SCREEN_REFERENCE names another screen, endpoint by endpoint against that layout. With
+# SCREEN_REQUIRE=1 every endpoint under the keep fails.
+SCREEN_DIR       ?= $(CHECKS)/endpoints
+SCREEN_KEEP      ?= 5
+SCREEN_REFERENCE ?=
+SCREEN_REQUIRE   ?=
+.PHONY: check-endpoints
+
+check-endpoints: $(TIMING_INPUTS) checks/endpoint_screen.tcl checks/endpoint_screen.py
+	@echo "endpoint screen of $(CHECK_LAYOUT), parasitics $(CHECK_PARASITICS), clocks $(CHECK_CLOCKS)"
+	@mkdir -p $(SCREEN_DIR)
+	@env $(TIMING_ENV) CORNER=SS SDC=$(SDC_FUNC) SCREEN=$(SCREEN_DIR)/screen.txt timeout $(CHECK_TIMEOUT) \
+		$(CHECK_TIMER) checks/endpoint_screen.tcl > $(SCREEN_DIR)/timing.log 2>&1 \
+		|| { tail -n 20 $(SCREEN_DIR)/timing.log; echo "FAIL endpoint screen: no timing, see $(SCREEN_DIR)/timing.log"; exit 1; }
+	@$(call judge,$(SCREEN_DIR)/screen.log,endpoint screen,$(PYTHON) checks/endpoint_screen.py $(SCREEN_DIR)/screen.txt \
+		--keep $(SCREEN_KEEP) $(if $(SCREEN_REFERENCE),--reference $(SCREEN_REFERENCE)) $(if $(SCREEN_REQUIRE),--require-keep))
+	@sed -n '/^capture/,/^$$/{/^FIGURE/!p;}' $(SCREEN_DIR)/screen.log
+
 # SIGN-OFF
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 TARGET_CASES   ?= tests/cases/floorplan
@@ -1073,8 +1270,10 @@ TARGET_CASES   ?= tests/cases/floorplan
 early: $(PNR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/4_place.def
 
+TARGET_ARGS ?=
+
 check-targets: $(PNR)/4_place.odb
-	$(PYTHON) flow/check_targets.py --cases $(TARGET_CASES)
+	$(PYTHON) flow/check_targets.py --cases $(TARGET_CASES) $(TARGET_ARGS)
 
 # design.json lists the RTL for sign-off and must follow rtl/files.f
 design-files:
@@ -1125,6 +1324,9 @@ signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_
 	$(MAKE) --no-print-directory taps3-source taps3-spares taps3-views taps3-spares-equivalence taps3-checks \
 		taps3-check-cases bench-taps3 check-bench-cases-taps3
 	signoff run signoff/$(TOP)_taps3.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory 1g1b-source 1g1b-place 1g1b-screen-place 1g1b-spares 1g1b-views \
+		1g1b-spares-equivalence 1g1b-equivalence 1g1b-checks 1g1b-check-cases
+	signoff run signoff/$(TOP)_1g1b.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-reset-reach-releases check-reset-reach-case
 
 # Every installed program that the flow calls
@@ -1135,7 +1337,7 @@ tools-check:
 
 test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
 	signoff-quick-spares signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 check-bench-cases-taps3 \
-	signoff-quick-taps3 taps3-early-synth place equivalence early check-targets
+	signoff-quick-taps3 taps3-early-synth signoff-quick-1g1b place equivalence early check-targets
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3)
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3) $(GRADE_1G1B)

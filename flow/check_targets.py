@@ -225,7 +225,7 @@ def macros_of(design, settings):
 
 
 # CHECKS
-def check_outline(design, settings, sizes, result):
+def check_outline(design, settings, sizes, result, drop_in=False):
     units = design["units"]
     core = [value / units for value in core_box(design)]
     if design["die"] is None:
@@ -249,8 +249,14 @@ def check_outline(design, settings, sizes, result):
             raise Failure(f"no LEF size for {master}")
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / (width * height)
-    result.check("outline", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.2f}% of the fixed core against {UTILIZATION:.1f}%")
+    if drop_in:
+        # A drop-in keeps another release's outline, so only a netlist that overfills it fails.
+        result.check("outline", utilization - UTILIZATION <= UTILIZATION_TOLERANCE,
+                     f"utilization {utilization:.2f}% of the fixed core against at most {UTILIZATION:.1f}%"
+                     f" for a drop-in")
+    else:
+        result.check("outline", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"utilization {utilization:.2f}% of the fixed core against {UTILIZATION:.1f}%")
 
 
 def check_root_gates(design, settings, sizes, result):
@@ -597,7 +603,7 @@ class Result:
             print(f"NOTE  {group:8s} {message}")
 
 
-def run(groups, settings_path, floorplan_path, placed_path, platform_dir, result):
+def run(groups, settings_path, floorplan_path, placed_path, platform_dir, result, drop_in=False):
     try:
         settings = read_settings(settings_path)
     except Failure as error:
@@ -620,7 +626,7 @@ def run(groups, settings_path, floorplan_path, placed_path, platform_dir, result
     for group in groups:
         try:
             if group == "outline":
-                check_outline(load(floorplan_path), settings, sizes, result)
+                check_outline(load(floorplan_path), settings, sizes, result, drop_in)
             elif group == "halos":
                 check_halos(load(placed_path), settings, sizes, result)
             elif group == "pins":
@@ -677,6 +683,8 @@ def main():
     parser.add_argument("--only", default=",".join(GROUPS), help="comma-separated groups")
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases", "floorplan"),
                         help="folder of bad cases that must fail; 'none' skips them")
+    parser.add_argument("--drop-in", action="store_true",
+                        help="the outline is another release's, so utilization is bounded from above only")
     args = parser.parse_args()
 
     cases_ok = True
@@ -684,7 +692,7 @@ def main():
         cases_ok = run_cases(args.cases, args.settings, args.platform)
     result = Result()
     run([group for group in args.only.split(",") if group], args.settings, args.floorplan,
-        args.placed, args.platform, result)
+        args.placed, args.platform, result, args.drop_in)
     failed = len(result.failures) + (0 if cases_ok else 1)
     print(f"{result.passed + (1 if cases_ok else 0)} passed, {failed} failed")
     return 1 if failed else 0

@@ -39,9 +39,23 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
+# SLVT BEFORE REPAIR
+# Release 2.3's cones were mapped for area, and repair would upsize them to meet the
+# grade's period. Their setup-critical cells take SLVT twins first, of the same footprint,
+# and are held through repair, which else resized most of them back (grade_slvt_tree).
+set held_slvt {}
+if {$SLVT_BEFORE_REPAIR} {
+    source [file join [file dirname [info script]] slvt_cones.tcl]
+    set held_slvt [get_cells $slvt_swapped_names]
+    set_dont_touch $held_slvt
+}
+
 # REPAIR
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+if {[llength $held_slvt] > 0} {
+    unset_dont_touch $held_slvt
+}
 detailed_placement
 check_placement -verbose -report_file_name $reports/5_cts_placement.txt
 

@@ -67,6 +67,15 @@ set SLVT_CONES [expr {$GRADE eq "1g1" || $::env(TAPS) == 3}]
 if {$SLVT_CONES} {
     lappend DONT_USE_CELLS *_ASAP7_75t_SL
 }
+# Release 2.3 is the grade's second base-layer revision, b, laid out from a netlist mapped
+# for less area.
+set REVISION a
+if {[info exists ::env(LAYOUT_REVISION)] && $::env(LAYOUT_REVISION) ne ""} {
+    set REVISION $::env(LAYOUT_REVISION)
+}
+set AREA_RECOVERY [expr {$GRADE eq "1g1" && $REVISION eq "b"}]
+# Its setup-critical cones take SLVT after the tree and before its timing repair too.
+set SLVT_BEFORE_REPAIR $AREA_RECOVERY
 
 # FLOORPLAN
 # The outline is frozen. It came from 54% utilization at aspect 1.5 at the first
@@ -140,8 +149,8 @@ set PLACE_DENSITY 0.62
 set ROOT_GATES {u_clock.u_gate_sclk.u_icg u_clock.u_gate_hclk.u_icg u_clock.u_gate_qclk.u_icg}
 # The distribution's setup gate clocks the offset registers that start the base recursion.
 # Placed by its sinks, it made them 28 ps late at the derivative's base registers, so there
-# it is fixed beside the root gates and its branch starts at the root.
-set ROOT_SIDE_GATES [expr {$::env(TAPS) == 3 ? {u_samples.u_distribution.u_setup_gate.u_icg} : {}}]
+# and in release 2.3 it is fixed beside the root gates and its branch starts at the root.
+set ROOT_SIDE_GATES [expr {$::env(TAPS) == 3 || $AREA_RECOVERY ? {u_samples.u_distribution.u_setup_gate.u_icg} : {}}]
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
@@ -174,6 +183,9 @@ set ROUTED_HOLD_MARGIN 10
 set SLVT_KEEP_PERCENT 5
 set SLVT_EXTRA_SLACK 20
 set SLVT_HOLD_SLACK 25
+# Release 2.3 starts its routed step with most worst paths already in SLVT, so the step
+# looks again for the next path to each endpoint, up to this many times.
+set SLVT_ROUNDS [expr {$AREA_RECOVERY ? 4 : 1}]
 
 # FINISH
 set FILL_CELLS {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

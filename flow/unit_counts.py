@@ -1,4 +1,4 @@
-"""Cells of each unit, from a cell usage report of a synthesis that kept every module."""
+"""Cells and cell area of each unit, from a cell usage report of a synthesis that kept every module."""
 
 import re
 import sys
@@ -24,6 +24,7 @@ UNITS = [
 
 def read_report(path):
     own = {}
+    own_area = {}
     children = {}
     total = None
     module = None
@@ -36,11 +37,12 @@ def read_report(path):
             if module != "design hierarchy":
                 children[module] = []
             continue
-        count = re.match(r"\s+(\d+)\s+[\d.]+ cells$", line)
+        count = re.match(r"\s+(\d+)\s+([\d.]+) cells$", line)
         if count and module == "design hierarchy":
             total = int(count.group(1))
         elif count and module is not None:
             own[module] = int(count.group(1))
+            own_area[module] = float(count.group(2))
         if re.match(r"\s+\d+\s+- submodules$", line):
             in_submodules = True
             continue
@@ -49,7 +51,7 @@ def read_report(path):
             children[module].append((int(child.group(1)), child.group(2)))
         elif in_submodules and line.strip():
             in_submodules = False
-    return own, children, total
+    return own, own_area, children, total
 
 
 def instances(top, children):
@@ -72,11 +74,12 @@ def unit_of(module):
 
 
 def main():
-    own, children, total = read_report(sys.argv[1])
+    own, own_area, children, total = read_report(sys.argv[1])
     if total is None or "bobwhite_cdr" not in own:
         sys.exit("FAIL: no design hierarchy total or no top module in the report")
     copies = instances("bobwhite_cdr", children)
     cells = {unit: 0 for unit, _ in UNITS}
+    area = {unit: 0.0 for unit, _ in UNITS}
     for module, number in copies.items():
         unit = unit_of(module)
         if unit is None:
@@ -84,12 +87,15 @@ def main():
         if module not in own:
             sys.exit(f"FAIL: module {module} has no cell count")
         cells[unit] += own[module] * number
+        area[unit] += own_area[module] * number
     counted = sum(cells.values())
     if counted != total:
         sys.exit(f"FAIL: units add up to {counted} cells, the report's total is {total}")
+    # Area is the Liberty area of the synthesis, macros included and before the scan swap
+    print(f"{'unit':40s} {'cells':>7s} {'area um2':>10s}")
     for unit, _ in UNITS:
-        print(f"{unit:40s} {cells[unit]:7d}")
-    print(f"{'total':40s} {counted:7d}")
+        print(f"{unit:40s} {cells[unit]:7d} {area[unit]:10.1f}")
+    print(f"{'total':40s} {counted:7d} {sum(area.values()):10.1f}")
 
 
 if __name__ == "__main__":
