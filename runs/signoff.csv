@@ -98,6 +98,40 @@ bobwhite_cdr_1g1_eco2,setup_slack_ns,0.070441
 bobwhite_cdr_1g1_eco2,synth_cells,20631
 bobwhite_cdr_1g1_eco2,timed_endpoints,25154
 bobwhite_cdr_1g1_eco2,wire_length_um,175235
+bobwhite_cdr_1g1b,bench_cycles,53879
+bobwhite_cdr_1g1b,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_1g1b,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_1g1b,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_1g1b,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_1g1b,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_1g1b,bench_idle_end_ns,48962
+bobwhite_cdr_1g1b,bench_idle_start_ns,46691
+bobwhite_cdr_1g1b,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_1g1b,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_1g1b,bench_loop_latency_sclk_max,15
+bobwhite_cdr_1g1b,bench_loop_latency_sclk_min,14
+bobwhite_cdr_1g1b,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_1g1b,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_1g1b,bench_record_latency_qclk,5
+bobwhite_cdr_1g1b,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_1g1b,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_1g1b,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_1g1b,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_1g1b,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_1g1b,bench_ui_per_sclk,3.9996
+bobwhite_cdr_1g1b,cell_area_um2,3763.87
+bobwhite_cdr_1g1b,core_area_um2,12325.6
+bobwhite_cdr_1g1b,die_area_um2,13323.1
+bobwhite_cdr_1g1b,excepted_endpoints,476
+bobwhite_cdr_1g1b,exceptions,12
+bobwhite_cdr_1g1b,hold_slack_ns,0.010306
+bobwhite_cdr_1g1b,max_delays_ns,0.909
+bobwhite_cdr_1g1b,period_ns,0.909
+bobwhite_cdr_1g1b,power_mw,73.3387
+bobwhite_cdr_1g1b,setup_slack_ns,0.059963
+bobwhite_cdr_1g1b,synth_cells,19604
+bobwhite_cdr_1g1b,timed_endpoints,25154
+bobwhite_cdr_1g1b,wire_length_um,173827
 bobwhite_cdr_eco1,bench_cycles,49965
 bobwhite_cdr_eco1,bench_div_sync_after_reset_latency_sclk,20
 bobwhite_cdr_eco1,bench_div_sync_phase0_latency_sclk,20
