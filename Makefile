@@ -875,6 +875,11 @@ $(GRADE_1G1B)/design.json: $(ECO2)/design.json constraints/grades.tcl
 signoff-quick-1g1b: 1g1b-source
 	signoff run signoff/$(TOP)_1g1b.toml --only lock,design,bench --out build/signoff/quick_1g1b
 
+# The early sign-off on the synthesized netlist, with both modes at the grade's periods
+1g1b-early-synth: eco2-source
+	$(MAKE) --no-print-directory $(GRADE_1G1B)/synth/$(TOP).v $(GRADE_1G1B_VARS)
+	signoff run signoff/$(TOP)_1g1b.toml --early $(GRADE_1G1B)/synth/$(TOP).v
+
 # Spare groups planned from release 2.3's routed layout by the grade's rule, and added by
 # the release 1.2 stage
 GRADE_1G1B_SPARES := $(GRADE_1G1B)/spares
@@ -883,7 +888,7 @@ GRADE_1G1B_SPARE_VARS = $(GRADE_1G1B_VARS) SPARES=$(GRADE_1G1B_SPARES) SPARE_BAS
 	SPARE_BASE_STAMP=$(GRADE_1G1B_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_1g1b.txt \
 	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
 	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "release 2.3" --source "routed release 2.3"'
-.PHONY: 1g1b-source signoff-quick-1g1b 1g1b-spare-plan 1g1b-spares 1g1b-spares-equivalence 1g1b-views 1g1b-checks \
+.PHONY: 1g1b-source signoff-quick-1g1b 1g1b-early-synth 1g1b-spare-plan 1g1b-spares 1g1b-spares-equivalence 1g1b-views 1g1b-checks \
 	1g1b-check-cases 1g1b-spares-equivalence-case 1g1b-check-slvt 1g1b-check-drop-in-case 1g1b-check-added-area 1g1b-check-added-area-case 1g1b-check-endpoints \
 	1g1b-check-endpoints-case 1g1b-check-utilization-case 1g1b-screen-place 1g1b-picture
 
@@ -1335,9 +1340,11 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
 	done
 
+# Releases 1.2 and 2.2 run the testbench and description of releases 1.1 and 2.3, so their
+# quick checks are left to make signoff.
 test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
-	signoff-quick-spares signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 check-bench-cases-taps3 \
-	signoff-quick-taps3 taps3-early-synth signoff-quick-1g1b place equivalence early check-targets
+	signoff-quick-1g1 signoff-quick-eco2 check-bench-cases-taps3 \
+	signoff-quick-taps3 taps3-early-synth signoff-quick-1g1b 1g1b-early-synth place equivalence early check-targets
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3) $(GRADE_1G1B)
