@@ -991,6 +991,81 @@ the four invalid-cycle targets only. Nothing was removed. Edge slot 0 reaches in
 only at T = 8.0 with a base below -7 samples, where the base cannot be held, so an
 inversion there passes every run.
 
+Grade area recovery (release 2.3)
+---------------------------------
+
+The section of the plan on the grade's area recovery was read before the work by a reader
+who had no part in it, against the block as released (the grade's run record, the target
+check, the stage settings, the sign-off figures) and a synthesis by units of the frozen RTL
+at 1,000 and 909 ps. Five faults were shown, each with a failing case, and the plan was
+fixed before the work began. The reader found the core and macro areas, the utilization
+window, the growth by unit, the SLVT footprints, the hold rule and the locked limits with
+their frozen table sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Each means was to be judged with every risk class at 5% of its period at the first
+       placement, with ideal clocks. Release 2.1's own netlist placed at +16.2 ps and kept
+       the margin only after routing and SLVT, and a netlist mapped for area places at
+       about -33 ps, so every means fails that gate and nothing is routed.
+     - high
+     - A means is judged at its first placement against release 2.1's placement on every
+       endpoint, and the 5% keep on the routed layout after the SLVT steps.
+     - ``make 1g1b-screen-place`` (the high-effort netlist at +25.9 ps against +44.1 ps,
+       seven endpoints under the keep against two); ``make 1g1b-check-endpoints`` on the
+       final layout (every endpoint keeps 5%) and its failing case
+   * - 2
+     - Cones mapped for area start 33 to 38 ps short, and the tree stage's repair, with
+       SLVT not allowed, closes that by upsizing before the SLVT step. SLVT before repair
+       was tried in release 2.0 (``grade_slvt_tree``) and repair resized 256 of 352 cells
+       back. Either way the saving moves into repair.
+     - high
+     - The SLVT choice is made before the tree's timing repair and held through it
+       (dont_touch during the repair).
+     - the added-area check, 384.2 um2 against release 2.1's 414.7 um2, and its failing
+       case; run ``grade_area_high_late`` (SLVT after routing only) added 417.8 um2 and
+       failed it; the SLVT share check (4.22% against 20%)
+   * - 3
+     - The setup-gate move alone can recover at most the phase distribution's 8.7 um2
+       (54.25%), and the cited release 3.0 gain included 105 SLVT cells.
+     - medium
+     - The move is an addition to the other means, not a means of its own.
+     - the utilization of each means at its floorplan (runs/16_grade_area.rst); the move
+       stands in every run of release 2.3
+   * - 4
+     - The loop filter's growth was put on the phase word's crossing, which passes through
+       no loop-filter cell. It lies on the filter's own hclk paths (``u_loop.delay[0]`` to
+       ``loop_step``, 36 levels, 3.9% of 1,818 ps in release 2.1 before SLVT), which no
+       risk class holds.
+     - medium
+     - The cone is named for what it is, and each means is judged on every endpoint
+       against 5% of its own period.
+     - the endpoint screen at the first placement and on the routed layout (hclk +176.3 ps
+       placed, +251.0 ps routed, 13.8% of its budget)
+   * - 5
+     - The start was the ECO 1 netlist (3,394.9 um2), while release 2.3 synthesizes the
+       ECO 2 copy (3,389.3 um2 at 909 ps, 3,362.7 um2 at 1,000 ps), which would count 6 um2
+       that no means recovered. A goal on the sign-off's cell area counts spare cells,
+       whose number moves with the layout (405 in release 1.2, 495 in release 2.1), so it
+       can pass with a quarter of the recovery given back.
+     - medium
+     - The budget starts from the ECO 2 copy, and the area added after the floorplan,
+       without the spares, is held to release 2.1's by the project's own measure.
+     - the target check at the floorplan (3,388.9 um2 of the ECO 2 copy at 909 ps, 54.27%,
+       caught by fault ``area_unrecovered``; 3,331.7 um2, 53.81%, for release 2.3); the
+       added-area check
+
+The target check's figures for the ECO 2 copy are 0.4 um2 under the reader's, 3,388.9 and
+3,362.3 um2 against 3,389.3 and 3,362.7 um2. The difference does not change any verdict.
+
 Planted faults
 --------------
 
@@ -1117,3 +1192,12 @@ The grade's configuration plants three faults of its own: its constraints fall b
 the 1.0 GHz period (caught by ``sdc``), every endpoint's worst path takes SLVT (caught by
 ``make 1g1-check-slvt``, 28.3% against 20%), and the pins are placed afresh (caught by
 ``frozen``). All three were caught in run ``grade_record``.
+
+Release 2.3's configuration plants five faults: ``eco2_reset_terms_back`` and the grade's
+constraints at the 1.0 GHz period, as for release 2.2, and three that need its layout and
+are planted only in a release run. Every endpoint's worst path takes SLVT (caught by
+``make 1g1b-check-slvt``), the pins are placed afresh (caught by ``frozen``), and the
+netlist is mapped at the grade's period without the recovery (caught by ``make
+1g1b-check-targets``, utilization 54.27% against at most 54.0%). The two quick faults were
+caught in run ``1g1b_record``, and the three release faults through a copy of the
+configuration without their release flag in run ``1g1b_faults``.

@@ -890,3 +890,126 @@ finds no place with room for three groups' cells within reach may take one with 
 two, each group places its widest cells first, and a spare may stand 7 um from its group's
 place. The spare check and the reset-reach query run on the final layout, which no reset
 reaches at any SRAM input.
+
+Grade area recovery (release 2.3)
+---------------------------------
+
+Release 2.3 is the 1.1 GHz grade laid out again with its area recovered, so that its cells
+fill release 1.2's fixed outline to at most the specification's 54% at the floorplan.
+Releases 2.0 to 2.2 fill it to 54.3%. It drops in for release 2.2 in every other respect:
+outline, pins and their order, macro places and orientations, power grid and feed points,
+port budgets, periods, latencies in cycles and function (the frozen RTL with ECO 1 and
+ECO 2). It is the grade's second base-layer revision, built from the ECO 2 copy of the RTL
+in build/1g1b (``make 1g1b-TARGET`` with ``LAYOUT_REVISION=b``) and signed off by
+signoff/bobwhite_cdr_1g1b.toml. Releases 1.0 to 3.0 build as before, and their final DEFs
+do not change.
+
+Budget
+~~~~~~
+
+The core is 135.864 by 90.720 um (12,325.6 um2) and the 17 macros take 3,300.5 um2. The
+cells at the floorplan are summed from their LEF sizes after the scan swap, without tap
+cells, as for every release. For 54.0% within the target check's 0.05 they must take
+3,349.2 to 3,361.5 um2.
+
+=================================== ======== ========== ===========
+ECO 2 copy                          cells    area um2   utilization
+=================================== ======== ========== ===========
+909 ps, release 2.2's synthesis     20,631   3,388.9    54.27%
+1,000 ps, the same synthesis        20,289   3,362.3    54.06%
+=================================== ======== ========== ===========
+
+So at least 27.4 um2 (0.8%) must come out of release 2.2's netlist, and mapping at the
+1.0 GHz period alone leaves 0.8 um2 too many. Synthesis with every module kept as a level
+puts the growth from 1,000 to 909 ps in the interpolators' product and sum (+24.6 um2), the
+phase distribution's base recursion (+5.3 um2) and the loop filter's own hclk paths
+(+3.0 um2), such as ``u_loop.delay[0]`` to ``loop_step``. Every other unit is within
+0.7 um2 in all.
+
+The outline is release 1.2's and cannot grow, so a drop-in netlist that fills it to less
+than 54% leaves the difference as free room and no target is missed. The target check
+therefore holds a drop-in (``--drop-in``) to at most 54.0% within 0.05 instead of both
+sides. Nothing is added to reach a figure.
+
+Means
+~~~~~
+
+Each means was judged at its floorplan and at its first placement against release 2.1's
+placement, on every endpoint (runs/16_grade_area.rst):
+
+1. The synthesis tool's own effort. At high effort it also builds at medium and keeps the
+   better of the two. On the ECO 2 copy at 909 ps it gives 19,604 cells and 3,331.7 um2,
+   53.81%. Its placement is 18 ps short of release 2.1's on sclk, in the products of two
+   interpolators and in the base recursion, with seven endpoints under the keep.
+2. Speed from SLVT twins instead of size. Mapped at 1,000 ps for less speed, the netlist
+   takes 54.06% and fails the window at the floorplan, and it places 38 ps short of release
+   2.1. On top of the first means, the cones under the keep after the tree take SLVT
+   before the tree's timing repair and keep it through that repair.
+3. The distribution's setup gate is fixed beside the root gates before placement, as in
+   release 3.0, with either means.
+
+Release 2.3 takes all three. The tree's repair upsizes cells that synthesis mapped for
+area: with SLVT after routing only, as in release 2.1, it inserted 99 buffers and upsized
+434 cells, and the stages after the floorplan added 3.1 um2 more than release 2.1's.
+With SLVT held through the repair they added 30.5 um2 less. No RTL change was needed.
+
+Flow
+~~~~
+
+* Synthesis maps the ECO 2 copy at 909 ps at high effort (``SYNTH_AREA_OPTIONS``).
+* The floorplan, power grid and placement are the grade's, with the setup gate beside the
+  root gates (``ROOT_SIDE_GATES``).
+* After the tree, every logic cell on the worst path to an endpoint under 5% of its own
+  budget plus 20 ps takes its SLVT twin (``SLVT_BEFORE_REPAIR``), unless a path at FF holds
+  by less than 25 ps through it. Those cells are dont_touch during the setup and hold
+  repair, so repair can't resize them back, and are released after it.
+* After detailed routing the same selection runs on the extracted wires. It looks at the
+  worst path of each endpoint only, and after the tree most of those are in SLVT already,
+  so it runs again on the new timing until a round swaps nothing, up to four rounds
+  (``SLVT_ROUNDS``). A single round left the base recursion at +35.6 ps on its second
+  paths.
+* Hold is repaired at FF with release 2.1's margins, 15 ps at the tree and 10 ps after
+  routing. Spare groups are planned from the routed layout by the grade's rule.
+
+Holding the recovery
+~~~~~~~~~~~~~~~~~~~~
+
+Area that synthesis gives up can come back as repair buffers and upsized cells. The
+stages after the floorplan (placement repair, tree, timing and hold repair, the SLVT
+steps) may therefore add no more standard-cell area than release 2.1's, 414.7 um2.
+checks/added_area.py sums the floorplan and final DEFs from LEF sizes, with taps, fill and
+the cells of the spare table left out, and compares the growth with release 2.1's (``make
+1g1b-check-added-area``). The spare cells are left out because their count follows the
+layout (495 in release 2.1, 465 in release 2.3).
+
+The keep of 5% is judged on every endpoint of the routed layout after the SLVT steps, on
+the extracted wires at SS (``make 1g1b-check-endpoints``), besides the risk classes.
+
+Results
+~~~~~~~
+
+================================== ============= =============
+figure                             release 2.1   release 2.3
+================================== ============= =============
+cells at synthesis                 20,766        19,604
+cells at the floorplan             3,394.9 um2   3,331.7 um2
+utilization at the floorplan       54.32%        53.81%
+added after the floorplan          414.7 um2     384.2 um2
+worst sclk setup, routed           +66.7 ps      +65.6 ps
+worst hold at FF, routed           +13.4 ps      +13.0 ps
+SLVT cells (share)                 552 (2.11%)   1,037 (4.22%)
+power, sign-off workload           73.35 mW      73.34 mW
+================================== ============= =============
+
+Release 2.1's synthesis is of the ECO 1 copy. Power is the sign-off's estimate (runs
+``release_2_1`` and ``1g1b_record``), the rest the flow's own reports and checks on the
+runs of runs/16_grade_area.rst.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has release 2.1's structure and flavors. The chip top balances to release 1.2's
+insertion, and release 2.1's record-output registers stood 9.5 ps after it at FF against
+the 10 ps bound, so release 2.3 is held to release 1.2's figures at the port registers by
+the clock-tree check. Its port registers stand within 6.1 ps of release 1.2's at SS and
+FF, and the record outputs 1.7 ps before them at FF.

@@ -4,9 +4,10 @@ Bobwhite-CDR releases
 Bobwhite-CDR is one flat block, ``bobwhite_cdr``, on ASAP7. Each release is made from an
 earlier one, most of them by a change to its routed database, and releases 1.x and 2.x
 share one outline, one set of pins and one power grid, so that each drops into the chip
-top in the place of the one before. Releases 1.3 and 2.2 are the current blocks at 1.0 and
-1.1 GHz, and release 3.0 is a three-tap derivative for a smaller chip top. All seven
-releases signed off in run ``release_3_0``.
+top in the place of the one before. Releases 1.3 and 2.3 are the current blocks at 1.0 and
+1.1 GHz, and release 3.0 is a three-tap derivative for a smaller chip top. Release 2.3
+lays the 1.1 GHz grade out again with its area recovered and takes release 2.2's place at
+the chip top. Releases 1.0 to 3.0 signed off in run ``release_3_0``.
 
 Every figure below names the run that gave it. The runs are listed in the run table
 (Runs), and the verdict lines of each release run are kept beside it
@@ -15,6 +16,7 @@ Every figure below names the run that gave it. The runs are listed in the run ta
 ======= =============================== ===================================== =================
 release made from                       change                                release run
 ======= =============================== ===================================== =================
+2.3     release 2.2's RTL at 909 ps     grade laid out again for area         (not yet run)
 3.0     release 1.3 RTL with TAPS = 3   three taps, own outline and layout    ``release_3_0``
 2.2     release 2.1 routed database     ECO 2, in metal                       ``release_2_2``
 1.3     release 1.2 routed database     ECO 2, in metal                       ``release_2_2``
@@ -24,6 +26,43 @@ release made from                       change                                re
 1.1     release 1.0 routed database     ECO 1                                 ``release_1_1``
 1.0     the frozen RTL                  first layout                          ``release_1_0``
 ======= =============================== ===================================== =================
+
+Release 2.3, the grade's area recovered
+---------------------------------------
+
+Release 2.3 is the 1.1 GHz grade laid out again from the ECO 2 copy of the RTL, the
+grade's second base-layer revision. Releases 2.0 to 2.2 fill release 1.2's fixed outline
+to 54.3% at the floorplan, against the specification's 54%. Release 2.3 maps the same RTL
+at the synthesis tool's higher effort, takes SLVT on the critical cones before the tree's
+repair and keeps it through that repair, and runs the routed SLVT step until no path is
+left under the keep. Its cells take 3,331.7 um2 at the floorplan, 53.81%, and the stages
+after the floorplan add 384.2 um2, against release 2.1's 414.7 um2 (Bobwhite-CDR plan,
+section Grade area recovery; record "Release 2.3, the grade's area recovered"). It drops in
+for release 2.2 with the same pins, outline, macros, grid, budgets, periods, function and
+latencies, and its limits are the grade's with release 1.2's frozen outline and pins
+(``signoff/bobwhite_cdr_1g1b.limits.toml``). Every stage runs as ``make 1g1b-TARGET``.
+
+The target check holds a drop-in to at most 54.0% within 0.05, since its outline cannot
+grow. Releases 2.0 to 2.2 keep their 54.3% miss, listed in tb/pending.
+
+================================== =================================== ===================
+figure                             limit                               ``1g1b_record``
+================================== =================================== ===================
+setup slack, func SS               0                                   +60.0 ps
+hold slack, func FF                0                                   +10.3 ps
+setup slack, shift SS              0                                   +806.6 ps
+starting utilization               54%                                 53.81% (own check)
+cells at synthesis                 at most 41,000                      19,604
+power, sign-off workload           none                                73.34 mW (estimate)
+static IR drop, worst rail         at most 3%                          1.93% (estimate)
+SLVT share                         at most 32% (plan 20%)              4.22% (own check)
+================================== =================================== ===================
+
+Run ``1g1b_record`` (commit 5d198ac) gave SIGNOFF PASS without the release bars, with 30
+checks, its goals and the two faults outside the release set, and wrote its 34 figures
+into runs/signoff.csv. Every own check passed on its layout and every failing case was
+caught. A release run, which applies the release bars and plants its three layout faults,
+has not been made yet.
 
 Release 3.0, the three-tap derivative
 -------------------------------------
@@ -128,6 +167,30 @@ control cell to a spare group (own)    28.5 um        28.5 um        26.8 um    
 Power and IR drop are estimates, as for every release. Mutants and coverage count the
 port-level testbench alone, as the release bars do. The spare distance of releases 1.3 and
 2.2 is measured without the used tie cells.
+
+Release 2.2 against the other targets, as the README gave it until release 2.3 took its
+place. Figures of runs ``release_2_1`` (commit fb9a1f6) were measured on release 2.1's
+layout, which ECO 2 changed by two pins and four nets.
+
+================================= ====================== ===================== ==================
+target                            limit                  release 2.2           run
+================================= ====================== ===================== ==================
+setup slack, shift SS             0                      +817.4 ps             ``release_2_1``
+records per sclk cycle            at least 3.99 UIs      3.9996                ``1g1_eco2_record``
+loop latency, zero loop delay     at most 9 hclk         14 to 15 sclk edges   ``1g1_eco2_record``
+record latency constant           at most 8 qclk         5 qclk                ``1g1_eco2_record``
+insertion sclk / hclk / qclk      350 / 420 / 420 ps     273.3 / 271.3 /       ``release_2_1``
+                                                         275.1 ps
+skew within sclk, hclk, qclk      at most 80 ps          11.3, 9.1, 14.4 ps    ``release_2_1``
+SLVT share                        at most 32% (plan 20%) 2.1% (552 cells)      ``release_2_1``
+die area                          at most 13,330 um2     13,323 um2            ``1g1_eco2_record``
+starting utilization              54%                    54.3% (listed miss)   ``release_2_1``
+cells at synthesis                at most 41,000         20,631                ``1g1_eco2_record``
+cells placed                      at most 41,000         26,127                ``release_2_1``
+SRAM inputs that a reset reaches  none                   none of 1,507         ``release_2_2``
+spare groups                      every control cell     33 groups, 26.8 um    ``release_2_1``
+                                  within 30 um
+================================= ====================== ===================== ==================
 
 Release 2.1, the 1.1 GHz grade signed off
 -----------------------------------------

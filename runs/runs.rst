@@ -64,6 +64,12 @@ taps3_route_3             cc27c70 routed    +61.7   0     +14.6  0        0     
 taps3_record2             cc27c70 sign-off  +72.6   0     +13.4  0        0     3,359 (58.8%)
 release_3_0_first         40e364c sign-off  +60.5   0     +10.6  0        0     3,760 (58.2%)
 release_3_0               63c34ba sign-off  +72.6   0     +13.4  0        0     3,359 (58.8%)
+grade_area_map1000        (none)  placed    +6.4    0     n/r    n/r      n/r   3,362 (54.06%)
+grade_area_high           439de92 placed    +25.9   0     n/r    n/r      n/r   3,332 (53.81%)
+grade_area_high_late      (none)  routed    +47.3   0     +12.9  0        0     3,750 (57.2%)
+grade_area_high_early     (none)  routed    +35.6   0     +13.4  0        0     3,732 (57.1%)
+grade_area_rounds         439de92 routed    +65.6   0     +13.0  0        0     3,716 (56.9%)
+1g1b_record               5d198ac sign-off  +60.0   0     +10.3  0        0     3,764 (58.2%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -233,3 +239,19 @@ three unchanged. The derivative's layout gave the figures of ``taps3_record2`` a
 (+72.6 and +13.4 ps, 66.23 mW, 17,438 cells), which the row gives, and its own checks gave
 the same insertion and skew. In the copies of the derivative's faults the sign-off left out
 274 built files of over 1 MB, and every fault still ran with the files that it needs.
+
+The ``grade_area_`` runs built release 2.3, the grade laid out again from the ECO 2 copy
+for area (record "Release 2.3, the grade's area recovered"). ``grade_area_map1000`` placed
+the copy mapped at 1,000 ps: 54.06% at the floorplan, over the window, and 38 ps short of
+release 2.1's placement on sclk. ``grade_area_high`` placed the copy mapped at high effort
+(53.81%) with the distribution's setup gate beside the root gates. Its placement was
+routed three times: with SLVT after routing only (``grade_area_high_late``, 417.8 um2 added
+after the floorplan against release 2.1's 414.7), with SLVT also before the tree's repair
+(``grade_area_high_early``, 400.2 um2 but +35.6 ps, under the keep), and with the routed
+SLVT step run again until a round swaps nothing (``grade_area_rounds``, 384.2 um2,
++65.6 ps), which is release 2.3. Area there is standard cells without spares, and the
+placed rows give the area at the floorplan. ``1g1b_record``
+signed release 2.3 off without the release bars (SIGNOFF PASS, 30 checks, two faults) and
+wrote its 34 figures into runs/signoff.csv, and its area there counts the spares.
+``1g1b_faults`` planted the three release faults of release 2.3 through a copy of its
+configuration without their release flag, and caught all three.
