@@ -70,6 +70,7 @@ grade_area_high_late      (none)  routed    +47.3   0     +12.9  0        0     
 grade_area_high_early     (none)  routed    +35.6   0     +13.4  0        0     3,732 (57.1%)
 grade_area_rounds         439de92 routed    +65.6   0     +13.0  0        0     3,716 (56.9%)
 1g1b_record               5d198ac sign-off  +60.0   0     +10.3  0        0     3,764 (58.2%)
+release_2_3               58e28d5 sign-off  +60.0   0     +10.3  0        0     3,764 (58.2%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -255,3 +256,18 @@ signed release 2.3 off without the release bars (SIGNOFF PASS, 30 checks, two fa
 wrote its 34 figures into runs/signoff.csv, and its area there counts the spares.
 ``1g1b_faults`` planted the three release faults of release 2.3 through a copy of its
 configuration without their release flag, and caught all three.
+
+``release_2_3`` is ``make signoff SIGNOFF_ARGS=--release THREADS=8`` from a clean clone of
+58e28d5 (170 min 52 s on a host of 15 cores): SIGNOFF PASS with the release bars for all
+eight releases, 1.0 to 1.2, 2.1, 1.3, 2.2, 3.0 and 2.3, every own check on the eight
+layouts, the reset-reach query on the seven four-tap ones and each of the 181 failing cases
+caught (runs/release_2_3.txt, written by runs/release_record.sh, which stops on a log
+without the run's exit line). The final DEFs of releases 1.0 to 3.0 equal those of
+``release_3_0`` by their full digests, and release 2.3 gave every figure of
+``1g1b_record`` again, which the sign-off's ``record`` check compared (36 of 36). Its
+release faults were caught in the run itself: SLVT over 20%, 461 pins changed and the
+unrecovered netlist at 54.27%. A CI emulation ran beside it: ``.ci/run`` from a clean clone
+of 58e28d5 under ``env -i`` with an empty HOME passed in 26 min 57 s. It ran the lock,
+design and testbench checks of the six configurations that ``make test`` names, release
+2.3's included, and the
+target check passed all 138 items on release 1.0's placed layout.
