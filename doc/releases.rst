@@ -7,16 +7,17 @@ share one outline, one set of pins and one power grid, so that each drops into t
 top in the place of the one before. Releases 1.3 and 2.3 are the current blocks at 1.0 and
 1.1 GHz, and release 3.0 is a three-tap derivative for a smaller chip top. Release 2.3
 lays the 1.1 GHz grade out again with its area recovered and takes release 2.2's place at
-the chip top. Releases 1.0 to 3.0 signed off in run ``release_3_0``.
+the chip top. All eight releases, 1.0 to 3.0 and 2.3, signed off with the release bars in
+run ``release_2_3``.
 
 Every figure below names the run that gave it. The runs are listed in the run table
 (Runs), and the verdict lines of each release run are kept beside it
-(``runs/release_1_0.txt`` to ``runs/release_3_0.txt``).
+(``runs/release_1_0.txt`` to ``runs/release_2_3.txt``).
 
 ======= =============================== ===================================== =================
 release made from                       change                                release run
 ======= =============================== ===================================== =================
-2.3     release 2.2's RTL at 909 ps     grade laid out again for area         (not yet run)
+2.3     release 2.2's RTL at 909 ps     grade laid out again for area         ``release_2_3``
 3.0     release 1.3 RTL with TAPS = 3   three taps, own outline and layout    ``release_3_0``
 2.2     release 2.1 routed database     ECO 2, in metal                       ``release_2_2``
 1.3     release 1.2 routed database     ECO 2, in metal                       ``release_2_2``
@@ -61,8 +62,9 @@ SLVT share                         at most 32% (plan 20%)              4.22% (ow
 Run ``1g1b_record`` (commit 5d198ac) gave SIGNOFF PASS without the release bars, with 30
 checks, its goals and the two faults outside the release set, and wrote its 34 figures
 into runs/signoff.csv. Every own check passed on its layout and every failing case was
-caught. A release run, which applies the release bars and plants its three layout faults,
-has not been made yet.
+caught. Run ``release_2_3`` (commit 58e28d5) rebuilt it from a clean clone and gave SIGNOFF
+PASS with the release bars, 31 checks and all five faults caught, with every figure of the
+table again (the sign-off's ``record`` check, 36 of 36).
 
 Release 3.0, the three-tap derivative
 -------------------------------------

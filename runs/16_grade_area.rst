@@ -202,3 +202,20 @@ the release set were caught. The three release faults were planted through a cop
 configuration without their release flag, in run ``1g1b_faults`` (412 s), and all three were caught: SLVT at 47.74% against 20%,
 461 pins changed against release 1.2's (``frozen``), and the unrecovered netlist at
 54.27% against at most 54.0% by the target check.
+
+Release run
+-----------
+
+Run ``release_2_3``, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit
+58e28d5, rebuilt release 2.3 with the seven releases before it and gave SIGNOFF PASS with
+the release bars and 31 checks::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 989 s
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS bobwhite_cdr_1g1b: 31 passed; not applicable: antenna, rebuilt, levels
+
+The three release faults were caught in the run itself, with the messages of
+``1g1b_faults``. Every figure of ``1g1b_record`` came out again (``record``), and so did the
+project's own figures: 53.81% at the floorplan, 384.2 um2 added after it, SLVT 4.22%, and
+every one of 10,304 endpoints at its keep (runs/release_2_3.txt).
