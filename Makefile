@@ -52,7 +52,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/grades.tcl
 	early check-targets design-files tools-check signoff-quick-eco1 eco1-source eco1-synth eco1 eco1-equivalence eco1-equivalence-case eco1-checks eco1-check-cases eco1-power eco1-picture eco1-views eco2-source eco2 eco2-plan eco2-synth eco2-equivalence eco2-equivalence-case eco2-checks eco2-check-cases eco2-views eco2-picture spares spare-plan spares-equivalence spares-equivalence-case spares-picture spares-views spares-checks spares-check-cases \
 	signoff-quick-spares 1g1-source signoff-quick-1g1 signoff-quick-eco2 signoff-quick-1g1-eco2 1g1-spares-equivalence 1g1-views 1g1-checks 1g1-check-cases 1g1-check-drop-in 1g1-check-drop-in-case 1g1-check-slvt 1g1-eco2 1g1-eco2-plan 1g1-eco2-source 1g1-eco2-synth 1g1-eco2-equivalence 1g1-eco2-equivalence-case 1g1-eco2-checks 1g1-eco2-check-cases 1g1-eco2-views 1g1-eco2-picture \
 	taps3-source signoff-quick-taps3 $(addprefix taps3-,$(TAPS3_STAGES)) $(addprefix 1g1b-,$(GRADE_1G1B_STAGES)) \
-	signoff-quick signoff test clean FORCE
+	signoff-quick signoff-quick-all signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -1342,9 +1342,14 @@ tools-check:
 
 # Releases 1.2 and 2.2 run the testbench and description of releases 1.1 and 2.3, so their
 # quick checks are left to make signoff.
-test: tools-check bench check-bench-cases signoff-quick bench-eco1 check-bench-cases-eco1 signoff-quick-eco1 \
-	signoff-quick-1g1 signoff-quick-eco2 check-bench-cases-taps3 \
-	signoff-quick-taps3 taps3-early-synth signoff-quick-1g1b 1g1b-early-synth place equivalence early check-targets
+test: tools-check bench check-bench-cases bench-eco1 check-bench-cases-eco1 check-bench-cases-taps3 \
+	signoff-quick-all taps3-early-synth 1g1b-early-synth place equivalence early check-targets
+
+# Each quick check simulates on about one core in up to 6 GB, so three run side by side.
+# Every one writes its own folder, and output is kept together by target.
+signoff-quick-all:
+	$(MAKE) --no-print-directory -j3 -Otarget signoff-quick signoff-quick-eco1 signoff-quick-1g1 \
+		signoff-quick-eco2 signoff-quick-taps3 signoff-quick-1g1b
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3) $(GRADE_1G1B)
