@@ -270,4 +270,8 @@ unrecovered netlist at 54.27%. A CI emulation ran beside it: ``.ci/run`` from a 
 of 58e28d5 under ``env -i`` with an empty HOME passed in 26 min 57 s. It ran the lock,
 design and testbench checks of the six configurations that ``make test`` names, release
 2.3's included, and the
-target check passed all 138 items on release 1.0's placed layout.
+target check passed all 138 items on release 1.0's placed layout. The six quick checks
+took 23 of those minutes one after another, each simulating on about one core, so make
+test now runs them three at a time. The same emulation of the commit that makes this
+change, dcc0df0, passed in 13 min 54 s on an idle host, against CI's 42 minutes on the
+landing of f103356.
