@@ -852,59 +852,72 @@ GRADE_1G1_ECO2_SPARE_VARS = SPARES_DEF=$(GRADE_1G1_ECO2)/pnr/6_final.def \
 # It is layout revision b of the grade and drops in for release 2.2. Any stage runs as
 # 1g1b-TARGET, for example make 1g1b-place. The floorplan copies release 1.2's pins, so
 # release 1.2 is built first.
-GRADE_1G1B     := build/1g1b
+# A repaired release takes these settings under its own name, copy and folder (ECO 3).
+GRADE_1G1B_NAME     ?= 1g1b
+GRADE_1G1B_GRADE    ?= 1g1
+GRADE_1G1B_SOURCE   ?= eco2-source
+GRADE_1G1B_RTL      ?= $(ECO2_LIST)
+GRADE_1G1B_DESIGN   ?= $(ECO2)/design.json
+GRADE_1G1B_RELEASE  ?= release 2.3
+GRADE_1G1B_CONTROL  ?= check-control-known-eco2
+GRADE_1G1B_PICTURE  ?= runs/16_grade_area.png
+GRADE_1G1B_SPARE_CASES ?= tests/cases/spares_1g1b
+GRADE_1G1B_SHARED_LEAF ?= clknet_leaf_3__05323_
+# 1 holds the area added after the floorplan to release 2.1's, the grade's recovery rule
+GRADE_1G1B_AREA     ?= 1
+GRADE_1G1B     := build/$(GRADE_1G1B_NAME)
 GRADE_1G1B_PNR := $(GRADE_1G1B)/pnr
-GRADE_1G1B_VARS = GRADE=1g1 THREADS=8 LAYOUT_REVISION=b RTL_LIST=$(ECO2_LIST) SYNTH=$(GRADE_1G1B)/synth \
+GRADE_1G1B_VARS = GRADE=$(GRADE_1G1B_GRADE) THREADS=8 LAYOUT_REVISION=b RTL_LIST=$(GRADE_1G1B_RTL) SYNTH=$(GRADE_1G1B)/synth \
 	PNR=$(GRADE_1G1B_PNR) EQ=$(GRADE_1G1B)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF) EQ_VT='LVT RVT SLVT' \
-	SYNTH_OPTIONS='$(SYNTH_AREA_OPTIONS)' SIGNOFF_CONFIG=signoff/$(TOP)_1g1b.toml TARGET_ARGS=--drop-in
+	SYNTH_OPTIONS='$(SYNTH_AREA_OPTIONS)' SIGNOFF_CONFIG=signoff/$(TOP)_$(GRADE_1G1B_NAME).toml TARGET_ARGS=--drop-in
 GRADE_1G1B_STAGES := synth floorplan pdn place cts route finish route-trial equivalence early check-targets
 
-$(addprefix 1g1b-,$(GRADE_1G1B_STAGES)): eco2-source
+$(addprefix 1g1b-,$(GRADE_1G1B_STAGES)): $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory $(patsubst 1g1b-%,%,$@) $(GRADE_1G1B_VARS)
 
-$(GRADE_1G1B)/design.json: $(ECO2)/design.json constraints/grades.tcl
+$(GRADE_1G1B)/design.json: $(GRADE_1G1B_DESIGN) constraints/grades.tcl
 	@mkdir -p $(@D)
 	$(PYTHON) -c "import json, re, sys; \
-	period = int(re.search(r'1g1 (\d+)', open('constraints/grades.tcl').read()).group(1)) / 1000; \
+	period = int(re.search(r'$(GRADE_1G1B_GRADE) (\d+)', open('constraints/grades.tcl').read()).group(1)) / 1000; \
 	design = json.load(open('$<')); \
 	[clock.update(period_ns=period, target_ns=period) for clock in design['clocks'] if clock['port'] == 'sclk']; \
 	json.dump(design, open('$@', 'w'), indent=2)"
 
-1g1b-source: eco2-source $(GRADE_1G1B)/design.json
+1g1b-source: $(GRADE_1G1B_SOURCE) $(GRADE_1G1B)/design.json
 
 signoff-quick-1g1b: 1g1b-source
-	signoff run signoff/$(TOP)_1g1b.toml --only lock,design,bench --out build/signoff/quick_1g1b
+	signoff run signoff/$(TOP)_$(GRADE_1G1B_NAME).toml --only lock,design,bench --out build/signoff/quick_$(GRADE_1G1B_NAME)
 
 # The early sign-off on the synthesized netlist, with both modes at the grade's periods
-1g1b-early-synth: eco2-source
+1g1b-early-synth: $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory $(GRADE_1G1B)/synth/$(TOP).v $(GRADE_1G1B_VARS)
-	signoff run signoff/$(TOP)_1g1b.toml --early $(GRADE_1G1B)/synth/$(TOP).v
+	signoff run signoff/$(TOP)_$(GRADE_1G1B_NAME).toml --early $(GRADE_1G1B)/synth/$(TOP).v
 
 # Spare groups planned from release 2.3's routed layout by the grade's rule, and added by
 # the release 1.2 stage
 GRADE_1G1B_SPARES := $(GRADE_1G1B)/spares
 GRADE_1G1B_FINAL  := $(GRADE_1G1B_SPARES)/pnr
 GRADE_1G1B_SPARE_VARS = $(GRADE_1G1B_VARS) SPARES=$(GRADE_1G1B_SPARES) SPARE_BASE=$(GRADE_1G1B_PNR) \
-	SPARE_BASE_STAMP=$(GRADE_1G1B_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_1g1b.txt \
+	SPARE_BASE_STAMP=$(GRADE_1G1B_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_$(GRADE_1G1B_NAME).txt \
 	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
-	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "release 2.3" --source "routed release 2.3"'
+	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "$(GRADE_1G1B_RELEASE)" --source "routed $(GRADE_1G1B_RELEASE)"'
 .PHONY: 1g1b-source signoff-quick-1g1b 1g1b-early-synth 1g1b-spare-plan 1g1b-spares 1g1b-spares-equivalence 1g1b-views 1g1b-checks \
 	1g1b-check-cases 1g1b-spares-equivalence-case 1g1b-check-slvt 1g1b-check-drop-in-case 1g1b-check-added-area 1g1b-check-added-area-case 1g1b-check-endpoints \
 	1g1b-check-endpoints-case 1g1b-check-utilization-case 1g1b-screen-place 1g1b-picture
 
-1g1b-spare-plan 1g1b-spares: eco2-source
+1g1b-spare-plan 1g1b-spares: $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory $(patsubst 1g1b-%,%,$@) $(GRADE_1G1B_SPARE_VARS)
 
-1g1b-spares-equivalence: eco2-source
+1g1b-spares-equivalence: $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory spares-equivalence $(GRADE_1G1B_SPARE_VARS) \
 		SPARES_EQ=$(GRADE_1G1B_SPARES)/equivalence SPARES_EQ_GOLDEN=$(GRADE_1G1B_PNR)/6_final.odb
 
-1g1b-views: eco2-source
+1g1b-views: $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory spares-views $(GRADE_1G1B_SPARE_VARS)
 
 # OWN CHECKS OF RELEASE 2.3
 # As for the grade, the clock-tree check holds the port registers to release 1.2's logs.
-GRADE_1G1B_CHECKS := build/checks/1g1b
+GRADE_1G1B_CHECKS := build/checks/$(GRADE_1G1B_NAME)
 GRADE_1G1B_CHECK_VARS = $(GRADE_1G1B_SPARE_VARS) CHECK_LAYOUT=$(GRADE_1G1B_FINAL)/6_final.odb \
 	CHECK_PARASITICS=$(GRADE_1G1B_FINAL)/6_final.spef SCAN_NETLIST=$(GRADE_1G1B_FINAL)/6_final.v \
 	CHECKS=$(GRADE_1G1B_CHECKS) PORT_REFERENCE_DIR=build/checks/spares/clock_tree \
@@ -916,7 +929,7 @@ drop_in_check_1g1b = $(PYTHON) checks/drop_in.py $(1) $(RELEASE_1_2_DEF) \
 
 # The area that the stages after the floorplan add, spares left out, against release 2.1's
 added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.def $(1) $(SPARE_LEFS) \
-	--groups eco/spare_groups_1g1b.txt --cells $(SPARE_CELLS) \
+	--groups eco/spare_groups_$(GRADE_1G1B_NAME).txt --cells $(SPARE_CELLS) \
 	--reference $(GRADE_1G1_PNR)/2_floorplan.def $(GRADE_1G1_SPARES)/pnr/6_final.def eco/spare_groups_1g1.txt
 
 # The grade's plan allows 20% of SLVT cells against the specification's 32%.
@@ -929,20 +942,20 @@ added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.
 		$(call added_area_check,$(GRADE_1G1B_FINAL)/6_final.def))
 
 # Every endpoint of the final layout keeps 5% of its own budget at SS on the extracted wires.
-1g1b-check-endpoints: eco2-source
+1g1b-check-endpoints: $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory check-endpoints $(GRADE_1G1B_CHECK_VARS) SCREEN_REQUIRE=1 \
 		SCREEN_DIR=$(GRADE_1G1B_CHECKS)/endpoints
 
-1g1b-checks: eco2-source $(SPARES_PNR)/6_final.odb
+1g1b-checks: $(GRADE_1G1B_SOURCE) $(SPARES_PNR)/6_final.odb
 	$(MAKE) --no-print-directory check-clock-tree $(SPARES_CHECK_VARS)
 	$(MAKE) --no-print-directory check-clock-tree check-clock-relations check-path-classes check-scan-shift \
 		check-spares $(GRADE_1G1B_CHECK_VARS)
-	$(MAKE) --no-print-directory 1g1b-check-targets 1g1b-check-endpoints 1g1b-check-added-area
+	$(MAKE) --no-print-directory 1g1b-check-targets 1g1b-check-endpoints $(if $(filter 1,$(GRADE_1G1B_AREA)),1g1b-check-added-area)
 	$(MAKE) --no-print-directory 1g1b-check-slvt
 	@echo "drop-in of $(GRADE_1G1B_FINAL)/6_final.def against $(RELEASE_1_2_DEF)"
 	@$(call judge,$(GRADE_1G1B_CHECKS)/drop_in/check.log,drop-in,$(call drop_in_check_1g1b,$(GRADE_1G1B_FINAL)/6_final.def))
 	$(MAKE) --no-print-directory check-reset-reach RESET_REACH_DEF=$(GRADE_1G1B_FINAL)/6_final.def CHECKS=$(GRADE_1G1B_CHECKS)
-	$(MAKE) --no-print-directory check-control-known-eco2
+	$(MAKE) --no-print-directory $(GRADE_1G1B_CONTROL)
 
 # FAILING CASES OF RELEASE 2.3
 # Release 1.2's spare cases serve, but for two flops on one leaf net, where group g03's
@@ -952,7 +965,7 @@ added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.
 # 2% of its budget. The utilization case gives release 2.1's floorplan, at 54.3%, to the
 # drop-in rule.
 1g1b-check-drop-in-case:
-	@echo "drop-in with tests/cases/drop_in/moved.sed on release 2.3"
+	@echo "drop-in with tests/cases/drop_in/moved.sed on $(GRADE_1G1B_RELEASE)"
 	@mkdir -p $(GRADE_1G1B_CHECKS)/drop_in
 	@sed -f tests/cases/drop_in/moved.sed $(GRADE_1G1B_FINAL)/6_final.def > $(GRADE_1G1B_CHECKS)/drop_in/moved.def
 	@! cmp -s $(GRADE_1G1B_FINAL)/6_final.def $(GRADE_1G1B_CHECKS)/drop_in/moved.def \
@@ -961,7 +974,7 @@ added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.
 		$(call drop_in_check_1g1b,$(GRADE_1G1B_CHECKS)/drop_in/moved.def),'macro u_records.u_delay.u_bank_1.u_sram' 'pin rst_n')
 
 1g1b-check-added-area-case:
-	@echo "added area with tests/cases/added_area/upsized.sed on release 2.3"
+	@echo "added area with tests/cases/added_area/upsized.sed on $(GRADE_1G1B_RELEASE)"
 	@mkdir -p $(GRADE_1G1B_CHECKS)/added_area
 	@sed -f tests/cases/added_area/upsized.sed $(GRADE_1G1B_FINAL)/6_final.def > $(GRADE_1G1B_CHECKS)/added_area/upsized.def
 	@! cmp -s $(GRADE_1G1B_FINAL)/6_final.def $(GRADE_1G1B_CHECKS)/added_area/upsized.def \
@@ -970,7 +983,7 @@ added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.
 		$(call added_area_check,$(GRADE_1G1B_CHECKS)/added_area/upsized.def),"more than the reference")
 
 1g1b-check-endpoints-case:
-	@echo "endpoint screen with tests/cases/endpoints/short.sed on release 2.3"
+	@echo "endpoint screen with tests/cases/endpoints/short.sed on $(GRADE_1G1B_RELEASE)"
 	@sed -f tests/cases/endpoints/short.sed $(GRADE_1G1B_CHECKS)/endpoints/screen.txt > $(GRADE_1G1B_CHECKS)/endpoints/short.txt
 	@! cmp -s $(GRADE_1G1B_CHECKS)/endpoints/screen.txt $(GRADE_1G1B_CHECKS)/endpoints/short.txt \
 		|| { echo "FAIL endpoint screen short: the script changed nothing"; exit 1; }
@@ -983,19 +996,19 @@ added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.
 		$(PYTHON) flow/check_targets.py --drop-in --only outline --cases none --floorplan $(GRADE_1G1_PNR)/2_floorplan.def,\
 		"utilization 54.3")
 
-1g1b-check-cases: eco2-source
+1g1b-check-cases: $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory check-cases $(GRADE_1G1B_CHECK_VARS) PNR=$(GRADE_1G1B_FINAL) \
 		VIEWS=$(GRADE_1G1B_SPARES)/views VIEWS_WORK=$(GRADE_1G1B_SPARES)/views_work
-	$(MAKE) --no-print-directory check-spares-cases $(GRADE_1G1B_CHECK_VARS) SPARE_CASES=tests/cases/spares_1g1b \
-		SPARE_SHARED_LEAF=clknet_leaf_3__05323_
-	$(MAKE) --no-print-directory 1g1b-check-drop-in-case 1g1b-check-added-area-case 1g1b-check-endpoints-case \
+	$(MAKE) --no-print-directory check-spares-cases $(GRADE_1G1B_CHECK_VARS) SPARE_CASES=$(GRADE_1G1B_SPARE_CASES) \
+		SPARE_SHARED_LEAF=$(GRADE_1G1B_SHARED_LEAF)
+	$(MAKE) --no-print-directory 1g1b-check-drop-in-case $(if $(filter 1,$(GRADE_1G1B_AREA)),1g1b-check-added-area-case) 1g1b-check-endpoints-case \
 		1g1b-check-utilization-case
 	$(MAKE) --no-print-directory 1g1b-spares-equivalence-case
 
 # The routed layout with its first AND2 made an OR2 must differ from the spare layout
 GRADE_1G1B_EQ_CASE := $(GRADE_1G1B_SPARES)/equivalence_case
 
-1g1b-spares-equivalence-case: eco2-source
+1g1b-spares-equivalence-case: $(GRADE_1G1B_SOURCE)
 	@status=0; $(MAKE) --no-print-directory spares-equivalence $(GRADE_1G1B_SPARE_VARS) SPARES_EQ=$(GRADE_1G1B_EQ_CASE) \
 		SPARES_EQ_GOLDEN=$(GRADE_1G1B_PNR)/6_final.odb SPARES_EQ_GOLDEN_EDIT=tests/cases/equivalence/and_to_or.sed \
 		> $(GRADE_1G1B_EQ_CASE).log 2>&1 || status=$$?; \
@@ -1006,7 +1019,7 @@ GRADE_1G1B_EQ_CASE := $(GRADE_1G1B_SPARES)/equivalence_case
 # Every endpoint at the first placement, with ideal clocks, against release 2.1's placement
 SCREEN_PLACE_VARS = CHECK_PARASITICS=placement CHECK_CLOCKS=ideal
 
-1g1b-screen-place: eco2-source
+1g1b-screen-place: $(GRADE_1G1B_SOURCE)
 	$(MAKE) --no-print-directory check-endpoints $(GRADE_1G1B_VARS) $(SCREEN_PLACE_VARS) \
 		CHECK_LAYOUT=$(GRADE_1G1_PNR)/4_place.odb SCREEN_DIR=$(GRADE_1G1B_CHECKS)/place/release_2_1
 	$(MAKE) --no-print-directory check-endpoints $(GRADE_1G1B_VARS) $(SCREEN_PLACE_VARS) \
@@ -1014,10 +1027,10 @@ SCREEN_PLACE_VARS = CHECK_PARASITICS=placement CHECK_CLOCKS=ideal
 		SCREEN_REFERENCE=$(GRADE_1G1B_CHECKS)/place/release_2_1/screen.txt
 
 # Release 2.3's picture for its run record, with SLVT cells and spare groups marked
-1g1b-picture: eco2-source
+1g1b-picture: $(GRADE_1G1B_SOURCE)
 	@mkdir -p $(GRADE_1G1B_FINAL)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_MARKS=1 PICTURE_DEF=$(GRADE_1G1B_FINAL)/6_final.def \
-		PICTURE_FILE=runs/16_grade_area.png openroad -no_init -no_splash -exit flow/picture.tcl \
+		PICTURE_FILE=$(GRADE_1G1B_PICTURE) openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(GRADE_1G1B_FINAL)/logs/picture.log 2>&1 || { tail -n 20 $(GRADE_1G1B_FINAL)/logs/picture.log; exit 1; }
 	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(GRADE_1G1B_FINAL)/logs/picture.log
 
@@ -1027,31 +1040,41 @@ SCREEN_PLACE_VARS = CHECK_PARASITICS=placement CHECK_CLOCKS=ideal
 # macro and the outline by TAPS. The testbench cannot set a parameter, so the copy's top
 # carries TAPS = 3 as its default. Any stage runs as taps3-TARGET, for example make
 # taps3-place. The thread count is pinned, as for the grade.
-TAPS3      := build/taps3
+# A repaired release takes these settings under its own name, patches and folder (ECO 3).
+TAPS3_NAME        ?= taps3
+TAPS3_RELEASE     ?= release 3.0
+TAPS3_RTL_PATCHES ?= eco/rtl.patch eco/eco2_rtl.patch eco/taps3_rtl.patch
+TAPS3_TB_PATCHES  ?= eco/tb.patch eco/eco2_tb.patch eco/taps3_tb.patch
+TAPS3_CONTROL     ?= check-control-known-taps3
+TAPS3_PICTURE     ?= runs/15_taps3.png
+TAPS3_SPARE_CASES ?= tests/cases/spares_taps3
+TAPS3_QCLK_LEAF   ?= clknet_leaf_1__04956_
+TAPS3_ROOT_NET    ?= clknet_0__04956_
+TAPS3_SHARED_LEAF ?= clknet_leaf_3__04956_
+TAPS3      := build/$(TAPS3_NAME)
 TAPS3_SRC  := $(TAPS3)/src
 TAPS3_LIST := $(TAPS3_SRC)/files.f
 TAPS3_TB   := $(TAPS3_SRC)/tb
 BASE_RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
 
-# Takes the folder and its three patches
+# Takes the folder and its patches in order
 define apply_taps3_patches
 	rm -rf $(TAPS3_SRC)/$(1) && mkdir -p $(TAPS3_SRC) && cp -r $(1) $(TAPS3_SRC)/
-	cd $(TAPS3_SRC) && patch -s -p1 < $(CURDIR)/$(2) && patch -s -p1 < $(CURDIR)/$(3) \
-		&& patch -s -p1 < $(CURDIR)/$(4)
+	cd $(TAPS3_SRC) && $(foreach patch_file,$(2),patch -s -p1 < $(CURDIR)/$(patch_file) &&) true
 endef
 
 $(TAPS3_SRC)/rtl.sha: FORCE
-	$(call stamp,eco/rtl.patch eco/eco2_rtl.patch eco/taps3_rtl.patch rtl/files.f $(BASE_RTL_FILES),)
+	$(call stamp,$(TAPS3_RTL_PATCHES) rtl/files.f $(BASE_RTL_FILES),)
 
 $(TAPS3_SRC)/tb.sha: FORCE
-	$(call stamp,eco/tb.patch eco/eco2_tb.patch eco/taps3_tb.patch $(wildcard tb/*),)
+	$(call stamp,$(TAPS3_TB_PATCHES) $(wildcard tb/*),)
 
 $(TAPS3_LIST): $(TAPS3_SRC)/rtl.sha
-	$(call apply_taps3_patches,rtl,eco/rtl.patch,eco/eco2_rtl.patch,eco/taps3_rtl.patch)
+	$(call apply_taps3_patches,rtl,$(TAPS3_RTL_PATCHES))
 	sed 's|^rtl/|$(TAPS3_SRC)/rtl/|' rtl/files.f > $@
 
 $(TAPS3_TB)/runs.txt: $(TAPS3_SRC)/tb.sha
-	$(call apply_taps3_patches,tb,eco/tb.patch,eco/eco2_tb.patch,eco/taps3_tb.patch)
+	$(call apply_taps3_patches,tb,$(TAPS3_TB_PATCHES))
 	touch $@
 
 # The sign-off's description names the copies and the 64x21 table
@@ -1062,7 +1085,7 @@ taps3-source: $(TAPS3_LIST) $(TAPS3_TB)/runs.txt $(TAPS3)/design.json
 
 TAPS3_PNR  := $(TAPS3)/pnr
 TAPS3_VARS  = TAPS=3 GRADE=1g0 THREADS=8 RTL_LIST=$(TAPS3_LIST) SYNTH=$(TAPS3)/synth PNR=$(TAPS3_PNR) \
-	EQ=$(TAPS3)/equivalence EQ_VT='LVT RVT SLVT' SIGNOFF_CONFIG=signoff/$(TOP)_taps3.toml \
+	EQ=$(TAPS3)/equivalence EQ_VT='LVT RVT SLVT' SIGNOFF_CONFIG=signoff/$(TOP)_$(TAPS3_NAME).toml \
 	TARGET_CASES=tests/cases/floorplan_taps3 PIN_TABLE=$(TAPS3_PIN_TABLE)
 # Release 1.0's pins by edge and in order, which make pin-table writes from its final DEF
 TAPS3_PIN_TABLE := flow/release_1_0_pins.txt
@@ -1072,7 +1095,7 @@ $(addprefix taps3-,$(TAPS3_STAGES)): $(TAPS3_LIST)
 	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_VARS)
 
 signoff-quick-taps3: taps3-source
-	signoff run signoff/$(TOP)_taps3.toml --only lock,design,bench --out build/signoff/quick_taps3
+	signoff run signoff/$(TOP)_$(TAPS3_NAME).toml --only lock,design,bench --out build/signoff/quick_$(TAPS3_NAME)
 
 # The derivative carries spare groups of its own, planned from its routed layout by the
 # release 1.2 rule and added by the release 1.2 stage. Its final layout is build/taps3/spares/pnr.
@@ -1081,9 +1104,9 @@ signoff-quick-taps3: taps3-source
 TAPS3_SPARES := $(TAPS3)/spares
 TAPS3_FINAL  := $(TAPS3_SPARES)/pnr
 TAPS3_SPARE_VARS = $(TAPS3_VARS) SPARES=$(TAPS3_SPARES) SPARE_BASE=$(TAPS3_PNR) \
-	SPARE_BASE_STAMP=$(TAPS3_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_taps3.txt \
+	SPARE_BASE_STAMP=$(TAPS3_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_$(TAPS3_NAME).txt \
 	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
-	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "release 3.0" --source "routed release 3.0"'
+	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "$(TAPS3_RELEASE)" --source "routed $(TAPS3_RELEASE)"'
 
 taps3-spare-plan taps3-spares taps3-spares-picture: $(TAPS3_LIST)
 	$(MAKE) --no-print-directory $(patsubst taps3-%,%,$@) $(TAPS3_SPARE_VARS)
@@ -1110,7 +1133,7 @@ taps3-views: $(TAPS3_LIST)
 # The own checks on the final layout. The target check reads its floorplan and placement.
 TAPS3_CHECK_VARS = $(TAPS3_SPARE_VARS) CHECK_LAYOUT=$(TAPS3_FINAL)/6_final.odb \
 	CHECK_PARASITICS=$(TAPS3_FINAL)/6_final.spef SCAN_NETLIST=$(TAPS3_FINAL)/6_final.v \
-	CHECKS=build/checks/taps3 SPARES_DEF=$(TAPS3_FINAL)/6_final.def
+	CHECKS=build/checks/$(TAPS3_NAME) SPARES_DEF=$(TAPS3_FINAL)/6_final.def
 TAPS3_CHECKS := clock-tree clock-relations path-classes scan-shift spares
 .PHONY: taps3-spare-plan taps3-spares taps3-spares-picture taps3-spares-equivalence taps3-spares-equivalence-case \
 	taps3-views taps3-checks taps3-check-cases taps3-picture taps3-classes-place taps3-early-synth $(addprefix taps3-check-,$(TAPS3_CHECKS))
@@ -1122,7 +1145,7 @@ $(addprefix taps3-check-,$(TAPS3_CHECKS)): $(TAPS3_LIST)
 # The derivative's pins take release 1.0's edges and order from the table, moved with
 # their edges. The check holds its final layout to the table, and the table to release
 # 1.0's DEF. The case swaps two west pins.
-PIN_ORDER_CHECKS := build/checks/taps3/pin_order
+PIN_ORDER_CHECKS := build/checks/$(TAPS3_NAME)/pin_order
 pin_order_check = $(PYTHON) checks/pin_order.py $(TAPS3_PIN_TABLE) $(1)
 
 .PHONY: pin-table check-pin-order check-pin-order-case
@@ -1133,7 +1156,7 @@ pin-table: $(PNR)/6_final.odb
 check-pin-order:
 	@echo "pin order of $(TAPS3_FINAL)/6_final.def and $(PNR)/6_final.def against $(TAPS3_PIN_TABLE)"
 	@failed=0; \
-	{ $(call judge,$(PIN_ORDER_CHECKS)/release_3_0.log,pin order release 3.0,$(call pin_order_check,$(TAPS3_FINAL)/6_final.def)); } || failed=1; \
+	{ $(call judge,$(PIN_ORDER_CHECKS)/release_3_0.log,pin order $(TAPS3_RELEASE),$(call pin_order_check,$(TAPS3_FINAL)/6_final.def)); } || failed=1; \
 	{ $(call judge,$(PIN_ORDER_CHECKS)/release_1_0.log,pin order release 1.0,$(call pin_order_check,$(PNR)/6_final.def)); } || failed=1; \
 	exit $$failed
 
@@ -1151,36 +1174,116 @@ taps3-checks: taps3-source
 	$(MAKE) --no-print-directory check-targets $(TAPS3_VARS)
 	$(MAKE) --no-print-directory check-pin-order
 	$(PYTHON) checks/slvt_share.py $(TAPS3_FINAL)/6_final.def
-	$(MAKE) --no-print-directory check-reset-reach TAPS=3 RESET_REACH_DEF=$(TAPS3_FINAL)/6_final.def CHECKS=build/checks/taps3
-	$(MAKE) --no-print-directory check-control-known-taps3
+	$(MAKE) --no-print-directory check-reset-reach TAPS=3 RESET_REACH_DEF=$(TAPS3_FINAL)/6_final.def CHECKS=build/checks/$(TAPS3_NAME)
+	$(MAKE) --no-print-directory $(TAPS3_CONTROL)
 
 taps3-check-cases: taps3-source
 	$(MAKE) --no-print-directory check-cases $(TAPS3_CHECK_VARS) PNR=$(TAPS3_FINAL) VIEWS=$(TAPS3_SPARES)/views \
 		VIEWS_WORK=$(TAPS3_SPARES)/views_work
-	$(MAKE) --no-print-directory check-spares-cases $(TAPS3_CHECK_VARS) SPARE_CASES=tests/cases/spares_taps3 \
-		SPARE_QCLK_LEAF=clknet_leaf_1__04956_ SPARE_ROOT_NET=clknet_0__04956_ SPARE_SHARED_LEAF=clknet_leaf_3__04956_
+	$(MAKE) --no-print-directory check-spares-cases $(TAPS3_CHECK_VARS) SPARE_CASES=$(TAPS3_SPARE_CASES) \
+		SPARE_QCLK_LEAF=$(TAPS3_QCLK_LEAF) SPARE_ROOT_NET=$(TAPS3_ROOT_NET) SPARE_SHARED_LEAF=$(TAPS3_SHARED_LEAF)
 	$(MAKE) --no-print-directory check-slvt-case taps3-spares-equivalence-case check-pin-order-case
 
 # The early sign-off on the synthesized netlist, which holds both SDC files to the
 # derivative's macros in every mode and corner
 taps3-early-synth: $(TAPS3_LIST)
 	$(MAKE) --no-print-directory $(TAPS3)/synth/$(TOP).v $(TAPS3_VARS)
-	signoff run signoff/$(TOP)_taps3.toml --early $(TAPS3)/synth/$(TOP).v
+	signoff run signoff/$(TOP)_$(TAPS3_NAME).toml --early $(TAPS3)/synth/$(TOP).v
 
 # Risk classes at the first placement, before the tree, with ideal clocks and the
 # placement's wire estimates
 taps3-classes-place: $(TAPS3_LIST)
 	$(MAKE) --no-print-directory check-path-classes $(TAPS3_VARS) CHECK_LAYOUT=$(TAPS3_PNR)/4_place.odb \
-		CHECK_PARASITICS=placement CHECK_CLOCKS=ideal PATH_CLASS_RUNS=SS:setup CHECKS=build/checks/taps3/place
+		CHECK_PARASITICS=placement CHECK_CLOCKS=ideal PATH_CLASS_RUNS=SS:setup CHECKS=build/checks/$(TAPS3_NAME)/place
 
 # The derivative's picture for its run record, with SLVT cells and spare groups marked
 taps3-picture: $(TAPS3_LIST)
 	$(MAKE) --no-print-directory $(TAPS3_FINAL)/6_final.odb $(TAPS3_SPARE_VARS)
 	@mkdir -p $(TAPS3_FINAL)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_MARKS=1 PICTURE_DEF=$(TAPS3_FINAL)/6_final.def \
-		PICTURE_FILE=runs/15_taps3.png TAPS=3 openroad -no_init -no_splash -exit flow/picture.tcl \
+		PICTURE_FILE=$(TAPS3_PICTURE) TAPS=3 openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(TAPS3_FINAL)/logs/picture.log 2>&1 || { tail -n 20 $(TAPS3_FINAL)/logs/picture.log; exit 1; }
 	@sed -n -e '/^[A-Za-z][A-Za-z ]* [0-9]* cells$$/p' -e '/^spare cells/p' $(TAPS3_FINAL)/logs/picture.log
+
+# ECO 3
+# The repair of both resets: the data-path reset flag is acknowledged by the register port,
+# and the run's configuration is loaded once as the arming begins. The RTL and testbench
+# patches apply after ECO 2's to copies, and each repaired release is laid out afresh from
+# its copy by the settings of the release that it replaces, with spare groups planned from
+# its own routed layout. Release 1.4 replaces release 1.3 and takes release 2.3's settings
+# at the 1.0 GHz grade, release 2.4 replaces release 2.3 and release 3.1 release 3.0. Any
+# stage runs as eco3-TARGET, 1g1b-eco3-TARGET or taps3-eco3-TARGET.
+ECO3      := build/eco3
+ECO3_SRC  := $(ECO3)/src
+ECO3_LIST := $(ECO3_SRC)/files.f
+ECO3_TB   := $(ECO3_SRC)/tb
+ECO3_RTL_PATCHES := eco/rtl.patch eco/eco2_rtl.patch eco/eco3_rtl.patch
+ECO3_TB_PATCHES  := eco/tb.patch eco/eco2_tb.patch eco/eco3_tb.patch
+
+define apply_eco3_patches
+	rm -rf $(ECO3_SRC)/$(1) && mkdir -p $(ECO3_SRC) && cp -r $(1) $(ECO3_SRC)/
+	cd $(ECO3_SRC) && $(foreach patch_file,$(2),patch -s -p1 < $(CURDIR)/$(patch_file) &&) true
+endef
+
+$(ECO3_SRC)/rtl.sha: FORCE
+	$(call stamp,$(ECO3_RTL_PATCHES) rtl/files.f $(BASE_RTL_FILES),)
+
+$(ECO3_SRC)/tb.sha: FORCE
+	$(call stamp,$(ECO3_TB_PATCHES) $(wildcard tb/*),)
+
+$(ECO3_LIST): $(ECO3_SRC)/rtl.sha
+	$(call apply_eco3_patches,rtl,$(ECO3_RTL_PATCHES))
+	sed 's|^rtl/|$(ECO3_SRC)/rtl/|' rtl/files.f > $@
+
+$(ECO3_TB)/runs.txt: $(ECO3_SRC)/tb.sha
+	$(call apply_eco3_patches,tb,$(ECO3_TB_PATCHES))
+	touch $@
+
+# The description of the four-tap copy at 1.0 GHz. The layouts' descriptions take their
+# periods and tables from it.
+$(ECO3_SRC)/design.json: design.json $(ECO3_LIST) $(ECO3_TB)/runs.txt
+	sed -e 's|"rtl/|"$(ECO3_SRC)/rtl/|' -e 's|"tb/|"$(ECO3_SRC)/tb/|' design.json > $@
+
+eco3-source: $(ECO3_LIST) $(ECO3_TB)/runs.txt $(ECO3_SRC)/design.json
+
+# Release 1.4: release 2.3's stages at the 1.0 GHz grade, without its area rule against
+# release 2.1
+ECO3_1G0_VARS = GRADE_1G1B_NAME=eco3 GRADE_1G1B_GRADE=1g0 GRADE_1G1B_SOURCE=eco3-source \
+	GRADE_1G1B_RTL=$(ECO3_LIST) GRADE_1G1B_DESIGN=$(ECO3_SRC)/design.json GRADE_1G1B_RELEASE='release 1.4' \
+	GRADE_1G1B_CONTROL=check-control-known-eco3 GRADE_1G1B_PICTURE=runs/17_eco3.png GRADE_1G1B_AREA=0 \
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_SHARED_LEAF)
+
+# Release 2.4: release 2.3's stages on the repaired copy
+ECO3_1G1B_VARS = GRADE_1G1B_NAME=1g1b_eco3 GRADE_1G1B_SOURCE=eco3-source GRADE_1G1B_RTL=$(ECO3_LIST) \
+	GRADE_1G1B_DESIGN=$(ECO3_SRC)/design.json GRADE_1G1B_RELEASE='release 2.4' \
+	GRADE_1G1B_CONTROL=check-control-known-eco3 GRADE_1G1B_PICTURE=runs/17_eco3_1g1b.png \
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_1g1b_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_1G1B_SHARED_LEAF)
+
+# Release 3.1: release 3.0's stages on the repaired three-tap copy
+ECO3_TAPS3_VARS = TAPS3_NAME=taps3_eco3 TAPS3_RELEASE='release 3.1' \
+	TAPS3_RTL_PATCHES='eco/rtl.patch eco/eco2_rtl.patch eco/taps3_rtl.patch eco/eco3_rtl.patch' \
+	TAPS3_TB_PATCHES='eco/tb.patch eco/eco2_tb.patch eco/taps3_tb.patch eco/eco3_tb.patch' \
+	TAPS3_CONTROL=check-control-known-taps3-eco3 TAPS3_PICTURE=runs/17_eco3_taps3.png \
+	TAPS3_SPARE_CASES=tests/cases/spares_taps3_eco3 TAPS3_QCLK_LEAF=$(ECO3_TAPS3_QCLK_LEAF) \
+	TAPS3_ROOT_NET=$(ECO3_TAPS3_ROOT_NET) TAPS3_SHARED_LEAF=$(ECO3_TAPS3_SHARED_LEAF)
+
+# Clock nets that the spare cases name in each repaired layout
+ECO3_SHARED_LEAF       := clknet_leaf_3__05323_
+ECO3_1G1B_SHARED_LEAF  := clknet_leaf_3__05323_
+ECO3_TAPS3_QCLK_LEAF   := clknet_leaf_1__04956_
+ECO3_TAPS3_ROOT_NET    := clknet_0__04956_
+ECO3_TAPS3_SHARED_LEAF := clknet_leaf_3__04956_
+
+eco3-%: eco3-source
+	$(MAKE) --no-print-directory 1g1b-$* $(ECO3_1G0_VARS)
+
+1g1b-eco3-%: eco3-source
+	$(MAKE) --no-print-directory 1g1b-$* $(ECO3_1G1B_VARS)
+
+taps3-eco3-%:
+	$(MAKE) --no-print-directory taps3-$* $(ECO3_TAPS3_VARS)
+
+.PHONY: eco3-source
 
 # RESET REACH
 # Every SRAM input is walked back through logic, clock gates and the asynchronous sets and
