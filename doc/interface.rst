@@ -31,14 +31,17 @@ west   ``rst_n``     in   1      async     data-path reset, active low
 west   ``div_sync``  in   1      sclk      divider-sync pulse from the chip
 west   ``smp_valid`` in   1      sclk      the samples of this cycle are valid
 west   ``smp_data``  in   128    sclk      16 samples, two's complement, earliest in 7:0
-north  ``cfg_clk``   in   1                register clock, 100 MHz, asynchronous
+north  ``cfg_clk``   in   1                register clock, 100 MHz or slower,
+                                               asynchronous (any phase and drift
+                                               against sclk)
 north  ``cfg_rst_n`` in   1      async     register-domain reset, active low
 north  ``cfg_req``   in   1      cfg_clk   request, held until acknowledged
 north  ``cfg_we``    in   1      cfg_clk   1 for a write
 north  ``cfg_addr``  in   16     cfg_clk   byte address, word aligned
 north  ``cfg_wdata`` in   32     cfg_clk   write data
 north  ``cfg_ack``   out  1      cfg_clk   one-cycle acknowledge
-north  ``cfg_rdata`` out  32     cfg_clk   read data, valid with ``cfg_ack``, else 0
+north  ``cfg_rdata`` out  32     cfg_clk   read data with the acknowledge of a read,
+                                               else 0 (a write's acknowledge carries 0)
 east   ``rec_valid`` out  1      qclk      ``rec_data`` holds a record
 east   ``rec_data``  out  256    qclk      record
 east   ``rec_phase`` out  1      qclk      toggles at every qclk edge
@@ -49,7 +52,9 @@ south  ``scan_out``  out  8      sclk      scan chain outputs
 =====  ============= ===  =====  ========  ==============================================
 
 Sample i of a cycle (0 to 15) is ``smp_data[8i+7:8i]``, and sample 0 is the earliest.
-There is no back-pressure. ``scan_mode`` and ``scan_en`` are 0 in functional operation.
+There is no back-pressure. cfg_clk must not run faster than 100 MHz, because the register
+port's budget of 5 ns each way fills a 10 ns period. ``scan_mode`` and ``scan_en`` are 0
+in functional operation.
 
 Clocks and the divider
 ----------------------
@@ -243,19 +248,40 @@ carry 4.0 UIs per sclk cycle in the long run, apart from cycles dropped by a
 Run control
 -----------
 
-The data path runs while ``RUN`` is set. Its configuration (``UI_PERIOD``,
-``PHASE_START``, ``LOOP_GAIN``, ``INT_START``, ``LOOP_DELAY``, ``RECORD_DELAY``,
-``JITTER``) is loaded when a run starts and held until the next start. A run starts
-when every one of these holds: ``RUN`` = 1 as seen through its synchronizer, the data
-path is out of reset, and the previous run has fully drained (its last record has been
-presented). The first active cycle m_s is then the next input cycle tagged 0. The number
-of sclk cycles from the ``RUN`` write to m_s is not fixed, because ``RUN`` crosses from
-cfg_clk, but every latency is counted from m_s and does not move.
+The data path runs while ``RUN`` is set. A run starts when every one of these holds:
+``RUN`` = 1 as seen through its synchronizer, the data path is out of reset, and the
+previous run has fully drained (its last record has been presented). The first active
+cycle m_s is then the next input cycle tagged 0. The number of sclk cycles from the
+``RUN`` write to m_s is not fixed, because ``RUN`` crosses from cfg_clk, but every latency
+is counted from m_s and does not move.
 
-When ``RUN`` is cleared, the run ends at the next record boundary: the last record that
-was begun is completed, and no cycle after it is active. Its records are delivered
-through the delay line as usual. The run's status (``RUNNING``) stays 1 until its last
-record has been presented.
+The run control keeps its own copy of the configuration (``UI_PERIOD``, ``PHASE_START``,
+``LOOP_GAIN``, ``INT_START``, ``LOOP_DELAY``, ``RECORD_DELAY``, ``JITTER``), and every
+unit takes the run's configuration from it. The copy is loaded once per arming, at the
+sclk edge at which the data path first sees ``RUN`` = 1 while idle, which is the edge
+before the arming begins (see SRAM enables). The jitter enable passes from the copy to
+the jitter table's enable at the first sclk edge of the arming. If ``RUN`` is seen low before the
+first active cycle, no cycle of that run is active, no record is made and ``DP_STATUS``
+keeps its value. Seeing ``RUN`` = 1 again while idle begins a new arming with a new load.
+
+When ``RUN`` is cleared, the run ends at a record boundary. The data path sees ``RUN``
+fall at the second or third sclk edge after the cfg_clk edge that takes the write. The
+first input cycle tagged 0 that is registered at that edge or later is not active, and
+neither is any later cycle, so the last record that was begun is completed. A tag-0 cycle
+that a ``div_sync`` pulse makes is a record boundary too. A stop there leaves the cycles
+that the pulse cut short as the run's last active cycles, and they form no record. The
+run's records are delivered through the delay line as usual, and its status (``RUNNING``)
+stays 1 until its last record has been presented.
+
+``cfg_rst_n`` acts on a run as a ``CTRL`` write that clears ``RUN`` (see Resets). When
+it comes between the ``RUN`` write and the first active cycle, either the data path
+sees ``RUN`` fall before that cycle and the run does not start, or it sees ``RUN`` fall
+later. In the second case the run keeps the configuration programmed before the reset in
+every field, ends at the next record boundary, and its records leave at that
+configuration's ``RECORD_DELAY``. No run takes the reset values, and no run mixes fields
+of the two configurations. The same holds when ``rst_n`` and ``cfg_rst_n`` come together
+and the data path restarts the run after its reset. The restarted run either does not
+start or runs with the configuration programmed before ``cfg_rst_n``.
 
 SRAM enables
 ------------
@@ -309,8 +335,9 @@ The jitter table is clocked by hclk.
   also the fourth or fifth sclk edge after the cfg_clk edge that takes the write, counting
   the first sclk edge after that cfg_clk edge as the first. The synchronizer takes the
   level at the first or second of them, because the crossing settles within one sclk
-  period. When ``RUN`` was set during a drain or a data-path reset, the arming begins after
-  it, and only the bound from m_s applies.
+  period. When ``RUN`` was set during a drain, the arming begins at the third sclk edge
+  after the qclk edge at which the last record leaves. When it was set during a data-path
+  reset, the arming begins at the fourth sclk edge after the reset ends.
 * The jitter enable of the previous run (0 after a data-path reset) applies at the first
   sclk edge of the arming alone. A run without jitter therefore reads the table at most
   once in its arming, at that edge and only when it is an hclk edge.
@@ -382,8 +409,9 @@ Resets
 
 ``rst_n`` resets the sclk, hclk and qclk domains. Their resets assert at once and are
 released together, from one synchronizer on sclk, so the three domains always leave reset
-in the same order. ``cfg_rst_n`` resets the register domain alone. The clocks run through
-both resets, and neither touches the divider counter.
+in the same order. ``rst_n`` must be low at one rising sclk edge at least. ``cfg_rst_n``
+resets the register domain alone. The clocks run through both resets, and neither
+touches the divider counter.
 
 ========================= ==================================================================
 event                     behaviour
@@ -395,9 +423,11 @@ event                     behaviour
                           status accesses refused
 ``rst_n`` released        if ``RUN`` = 1 a new run starts with the programmed
                           configuration, as after any start
-``cfg_rst_n`` low         every register goes to its reset value (``RUN`` = 0), requests
-                          are ignored and ``cfg_ack`` stays 0 until the reset has ended
-                          and two cfg_clk edges have passed
+``cfg_rst_n`` low         every register goes to its reset value (``RUN`` = 0) at the
+                          first cfg_clk edge after ``cfg_rst_n`` falls, which the data path
+                          sees as a ``CTRL`` write taken at that edge. Requests are
+                          ignored and ``cfg_ack`` stays 0 until the reset has ended and
+                          two cfg_clk edges have passed
 ``cfg_rst_n`` alone       the data path sees ``RUN`` fall, ends the run at the next record
 mid-run                   boundary and delivers the records already begun
 ========================= ==================================================================
@@ -426,8 +456,8 @@ address  register          bits  reset        function
 0x0008   ``UI_PERIOD``     19:0  0x40000      T, 4.16 unsigned, 0x40000 to 0x80000
 0x000C   ``PHASE_START``   21:0  0            base of the first cycle, 6.16 signed,
                                               -8.0 up to 12.0
-0x0010   ``LOOP_GAIN``     11:0  0x200        ``KP``
-                           23:16 0x02         ``KI``
+0x0010   ``LOOP_GAIN``     11:0  0x200        ``KP``, unsigned
+                           23:16 0x02         ``KI``, unsigned
 0x0014   ``INT_START``     15:0  0            integrator start, signed
 0x0018   ``LOOP_DELAY``    4:0   0            ``D_L``, 0 to 16, a field value above 16
                                               stores 16
@@ -435,8 +465,10 @@ address  register          bits  reset        function
                                               stores 256
 0x0020   ``JITTER``        7:0   0            ``JIT_STEP``
                            8     0            jitter enable
-0x0024   ``DP_STATUS``     15:0               records made in the last run
+0x0024   ``DP_STATUS``     15:0               records made in the last run, wrapping
+                                              (read only)
                            31:16              slips in the last run, saturating
+                                              (read only)
 0x1000   coefficient       27:0               table j at 0x1000 + 0x100*j + 4*f,
          tables                               j = 0 to 7, f = 0 to 63, bits 20:0
                                               at three taps
@@ -445,24 +477,49 @@ address  register          bits  reset        function
 
 Bits that a register does not hold read as 0 and are ignored on write. While the data
 path is in reset, ``RUNNING`` reads 0 and ``DP_RESET`` 1. ``DP_STATUS`` is read from the
-data path. Tables and ``DP_STATUS`` have no reset value. A write to a word of one table
-changes no word of another table.
+data path, and a write to it has no effect and sets no flag. Tables and ``DP_STATUS`` have
+no reset value. A data-path reset leaves ``DP_STATUS`` as it is, so after a run that a
+reset cut short it holds that run's counts up to the reset, including the records lost in
+the delay line. A write to a word of one table changes no word of another table.
 
 A ``STATUS`` read returns the status bits as they stood after the cfg_clk edge before the
-one that accepts the read. ``DP_RESET`` is the data path's own reset flag, registered on
-sclk and carried through a two-stage synchronizer on cfg_clk. The flag is set at the first
-sclk edge at which ``rst_n`` is low, and cleared at the sclk edge after the data-path reset
-ends, which is the third or fourth sclk edge after ``rst_n`` rises. ``DP_RESET`` after a
-cfg_clk edge is the flag as it stood at the cfg_clk edge before, apart from the window
-after ``cfg_rst_n`` given below. ``RUNNING`` rises within a few sclk cycles of ``RUN`` being seen.
-When the run stops, its last record leaves at the qclk edge that ends its presentation,
-where ``rec_valid`` falls. Counting the rising cfg_clk edges after that qclk edge as c1, c2
-and so on, ``RUNNING`` still holds 1 after c1 and holds 0 after c4, so it falls at c2, c3
-or c4. This holds for a stop by a ``CTRL`` write and for a stop by ``cfg_rst_n`` alone. In
-the second case ``RUNNING`` holds its reset value 0 until the fourth cfg_clk edge after
-``cfg_rst_n`` rises (two edges to release the port, two through the synchronizer), and the
-rule applies when c1 is that edge or later. If ``RUN`` is set again before
-the last record leaves, the next run starts when the drain ends and ``RUNNING`` may stay 1.
+one that accepts the read. The port decides whether to refuse an access with the same
+value of ``DP_RESET``, as it stood after the edge before the one that takes the access.
+``DP_RESET`` is the data path's own reset flag, registered on sclk and carried through a
+two-stage synchronizer on cfg_clk. ``DP_RESET`` after a cfg_clk edge is the flag as it
+stood at the cfg_clk edge before, apart from the window after ``cfg_rst_n`` given below.
+
+The port acknowledges the flag. At every cfg_clk edge it registers ``DP_RESET`` as it
+stood before that edge, and this acknowledge is 0 in the register-domain reset. The
+acknowledge rises at the first cfg_clk edge at which ``DP_RESET`` stood at 1 (edge C),
+which is the first edge that refuses an access on ``DP_RESET``, and falls at the first
+cfg_clk edge at which ``DP_RESET`` stood at 0. It reaches the data path through a
+two-stage synchronizer on sclk that no reset clears, and the data path sees the
+acknowledge change at the second or third sclk edge after the cfg_clk edge that changed
+it.
+
+The flag is set at E, the first sclk edge at which ``rst_n`` is low. If the data path
+still sees the acknowledge at 1 at E, for example when the reset comes within a few
+cfg_clk cycles of the end of the previous one, the flag is set instead at the first sclk
+edge after the data path sees the acknowledge fall. The flag is cleared at the first sclk
+edge after both the data-path reset has ended and the data path has seen the acknowledge
+at 1. That is the later of the third or fourth sclk edge after ``rst_n`` rises and the
+third or fourth sclk edge after C. After a long reset the first of the two holds, and
+after a short pulse the flag stays set until the port has refused on it. Every ``rst_n``
+pulse is therefore seen by the port, and a ``STATUS`` read accepted at C or at the
+cfg_clk edge after it returns ``DP_RESET`` = 1.
+
+The data path sets its ``RUNNING`` flag at the sclk edge before the arming begins.
+``RUNNING`` after a cfg_clk edge is that flag as it stood at the cfg_clk edge before, as
+for ``DP_RESET``. When the run stops, its last record leaves at the qclk edge that ends
+its presentation, where ``rec_valid`` falls. Counting the rising cfg_clk edges after that
+qclk edge as c1, c2 and so on, ``RUNNING`` still holds 1 after c1 and holds 0 after c4, so
+it falls at c2, c3 or c4. This holds for a stop by a ``CTRL`` write and for a stop by
+``cfg_rst_n`` alone. In the second case ``RUNNING`` holds its reset value 0 until the
+fourth cfg_clk edge after ``cfg_rst_n`` rises (two edges to release the port, two through
+the synchronizer), and the rule applies when c1 is that edge or later. If ``RUN`` is set
+again before the last record leaves, the next run starts when the drain ends and
+``RUNNING`` may stay 1.
 
 Rules where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,19 +531,34 @@ Rules where requests meet
   ``DP_RESET`` = 1 has no effect, is acknowledged at once with read data 0 and sets
   ``REFUSED``. The data path checks again before it touches the table, and refuses in the
   same way if it has started or is in reset by then.
-* An access that is in flight to the data path when ``rst_n`` asserts completes with
-  ``REFUSED`` set and read data 0. A write in flight may or may not have been performed:
-  the order of the two is free.
+* The data path's end of the table handshake is held clear from E until the sclk edge at
+  which its reset flag is cleared. In that time no table is enabled and no request from
+  the port is taken. The port drops its request to the data path at every cfg_clk edge
+  at which ``DP_RESET`` stood at 1, so it holds no request when the data path's end is
+  released, and no access made before or during the reset is taken again after it.
+* An access that is in flight to the data path when ``rst_n`` falls, or that the port
+  takes after ``rst_n`` has fallen while ``DP_RESET`` still stood at 0, completes with
+  ``REFUSED`` set and read data 0, no later than edge C. A write taken before ``rst_n``
+  fell may or may not have been performed, because the order of the two is free, but it
+  is performed at most once and no later than E. An access taken after ``rst_n`` fell is
+  not performed and enables no table.
+* An access in the first cfg_clk cycle after ``rst_n`` ends is refused, at once when
+  ``DP_RESET`` stood at 1 at the edge that takes it and otherwise by the rule above, and
+  it does not reach its table. This rule, and the rule that ``DP_RESET`` after a cfg_clk
+  edge is the flag as it stood at the edge before, hold for every ``rst_n`` pulse.
+* Once the flag has been cleared and ``DP_RESET`` stands at 0, accesses are served as
+  usual. Each allowed access is performed exactly once and acknowledged without
+  ``REFUSED``.
 * ``cfg_rst_n`` during an access in flight clears both ends of the handshake. A write in
-  flight may or may not have been performed, and nothing is acknowledged.
-* An access in the first cfg_clk cycle after ``rst_n`` ends is refused, because
-  ``DP_RESET`` stays 1 until the data path's release has crossed back (at most 4 cfg_clk
-  cycles after ``rst_n`` rises). An access in the first cycle after ``cfg_rst_n`` ends is
-  held until the port leaves reset two cycles later and is then served. The status
-  synchronizer was cleared with the port, so until the fourth cfg_clk edge after
-  ``cfg_rst_n`` rises ``STATUS`` reads ``RUNNING`` = 0 and ``DP_RESET`` = 1 whatever the
-  data path does, and a table access or ``DP_STATUS`` read accepted at the third or
-  fourth edge is refused as during a data-path reset.
+  flight may or may not have been performed, and nothing is acknowledged during the
+  reset. A request that is still raised when the port leaves reset is taken as a new
+  request and served, so a write in flight may be performed twice.
+* An access in the first cycle after ``cfg_rst_n`` ends is held until the port leaves
+  reset two cycles later and is then served. The status synchronizer was cleared with the
+  port, so until the fourth cfg_clk edge after ``cfg_rst_n`` rises ``STATUS`` reads
+  ``RUNNING`` = 0 and ``DP_RESET`` = 1 whatever the data path does, and a table access or
+  ``DP_STATUS`` read accepted at the third or fourth edge is refused as during a data-path
+  reset.
 * ``CTRL`` is always writable. Setting ``RUN`` while the previous run still drains
   starts the new run once it has drained. Clearing ``RUN`` while a table access is
   in flight cannot happen, because requests are served one at a time.
