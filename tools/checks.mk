@@ -357,6 +357,58 @@ check-control-known-taps3: $(TAPS3_FILES) $(SRAM_MODELS) checks/control_known_tb
 	$(call known_taps3,2000)
 	$(call known_taps3,3000)
 
+# ECO 3 TESTBENCH
+# The same runs and bad cases on the ECO 3 copies, four and three taps
+ECO3_SRC               ?= build/eco3/src
+TAPS3_ECO3_SRC         ?= build/taps3_eco3/src
+BENCH_ECO3             := build/eco3/bench
+BENCH_ECO3_FILES       := $(addprefix $(ECO3_SRC)/,$(BENCH_FILES))
+BENCH_TAPS3_ECO3       := build/taps3_eco3/bench
+BENCH_TAPS3_ECO3_FILES := $(addprefix $(TAPS3_ECO3_SRC)/,$(BENCH_FILES))
+
+.PHONY: bench-eco3 check-bench-cases-eco3 bench-taps3-eco3 check-bench-cases-taps3-eco3
+
+bench-eco3: eco3-source $(SRAM_MODELS)
+	$(call bench_runs,$(ECO3_SRC)/files.f,$(BENCH_ECO3_FILES),$(ECO3_SRC)/tb/runs.txt,$(BENCH_ECO3))
+
+check-bench-cases-eco3: eco3-source $(SRAM_MODELS) tests/cases/bench_eco3/cases.txt
+	$(call bench_cases,$(ECO3_SRC)/rtl,$(ECO3_SRC)/files.f,$(BENCH_ECO3_FILES),tests/cases/bench_eco3,$(BENCH_ECO3))
+
+bench-taps3-eco3: taps3-eco3-source $(SRAM_MODELS)
+	$(call bench_runs,$(TAPS3_ECO3_SRC)/files.f,$(BENCH_TAPS3_ECO3_FILES),$(TAPS3_ECO3_SRC)/tb/runs.txt,$(BENCH_TAPS3_ECO3))
+
+check-bench-cases-taps3-eco3: taps3-eco3-source $(SRAM_MODELS) tests/cases/bench_eco3/cases.txt
+	$(call bench_cases,$(TAPS3_ECO3_SRC)/rtl,$(TAPS3_ECO3_SRC)/files.f,$(BENCH_TAPS3_ECO3_FILES),tests/cases/bench_eco3,$(BENCH_TAPS3_ECO3))
+
+# ECO 3 CONTROL KNOWN
+# The control check and the SRAM enable watch on both ECO 3 copies, whose enables follow the
+# ECO 2 rules
+ECO3_FILES       := $(ECO3_SRC)/files.f
+ECO3_KNOWN       := $(CHECKS)/eco3/control_known
+TAPS3_ECO3_FILES := $(TAPS3_ECO3_SRC)/files.f
+TAPS3_ECO3_KNOWN := $(CHECKS)/taps3_eco3/control_known
+
+.PHONY: check-control-known-eco3 check-control-known-taps3-eco3
+
+known_eco3 = $(call control_known,$(ECO3_FILES),$(ECO3_KNOWN)/run_$(1)ps.log,\
+	control known ECO 3 SRAM enables cfg_clk +$(1) ps,judge,+sram_enables +cfg_delay_ps=$(1))
+known_taps3_eco3 = $(call control_known,$(TAPS3_ECO3_FILES),$(TAPS3_ECO3_KNOWN)/run_$(1)ps.log,\
+	control known release 3.1 SRAM enables cfg_clk +$(1) ps,judge,+sram_enables +cfg_delay_ps=$(1))
+
+check-control-known-eco3: $(ECO3_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,$(ECO3_FILES),$(ECO3_KNOWN)/run.log,control known ECO 3,judge)
+	$(call known_eco3,0)
+	$(call known_eco3,1000)
+	$(call known_eco3,2000)
+	$(call known_eco3,3000)
+
+check-control-known-taps3-eco3: $(TAPS3_ECO3_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,$(TAPS3_ECO3_FILES),$(TAPS3_ECO3_KNOWN)/run.log,control known release 3.1,judge)
+	$(call known_taps3_eco3,0)
+	$(call known_taps3_eco3,1000)
+	$(call known_taps3_eco3,2000)
+	$(call known_taps3_eco3,3000)
+
 # MUTANT PROOFS
 # Each line of the list names a mutant's RTL patch under tests/mutants and the verdict that the
 # equivalence checker must reach against the unchanged RTL: equivalent (exit 0) or different
