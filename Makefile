@@ -863,6 +863,7 @@ GRADE_1G1B_CONTROL  ?= check-control-known-eco2
 GRADE_1G1B_PICTURE  ?= runs/16_grade_area.png
 GRADE_1G1B_SPARE_CASES ?= tests/cases/spares_1g1b
 GRADE_1G1B_SHARED_LEAF ?= clknet_leaf_3__05323_
+GRADE_1G1B_SPARE_SPREAD ?= 7
 # 1 holds the area added after the floorplan to release 2.1's, the grade's recovery rule
 GRADE_1G1B_AREA     ?= 1
 GRADE_1G1B     := build/$(GRADE_1G1B_NAME)
@@ -899,7 +900,7 @@ GRADE_1G1B_SPARES := $(GRADE_1G1B)/spares
 GRADE_1G1B_FINAL  := $(GRADE_1G1B_SPARES)/pnr
 GRADE_1G1B_SPARE_VARS = $(GRADE_1G1B_VARS) SPARES=$(GRADE_1G1B_SPARES) SPARE_BASE=$(GRADE_1G1B_PNR) \
 	SPARE_BASE_STAMP=$(GRADE_1G1B_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_$(GRADE_1G1B_NAME).txt \
-	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
+	SPARE_SPREAD_UM=$(GRADE_1G1B_SPARE_SPREAD) SPARE_WIDEST_FIRST=1 \
 	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "$(GRADE_1G1B_RELEASE)" --source "routed $(GRADE_1G1B_RELEASE)"'
 .PHONY: 1g1b-source signoff-quick-1g1b 1g1b-early-synth 1g1b-spare-plan 1g1b-spares 1g1b-spares-equivalence 1g1b-views 1g1b-checks \
 	1g1b-check-cases 1g1b-spares-equivalence-case 1g1b-check-slvt 1g1b-check-drop-in-case 1g1b-check-added-area 1g1b-check-added-area-case 1g1b-check-endpoints \
@@ -1247,11 +1248,12 @@ $(ECO3_SRC)/design.json: design.json $(ECO3_LIST) $(ECO3_TB)/runs.txt
 eco3-source: $(ECO3_LIST) $(ECO3_TB)/runs.txt $(ECO3_SRC)/design.json
 
 # Release 1.4: release 2.3's stages at the 1.0 GHz grade, without its area rule against
-# release 2.1
+# release 2.1. Its delay-line channel is fuller than release 2.3's, and the spares of a group
+# placed there stand up to 9 um from its place.
 ECO3_1G0_VARS = GRADE_1G1B_NAME=eco3 GRADE_1G1B_GRADE=1g0 GRADE_1G1B_SOURCE=eco3-source \
 	GRADE_1G1B_RTL=$(ECO3_LIST) GRADE_1G1B_DESIGN=$(ECO3_SRC)/design.json GRADE_1G1B_RELEASE='release 1.4' \
 	GRADE_1G1B_CONTROL=check-control-known-eco3 GRADE_1G1B_PICTURE=runs/17_eco3.png GRADE_1G1B_AREA=0 \
-	GRADE_1G1B_SPARE_CASES=tests/cases/spares_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_SHARED_LEAF)
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_SHARED_LEAF) GRADE_1G1B_SPARE_SPREAD=9
 
 # Release 2.4: release 2.3's stages on the repaired copy
 ECO3_1G1B_VARS = GRADE_1G1B_NAME=1g1b_eco3 GRADE_1G1B_SOURCE=eco3-source GRADE_1G1B_RTL=$(ECO3_LIST) \
@@ -1260,7 +1262,7 @@ ECO3_1G1B_VARS = GRADE_1G1B_NAME=1g1b_eco3 GRADE_1G1B_SOURCE=eco3-source GRADE_1
 	GRADE_1G1B_SPARE_CASES=tests/cases/spares_1g1b_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_1G1B_SHARED_LEAF)
 
 # Release 3.1: release 3.0's stages on the repaired three-tap copy
-ECO3_TAPS3_VARS = TAPS3_NAME=taps3_eco3 TAPS3_RELEASE='release 3.1' \
+ECO3_TAPS3_VARS = TAPS3_NAME=taps3_eco3 TAPS3_RELEASE='release 3.1' LAYOUT_REVISION=b \
 	TAPS3_RTL_PATCHES='eco/rtl.patch eco/eco2_rtl.patch eco/taps3_rtl.patch eco/eco3_rtl.patch' \
 	TAPS3_TB_PATCHES='eco/tb.patch eco/eco2_tb.patch eco/taps3_tb.patch eco/eco3_tb.patch' \
 	TAPS3_CONTROL=check-control-known-taps3-eco3 TAPS3_PICTURE=runs/17_eco3_taps3.png \
@@ -1407,35 +1409,30 @@ check-slvt-case:
 checks: check-slvt
 check-cases: check-slvt-case check-views-cases
 
-# The whole sign-off, then the project's own checks on the same layout
-# A release passes SIGNOFF_ARGS=--release, which also plants the faults that need a
-# layout. The record is written in a run of its own (SIGNOFF_ARGS=--record). The faults
-# stay out of CI's quick run, because two of them are judged by the crossings check,
-# which needs a layout on the clean copy too.
+# The whole sign-off of the current releases, 1.4, 2.4 and 3.1, each with the project's own
+# checks on the same layout. Releases 1.2, 1.3, 2.1, 2.3 and 3.0 are built first, because the
+# repaired releases take release 1.2's pins, hold the area added after the floorplan to
+# release 2.1's and are frozen against the releases that they replace. A release passes
+# SIGNOFF_ARGS=--release, which also plants the faults that need a layout. The record is
+# written in a run of its own (SIGNOFF_ARGS=--record). The faults stay out of CI's quick
+# run, because some of them are judged by the crossings check, which needs a layout on the
+# clean copy too.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR)/6_final.odb eco1-source $(ECO1_PNR)/6_final.odb $(SPARES_PNR)/6_final.odb views
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory checks check-cases
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco1-equivalence eco1-checks eco1-check-cases bench-eco1 check-bench-cases-eco1
-	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory spares-equivalence spares-checks spares-check-cases
-	$(MAKE) --no-print-directory 1g1-source 1g1-spares 1g1-views 1g1-spares-equivalence 1g1-checks 1g1-check-cases
-	signoff run signoff/$(TOP)_1g1.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco2-source eco2 eco2-synth eco2-views eco2-equivalence eco2-checks eco2-check-cases \
-		bench-eco2 check-bench-cases-eco2
-	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory 1g1-eco2-source 1g1-eco2 1g1-eco2-synth 1g1-eco2-views 1g1-eco2-equivalence \
-		1g1-eco2-checks 1g1-eco2-check-cases
-	signoff run signoff/$(TOP)_1g1_eco2.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory taps3-source taps3-spares taps3-views taps3-spares-equivalence taps3-checks \
-		taps3-check-cases bench-taps3 check-bench-cases-taps3
-	signoff run signoff/$(TOP)_taps3.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory 1g1b-source 1g1b-place 1g1b-screen-place 1g1b-spares 1g1b-views \
-		1g1b-spares-equivalence 1g1b-equivalence 1g1b-checks 1g1b-check-cases
-	signoff run signoff/$(TOP)_1g1b.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-reset-reach-releases check-reset-reach-case
+signoff:
+	$(MAKE) --no-print-directory eco2 1g1-spares 1g1b-spares taps3-spares
+	$(MAKE) --no-print-directory eco3-source eco3-spares eco3-views eco3-spares-equivalence eco3-equivalence \
+		eco3-checks eco3-check-cases bench-eco3 check-bench-cases-eco3
+	signoff run signoff/$(TOP)_eco3.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory 1g1b-eco3-source 1g1b-eco3-spares 1g1b-eco3-views 1g1b-eco3-spares-equivalence \
+		1g1b-eco3-equivalence 1g1b-eco3-checks 1g1b-eco3-check-cases
+	signoff run signoff/$(TOP)_1g1b_eco3.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory taps3-eco3-source taps3-eco3-spares taps3-eco3-views taps3-eco3-spares-equivalence \
+		taps3-eco3-checks taps3-eco3-check-cases bench-taps3-eco3 check-bench-cases-taps3-eco3
+	signoff run signoff/$(TOP)_taps3_eco3.toml $(SIGNOFF_ARGS)
+
+# Releases 1.0 to 3.0 were signed off at commit 58e28d5 (run release_2_3). Their layouts
+# still build here; their sign-offs and the faults that patch this file run at that commit.
 
 # Every installed program that the flow calls
 tools-check:
@@ -1443,16 +1440,28 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
 	done
 
-# Releases 1.2 and 2.2 run the testbench and description of releases 1.1 and 2.3, so their
-# quick checks are left to make signoff.
-test: tools-check bench check-bench-cases bench-eco1 check-bench-cases-eco1 check-bench-cases-taps3 \
-	signoff-quick-all taps3-early-synth 1g1b-early-synth place equivalence early check-targets
+# CI checks the current releases: their testbenches and failing cases, their quick
+# sign-offs, the early sign-off on each synthesized netlist, and release 1.4's flow through
+# placement with its equivalence, early sign-off and target check. Release 1.4 takes
+# release 1.2's pins, so release 1.2 is built first.
+test: tools-check bench-eco3 check-bench-cases-eco3 check-bench-cases-taps3-eco3 signoff-quick-all \
+	eco3-early-synth 1g1b-eco3-early-synth taps3-eco3-early-synth spares eco3-place eco3-equivalence \
+	eco3-early eco3-check-targets
 
 # Each quick check simulates on about one core in up to 6 GB, so three run side by side.
-# Every one writes its own folder, and output is kept together by target.
+# The copies and descriptions are made first, one after another, because the three share
+# the ECO 3 copy. Every check writes its own folder, and output is kept together by target.
 signoff-quick-all:
-	$(MAKE) --no-print-directory -j3 -Otarget signoff-quick signoff-quick-eco1 signoff-quick-1g1 \
-		signoff-quick-eco2 signoff-quick-taps3 signoff-quick-1g1b
+	$(MAKE) --no-print-directory 1g1b-source $(ECO3_1G0_VARS)
+	$(MAKE) --no-print-directory 1g1b-source $(ECO3_1G1B_VARS)
+	$(MAKE) --no-print-directory taps3-source $(ECO3_TAPS3_VARS)
+	$(MAKE) --no-print-directory -j3 -Otarget signoff-quick-eco3 signoff-quick-1g1b-eco3 signoff-quick-taps3-eco3
+
+$(addprefix signoff-quick-,eco3 1g1b-eco3 taps3-eco3):
+	signoff run signoff/$(TOP)_$(subst -,_,$(patsubst signoff-quick-%,%,$@)).toml --only lock,design,bench \
+		--out build/signoff/quick_$(subst -,_,$(patsubst signoff-quick-%,%,$@))
+
+.PHONY: signoff-quick-eco3 signoff-quick-1g1b-eco3 signoff-quick-taps3-eco3
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3) $(GRADE_1G1B)
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3) $(GRADE_1G1B) $(ECO3) build/1g1b_eco3 build/taps3_eco3

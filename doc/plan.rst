@@ -1013,3 +1013,82 @@ insertion, and release 2.1's record-output registers stood 9.5 ps after it at FF
 the 10 ps bound, so release 2.3 is held to release 1.2's figures at the port registers by
 the clock-tree check. Its port registers stand within 6.1 ps of release 1.2's at SS and
 FF, and the record outputs 1.7 ps before them at FF.
+
+ECO 3 (releases 1.4, 2.4 and 3.1)
+---------------------------------
+
+Two crossings of the register port are closed here. The port and the data path each took
+a data-path reset from a view of their own: the table end cleared at once with ``s_rst``,
+the port only when ``DP_RESET`` had come through its two-stage synchronizer. After a short
+``rst_n`` pulse either end could act on a state that the other had left. The run control
+also took its copy of the configuration at every edge of the arming, while ``cfg_rst_n``
+can clear the registers between those edges. ECO 3 (eco/eco3_rtl.patch, applied after the
+ECO 1 and ECO 2 patches, and after eco/taps3_rtl.patch at three taps) makes the reset a
+handshake between the two ends and gives each run one load of its configuration. The
+interface specification states the rules (sections Run control, Register port and Rules
+where requests meet).
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+* The data path's reset flag (``u_run.dp_ready``, 0 while the flag is set) is a
+  four-phase request to the port. At every cfg_clk edge the port registers ``DP_RESET``
+  as it stood before the edge (``u_registers.reset_seen``, 0 in the register-domain
+  reset), and this acknowledge returns through a two-stage synchronizer on sclk that no
+  reset clears, so a reset cannot hide an acknowledge that still stands.
+* The flag is set at E, the first sclk edge of the reset, unless the acknowledge of the
+  last reset is still seen. It is cleared once the reset has ended and the acknowledge is
+  seen. The table end is held clear from E until then (``u_run.port_hold``).
+* The port drops its request toggle at every edge at which ``DP_RESET`` stood at 1, which
+  is also the edge that sets the acknowledge, so the table end is released with no request
+  open and takes no request of before the reset again.
+* A long reset keeps release 1.3's edges. After a short pulse the flag clears at the third
+  sclk edge after the first cfg_clk edge that refuses on it, so at 100 MHz ``DP_RESET``
+  reads 1 for at most about five cfg_clk cycles from the fall of ``rst_n``.
+* The flag and the acknowledge are levels that each hold until the other end has taken
+  them, so both are synchronizer crossings, and no level of the handshake drives a reset.
+  The repair adds five flops and a few gates.
+
+One load of the configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The run control loads its copy once, at the edge at which it first sees ``RUN`` = 1 while
+  idle, and every unit takes the run's configuration from that copy. The phase
+  distribution copies it while no cycle is active, so its period, start and offsets have
+  settled three edges before the start, which comes at least four edges after the load.
+* A register reset clears ``RUN`` at the cfg_clk edge that clears the registers. A load
+  that such a reset can reach, through the crossing's bound of one sclk period, comes at
+  most about one sclk edge after that edge, and the data path sees ``RUN`` fall at the
+  second or third sclk edge after it, before the start. Such a run does not start, and a run
+  that starts keeps the configuration programmed before the reset.
+* The jitter enable of the copy passes to the table's enable at the first edge of the
+  arming, as before, so every SRAM enable edge of ECO 2 stays.
+
+Layouts
+~~~~~~~
+
+Each repaired release is laid out afresh from its copy by the stages of the release that
+it replaces, with spare groups planned from its own routed layout, and is frozen against
+that release's outline, pins and pin order.
+
+======= ======== =================================================================
+release replaces copy and stages
+======= ======== =================================================================
+1.4     1.3      ECO 3 copy at 1.0 GHz, release 2.3's stages at the 1.0 GHz grade
+2.4     2.3      ECO 3 copy at 909 ps, release 2.3's stages
+3.1     3.0      three-tap ECO 3 copy, release 3.0's stages
+======= ======== =================================================================
+
+* Release 1.4 cannot take release 1.0's stages. The ECO 2 copy fills release 1.2's core to
+  54.06% at the default mapping, over the 54% of the specification, so release 1.4 takes
+  release 2.3's revision b: the mapping for less area, SLVT on the setup-critical cones
+  before the tree's repair and after routing, and the distribution's setup gate beside the
+  root gates. Its pins are copied from release 1.2's final DEF, as release 2.3's are.
+  Its delay-line channel is fuller than release 2.3's, so a spare may stand 9 um from its
+  group's place, which leaves 21 um of reach for the 30 um rule.
+* Release 3.1 is the derivative's revision b. Its global route left one track of overflow
+  at the pin edge of bank 4 at release 3.0's 0.2 and holds back 0.15 of M2 to M7.
+* Release 1.3's frozen start is the ECO 2 stage's result on release 1.2, and release 2.4
+  holds the area added after the floorplan to release 2.1's, so the ECO 1, spare and ECO 2
+  stages and the grade's release 2.1 are still built. Release 2.2 (ECO 2 on release 2.1)
+  is no longer built.
