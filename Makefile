@@ -863,6 +863,8 @@ GRADE_1G1B_CONTROL  ?= check-control-known-eco2
 GRADE_1G1B_PICTURE  ?= runs/16_grade_area.png
 GRADE_1G1B_SPARE_CASES ?= tests/cases/spares_1g1b
 GRADE_1G1B_SHARED_LEAF ?= clknet_leaf_3__05323_
+GRADE_1G1B_QCLK_LEAF   ?= clknet_leaf_1__05323_
+GRADE_1G1B_ROOT_NET    ?= clknet_0__05324_
 GRADE_1G1B_SPARE_SPREAD ?= 7
 # 1 holds the area added after the floorplan to release 2.1's, the grade's recovery rule
 GRADE_1G1B_AREA     ?= 1
@@ -1001,7 +1003,7 @@ added_area_check = $(PYTHON) checks/added_area.py $(GRADE_1G1B_PNR)/2_floorplan.
 	$(MAKE) --no-print-directory check-cases $(GRADE_1G1B_CHECK_VARS) PNR=$(GRADE_1G1B_FINAL) \
 		VIEWS=$(GRADE_1G1B_SPARES)/views VIEWS_WORK=$(GRADE_1G1B_SPARES)/views_work
 	$(MAKE) --no-print-directory check-spares-cases $(GRADE_1G1B_CHECK_VARS) SPARE_CASES=$(GRADE_1G1B_SPARE_CASES) \
-		SPARE_SHARED_LEAF=$(GRADE_1G1B_SHARED_LEAF)
+		SPARE_SHARED_LEAF=$(GRADE_1G1B_SHARED_LEAF) SPARE_QCLK_LEAF=$(GRADE_1G1B_QCLK_LEAF) SPARE_ROOT_NET=$(GRADE_1G1B_ROOT_NET)
 	$(MAKE) --no-print-directory 1g1b-check-drop-in-case $(if $(filter 1,$(GRADE_1G1B_AREA)),1g1b-check-added-area-case) 1g1b-check-endpoints-case \
 		1g1b-check-utilization-case
 	$(MAKE) --no-print-directory 1g1b-spares-equivalence-case
@@ -1253,13 +1255,15 @@ eco3-source: $(ECO3_LIST) $(ECO3_TB)/runs.txt $(ECO3_SRC)/design.json
 ECO3_1G0_VARS = GRADE_1G1B_NAME=eco3 GRADE_1G1B_GRADE=1g0 GRADE_1G1B_SOURCE=eco3-source \
 	GRADE_1G1B_RTL=$(ECO3_LIST) GRADE_1G1B_DESIGN=$(ECO3_SRC)/design.json GRADE_1G1B_RELEASE='release 1.4' \
 	GRADE_1G1B_CONTROL=check-control-known-eco3 GRADE_1G1B_PICTURE=runs/17_eco3.png GRADE_1G1B_AREA=0 \
-	GRADE_1G1B_SPARE_CASES=tests/cases/spares_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_SHARED_LEAF) GRADE_1G1B_SPARE_SPREAD=9
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_SHARED_LEAF) \
+	GRADE_1G1B_QCLK_LEAF=$(ECO3_QCLK_LEAF) GRADE_1G1B_ROOT_NET=$(ECO3_ROOT_NET) GRADE_1G1B_SPARE_SPREAD=9
 
 # Release 2.4: release 2.3's stages on the repaired copy
 ECO3_1G1B_VARS = GRADE_1G1B_NAME=1g1b_eco3 GRADE_1G1B_SOURCE=eco3-source GRADE_1G1B_RTL=$(ECO3_LIST) \
 	GRADE_1G1B_DESIGN=$(ECO3_SRC)/design.json GRADE_1G1B_RELEASE='release 2.4' \
 	GRADE_1G1B_CONTROL=check-control-known-eco3 GRADE_1G1B_PICTURE=runs/17_eco3_1g1b.png \
-	GRADE_1G1B_SPARE_CASES=tests/cases/spares_1g1b_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_1G1B_SHARED_LEAF)
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_1g1b_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_1G1B_SHARED_LEAF) \
+	GRADE_1G1B_QCLK_LEAF=$(ECO3_1G1B_QCLK_LEAF) GRADE_1G1B_ROOT_NET=$(ECO3_1G1B_ROOT_NET)
 
 # Release 3.1: release 3.0's stages on the repaired three-tap copy
 ECO3_TAPS3_VARS = TAPS3_NAME=taps3_eco3 TAPS3_RELEASE='release 3.1' LAYOUT_REVISION=b \
@@ -1270,11 +1274,15 @@ ECO3_TAPS3_VARS = TAPS3_NAME=taps3_eco3 TAPS3_RELEASE='release 3.1' LAYOUT_REVIS
 	TAPS3_ROOT_NET=$(ECO3_TAPS3_ROOT_NET) TAPS3_SHARED_LEAF=$(ECO3_TAPS3_SHARED_LEAF)
 
 # Clock nets that the spare cases name in each repaired layout
-ECO3_SHARED_LEAF       := clknet_leaf_3__05323_
-ECO3_1G1B_SHARED_LEAF  := clknet_leaf_3__05323_
-ECO3_TAPS3_QCLK_LEAF   := clknet_leaf_1__04956_
-ECO3_TAPS3_ROOT_NET    := clknet_0__04956_
-ECO3_TAPS3_SHARED_LEAF := clknet_leaf_3__04956_
+ECO3_QCLK_LEAF         := clknet_leaf_1__05328_
+ECO3_ROOT_NET          := clknet_0__05328_
+ECO3_SHARED_LEAF       := clknet_leaf_4__05328_
+ECO3_1G1B_QCLK_LEAF    := clknet_leaf_1__05328_
+ECO3_1G1B_ROOT_NET     := clknet_0__05328_
+ECO3_1G1B_SHARED_LEAF  := clknet_leaf_6__05328_
+ECO3_TAPS3_QCLK_LEAF   := clknet_leaf_1__04961_
+ECO3_TAPS3_ROOT_NET    := clknet_0__04961_
+ECO3_TAPS3_SHARED_LEAF := clknet_leaf_5__04961_
 
 eco3-%: eco3-source
 	$(MAKE) --no-print-directory 1g1b-$* $(ECO3_1G0_VARS)
