@@ -1429,7 +1429,8 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory eco2 1g1-spares 1g1b-spares taps3-spares
-	$(MAKE) --no-print-directory eco3-source eco3-spares eco3-views eco3-spares-equivalence eco3-equivalence \
+	$(MAKE) --no-print-directory 1g1b-source $(ECO3_1G0_VARS)
+	$(MAKE) --no-print-directory eco3-spares eco3-views eco3-spares-equivalence eco3-equivalence \
 		eco3-checks eco3-check-cases bench-eco3 check-bench-cases-eco3
 	signoff run signoff/$(TOP)_eco3.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory 1g1b-eco3-source 1g1b-eco3-spares 1g1b-eco3-views 1g1b-eco3-spares-equivalence \
