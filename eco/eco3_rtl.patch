@@ -44,17 +44,23 @@
    output logic        run,
    output logic [19:0] ui_period,
    output logic [21:0] phase_start,
-@@ -69,6 +70,16 @@
+@@ -69,6 +70,22 @@
    // DP_RESET resets to 1, so the synchronizer carries its inverse
    assign dp_reset = !dp_ready_sync;
  
 +  // Returns DP_RESET to the data path as the edge that refused on it, so the data path holds
-+  // the flag and its end of the handshake until this end has cleared its request
++  // the flag and its end of the handshake until this end has cleared its request. Until the
++  // synchronizer has refilled after this end's reset, DP_RESET shows its reset value, which
++  // acknowledges no data-path reset.
++  logic [1:0] status_fill;
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
++      status_fill <= 2'b00;
 +      reset_seen <= 1'b0;
 +    end else begin
-+      reset_seen <= dp_reset;
++      status_fill <= {status_fill[0], 1'b1};
++      reset_seen <= dp_reset && status_fill[1];
 +    end
 +  end
 +
