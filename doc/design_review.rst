@@ -1201,3 +1201,67 @@ netlist is mapped at the grade's period without the recovery (caught by ``make
 1g1b-check-targets``, utilization 54.27% against at most 54.0%). The two quick faults were
 caught in run ``1g1b_record``, and the three release faults through a copy of the
 configuration without their release flag in run ``1g1b_faults``.
+
+ECO 3 (releases 1.4, 2.4 and 3.1)
+---------------------------------
+
+The plan's ECO 3 section, the interface specification's rules on the reset handshake and
+the configuration load, and the repaired RTL were read by a reader who had no part in
+them. The reader worked cases by hand and in a handshake testbench of its own: ``rst_n``
+pulses of 0.6 to 40 ns at every phase of cfg_clk at 100, 99.65 and 25 MHz, accesses taken
+at each of the six cfg_clk edges after the pulse, a request toggle at 0 and at 1, second
+pulses 5 to 90 ns after the first, ``cfg_rst_n`` alone, with and around ``rst_n``, a
+stopped or slow cfg_clk, a start from X, and the configuration load against a ``RUN``
+write, a drain and a reset. Three faults were shown, and the RTL patch and the plan were
+fixed before the layouts were signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - After ``cfg_rst_n`` the status synchronizer restarts at its reset value, so
+       ``DP_RESET`` stands at 1 at the third and fourth cfg_clk edges after ``cfg_rst_n``
+       rises and the acknowledge rose there with no data-path reset. An ``rst_n`` pulse
+       falling just after the third edge took that acknowledge, cleared its flag at
+       320.5 ns and released the table end before the port had seen it. A write taken at
+       the fifth edge was then acknowledged with ``REFUSED`` and performed twice (47 of
+       19,200 trials at 100 MHz, 18 at 25 MHz).
+     - medium
+     - The acknowledge is 0 until the status synchronizer has refilled after the port's
+       reset (``status_fill``, two flops).
+     - the reader's sweep on the fixed copy (0 of 19,200); the ECO 3 testbench's reset
+       runs
+   * - 2
+     - A read that completes at the cfg_clk edge k+2 while the data-path reset's first
+       edge E comes within about 1 ns before k+2: the table end clears its response at E,
+       and the port takes each response bit at k+2 under the crossing's bound of one sclk
+       period, so the read can return a mixed word without ``REFUSED``. Shown by timing,
+       not in simulation, and present since release 1.0.
+     - low
+     - none in ECO 3, which repairs the two faults that it was made for; listed as an open
+       weakness of every release
+     - none (README, Open)
+   * - 3
+     - The plan said that the flag clears at the third sclk edge after the first refusing
+       edge (third or fourth), that ``DP_RESET`` reads 1 for at most about five cfg_clk
+       cycles (a second pulse within the acknowledge's round trip reads 1 for up to about
+       eight), that a load which a register reset can reach comes about one sclk edge
+       after it (first to third), and that the repair adds five flops.
+     - low
+     - The plan's sentences were corrected, and the repair now adds seven flops.
+     - this plan
+
+The cases that showed no fault: the handshake without ``cfg_rst_n`` over every sweep
+above (the same testbench found 942 of 2,880 trials bad on the ECO 2 copy), the longest
+acknowledge of an access at 5 cfg_clk cycles against 24, ``STATUS`` reads of ``DP_RESET``
+= 1 at C and the edge after, release 1.3's ``DP_RESET`` edges after a long reset, a
+stopped cfg_clk holding only the table end, the one configuration load against a
+``RUN`` write, a drain and a reset, the jitter enable at the first edge of the arming, the
+four-state control check, all thirteen testbench runs on the copy, and the crossings of
+both new levels through two-flop synchronizers under the bound of one sclk period.

@@ -490,7 +490,9 @@ two-stage synchronizer on cfg_clk. ``DP_RESET`` after a cfg_clk edge is the flag
 stood at the cfg_clk edge before, apart from the window after ``cfg_rst_n`` given below.
 
 The port acknowledges the flag. At every cfg_clk edge it registers ``DP_RESET`` as it
-stood before that edge, and this acknowledge is 0 in the register-domain reset. The
+stood before that edge. This acknowledge is 0 in the register-domain reset and at the
+first two cfg_clk edges after the port leaves it, while ``DP_RESET`` still reads its reset
+value (the third and fourth edges after ``cfg_rst_n`` rises take it as 0). The
 acknowledge rises at the first cfg_clk edge at which ``DP_RESET`` stood at 1 (edge C),
 which is the first edge that refuses an access on ``DP_RESET``, and falls at the first
 cfg_clk edge at which ``DP_RESET`` stood at 0. It reaches the data path through a

@@ -1033,9 +1033,12 @@ Reset handshake
 
 * The data path's reset flag (``u_run.dp_ready``, 0 while the flag is set) is a
   four-phase request to the port. At every cfg_clk edge the port registers ``DP_RESET``
-  as it stood before the edge (``u_registers.reset_seen``, 0 in the register-domain
-  reset), and this acknowledge returns through a two-stage synchronizer on sclk that no
-  reset clears, so a reset cannot hide an acknowledge that still stands.
+  as it stood before the edge (``u_registers.reset_seen``), and this acknowledge returns
+  through a two-stage synchronizer on sclk that no reset clears, so a reset cannot hide an
+  acknowledge that still stands.
+* The acknowledge is 0 in the register-domain reset and until the status synchronizer has
+  refilled after it (``u_registers.status_fill``), because its reset value reads as
+  ``DP_RESET`` = 1 and acknowledges no data-path reset.
 * The flag is set at E, the first sclk edge of the reset, unless the acknowledge of the
   last reset is still seen. It is cleared once the reset has ended and the acknowledge is
   seen. The table end is held clear from E until then (``u_run.port_hold``).
@@ -1043,11 +1046,14 @@ Reset handshake
   is also the edge that sets the acknowledge, so the table end is released with no request
   open and takes no request of before the reset again.
 * A long reset keeps release 1.3's edges. After a short pulse the flag clears at the third
-  sclk edge after the first cfg_clk edge that refuses on it, so at 100 MHz ``DP_RESET``
-  reads 1 for at most about five cfg_clk cycles from the fall of ``rst_n``.
+  or fourth sclk edge after the first cfg_clk edge that refuses on it, so at 100 MHz
+  ``DP_RESET`` reads 1 for about four to five cfg_clk cycles from the fall of ``rst_n``. A
+  pulse that comes while the acknowledge of the last one still stands sets the flag only
+  once that acknowledge has fallen, and then reads 1 for up to about eight cycles from its
+  fall.
 * The flag and the acknowledge are levels that each hold until the other end has taken
   them, so both are synchronizer crossings, and no level of the handshake drives a reset.
-  The repair adds five flops and a few gates.
+  The repair adds seven flops and a few gates.
 
 One load of the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1058,9 +1064,10 @@ One load of the configuration
   settled three edges before the start, which comes at least four edges after the load.
 * A register reset clears ``RUN`` at the cfg_clk edge that clears the registers. A load
   that such a reset can reach, through the crossing's bound of one sclk period, comes at
-  most about one sclk edge after that edge, and the data path sees ``RUN`` fall at the
-  second or third sclk edge after it, before the start. Such a run does not start, and a run
-  that starts keeps the configuration programmed before the reset.
+  the first to third sclk edge after that edge, and the data path sees ``RUN`` fall at the
+  second or third edge, so ``RUN`` is low before the fourth edge after the load, which is
+  the earliest start. Such a run does not start, and a run that starts keeps the
+  configuration programmed before the reset.
 * The jitter enable of the copy passes to the table's enable at the first edge of the
   arming, as before, so every SRAM enable edge of ECO 2 stays.
 
@@ -1090,5 +1097,5 @@ release replaces copy and stages
   at the pin edge of bank 4 at release 3.0's 0.2 and holds back 0.15 of M2 to M7.
 * Release 1.3's frozen start is the ECO 2 stage's result on release 1.2, and release 2.4
   holds the area added after the floorplan to release 2.1's, so the ECO 1, spare and ECO 2
-  stages and the grade's release 2.1 are still built. Release 2.2 (ECO 2 on release 2.1)
-  is no longer built.
+  stages and the grade's release 2.1 are still built by ``make signoff``. Release 2.2 (ECO 2
+  on release 2.1) is left out of it.

@@ -154,7 +154,8 @@ reason = "the register-domain reset enters the sclk domain through a level synch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.run", "u_registers.request_toggle", "u_run.run_busy", "u_table_access.ack_toggle", "u_run.dp_ready", "u_registers.reset_seen"]
-reason = "RUN and RUNNING are slow levels, the request and acknowledge toggles start and end each table or status access, and the data path's reset flag and the port's acknowledge of it form a four-phase handshake in which each level holds until the other end has taken it"
+reason = "RUN and RUNNING are slow levels, the request and acknowledge toggles start and end each table or status access, and the data path's reset flag and the port's acknowledge of it form a four-phase handshake in which each level holds until the other end has taken it; the data path's hold after its reset clears the request synchronizer until the port has dropped its request"
+gated_by = ["u_run.port_hold"]
 
 [[crossing]]
 scheme = "qualified"
