@@ -8,7 +8,8 @@ CHAINS = 8
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 FALLING_SCAN_FLOP = re.compile(r"^SDFL")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+# Timing repair may put the tree's clock inverters (CKINVDC) on a chain too
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$")
