@@ -107,7 +107,7 @@ FLOW_COMMON    = $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/views.tcl f
 define layout_stage
 $(PNR)/$(2).sha: $(3) FORCE
 	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $(SDC_FILES) $(PNR_FILES),$$(PNR_VERSION) THREADS=$(THREADS) GRADE=$(GRADE)$$(if \
-		$$(LAYOUT_REVISION), REVISION=$$(LAYOUT_REVISION)))
+		$$(LAYOUT_REVISION), REVISION=$$(LAYOUT_REVISION))$$(if $$(SAMPLE_DELAY), SAMPLE_DELAY=$$(SAMPLE_DELAY)))
 
 $(PNR)/$(2).odb: $(PNR)/$(2).sha
 	@mkdir -p $(PNR)/logs
@@ -118,6 +118,8 @@ endef
 
 # Release 2.3 is layout revision b of the grade; every other release leaves it empty.
 export LAYOUT_REVISION ?=
+# 1 delays the sample registers' clock by one buffer after the tree (release 2.4)
+export SAMPLE_DELAY ?=
 # A grade that drops in for another release copies its pins from that release's DEF.
 export PIN_SOURCE_DEF ?=
 # The derivative places its pins from a table of release 1.0's pins, by edge and in order.
@@ -600,6 +602,7 @@ SPARE_CASES       ?= tests/cases/spares
 SPARE_QCLK_LEAF   ?= clknet_leaf_1__05323_
 SPARE_ROOT_NET    ?= clknet_0__05324_
 SPARE_SHARED_LEAF ?= clknet_leaf_5__05323_
+SPARE_REMOVED_GROUP ?= g27
 spare_case_script = $(or $(wildcard $(SPARE_CASES)/$(1).sed),tests/cases/spares/$(1).sed)
 
 define spare_case
@@ -614,7 +617,7 @@ spare_def_case = $(call spare_case,$(1),$(SPARES_DEF),$(call spare_check,$(SPARE
 
 check-spares-cases:
 	$(call spare_def_case,open_input,'spare_g07_nand2: input B is open')
-	$(call spare_def_case,group_removed,'group g27: missing')
+	$(call spare_def_case,group_removed,'group $(SPARE_REMOVED_GROUP): missing')
 	$(call spare_def_case,output_on_functional_net,'spare_g18_buf: output Y drives net')
 	$(call spare_def_case,functional_input_on_tie,'net spare_g18_low: carries u_run.ctl_active')
 	$(call spare_def_case,flop_on_other_clock,'spare_g01_flop: clock pin CLK is on leaf net $(SPARE_QCLK_LEAF) of qclk')
@@ -866,11 +869,12 @@ GRADE_1G1B_SHARED_LEAF ?= clknet_leaf_3__05323_
 GRADE_1G1B_QCLK_LEAF   ?= clknet_leaf_1__05323_
 GRADE_1G1B_ROOT_NET    ?= clknet_0__05324_
 GRADE_1G1B_SPARE_SPREAD ?= 7
+GRADE_1G1B_SAMPLE_DELAY ?=
 # 1 holds the area added after the floorplan to release 2.1's, the grade's recovery rule
 GRADE_1G1B_AREA     ?= 1
 GRADE_1G1B     := build/$(GRADE_1G1B_NAME)
 GRADE_1G1B_PNR := $(GRADE_1G1B)/pnr
-GRADE_1G1B_VARS = GRADE=$(GRADE_1G1B_GRADE) THREADS=8 LAYOUT_REVISION=b RTL_LIST=$(GRADE_1G1B_RTL) SYNTH=$(GRADE_1G1B)/synth \
+GRADE_1G1B_VARS = GRADE=$(GRADE_1G1B_GRADE) THREADS=8 LAYOUT_REVISION=b SAMPLE_DELAY=$(GRADE_1G1B_SAMPLE_DELAY) RTL_LIST=$(GRADE_1G1B_RTL) SYNTH=$(GRADE_1G1B)/synth \
 	PNR=$(GRADE_1G1B_PNR) EQ=$(GRADE_1G1B)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF) EQ_VT='LVT RVT SLVT' \
 	SYNTH_OPTIONS='$(SYNTH_AREA_OPTIONS)' SIGNOFF_CONFIG=signoff/$(TOP)_$(GRADE_1G1B_NAME).toml TARGET_ARGS=--drop-in
 GRADE_1G1B_STAGES := synth floorplan pdn place cts route finish route-trial equivalence early check-targets
@@ -1054,6 +1058,8 @@ TAPS3_SPARE_CASES ?= tests/cases/spares_taps3
 TAPS3_QCLK_LEAF   ?= clknet_leaf_1__04956_
 TAPS3_ROOT_NET    ?= clknet_0__04956_
 TAPS3_SHARED_LEAF ?= clknet_leaf_3__04956_
+# A release on release 3.0's frozen outline holds its utilization from above only
+TAPS3_TARGET_ARGS ?=
 TAPS3      := build/$(TAPS3_NAME)
 TAPS3_SRC  := $(TAPS3)/src
 TAPS3_LIST := $(TAPS3_SRC)/files.f
@@ -1089,7 +1095,7 @@ taps3-source: $(TAPS3_LIST) $(TAPS3_TB)/runs.txt $(TAPS3)/design.json
 TAPS3_PNR  := $(TAPS3)/pnr
 TAPS3_VARS  = TAPS=3 GRADE=1g0 THREADS=8 RTL_LIST=$(TAPS3_LIST) SYNTH=$(TAPS3)/synth PNR=$(TAPS3_PNR) \
 	EQ=$(TAPS3)/equivalence EQ_VT='LVT RVT SLVT' SIGNOFF_CONFIG=signoff/$(TOP)_$(TAPS3_NAME).toml \
-	TARGET_CASES=tests/cases/floorplan_taps3 PIN_TABLE=$(TAPS3_PIN_TABLE)
+	TARGET_CASES=tests/cases/floorplan_taps3 PIN_TABLE=$(TAPS3_PIN_TABLE) TARGET_ARGS=$(TAPS3_TARGET_ARGS)
 # Release 1.0's pins by edge and in order, which make pin-table writes from its final DEF
 TAPS3_PIN_TABLE := flow/release_1_0_pins.txt
 TAPS3_STAGES := synth floorplan pdn place cts route finish route-trial equivalence equivalence-synth early check-targets
@@ -1258,11 +1264,12 @@ ECO3_1G0_VARS = GRADE_1G1B_NAME=eco3 GRADE_1G1B_GRADE=1g0 GRADE_1G1B_SOURCE=eco3
 	GRADE_1G1B_SPARE_CASES=tests/cases/spares_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_SHARED_LEAF) \
 	GRADE_1G1B_QCLK_LEAF=$(ECO3_QCLK_LEAF) GRADE_1G1B_ROOT_NET=$(ECO3_ROOT_NET) GRADE_1G1B_SPARE_SPREAD=9
 
-# Release 2.4: release 2.3's stages on the repaired copy
+# Release 2.4: release 2.3's stages on the repaired copy. Its tree reached the sample
+# registers 10.1 ps before release 1.2's at SS, so their leaves take one buffer.
 ECO3_1G1B_VARS = GRADE_1G1B_NAME=1g1b_eco3 GRADE_1G1B_SOURCE=eco3-source GRADE_1G1B_RTL=$(ECO3_LIST) \
 	GRADE_1G1B_DESIGN=$(ECO3_SRC)/design.json GRADE_1G1B_RELEASE='release 2.4' \
 	GRADE_1G1B_CONTROL=check-control-known-eco3 GRADE_1G1B_PICTURE=runs/17_eco3_1g1b.png \
-	GRADE_1G1B_SPARE_CASES=tests/cases/spares_1g1b_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_1G1B_SHARED_LEAF) \
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_1g1b_eco3 GRADE_1G1B_SHARED_LEAF=$(ECO3_1G1B_SHARED_LEAF) GRADE_1G1B_SAMPLE_DELAY=1 \
 	GRADE_1G1B_QCLK_LEAF=$(ECO3_1G1B_QCLK_LEAF) GRADE_1G1B_ROOT_NET=$(ECO3_1G1B_ROOT_NET)
 
 # Release 3.1: release 3.0's stages on the repaired three-tap copy
@@ -1271,18 +1278,20 @@ ECO3_TAPS3_VARS = TAPS3_NAME=taps3_eco3 TAPS3_RELEASE='release 3.1' LAYOUT_REVIS
 	TAPS3_TB_PATCHES='eco/tb.patch eco/eco2_tb.patch eco/taps3_tb.patch eco/eco3_tb.patch' \
 	TAPS3_CONTROL=check-control-known-taps3-eco3 TAPS3_PICTURE=runs/17_eco3_taps3.png \
 	TAPS3_SPARE_CASES=tests/cases/spares_taps3_eco3 TAPS3_QCLK_LEAF=$(ECO3_TAPS3_QCLK_LEAF) \
-	TAPS3_ROOT_NET=$(ECO3_TAPS3_ROOT_NET) TAPS3_SHARED_LEAF=$(ECO3_TAPS3_SHARED_LEAF)
+	TAPS3_ROOT_NET=$(ECO3_TAPS3_ROOT_NET) TAPS3_SHARED_LEAF=$(ECO3_TAPS3_SHARED_LEAF) SPARE_REMOVED_GROUP=g26 \
+	TAPS3_TARGET_ARGS=--drop-in
 
-# Clock nets that the spare cases name in each repaired layout
+# Clock nets that the spare cases name in each repaired layout. Release 3.1 has 26 groups,
+# so its removed group is g26.
 ECO3_QCLK_LEAF         := clknet_leaf_1__05328_
 ECO3_ROOT_NET          := clknet_0__05328_
-ECO3_SHARED_LEAF       := clknet_leaf_4__05328_
-ECO3_1G1B_QCLK_LEAF    := clknet_leaf_1__05328_
-ECO3_1G1B_ROOT_NET     := clknet_0__05328_
-ECO3_1G1B_SHARED_LEAF  := clknet_leaf_6__05328_
-ECO3_TAPS3_QCLK_LEAF   := clknet_leaf_1__04961_
-ECO3_TAPS3_ROOT_NET    := clknet_0__04961_
-ECO3_TAPS3_SHARED_LEAF := clknet_leaf_5__04961_
+ECO3_SHARED_LEAF       := clknet_leaf_15__05328_
+ECO3_1G1B_QCLK_LEAF    := clknet_leaf_1__05330_
+ECO3_1G1B_ROOT_NET     := clknet_0__05330_
+ECO3_1G1B_SHARED_LEAF  := clknet_leaf_4__05330_
+ECO3_TAPS3_QCLK_LEAF   := clknet_leaf_1__04963_
+ECO3_TAPS3_ROOT_NET    := clknet_0__04963_
+ECO3_TAPS3_SHARED_LEAF := clknet_leaf_3__04963_
 
 eco3-%: eco3-source
 	$(MAKE) --no-print-directory 1g1b-$* $(ECO3_1G0_VARS)

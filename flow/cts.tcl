@@ -33,6 +33,30 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
 report_cts -out_file $reports/5_cts_tree.txt
 
+# SAMPLE REGISTER DELAY
+if {$SAMPLE_DELAY} {
+    set sample_nets {}
+    foreach inst [$block getInsts] {
+        if {[string match $SAMPLE_REGISTERS [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+            if {$net ne "NULL"} {
+                dict set sample_nets [$net getName] 1
+            }
+        }
+    }
+    foreach net_name [lrange [lsort [dict keys $sample_nets]] 0 [expr {$SAMPLE_DELAY_NETS - 1}]] {
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $net_name]] {
+            if {[string match "$SAMPLE_REGISTERS/CLK" [get_full_name $pin]]} {
+                lappend loads $pin
+            }
+        }
+        insert_buffer -load_pins $loads -buffer_cell $SAMPLE_DELAY_BUFFER -buffer_name sample_delay \
+            -net_name sample_delay
+    }
+    puts "sample registers on [dict size $sample_nets] leaf nets, $SAMPLE_DELAY_NETS of them behind one $SAMPLE_DELAY_BUFFER"
+}
+
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
 estimate_parasitics -placement

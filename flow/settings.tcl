@@ -166,6 +166,15 @@ set CLOCK_WIRE_LAYER M5
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_MAX_SKEW 50
+# A drop-in for release 1.2 keeps the sample registers within 10 ps of release 1.2's
+# insertion, and the tree builder takes no target for one group. Release 2.4's tree reached
+# them 10.1 ps early at SS, and one BUFx12f in front of a leaf's sample registers delays
+# them about 23 ps there, so with SAMPLE_DELAY six of their eight leaf nets, in name order,
+# take one.
+set SAMPLE_DELAY [expr {[info exists ::env(SAMPLE_DELAY)] && $::env(SAMPLE_DELAY) eq "1"}]
+set SAMPLE_REGISTERS u_samples.u_input.*
+set SAMPLE_DELAY_BUFFER BUFx12f_ASAP7_75t_R
+set SAMPLE_DELAY_NETS 6
 set SETUP_MARGIN 10
 set HOLD_MARGIN 15
 

@@ -1,2 +1,2 @@
 s/ ( spare_g03_flop CLK )//
-s/^    - clknet_leaf_4__05328_ /&( spare_g03_flop CLK ) /
+s/^    - clknet_leaf_15__05328_ /&( spare_g03_flop CLK ) /
