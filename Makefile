@@ -5,6 +5,8 @@ TOP     := bobwhite_cdr
 TAPS    ?= 4
 THREADS ?= 8
 PYTHON  ?= python3
+# The GDS merge needs a Python with KLayout's module
+export PYTHON_EXE ?= $(PYTHON)
 
 SYNTH := build/synth
 PNR   := build/pnr

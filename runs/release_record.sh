@@ -26,9 +26,11 @@ grep -E "^(PASS|N/A|SIGNOFF|signoff run|signoff [0-9]|caught:|pass \+test|reset 
 
 # FINAL DEFS
 echo
-echo "Final DEFs after the run (sha256sum), releases 1.0, 1.1, 1.2, 2.1, 1.3, 2.2, 3.0 and 2.3:"
+echo "Final DEFs after the run (sha256sum), releases 1.0, 1.1, 1.2, 2.1, 1.3, 3.0 and 2.3, built as"
+echo "references, and the current releases 1.4, 2.4 and 3.1:"
 echo
 cd "$checkout"
 sha256sum build/pnr/6_final.def build/eco1/pnr/6_final.def build/spares/pnr/6_final.def \
-    build/1g1/spares/pnr/6_final.def build/eco2/pnr/6_final.def build/1g1/eco2/pnr/6_final.def \
-    build/taps3/spares/pnr/6_final.def build/1g1b/spares/pnr/6_final.def
+    build/1g1/spares/pnr/6_final.def build/eco2/pnr/6_final.def build/taps3/spares/pnr/6_final.def \
+    build/1g1b/spares/pnr/6_final.def build/eco3/spares/pnr/6_final.def \
+    build/1g1b_eco3/spares/pnr/6_final.def build/taps3_eco3/spares/pnr/6_final.def
