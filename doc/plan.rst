@@ -1086,11 +1086,12 @@ release replaces copy and stages
 3.1     3.0      three-tap ECO 3 copy, release 3.0's stages
 ======= ======== =================================================================
 
-* Release 1.4 cannot take release 1.0's stages. The ECO 2 copy fills release 1.2's core to
-  54.06% at the default mapping, over the 54% of the specification, so release 1.4 takes
-  release 2.3's revision b: the mapping for less area, SLVT on the setup-critical cones
+* Release 1.4 takes release 2.3's revision b rather than release 1.0's stages. At the
+  default mapping the ECO 2 copy fills release 1.2's core to 54.06%, over the drop-in's
+  54.0% within 0.05, and the ECO 3 copy to between 54.01% and 54.06% by run, at the edge of
+  it. Revision b brings the mapping for less area (53.6%), SLVT on the setup-critical cones
   before the tree's repair and after routing, and the distribution's setup gate beside the
-  root gates. Its pins are copied from release 1.2's final DEF, as release 2.3's are.
+  root gates, which the mapping needs to keep 5% on the phase and loop cones. Its pins are copied from release 1.2's final DEF, as release 2.3's are.
   Its delay-line channel is fuller than release 2.3's, so a spare may stand 9 um from its
   group's place, which leaves 21 um of reach for the 30 um rule.
 * Release 3.1 is the derivative's revision b. Its global route left one track of overflow

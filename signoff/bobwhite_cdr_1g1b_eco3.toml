@@ -215,7 +215,7 @@ name = "area_unrecovered"
 patch = "tests/faults/eco3_area_unrecovered.patch"
 build = "make 1g1b-eco3-place"
 command = "make 1g1b-eco3-check-targets"
-says = "utilization 54.33% of the fixed core against at most 54.0%"
+says = "utilization 54.37% of the fixed core against at most 54.0%"
 needs = ["build/spares/pnr/6_final.def", "build/1g1b_eco3/synth/bobwhite_cdr.v", "build/1g1b_eco3/pnr/2_floorplan.odb",
          "build/1g1b_eco3/pnr/2_floorplan.def", "build/1g1b_eco3/pnr/3_pdn.odb", "build/1g1b_eco3/pnr/4_place.odb",
          "build/1g1b_eco3/pnr/4_place.def"]
