@@ -18,10 +18,9 @@ gds = "$layout/6_final.gds"
 figure = "synth_cells"
 max = 19604
 
-# Standard cells of the final layout with the spares, against release 2.3's 3,763.9 um2
-[[goal]]
-figure = "cell_area_um2"
-max = 3764
+# The area that the stages add after the floorplan, without the spares, is held to release
+# 2.1's by the own check (make 1g1b-eco3-checks). The sign-off's cell area counts the spares,
+# whose number moves with the layout, so it is no goal here.
 
 # MODES
 # The grade selects its periods from constraints/grades.tcl.
