@@ -196,6 +196,7 @@ says = "jitter table not read at hclk edge"
 [[fault]]
 name = "run_gate_closed_in_reset"
 patch = "tests/faults/run_gate_closed_in_reset.patch"
+build = "make taps3-eco3-source"
 command = "make check-control-known-taps3-eco3 THREADS=4"
 says = "unknown values after reset"
 
