@@ -1265,3 +1265,12 @@ stopped cfg_clk holding only the table end, the one configuration load against a
 ``RUN`` write, a drain and a reset, the jitter enable at the first edge of the arming, the
 four-state control check, all thirteen testbench runs on the copy, and the crossings of
 both new levels through two-flop synchronizers under the bound of one sclk period.
+
+The configurations of releases 1.4, 2.4 and 3.1 plant release 2.3's and release 3.0's
+faults on the ECO 3 copies and layouts. Release 1.4 carries ``eco2_reset_terms_back``,
+SLVT beyond the plan and pins placed afresh, all three caught in run
+``release_eco3_first``; its unrecovered netlist fills 54.01%, inside the drop-in rule,
+so it plants no area fault. Release 2.4 adds the 1.0 GHz period in its constraints and
+its unrecovered netlist at 54.37%. Release 3.1 carries release 3.0's nine faults. The
+faults outside the release set were caught in the ``_record`` runs; the release faults of
+releases 2.4 and 3.1 are planted only in a release run, which has not run on them.

@@ -4,19 +4,23 @@ Bobwhite-CDR releases
 Bobwhite-CDR is one flat block, ``bobwhite_cdr``, on ASAP7. Each release is made from an
 earlier one, most of them by a change to its routed database, and releases 1.x and 2.x
 share one outline, one set of pins and one power grid, so that each drops into the chip
-top in the place of the one before. Releases 1.3 and 2.3 are the current blocks at 1.0 and
-1.1 GHz, and release 3.0 is a three-tap derivative for a smaller chip top. Release 2.3
-lays the 1.1 GHz grade out again with its area recovered and takes release 2.2's place at
-the chip top. All eight releases, 1.0 to 3.0 and 2.3, signed off with the release bars in
-run ``release_2_3``.
+top in the place of the one before. Releases 1.4 and 2.4 are the current blocks at 1.0 and
+1.1 GHz, and release 3.1 is the current three-tap derivative for a smaller chip top. They
+are releases 1.3, 2.3 and 3.0 with the repair of both resets (ECO 3), each laid out
+afresh, and take their places at the chip top. Releases 1.0 to 3.0 and 2.3 signed off with
+the release bars in run ``release_2_3``.
 
 Every figure below names the run that gave it. The runs are listed in the run table
 (Runs), and the verdict lines of each release run are kept beside it
-(``runs/release_1_0.txt`` to ``runs/release_2_3.txt``).
+(``runs/release_1_0.txt`` to ``runs/release_2_3.txt``). The last column names the release
+run, or for releases 1.4, 2.4 and 3.1 the whole sign-off run without the release bars.
 
 ======= =============================== ===================================== =================
 release made from                       change                                release run
 ======= =============================== ===================================== =================
+1.4     release 1.3's RTL with ECO 3    new layout at 1.0 GHz                 ``eco3_record``
+2.4     release 2.3's RTL with ECO 3    new layout at 909 ps                  ``1g1b_eco3_record``
+3.1     release 3.0's RTL with ECO 3    new layout on release 3.0's outline   ``taps3_eco3_record``
 2.3     release 2.2's RTL at 909 ps     grade laid out again for area         ``release_2_3``
 3.0     release 1.3 RTL with TAPS = 3   three taps, own outline and layout    ``release_3_0``
 2.2     release 2.1 routed database     ECO 2, in metal                       ``release_2_2``
@@ -27,6 +31,47 @@ release made from                       change                                re
 1.1     release 1.0 routed database     ECO 1                                 ``release_1_1``
 1.0     the frozen RTL                  first layout                          ``release_1_0``
 ======= =============================== ===================================== =================
+
+Releases 1.4, 2.4 and 3.1, ECO 3
+--------------------------------
+
+Releases 1.4, 2.4 and 3.1 are releases 1.3, 2.3 and 3.0 with two crossings of the
+register port repaired (Bobwhite-CDR plan, section ECO 3; record "Releases 1.4, 2.4 and
+3.1: ECO 3"). After a short ``rst_n`` pulse a table access could be refused and yet
+performed, twice, because the table end and the port each acted on their own view of the
+reset; and ``cfg_rst_n`` at the end of a run's arming could give the run a mix of reset
+and programmed configuration. ECO 3 (eco/eco3_rtl.patch, after the ECO 1 and ECO 2
+patches) makes the data-path reset flag a four-phase request that the port acknowledges,
+holds the table end until then, and loads the run's configuration once. Its testbench
+patch (eco/eco3_tb.patch) runs the register clock at a mean of about 10.05 ns with jitter
+in every run and adds the sweeps that fail on the ECO 2 copy.
+
+Each release is laid out afresh from its copy and is frozen against the release that it
+replaces (outline, pins and pin order). Release 1.4 takes release 2.3's revision b at 1.0
+GHz, release 2.4 release 2.3's stages with a delay on six leaf nets of the sample
+registers, and release 3.1 the derivative's stages with 0.15 held back in global route.
+Every stage runs as ``make eco3-TARGET``, ``make 1g1b-eco3-TARGET`` or ``make
+taps3-eco3-TARGET``.
+
+============================ ======================= =================== =================== ===================
+figure                       limit                   release 1.4         release 2.4         release 3.1
+============================ ======================= =================== =================== ===================
+setup slack, func SS         0                       +77.0 ps            +72.4 ps            +64.2 ps
+hold slack, func FF          0                       +11.4 ps            +13.7 ps            +13.5 ps
+setup slack, shift SS        0                       +878.7 ps           +803.5 ps           +972.0 ps
+starting utilization         at most 54%             53.61% (own check)  53.80% (own check)  53.95% (own check)
+cells at synthesis           at most 41,000          19,274              19,583              17,425
+power, sign-off workload     none                    66.90 mW            73.26 mW            66.23 mW
+static IR drop, worst rail   at most 3%              1.76%               1.93%               1.43%
+SLVT share                   at most 32% (plan 20%)  2.15% (own check)   3.84% (own check)   1.69% (own check)
+============================ ======================= =================== =================== ===================
+
+Runs ``eco3_record``, ``1g1b_eco3_record`` and ``taps3_eco3_record``, whole sign-off runs
+with ``--record`` in a clean clone of 2f5ffd7 (releases 2.4 and 3.1 with their
+configurations of commits 21fb154 and 25f0d91), gave SIGNOFF PASS without the release bars
+and wrote runs/signoff.csv. The final DEFs of releases 1.0 to 1.3, 2.1, 2.3 and 3.0,
+rebuilt as references in the same clone, equal those of run ``release_2_3``. The release
+bars and the release faults of releases 2.4 and 3.1 have not run on these configurations.
 
 Release 2.3, the grade's area recovered
 ---------------------------------------

@@ -71,6 +71,21 @@ grade_area_high_early     (none)  routed    +35.6   0     +13.4  0        0     
 grade_area_rounds         439de92 routed    +65.6   0     +13.0  0        0     3,716 (56.9%)
 1g1b_record               5d198ac sign-off  +60.0   0     +10.3  0        0     3,764 (58.2%)
 release_2_3               58e28d5 sign-off  +60.0   0     +10.3  0        0     3,764 (58.2%)
+eco3_first                (none)  routed    +27.9   0     +13.4  0        0     3,691 (56.7%)
+eco3_layout               26d751b routed    +70.0   0     +14.2  0        0     3,704 (56.8%)
+1g1b_eco3_layout          26d751b routed    +66.4   0     +14.3  0        0     3,717 (56.9%)
+taps3_eco3_first          (none)  global    n/r     n/r   n/r    1        n/r   n/r
+taps3_eco3_layout         26d751b routed    +72.6   0     +12.2  0        0     3,322 (57.4%)
+eco3_fill                 f65a047 routed    +71.1   0     +13.5  0        0     3,704 (56.8%)
+1g1b_eco3_fill            f65a047 routed    +66.3   0     +14.9  0        0     3,727 (56.9%)
+taps3_eco3_fill           f65a047 routed    +57.2   0     +13.7  0        0     3,320 (57.3%)
+1g1b_eco3_delay           6d61a92 routed    +65.8   0     +14.9  0        0     3,730 (57.0%)
+release_eco3_first        2f5ffd7 sign-off  +77.0   0     +11.4  0        0     3,751 (58.1%)
+eco3_record               2f5ffd7 sign-off  +77.0   0     +11.4  0        0     3,751 (58.1%)
+1g1b_eco3_record_first    2f5ffd7 sign-off  +72.4   0     +13.7  0        0     3,783 (58.3%)
+1g1b_eco3_record          21fb154 sign-off  +72.4   0     +13.7  0        0     3,783 (58.3%)
+taps3_eco3_record_first   2f5ffd7 sign-off  +64.2   0     +13.5  0        0     3,360 (58.8%)
+taps3_eco3_record         25f0d91 sign-off  +64.2   0     +13.5  0        0     3,360 (58.8%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -275,3 +290,20 @@ took 23 of those minutes one after another, each simulating on about one core, s
 test now runs them three at a time. The same emulation of the commit that makes this
 change, dcc0df0, passed in 13 min 54 s on an idle host, against CI's 42 minutes on the
 landing of f103356.
+
+The ``eco3_`` runs built and signed off releases 1.4, 2.4 and 3.1, the releases of ECO 3
+(record "Releases 1.4, 2.4 and 3.1: ECO 3"). ``eco3_first`` took release 2.3's revision b
+without its SLVT cones and setup-gate move and fell to +27.9 ps on the phase cone;
+``taps3_eco3_first`` stopped at global route with one track of overflow at bank 4's pin
+edge. The ``_layout`` runs are the layouts of the first RTL patch, the ``_fill`` runs
+those of the patch with the acknowledge fill, and ``1g1b_eco3_delay`` release 2.4 with the
+sample registers' leaf buffers. ``release_eco3_first`` is ``make signoff
+SIGNOFF_ARGS=--release THREADS=8`` from a clean clone of 2f5ffd7 (41 min 34 s): it rebuilt
+every reference with the final DEFs of ``release_2_3`` and release 1.4 with all its own
+checks, and stopped at release 1.4's sign-off, which failed only ``record`` (no row yet in
+runs/signoff.csv) and the fault ``area_unrecovered``, whose unrecovered netlist now fills
+54.01% and passes. The ``_record`` runs are whole sign-off runs with ``--record`` in that
+clone, after the own checks of releases 2.4 and 3.1 there: ``eco3_record`` gave SIGNOFF PASS (30 checks), ``1g1b_eco3_record_first`` failed only the goal on cell area with spares, which release 2.4's configuration of 21fb154 drops, and ``1g1b_eco3_record`` with that configuration gave SIGNOFF PASS (30 checks); ``taps3_eco3_record_first`` failed only the fault ``run_gate_closed_in_reset``, whose control check read the copy made before the fault, and ``taps3_eco3_record`` with the configuration of 25f0d91 gave SIGNOFF PASS (30 checks). Each wrote its figures into runs/signoff.csv. A CI emulation,
+``.ci/run`` from a clean clone of c6a9477 under ``env -i`` with an empty HOME, passed in 15
+min 2 s beside the release run; the one before it stopped at the GDS merge of release 1.2
+under the empty environment, which the Makefile's default for ``PYTHON_EXE`` mends.
