@@ -478,9 +478,14 @@ address  register          bits  reset        function
 Bits that a register does not hold read as 0 and are ignored on write. While the data
 path is in reset, ``RUNNING`` reads 0 and ``DP_RESET`` 1. ``DP_STATUS`` is read from the
 data path, and a write to it has no effect and sets no flag. Tables and ``DP_STATUS`` have
-no reset value. A data-path reset leaves ``DP_STATUS`` as it is, so after a run that a
-reset cut short it holds that run's counts up to the reset, including the records lost in
-the delay line. A write to a word of one table changes no word of another table.
+no reset value. A data-path reset leaves ``DP_STATUS`` as it is. The counters take each
+cycle at the end of the sclk pipeline, which the reset clears at E (the first sclk edge of
+the reset, as in SRAM enables). So after a run that a reset cut short, ``DP_STATUS`` counts
+the records whose last cycle was registered at E-8 or earlier and the slips of the cycles
+registered at E-8 or earlier, including records that the reset then took from the delay
+line before they were presented. Records that end at E-7 to E-3 are not counted, and a run
+whose first active cycle was registered after E-8 leaves the counts of the run before. A
+write to a word of one table changes no word of another table.
 
 A ``STATUS`` read returns the status bits as they stood after the cfg_clk edge before the
 one that accepts the read. The port decides whether to refuse an access with the same
@@ -494,11 +499,10 @@ stood before that edge. This acknowledge is 0 in the register-domain reset and a
 first two cfg_clk edges after the port leaves it, while ``DP_RESET`` still reads its reset
 value (the third and fourth edges after ``cfg_rst_n`` rises take it as 0). The
 acknowledge rises at the first cfg_clk edge at which ``DP_RESET`` stood at 1 (edge C),
-which is the first edge that refuses an access on ``DP_RESET``, and falls at the first
-cfg_clk edge at which ``DP_RESET`` stood at 0. It reaches the data path through a
-two-stage synchronizer on sclk that no reset clears, and the data path sees the
-acknowledge change at the second or third sclk edge after the cfg_clk edge that changed
-it.
+whether or not the port takes a request at that edge, and falls at the first cfg_clk edge
+at which ``DP_RESET`` stood at 0. It reaches the data path through a two-stage
+synchronizer on sclk that no reset clears, and the data path sees the acknowledge change
+at the second or third sclk edge after the cfg_clk edge that changed it.
 
 The flag is set at E, the first sclk edge at which ``rst_n`` is low. If the data path
 still sees the acknowledge at 1 at E, for example when the reset comes within a few
@@ -506,10 +510,12 @@ cfg_clk cycles of the end of the previous one, the flag is set instead at the fi
 edge after the data path sees the acknowledge fall. The flag is cleared at the first sclk
 edge after both the data-path reset has ended and the data path has seen the acknowledge
 at 1. That is the later of the third or fourth sclk edge after ``rst_n`` rises and the
-third or fourth sclk edge after C. After a long reset the first of the two holds, and
-after a short pulse the flag stays set until the port has refused on it. Every ``rst_n``
-pulse is therefore seen by the port, and a ``STATUS`` read accepted at C or at the
-cfg_clk edge after it returns ``DP_RESET`` = 1.
+third or fourth sclk edge after C. After a long reset the first of the two holds. After a
+short pulse the flag stays set until the data path has seen the acknowledge that the port
+registered at C, and no access is needed for that. With only ``STATUS`` reads, or no
+request at all, the flag clears by the same rule. Every ``rst_n`` pulse is therefore seen
+by the port, and a ``STATUS`` read accepted at C or at the cfg_clk edge after it returns
+``DP_RESET`` = 1.
 
 The data path sets its ``RUNNING`` flag at the sclk edge before the arming begins.
 ``RUNNING`` after a cfg_clk edge is that flag as it stood at the cfg_clk edge before, as

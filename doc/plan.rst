@@ -1046,7 +1046,8 @@ Reset handshake
   is also the edge that sets the acknowledge, so the table end is released with no request
   open and takes no request of before the reset again.
 * A long reset keeps release 1.3's edges. After a short pulse the flag clears at the third
-  or fourth sclk edge after the first cfg_clk edge that refuses on it, so at 100 MHz
+  or fourth sclk edge after the first cfg_clk edge at which the port takes
+  ``DP_RESET`` = 1, with or without an access at that edge, so at 100 MHz
   ``DP_RESET`` reads 1 for about four to five cfg_clk cycles from the fall of ``rst_n``. A
   pulse that comes while the acknowledge of the last one still stands sets the flag only
   once that acknowledge has fallen, and then reads 1 for up to about eight cycles from its

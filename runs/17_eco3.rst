@@ -23,10 +23,10 @@ Cause and fix
 Both ends of the table handshake must see one reset, and each run must take its
 configuration from one load. ECO 3 (eco/eco3_rtl.patch) makes the data path's reset
 flag a four-phase request that the port acknowledges, holds the table end clear until the
-port has refused on the flag, and loads the run control's copy once, at the edge at which
-the data path first sees ``RUN`` while idle (Bobwhite-CDR plan, section ECO 3). The
-thirteen runs of the ECO 2 testbench passed on the patched copy unchanged, and the
-four-state control check found no unknown control output or SRAM enable.
+data path has seen the port take the flag, and loads the run control's copy once, at the
+edge at which the data path first sees ``RUN`` while idle (Bobwhite-CDR plan, section
+ECO 3). The thirteen runs of the ECO 2 testbench passed on the patched copy unchanged, and
+the four-state control check found no unknown control output or SRAM enable.
 
 Layouts
 -------
