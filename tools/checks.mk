@@ -409,6 +409,57 @@ check-control-known-taps3-eco3: $(TAPS3_ECO3_FILES) $(SRAM_MODELS) checks/contro
 	$(call known_taps3_eco3,2000)
 	$(call known_taps3_eco3,3000)
 
+# ECO 4 TESTBENCH
+# The same runs on the ECO 4 copies, four and three taps, with the bad cases of ECO 3 that
+# still apply and those of ECO 4
+ECO4_SRC               ?= build/eco4/src
+TAPS3_ECO4_SRC         ?= build/taps3_eco4/src
+BENCH_ECO4             := build/eco4/bench
+BENCH_ECO4_FILES       := $(addprefix $(ECO4_SRC)/,$(BENCH_FILES))
+BENCH_TAPS3_ECO4       := build/taps3_eco4/bench
+BENCH_TAPS3_ECO4_FILES := $(addprefix $(TAPS3_ECO4_SRC)/,$(BENCH_FILES))
+
+.PHONY: bench-eco4 check-bench-cases-eco4 bench-taps3-eco4 check-bench-cases-taps3-eco4
+
+bench-eco4: eco4-source $(SRAM_MODELS)
+	$(call bench_runs,$(ECO4_SRC)/files.f,$(BENCH_ECO4_FILES),$(ECO4_SRC)/tb/runs.txt,$(BENCH_ECO4))
+
+check-bench-cases-eco4: eco4-source $(SRAM_MODELS) tests/cases/bench_eco4/cases.txt
+	$(call bench_cases,$(ECO4_SRC)/rtl,$(ECO4_SRC)/files.f,$(BENCH_ECO4_FILES),tests/cases/bench_eco4,$(BENCH_ECO4))
+
+bench-taps3-eco4: taps3-eco4-source $(SRAM_MODELS)
+	$(call bench_runs,$(TAPS3_ECO4_SRC)/files.f,$(BENCH_TAPS3_ECO4_FILES),$(TAPS3_ECO4_SRC)/tb/runs.txt,$(BENCH_TAPS3_ECO4))
+
+check-bench-cases-taps3-eco4: taps3-eco4-source $(SRAM_MODELS) tests/cases/bench_eco4/cases.txt
+	$(call bench_cases,$(TAPS3_ECO4_SRC)/rtl,$(TAPS3_ECO4_SRC)/files.f,$(BENCH_TAPS3_ECO4_FILES),tests/cases/bench_eco4,$(BENCH_TAPS3_ECO4))
+
+# ECO 4 CONTROL KNOWN
+ECO4_FILES       := $(ECO4_SRC)/files.f
+ECO4_KNOWN       := $(CHECKS)/eco4/control_known
+TAPS3_ECO4_FILES := $(TAPS3_ECO4_SRC)/files.f
+TAPS3_ECO4_KNOWN := $(CHECKS)/taps3_eco4/control_known
+
+.PHONY: check-control-known-eco4 check-control-known-taps3-eco4
+
+known_eco4 = $(call control_known,$(ECO4_FILES),$(ECO4_KNOWN)/run_$(1)ps.log,\
+	control known ECO 4 SRAM enables cfg_clk +$(1) ps,judge,+sram_enables +cfg_delay_ps=$(1))
+known_taps3_eco4 = $(call control_known,$(TAPS3_ECO4_FILES),$(TAPS3_ECO4_KNOWN)/run_$(1)ps.log,\
+	control known release 3.2 SRAM enables cfg_clk +$(1) ps,judge,+sram_enables +cfg_delay_ps=$(1))
+
+check-control-known-eco4: $(ECO4_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,$(ECO4_FILES),$(ECO4_KNOWN)/run.log,control known ECO 4,judge)
+	$(call known_eco4,0)
+	$(call known_eco4,1000)
+	$(call known_eco4,2000)
+	$(call known_eco4,3000)
+
+check-control-known-taps3-eco4: $(TAPS3_ECO4_FILES) $(SRAM_MODELS) checks/control_known_tb.sv
+	$(call control_known,$(TAPS3_ECO4_FILES),$(TAPS3_ECO4_KNOWN)/run.log,control known release 3.2,judge)
+	$(call known_taps3_eco4,0)
+	$(call known_taps3_eco4,1000)
+	$(call known_taps3_eco4,2000)
+	$(call known_taps3_eco4,3000)
+
 # MUTANT PROOFS
 # Each line of the list names a mutant's RTL patch under tests/mutants and the verdict that the
 # equivalence checker must reach against the unchanged RTL: equivalent (exit 0) or different
