@@ -118,7 +118,8 @@ $(PNR)/$(2).odb: $(PNR)/$(2).sha
 $(1): $(PNR)/$(2).odb
 endef
 
-# Release 2.3 is layout revision b of the grade; every other release leaves it empty.
+# Release 2.3 is layout revision b of the grade and release 2.5 revision c; every other
+# release leaves it empty.
 export LAYOUT_REVISION ?=
 # 1 delays the sample registers' clock by one buffer after the tree (release 2.4)
 export SAMPLE_DELAY ?=
@@ -872,11 +873,12 @@ GRADE_1G1B_QCLK_LEAF   ?= clknet_leaf_1__05323_
 GRADE_1G1B_ROOT_NET    ?= clknet_0__05324_
 GRADE_1G1B_SPARE_SPREAD ?= 7
 GRADE_1G1B_SAMPLE_DELAY ?=
+GRADE_1G1B_REVISION ?= b
 # 1 holds the area added after the floorplan to release 2.1's, the grade's recovery rule
 GRADE_1G1B_AREA     ?= 1
 GRADE_1G1B     := build/$(GRADE_1G1B_NAME)
 GRADE_1G1B_PNR := $(GRADE_1G1B)/pnr
-GRADE_1G1B_VARS = GRADE=$(GRADE_1G1B_GRADE) THREADS=8 LAYOUT_REVISION=b SAMPLE_DELAY=$(GRADE_1G1B_SAMPLE_DELAY) RTL_LIST=$(GRADE_1G1B_RTL) SYNTH=$(GRADE_1G1B)/synth \
+GRADE_1G1B_VARS = GRADE=$(GRADE_1G1B_GRADE) THREADS=8 LAYOUT_REVISION=$(GRADE_1G1B_REVISION) SAMPLE_DELAY=$(GRADE_1G1B_SAMPLE_DELAY) RTL_LIST=$(GRADE_1G1B_RTL) SYNTH=$(GRADE_1G1B)/synth \
 	PNR=$(GRADE_1G1B_PNR) EQ=$(GRADE_1G1B)/equivalence PIN_SOURCE_DEF=$(RELEASE_1_2_DEF) EQ_VT='LVT RVT SLVT' \
 	SYNTH_OPTIONS='$(SYNTH_AREA_OPTIONS)' SIGNOFF_CONFIG=signoff/$(TOP)_$(GRADE_1G1B_NAME).toml TARGET_ARGS=--drop-in
 GRADE_1G1B_STAGES := synth floorplan pdn place cts route finish route-trial equivalence early check-targets
@@ -1114,9 +1116,10 @@ signoff-quick-taps3: taps3-source
 # options for room.
 TAPS3_SPARES := $(TAPS3)/spares
 TAPS3_FINAL  := $(TAPS3_SPARES)/pnr
+TAPS3_SPARE_SPREAD ?= 7
 TAPS3_SPARE_VARS = $(TAPS3_VARS) SPARES=$(TAPS3_SPARES) SPARE_BASE=$(TAPS3_PNR) \
 	SPARE_BASE_STAMP=$(TAPS3_PNR)/6_final.sha SPARE_GROUPS=eco/spare_groups_$(TAPS3_NAME).txt \
-	SPARE_SPREAD_UM=7 SPARE_WIDEST_FIRST=1 \
+	SPARE_SPREAD_UM=$(TAPS3_SPARE_SPREAD) SPARE_WIDEST_FIRST=1 \
 	SPARE_PLAN_ARGS='--shared-room --room-centre --fallback-room 2 --release "$(TAPS3_RELEASE)" --source "routed $(TAPS3_RELEASE)"'
 
 taps3-spare-plan taps3-spares taps3-spares-picture: $(TAPS3_LIST)
@@ -1306,6 +1309,94 @@ taps3-eco3-%:
 
 .PHONY: eco3-source
 
+# ECO 4
+# The register port takes the data path's response without a synchronizer, so a data-path
+# reset leaves a finished response and its acknowledge as they are until the port has taken
+# DP_RESET. The patches apply after ECO 3's, and each repaired release is laid out afresh by
+# the settings of the release that it replaces, with spare groups planned from its own routed
+# layout. Release 1.5 replaces release 1.4, release 2.5 release 2.4 and release 3.2 release
+# 3.1. Any stage runs as eco4-TARGET, 1g1b-eco4-TARGET or taps3-eco4-TARGET.
+ECO4      := build/eco4
+ECO4_SRC  := $(ECO4)/src
+ECO4_LIST := $(ECO4_SRC)/files.f
+ECO4_TB   := $(ECO4_SRC)/tb
+ECO4_RTL_PATCHES := $(ECO3_RTL_PATCHES) eco/eco4_rtl.patch
+ECO4_TB_PATCHES  := $(ECO3_TB_PATCHES) eco/eco4_tb.patch
+
+define apply_eco4_patches
+	rm -rf $(ECO4_SRC)/$(1) && mkdir -p $(ECO4_SRC) && cp -r $(1) $(ECO4_SRC)/
+	cd $(ECO4_SRC) && $(foreach patch_file,$(2),patch -s -p1 < $(CURDIR)/$(patch_file) &&) true
+endef
+
+$(ECO4_SRC)/rtl.sha: FORCE
+	$(call stamp,$(ECO4_RTL_PATCHES) rtl/files.f $(BASE_RTL_FILES),)
+
+$(ECO4_SRC)/tb.sha: FORCE
+	$(call stamp,$(ECO4_TB_PATCHES) $(wildcard tb/*),)
+
+$(ECO4_LIST): $(ECO4_SRC)/rtl.sha
+	$(call apply_eco4_patches,rtl,$(ECO4_RTL_PATCHES))
+	sed 's|^rtl/|$(ECO4_SRC)/rtl/|' rtl/files.f > $@
+
+$(ECO4_TB)/runs.txt: $(ECO4_SRC)/tb.sha
+	$(call apply_eco4_patches,tb,$(ECO4_TB_PATCHES))
+	touch $@
+
+$(ECO4_SRC)/design.json: design.json $(ECO4_LIST) $(ECO4_TB)/runs.txt
+	sed -e 's|"rtl/|"$(ECO4_SRC)/rtl/|' -e 's|"tb/|"$(ECO4_SRC)/tb/|' design.json > $@
+
+eco4-source: $(ECO4_LIST) $(ECO4_TB)/runs.txt $(ECO4_SRC)/design.json
+
+# Release 1.5: release 1.4's settings on the ECO 4 copy
+ECO4_1G0_VARS = GRADE_1G1B_NAME=eco4 GRADE_1G1B_GRADE=1g0 GRADE_1G1B_SOURCE=eco4-source \
+	GRADE_1G1B_RTL=$(ECO4_LIST) GRADE_1G1B_DESIGN=$(ECO4_SRC)/design.json GRADE_1G1B_RELEASE='release 1.5' \
+	GRADE_1G1B_CONTROL=check-control-known-eco4 GRADE_1G1B_PICTURE=runs/18_eco4.png GRADE_1G1B_AREA=0 \
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_eco4 GRADE_1G1B_SHARED_LEAF=$(ECO4_SHARED_LEAF) \
+	GRADE_1G1B_QCLK_LEAF=$(ECO4_QCLK_LEAF) GRADE_1G1B_ROOT_NET=$(ECO4_ROOT_NET) GRADE_1G1B_SPARE_SPREAD=9
+
+# Release 2.5: release 2.4's settings on the ECO 4 copy, but for two. Its global route left
+# one track of overflow at release 2.4's adjustment, so it is revision c, which holds back
+# less. Its tree reaches the sample registers within 2 ps of release 1.2's unaided, so they
+# take no delay.
+ECO4_1G1B_VARS = GRADE_1G1B_NAME=1g1b_eco4 GRADE_1G1B_REVISION=c GRADE_1G1B_SOURCE=eco4-source GRADE_1G1B_RTL=$(ECO4_LIST) \
+	GRADE_1G1B_DESIGN=$(ECO4_SRC)/design.json GRADE_1G1B_RELEASE='release 2.5' \
+	GRADE_1G1B_CONTROL=check-control-known-eco4 GRADE_1G1B_PICTURE=runs/18_eco4_1g1b.png \
+	GRADE_1G1B_SPARE_CASES=tests/cases/spares_1g1b_eco4 GRADE_1G1B_SHARED_LEAF=$(ECO4_1G1B_SHARED_LEAF) \
+	GRADE_1G1B_QCLK_LEAF=$(ECO4_1G1B_QCLK_LEAF) GRADE_1G1B_ROOT_NET=$(ECO4_1G1B_ROOT_NET)
+
+# Release 3.2: release 3.1's settings on the three-tap ECO 4 copy. A control group in its
+# delay-line half could not place its buffer within 7 um, so its spares may stand 9 um from
+# their group's place, as release 1.4's.
+ECO4_TAPS3_VARS = TAPS3_NAME=taps3_eco4 TAPS3_RELEASE='release 3.2' LAYOUT_REVISION=b TAPS3_SPARE_SPREAD=9 \
+	TAPS3_RTL_PATCHES='eco/rtl.patch eco/eco2_rtl.patch eco/taps3_rtl.patch eco/eco3_rtl.patch eco/eco4_rtl.patch' \
+	TAPS3_TB_PATCHES='eco/tb.patch eco/eco2_tb.patch eco/taps3_tb.patch eco/eco3_tb.patch eco/eco4_tb.patch' \
+	TAPS3_CONTROL=check-control-known-taps3-eco4 TAPS3_PICTURE=runs/18_eco4_taps3.png \
+	TAPS3_SPARE_CASES=tests/cases/spares_taps3_eco4 TAPS3_QCLK_LEAF=$(ECO4_TAPS3_QCLK_LEAF) \
+	TAPS3_ROOT_NET=$(ECO4_TAPS3_ROOT_NET) TAPS3_SHARED_LEAF=$(ECO4_TAPS3_SHARED_LEAF) SPARE_REMOVED_GROUP=g26 \
+	TAPS3_TARGET_ARGS=--drop-in
+
+# Clock nets that the spare cases name in each repaired layout
+ECO4_QCLK_LEAF         := clknet_leaf_1__05330_
+ECO4_ROOT_NET          := clknet_0__05330_
+ECO4_SHARED_LEAF       := clknet_leaf_5__05330_
+ECO4_1G1B_QCLK_LEAF    := clknet_leaf_1__05330_
+ECO4_1G1B_ROOT_NET     := clknet_0__05330_
+ECO4_1G1B_SHARED_LEAF  := clknet_leaf_4__05330_
+ECO4_TAPS3_QCLK_LEAF   := clknet_leaf_1__04963_
+ECO4_TAPS3_ROOT_NET    := clknet_0__04963_
+ECO4_TAPS3_SHARED_LEAF := clknet_leaf_3__04963_
+
+eco4-%: eco4-source
+	$(MAKE) --no-print-directory 1g1b-$* $(ECO4_1G0_VARS)
+
+1g1b-eco4-%: eco4-source
+	$(MAKE) --no-print-directory 1g1b-$* $(ECO4_1G1B_VARS)
+
+taps3-eco4-%:
+	$(MAKE) --no-print-directory taps3-$* $(ECO4_TAPS3_VARS)
+
+.PHONY: eco4-source
+
 # RESET REACH
 # Every SRAM input is walked back through logic, clock gates and the asynchronous sets and
 # clears of registers. An input that rst_n or cfg_rst_n reaches this way can change without
@@ -1428,31 +1519,36 @@ check-slvt-case:
 checks: check-slvt
 check-cases: check-slvt-case check-views-cases
 
-# The whole sign-off of the current releases, 1.4, 2.4 and 3.1, each with the project's own
+# The whole sign-off of the current releases, 1.5, 2.5 and 3.2, each with the project's own
 # checks on the same layout. Releases 1.2, 1.3, 2.1, 2.3 and 3.0 are built first, because the
-# repaired releases take release 1.2's pins, hold the area added after the floorplan to
-# release 2.1's and are frozen against the releases that they replace. A release passes
-# SIGNOFF_ARGS=--release, which also plants the faults that need a layout. The record is
-# written in a run of its own (SIGNOFF_ARGS=--record). The faults stay out of CI's quick
-# run, because some of them are judged by the crossings check, which needs a layout on the
-# clean copy too.
+# repaired releases take release 1.2's pins and hold the area added after the floorplan to
+# release 2.1's, and then releases 1.4, 2.4 and 3.1, against which the repaired releases are
+# frozen. A release passes SIGNOFF_ARGS=--release, which also plants the faults that need a
+# layout. The record is written in a run of its own (SIGNOFF_ARGS=--record). The faults stay
+# out of CI's quick run, because some of them are judged by the crossings check, which needs
+# a layout on the clean copy too.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory eco2 1g1-spares 1g1b-spares taps3-spares
-	$(MAKE) --no-print-directory 1g1b-source $(ECO3_1G0_VARS)
-	$(MAKE) --no-print-directory eco3-spares eco3-views eco3-spares-equivalence eco3-equivalence \
-		eco3-checks eco3-check-cases bench-eco3 check-bench-cases-eco3
-	signoff run signoff/$(TOP)_eco3.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory 1g1b-eco3-source 1g1b-eco3-spares 1g1b-eco3-views 1g1b-eco3-spares-equivalence \
-		1g1b-eco3-equivalence 1g1b-eco3-checks 1g1b-eco3-check-cases
-	signoff run signoff/$(TOP)_1g1b_eco3.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory taps3-eco3-source taps3-eco3-spares taps3-eco3-views taps3-eco3-spares-equivalence \
-		taps3-eco3-checks taps3-eco3-check-cases bench-taps3-eco3 check-bench-cases-taps3-eco3
-	signoff run signoff/$(TOP)_taps3_eco3.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco3-spares
+	$(MAKE) --no-print-directory 1g1b-eco3-spares
+	$(MAKE) --no-print-directory taps3-eco3-spares
+	$(MAKE) --no-print-directory 1g1b-source $(ECO4_1G0_VARS)
+	$(MAKE) --no-print-directory eco4-spares eco4-views eco4-spares-equivalence eco4-equivalence \
+		eco4-checks eco4-check-cases bench-eco4 check-bench-cases-eco4
+	signoff run signoff/$(TOP)_eco4.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory 1g1b-eco4-source 1g1b-eco4-spares 1g1b-eco4-views 1g1b-eco4-spares-equivalence \
+		1g1b-eco4-equivalence 1g1b-eco4-checks 1g1b-eco4-check-cases
+	signoff run signoff/$(TOP)_1g1b_eco4.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory taps3-eco4-source taps3-eco4-spares taps3-eco4-views taps3-eco4-spares-equivalence \
+		taps3-eco4-checks taps3-eco4-check-cases bench-taps3-eco4 check-bench-cases-taps3-eco4
+	signoff run signoff/$(TOP)_taps3_eco4.toml $(SIGNOFF_ARGS)
 
-# Releases 1.0 to 3.0 were signed off at commit 58e28d5 (run release_2_3). Their layouts
-# still build here; their sign-offs and the faults that patch this file run at that commit.
+# Releases 1.0 to 3.0 were signed off at commit 58e28d5 (run release_2_3), and releases 1.4,
+# 2.4 and 3.1 at commit cbbeabd (runs eco3_record, 1g1b_eco3_record and taps3_eco3_record).
+# Their layouts still build here; their sign-offs and the faults that patch this file run at
+# those commits.
 
 # Every installed program that the flow calls
 tools-check:
@@ -1461,27 +1557,28 @@ tools-check:
 	done
 
 # CI checks the current releases: their testbenches and failing cases, their quick
-# sign-offs, the early sign-off on each synthesized netlist, and release 1.4's flow through
-# placement with its equivalence, early sign-off and target check. Release 1.4 takes
+# sign-offs, the early sign-off on each synthesized netlist, and release 1.5's flow through
+# placement with its equivalence, early sign-off and target check. Release 1.5 takes
 # release 1.2's pins, so release 1.2 is built first.
-test: tools-check bench-eco3 check-bench-cases-eco3 check-bench-cases-taps3-eco3 signoff-quick-all \
-	eco3-early-synth 1g1b-eco3-early-synth taps3-eco3-early-synth spares eco3-place eco3-equivalence \
-	eco3-early eco3-check-targets
+test: tools-check bench-eco4 check-bench-cases-eco4 check-bench-cases-taps3-eco4 signoff-quick-all \
+	eco4-early-synth 1g1b-eco4-early-synth taps3-eco4-early-synth spares eco4-place eco4-equivalence \
+	eco4-early eco4-check-targets
 
 # Each quick check simulates on about one core in up to 6 GB, so three run side by side.
 # The copies and descriptions are made first, one after another, because the three share
-# the ECO 3 copy. Every check writes its own folder, and output is kept together by target.
+# the ECO 4 copy. Every check writes its own folder, and output is kept together by target.
 signoff-quick-all:
-	$(MAKE) --no-print-directory 1g1b-source $(ECO3_1G0_VARS)
-	$(MAKE) --no-print-directory 1g1b-source $(ECO3_1G1B_VARS)
-	$(MAKE) --no-print-directory taps3-source $(ECO3_TAPS3_VARS)
-	$(MAKE) --no-print-directory -j3 -Otarget signoff-quick-eco3 signoff-quick-1g1b-eco3 signoff-quick-taps3-eco3
+	$(MAKE) --no-print-directory 1g1b-source $(ECO4_1G0_VARS)
+	$(MAKE) --no-print-directory 1g1b-source $(ECO4_1G1B_VARS)
+	$(MAKE) --no-print-directory taps3-source $(ECO4_TAPS3_VARS)
+	$(MAKE) --no-print-directory -j3 -Otarget signoff-quick-eco4 signoff-quick-1g1b-eco4 signoff-quick-taps3-eco4
 
-$(addprefix signoff-quick-,eco3 1g1b-eco3 taps3-eco3):
+$(addprefix signoff-quick-,eco4 1g1b-eco4 taps3-eco4):
 	signoff run signoff/$(TOP)_$(subst -,_,$(patsubst signoff-quick-%,%,$@)).toml --only lock,design,bench \
 		--out build/signoff/quick_$(subst -,_,$(patsubst signoff-quick-%,%,$@))
 
-.PHONY: signoff-quick-eco3 signoff-quick-1g1b-eco3 signoff-quick-taps3-eco3
+.PHONY: signoff-quick-eco4 signoff-quick-1g1b-eco4 signoff-quick-taps3-eco4
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3) $(GRADE_1G1B) $(ECO3) build/1g1b_eco3 build/taps3_eco3
+	rm -rf $(SYNTH) $(PNR) $(EQ) $(ECO1) $(ECO2) $(SPARES) $(GRADE_1G1) $(TAPS3) $(GRADE_1G1B) $(ECO3) build/1g1b_eco3 build/taps3_eco3 \
+		$(ECO4) build/1g1b_eco4 build/taps3_eco4

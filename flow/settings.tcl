@@ -60,7 +60,8 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 # Release 2.3 is the grade's second base-layer revision, b, laid out from a netlist mapped
 # for less area. Release 1.4 takes revision b at the 1.0 GHz grade, because its netlist
 # needs the same mapping to fit release 1.2's outline and then misses the same cones.
-# Release 3.1 is the derivative's revision b, which changes only its global route.
+# Release 3.1 is the derivative's revision b, which changes only its global route. Release
+# 2.5 is the grade's revision c, which is revision b with the derivative's global route.
 set GRADE 1g0
 if {[info exists ::env(GRADE)]} {
     set GRADE $::env(GRADE)
@@ -69,7 +70,7 @@ set REVISION a
 if {[info exists ::env(LAYOUT_REVISION)] && $::env(LAYOUT_REVISION) ne ""} {
     set REVISION $::env(LAYOUT_REVISION)
 }
-set AREA_RECOVERY [expr {$REVISION eq "b" && $::env(TAPS) == 4}]
+set AREA_RECOVERY [expr {$REVISION in {b c} && $::env(TAPS) == 4}]
 # The 1.1 GHz grade, the three-tap derivative and revision b read the SLVT cells too, and
 # put them only on their setup-critical cones after the tree, so repair may not choose them.
 set SLVT_CONES [expr {$GRADE eq "1g1" || $::env(TAPS) == 3 || $AREA_RECOVERY}]
@@ -185,9 +186,10 @@ set UPPER_LAYER_ADJUSTMENT 0.15
 # The grade's netlist left one track of overflow in the delay-line spine at the placement's
 # 0.25, and the derivative two at the pin edges of banks 0 and 1, so their global route
 # holds back less on M2 to M7. The derivative's revision b, release 3.1, still left one
-# track at the pin edge of bank 4 at 0.2.
+# track at the pin edge of bank 4 at 0.2, and the grade's revision c, release 2.5, one track
+# on M3 at the mouth of the pin channel of tables 6 and 7.
 set GLOBAL_ROUTE_ADJUSTMENT [expr {$GRADE eq "1g1" || $::env(TAPS) == 3 ? 0.2 : $ROUTING_LAYER_ADJUSTMENT}]
-if {$::env(TAPS) == 3 && $REVISION eq "b"} {
+if {($::env(TAPS) == 3 && $REVISION eq "b") || $REVISION eq "c"} {
     set GLOBAL_ROUTE_ADJUSTMENT 0.15
 }
 set ROUTED_SETUP_MARGIN 10
