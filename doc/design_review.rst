@@ -1243,10 +1243,11 @@ fixed before the layouts were signed off.
        and the port takes each response bit at k+2 under the crossing's bound of one sclk
        period, so the read can return a mixed word without ``REFUSED``. Shown by timing,
        not in simulation, and present since release 1.0.
-     - low
-     - none in ECO 3, which repairs the two faults that it was made for; listed as an open
-       weakness of every release
-     - none (README, Open)
+     - medium
+     - ECO 4 (releases 1.5, 2.5 and 3.2): the table end keeps a finished response and its
+       acknowledge through a data-path reset until the port has taken ``DP_RESET``
+     - ``test=response_at_reset`` with the response probes of the probed testbench, the
+       testbench case ``response_cleared_at_reset`` and the planted fault of the same name
    * - 3
      - The plan said that the flag clears at the third sclk edge after the first refusing
        edge (third or fourth), that ``DP_RESET`` reads 1 for at most about five cfg_clk

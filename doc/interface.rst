@@ -544,12 +544,26 @@ Rules where requests meet
   the port is taken. The port drops its request to the data path at every cfg_clk edge
   at which ``DP_RESET`` stood at 1, so it holds no request when the data path's end is
   released, and no access made before or during the reset is taken again after it.
-* An access that is in flight to the data path when ``rst_n`` falls, or that the port
-  takes after ``rst_n`` has fallen while ``DP_RESET`` still stood at 0, completes with
-  ``REFUSED`` set and read data 0, no later than edge C. A write taken before ``rst_n``
-  fell may or may not have been performed, because the order of the two is free, but it
-  is performed at most once and no later than E. An access taken after ``rst_n`` fell is
-  not performed and enables no table.
+* The port registers the data path's response without a synchronizer once its
+  acknowledge synchronizer shows the data path's acknowledge. The data path therefore
+  changes the response only at the sclk edge at which it acknowledges an open request.
+  Neither reset changes the response. A data-path reset leaves the acknowledge as it
+  stood until the data path has seen the port take ``DP_RESET``, and it then returns to
+  0. A register reset returns it to 0 at the third or fourth sclk edge after ``cfg_rst_n``
+  falls, through the data path's own synchronizer of that reset.
+* An access that the data path finished before E (its acknowledge registered at E-1 or
+  earlier) completes at the first cfg_clk edge at which the port's acknowledge
+  synchronizer shows that acknowledge or ``DP_RESET`` stood at 1, no later than edge C.
+  A read then returns its word without ``REFUSED``, or ``REFUSED`` and read data 0 when
+  ``DP_RESET`` stood at 1 at that edge. Either can happen, and no other word is returned.
+  A write finished before E has been performed exactly once, and its acknowledge shows
+  ``REFUSED`` or not by the same rule.
+* Any other access that is in flight to the data path when ``rst_n`` falls, or that the
+  port takes after ``rst_n`` has fallen while ``DP_RESET`` still stood at 0, completes
+  with ``REFUSED`` set and read data 0 at edge C. A write taken before ``rst_n`` fell may
+  or may not have been performed, because the order of the two is free, but it is
+  performed at most once and no later than E. An access taken after ``rst_n`` fell is not
+  performed and enables no table.
 * An access in the first cfg_clk cycle after ``rst_n`` ends is refused, at once when
   ``DP_RESET`` stood at 1 at the edge that takes it and otherwise by the rule above, and
   it does not reach its table. This rule, and the rule that ``DP_RESET`` after a cfg_clk
@@ -561,6 +575,10 @@ Rules where requests meet
   flight may or may not have been performed, and nothing is acknowledged during the
   reset. A request that is still raised when the port leaves reset is taken as a new
   request and served, so a write in flight may be performed twice.
+* In the register reset the port's request toggle returns to 0 at the second cfg_clk edge
+  of the reset, or stays 0. The data path's end is held clear by then, because its own
+  synchronizer of the reset takes two sclk edges and a cfg_clk period is ten, so
+  ``cfg_rst_n`` never makes the data path take an access that it has finished again.
 * An access in the first cycle after ``cfg_rst_n`` ends is held until the port leaves
   reset two cycles later and is then served. The status synchronizer was cleared with the
   port, so until the fourth cfg_clk edge after ``cfg_rst_n`` rises ``STATUS`` reads

@@ -1101,3 +1101,62 @@ release replaces copy and stages
   holds the area added after the floorplan to release 2.1's, so the ECO 1, spare and ECO 2
   stages and the grade's release 2.1 are still built by ``make signoff``. Release 2.2 (ECO 2
   on release 2.1) is left out of it.
+
+ECO 4 (releases 1.5, 2.5 and 3.2)
+---------------------------------
+
+The port registers the data path's response (``u_table_access.response_data`` and
+``response_refused``) without a synchronizer, at the cfg_clk edge after its acknowledge
+synchronizer shows the data path's acknowledge. Up to ECO 3 the table end cleared the
+response at E, the first sclk edge of a data-path reset, even when it had finished the
+access and the port was about to take the response. A capture edge within the crossing's
+bound of one sclk period after E could then take some bits of the word and some of the
+cleared value, and a read could return a mixed word without ``REFUSED``. ECO 4
+(eco/eco4_rtl.patch, applied after the ECO 3 patch) keeps a finished response until the
+port can no longer take it. The interface specification states the rules (Rules where
+requests meet).
+
+* The table end loads the response only at the edge at which it toggles its
+  acknowledge for an open request, and no reset clears the response.
+* A data-path reset leaves the acknowledge toggle as it stood. The toggle returns to 0
+  only once the data path has seen the port take ``DP_RESET`` (``u_run.reset_taken``,
+  the flag set and the port's acknowledge of it seen), because from then on the port
+  refuses on ``DP_RESET`` and takes no response before its next request. A register
+  reset returns the toggle to 0 through the table end's synchronizer of ``c_rst``, as
+  before, while the port is held in its own reset.
+* An access that the reset cut before the table end finished it keeps an acknowledge
+  that differs from the port's request, so the port completes it on ``DP_RESET`` with
+  ``REFUSED``, as before. An access finished before E completes either way: with its word
+  when the port sees the acknowledge first, with ``REFUSED`` when it sees ``DP_RESET``
+  first or at the same edge.
+* In its own reset the port cleared its request toggle at the first cfg_clk edge, while
+  the table end takes the register reset through a synchronizer of its own and is held
+  clear only two sclk edges later. A toggle at 1 that fell within about one sclk period of
+  that edge could reach the table end first, which then took the last finished access
+  again (a write performed twice, a ``DP_STATUS`` read finished again). The port now
+  clears the toggle with ``DP_RESET`` from its cleared status synchronizer, one cfg_clk
+  edge later, when the table end is held, and takes no request in its reset.
+* The repair adds no flop and takes the reset term off 33 response flops.
+
+Of the values that one domain takes from the other without a synchronizer, the response
+was the only one that a reset changed where it could be taken. The configuration
+registers are cleared by a register reset at the edge that clears ``RUN``, and a run whose
+load that reset can reach does not start (ECO 3). The request fields have no reset and are
+held while the request is open. The request toggle passes a synchronizer, and only its
+order against the table end's view of the register reset needed the change above.
+
+======= ======== =================================================================
+release replaces copy and stages
+======= ======== =================================================================
+1.5     1.4      ECO 4 copy at 1.0 GHz, release 1.4's stages
+2.5     2.4      ECO 4 copy at 909 ps, release 2.4's stages with the global route of
+                 revision c
+3.2     3.1      three-tap ECO 4 copy, release 3.1's stages
+======= ======== =================================================================
+
+* Release 2.5's global route left one track of overflow on M3 at the mouth of the pin
+  channel of tables 6 and 7 at release 2.4's 0.2. Its revision c is revision b with the
+  derivative's 0.15 of M2 to M7 held back.
+* The ECO 3 layouts are the frozen starts of the three configurations, so ``make
+  signoff`` still builds them. The ECO 3 configurations and their faults run at the
+  commit that released them.
