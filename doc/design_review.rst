@@ -1275,3 +1275,58 @@ so it plants no area fault. Release 2.4 adds the 1.0 GHz period in its constrain
 its unrecovered netlist at 54.37%. Release 3.1 carries release 3.0's nine faults. The
 faults outside the release set were caught in the ``_record`` runs; the release faults of
 releases 2.4 and 3.1 are planted only in a release run, which has not run on them.
+
+ECO 4 (releases 1.5, 2.5 and 3.2)
+---------------------------------
+
+The plan's ECO 4 section, the new rules of the interface specification, the repaired RTL
+and the crossing waivers of the sign-off configurations were read by a reader who had no
+part in them. The reader ran the port, the table end and the run control of the ECO 4
+copy in a testbench of its own, with a delay of 0 to 1 ns drawn for every crossing in
+each trial (each response bit, the toggles, the status levels, the request fields,
+``RUN`` and both resets): 2,700 trials at cfg_clk periods of 10.28 to 13.08 ns, with
+4,778 accesses, 2,252 response captures, 2,851 ``rst_n`` pulses (short, long, and three
+back to back while the last acknowledge still stood) and 724 ``cfg_rst_n`` pulses. Two
+faults were shown, and the RTL patch and the specification were fixed before the
+layouts were signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With the request toggle at 1 and no access open, ``cfg_rst_n`` falling 0.01 to
+       1.19 ns before a cfg_clk edge, and 1 ns on the register reset's path to the data
+       path: the port cleared its toggle at that edge (1081.422 ns), the table end saw
+       the fall before its own synchronizer held it clear (1083.501 ns), and the last
+       finished write was performed again (19 of 60 offsets); a finished ``DP_STATUS``
+       read finished again and changed the response while the port was in reset. Present
+       before ECO 4.
+     - low
+     - The port clears the toggle with ``DP_RESET`` from its cleared status synchronizer,
+       at the second cfg_clk edge of its reset, and takes no request in it.
+     - the toggle probe and the ``cfg_rst_n`` sweep of ``test=response_at_reset``, the
+       testbench case and planted fault ``toggle_cleared_at_once``
+   * - 2
+     - The specification said that a register reset returns the acknowledge to 0 at once;
+       it does so at the third or fourth sclk edge after ``cfg_rst_n`` falls, through the
+       table end's synchronizer of that reset.
+     - low
+     - The sentence was corrected.
+     - this specification
+
+The cases that showed no fault: no response bit changed within one sclk period of a
+capture edge, every captured completion carried the data path's last finish, every read
+returned its word or 0 with ``REFUSED``, every write counted at the SRAM was performed
+once when acknowledged without ``REFUSED`` and at most once otherwise, and no handshake
+control or SRAM enable was unknown after power-up from X with both resets. The same
+testbench failed 15 of 300 trials on the copy with ECO 3's clearing put back. The stale
+acknowledge after a short pulse was worked by hand: the acknowledge returns to 0 at the
+sclk edge at which the flag is cleared, and the port can raise a new request only a whole
+cfg_clk period after it has taken that 0. The reader did not simulate the configuration
+load, the three-tap copy or a netlist.

@@ -1157,6 +1157,11 @@ release replaces copy and stages
 * Release 2.5's global route left one track of overflow on M3 at the mouth of the pin
   channel of tables 6 and 7 at release 2.4's 0.2. Its revision c is revision b with the
   derivative's 0.15 of M2 to M7 held back.
+* Releases 1.5 and 2.5 reach every group of port registers within 10 ps of release 1.2's
+  insertion without help, so release 2.5 drops release 2.4's buffers in front of the
+  sample registers.
+* Release 3.2's spares may stand 9 um from their group's place, as release 1.4's, because
+  a control group in its delay-line half could not place its buffer within 7 um.
 * The ECO 3 layouts are the frozen starts of the three configurations, so ``make
   signoff`` still builds them. The ECO 3 configurations and their faults run at the
   commit that released them.

@@ -4,20 +4,24 @@ Bobwhite-CDR releases
 Bobwhite-CDR is one flat block, ``bobwhite_cdr``, on ASAP7. Each release is made from an
 earlier one, most of them by a change to its routed database, and releases 1.x and 2.x
 share one outline, one set of pins and one power grid, so that each drops into the chip
-top in the place of the one before. Releases 1.4 and 2.4 are the current blocks at 1.0 and
-1.1 GHz, and release 3.1 is the current three-tap derivative for a smaller chip top. They
-are releases 1.3, 2.3 and 3.0 with the repair of both resets (ECO 3), each laid out
-afresh, and take their places at the chip top. Releases 1.0 to 3.0 and 2.3 signed off with
-the release bars in run ``release_2_3``.
+top in the place of the one before. Releases 1.5 and 2.5 are the current blocks at 1.0 and
+1.1 GHz, and release 3.2 is the current three-tap derivative for a smaller chip top. They
+are releases 1.4, 2.4 and 3.1 with the register port's response crossing repaired (ECO 4),
+each laid out afresh, and take their places at the chip top. They signed off in whole
+sign-off runs without the release bars, and releases 1.0 to 3.0 and 2.3 with the release
+bars in run ``release_2_3``.
 
 Every figure below names the run that gave it. The runs are listed in the run table
 (Runs), and the verdict lines of each release run are kept beside it
 (``runs/release_1_0.txt`` to ``runs/release_2_3.txt``). The last column names the release
-run, or for releases 1.4, 2.4 and 3.1 the whole sign-off run without the release bars.
+run, or for releases 1.4 to 3.2 the whole sign-off run without the release bars.
 
 ======= =============================== ===================================== =================
 release made from                       change                                release run
 ======= =============================== ===================================== =================
+1.5     release 1.4's RTL with ECO 4    new layout at 1.0 GHz                 ``eco4_record``
+2.5     release 2.4's RTL with ECO 4    new layout at 909 ps                  ``1g1b_eco4_record``
+3.2     release 3.1's RTL with ECO 4    new layout on release 3.0's outline   ``taps3_eco4_record``
 1.4     release 1.3's RTL with ECO 3    new layout at 1.0 GHz                 ``eco3_record``
 2.4     release 2.3's RTL with ECO 3    new layout at 909 ps                  ``1g1b_eco3_record``
 3.1     release 3.0's RTL with ECO 3    new layout on release 3.0's outline   ``taps3_eco3_record``
@@ -31,6 +35,48 @@ release made from                       change                                re
 1.1     release 1.0 routed database     ECO 1                                 ``release_1_1``
 1.0     the frozen RTL                  first layout                          ``release_1_0``
 ======= =============================== ===================================== =================
+
+Releases 1.5, 2.5 and 3.2, ECO 4
+--------------------------------
+
+Releases 1.5, 2.5 and 3.2 are releases 1.4, 2.4 and 3.1 with the register port's response
+crossing repaired (Bobwhite-CDR plan, section ECO 4; record "Releases 1.5, 2.5 and 3.2:
+ECO 4"). The port registers the data path's response without a synchronizer, and the
+table end cleared it at the first sclk edge of a data-path reset even when the port was
+about to take it, so a read could return a mixed word without ``REFUSED``. ECO 4
+(eco/eco4_rtl.patch, after the ECO 3 patch) keeps a finished response and its acknowledge
+until the port has taken ``DP_RESET``, and has the port clear its request toggle in its
+own reset only once the table end is held. Its testbench patch (eco/eco4_tb.patch) adds
+the run ``response_at_reset`` and probes on the response and the toggle, which fail on the
+ECO 3 copy.
+
+Each release is laid out afresh from its copy and is frozen against the release that it
+replaces (outline, pins and pin order), by the stages of that release. Release 2.5 is the
+grade's revision c, with 0.15 held back in global route, and needs no delay on the sample
+registers' leaf nets; the spares of release 3.2 may stand 9 um from their group. Every
+stage runs as ``make eco4-TARGET``, ``make 1g1b-eco4-TARGET`` or ``make
+taps3-eco4-TARGET``.
+
+============================ ======================= =================== =================== ===================
+figure                       limit                   release 1.5         release 2.5         release 3.2
+============================ ======================= =================== =================== ===================
+setup slack, func SS         0                       +76.1 ps            +70.2 ps            +62.0 ps
+hold slack, func FF          0                       +13.8 ps            +7.5 ps             +10.3 ps
+setup slack, shift SS        0                       +943.9 ps           +885.5 ps           +928.8 ps
+starting utilization         at most 54%             53.64% (own check)  53.85% (own check)  54.00% (own check)
+cells at synthesis           at most 41,000          19,360              19,742              17,447
+power, sign-off workload     none                    66.85 mW            73.27 mW            66.35 mW
+static IR drop, worst rail   at most 3%              1.76%               1.94%               1.43%
+SLVT share                   at most 32% (plan 20%)  2.42% (own check)   4.44% (own check)   1.39% (own check)
+============================ ======================= =================== =================== ===================
+
+Runs ``eco4_record``, ``1g1b_eco4_record`` and ``taps3_eco4_record``, whole sign-off runs
+with ``--record`` (23, 46 and 31 min), gave SIGNOFF PASS with 30 checks each without the
+release bars and wrote runs/signoff.csv. They ran in a clone made clean at commit ad2cf6b,
+where ``make signoff`` rebuilt every reference and the three layouts with their own
+checks, brought to commit 406428a, which changes only the testbench. The final DEFs of the
+references equal those of run ``release_2_3`` and of the ECO 3 builds. The release bars
+and the release faults have not run on these configurations.
 
 Releases 1.4, 2.4 and 3.1, ECO 3
 --------------------------------

@@ -144,9 +144,44 @@ which failed coverage and mutants on the probed testbench:
             on the RTL as Yosys reads it: ... 0 request toggle probes and 0 table end probes bound,
             one each expected
 
-The sign-off's simulator rounds each delay of the register clock to 1 ps, so late in a run
-the edges lie up to about 1 ns off the times that the testbench drew, and the ``cfg_rst_n``
-sweep, which placed each fall from the drawn time, missed its edge. The sweep now places
-the fall from the edge before it. The mutant runs read a flattened design, where the probes
-that bind into RTL modules find nothing; the testbench now requires them only where they
-bound. Every other check of the run passed.
+The sign-off's simulator places the register clock's edges off the times that the
+testbench drew, by up to about 1 ns late in a run, so the ``cfg_rst_n`` sweep, which placed
+each fall from the drawn time and required the planned lead within 2 ps, missed its edges.
+Placing the fall from the edge before it left errors of 6 to 950 ps there (a run of
+coverage and mutants alone), so the sweep now measures each lead and judges the trial by
+it; its leads in that simulator spread from 8 ps to 2.95 ns, and the count of falls ahead of
+the table end's clear still has to lie strictly between none and all. The cause in the
+simulator was not found. The mutant runs read a flattened design, where the probes that
+bind into RTL modules find nothing; the testbench now requires them only where they bound.
+Every other check of the run passed.
+
+The clone was then brought to 406428a, which changes only the testbench, and ran the three
+whole sign-off runs with ``--record``, after the own checks and failing cases of each
+release there (release 3.2's beside release 2.5's sign-off):
+
+=========================== ======== ================================ ========
+run                         release  verdict                          time
+=========================== ======== ================================ ========
+``eco4_record``             1.5      SIGNOFF PASS, 30 checks          23 min
+``1g1b_eco4_record``        2.5      SIGNOFF PASS, 30 checks          46 min
+``taps3_eco4_record``       3.2      SIGNOFF PASS, 30 checks          31 min
+=========================== ======== ================================ ========
+
+================================ ============ ============ ============
+figure                           release 1.5  release 2.5  release 3.2
+================================ ============ ============ ============
+setup slack, func SS             +76.1 ps     +70.2 ps     +62.0 ps
+hold slack, func FF              +13.8 ps     +7.5 ps      +10.3 ps
+cells at synthesis               19,360       19,742       17,447
+cell area with spares            3,766.3 um2  3,783.6 um2  3,391.9 um2
+power, sign-off workload         66.85 mW     73.27 mW     66.35 mW
+static IR drop, worst rail       1.76%        1.94%        1.43%
+mutants, all / control           29 / 17      29 / 17      30 / 17
+================================ ============ ============ ============
+
+Not run or left open: the release bars and the faults that are planted only at a release
+(the sign-off refuses ``--release`` with ``--record`` in one run, and the release run was
+not started afterwards); the reading of the repair covered the RTL of the four-tap copy
+only; the testbench's probes judge RTL runs only. Release 2.5's hold at FF (+7.5 ps) is
+under the flow's 10 ps repair margin, and its cell count grew 0.8% over release 2.4's with
+no register added. Mutant 19 and control mutants 98, 103 and 106 survive.

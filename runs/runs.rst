@@ -86,6 +86,17 @@ eco3_record               2f5ffd7 sign-off  +77.0   0     +11.4  0        0     
 1g1b_eco3_record          21fb154 sign-off  +72.4   0     +13.7  0        0     3,783 (58.3%)
 taps3_eco3_record_first   2f5ffd7 sign-off  +64.2   0     +13.5  0        0     3,360 (58.8%)
 taps3_eco3_record         25f0d91 sign-off  +64.2   0     +13.5  0        0     3,360 (58.8%)
+eco4_first                (none)  routed    +70.0   0     +13.4  0        0     n/r
+1g1b_eco4_first           (none)  global    n/r     n/r   n/r    1        n/r   n/r
+1g1b_eco4_c               (none)  routed    +66.1   0     +10.4  0        0     n/r
+taps3_eco4_first          (none)  routed    +52.9   0     +14.0  0        0     n/r
+eco4_layout               7dafd6d routed    +70.1   0     +14.1  0        0     3,711 (56.9%)
+1g1b_eco4_layout          7dafd6d routed    +67.3   0     +10.9  0        0     3,730 (57.0%)
+taps3_eco4_layout         7dafd6d routed    +57.7   0     +11.6  0        0     3,333 (57.5%)
+eco4_record_first         ad2cf6b sign-off  n/r     n/r   n/r    0        0     n/r
+eco4_record               406428a sign-off  +76.1   0     +13.8  0        0     3,766 (58.2%)
+1g1b_eco4_record          406428a sign-off  +70.2   0     +7.5   0        0     3,784 (58.3%)
+taps3_eco4_record         406428a sign-off  +62.0   0     +10.3  0        0     3,392 (59.0%)
 ========================= ======= ========= ======= ===== ====== ======== ===== =====================
 
 n/r: not reported at that stage; (none): a script or setting that did not land. The sign-off figures are the sign-off command's, the
@@ -307,3 +318,15 @@ clone, after the own checks of releases 2.4 and 3.1 there: ``eco3_record`` gave 
 ``.ci/run`` from a clean clone of c6a9477 under ``env -i`` with an empty HOME, passed in 15
 min 2 s beside the release run; the one before it stopped at the GDS merge of release 1.2
 under the empty environment, which the Makefile's default for ``PYTHON_EXE`` mends.
+
+The ``eco4_`` runs built and signed off releases 1.5, 2.5 and 3.2, the releases of ECO 4
+(record "Releases 1.5, 2.5 and 3.2: ECO 4"). ``eco4_first``, ``1g1b_eco4_c`` and
+``taps3_eco4_first`` are the layouts of the first form of the patch; ``1g1b_eco4_first``
+stopped at global route with one track of overflow, which revision c removed. The
+``_layout`` runs are the final patch. ``make signoff SIGNOFF_ARGS="--release --record"``
+from a clean clone of ad2cf6b rebuilt every reference and release 1.5 with its own checks
+(30 min) and was refused at the sign-off, which writes the record only in a run of its
+own. ``eco4_record_first`` in that clone failed coverage and mutants on the testbench's
+register-reset sweep and its probe count, and the ``_record`` runs at 406428a gave SIGNOFF
+PASS (30 checks each). A CI emulation, ``.ci/run`` from a clean clone of ad2cf6b with an
+empty HOME, passed in 14 min 33 s beside the first of these runs.

@@ -189,6 +189,63 @@ bobwhite_cdr_1g1b_eco3,setup_slack_ns,0.072417
 bobwhite_cdr_1g1b_eco3,synth_cells,19583
 bobwhite_cdr_1g1b_eco3,timed_endpoints,25189
 bobwhite_cdr_1g1b_eco3,wire_length_um,174986
+bobwhite_cdr_1g1b_eco4,bench_cycles,54091
+bobwhite_cdr_1g1b_eco4,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_1g1b_eco4,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_1g1b_eco4,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_1g1b_eco4,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_1g1b_eco4,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_1g1b_eco4,bench_early_pulse_edge_4_refused,6
+bobwhite_cdr_1g1b_eco4,bench_early_pulse_edge_4_served,0
+bobwhite_cdr_1g1b_eco4,bench_early_pulse_edge_5_refused,6
+bobwhite_cdr_1g1b_eco4,bench_early_pulse_edge_5_served,0
+bobwhite_cdr_1g1b_eco4,bench_early_pulse_edge_6_refused,6
+bobwhite_cdr_1g1b_eco4,bench_early_pulse_edge_6_served,0
+bobwhite_cdr_1g1b_eco4,bench_idle_end_ns,49154
+bobwhite_cdr_1g1b_eco4,bench_idle_start_ns,46883
+bobwhite_cdr_1g1b_eco4,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_1g1b_eco4,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_1g1b_eco4,bench_loop_latency_sclk_max,15
+bobwhite_cdr_1g1b_eco4,bench_loop_latency_sclk_min,14
+bobwhite_cdr_1g1b_eco4,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_1g1b_eco4,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_1g1b_eco4,bench_record_latency_qclk,5
+bobwhite_cdr_1g1b_eco4,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_1g1b_eco4,bench_reset_after_run_write_dropped,0
+bobwhite_cdr_1g1b_eco4,bench_reset_after_run_write_started,12
+bobwhite_cdr_1g1b_eco4,bench_reset_at_restart_dropped,11
+bobwhite_cdr_1g1b_eco4,bench_reset_at_restart_started,4
+bobwhite_cdr_1g1b_eco4,bench_reset_both_dropped,5
+bobwhite_cdr_1g1b_eco4,bench_reset_both_started,7
+bobwhite_cdr_1g1b_eco4,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_1g1b_eco4,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_1g1b_eco4,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_1g1b_eco4,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_0_refused,0
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_0_served,0
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_1_refused,6
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_1_served,6
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_2_refused,12
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_2_served,0
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_3_refused,12
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_3_served,0
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_4_refused,9
+bobwhite_cdr_1g1b_eco4,bench_short_pulse_4_served,3
+bobwhite_cdr_1g1b_eco4,bench_short_pulses_shown,60
+bobwhite_cdr_1g1b_eco4,bench_ui_per_sclk,3.9996
+bobwhite_cdr_1g1b_eco4,cell_area_um2,3783.63
+bobwhite_cdr_1g1b_eco4,core_area_um2,12325.6
+bobwhite_cdr_1g1b_eco4,die_area_um2,13323.1
+bobwhite_cdr_1g1b_eco4,excepted_endpoints,478
+bobwhite_cdr_1g1b_eco4,exceptions,12
+bobwhite_cdr_1g1b_eco4,hold_slack_ns,0.007513
+bobwhite_cdr_1g1b_eco4,max_delays_ns,0.909
+bobwhite_cdr_1g1b_eco4,period_ns,0.909
+bobwhite_cdr_1g1b_eco4,power_mw,73.27
+bobwhite_cdr_1g1b_eco4,setup_slack_ns,0.070181
+bobwhite_cdr_1g1b_eco4,synth_cells,19742
+bobwhite_cdr_1g1b_eco4,timed_endpoints,25189
+bobwhite_cdr_1g1b_eco4,wire_length_um,170330
 bobwhite_cdr_eco1,bench_cycles,49965
 bobwhite_cdr_eco1,bench_div_sync_after_reset_latency_sclk,20
 bobwhite_cdr_eco1,bench_div_sync_phase0_latency_sclk,20
@@ -314,6 +371,63 @@ bobwhite_cdr_eco3,setup_slack_ns,0.077025
 bobwhite_cdr_eco3,synth_cells,19274
 bobwhite_cdr_eco3,timed_endpoints,25189
 bobwhite_cdr_eco3,wire_length_um,173685
+bobwhite_cdr_eco4,bench_cycles,50152
+bobwhite_cdr_eco4,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_eco4,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_eco4,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_eco4,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_eco4,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_eco4,bench_early_pulse_edge_4_refused,6
+bobwhite_cdr_eco4,bench_early_pulse_edge_4_served,0
+bobwhite_cdr_eco4,bench_early_pulse_edge_5_refused,6
+bobwhite_cdr_eco4,bench_early_pulse_edge_5_served,0
+bobwhite_cdr_eco4,bench_early_pulse_edge_6_refused,6
+bobwhite_cdr_eco4,bench_early_pulse_edge_6_served,0
+bobwhite_cdr_eco4,bench_idle_end_ns,50136
+bobwhite_cdr_eco4,bench_idle_start_ns,47637
+bobwhite_cdr_eco4,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_eco4,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_eco4,bench_loop_latency_sclk_max,15
+bobwhite_cdr_eco4,bench_loop_latency_sclk_min,14
+bobwhite_cdr_eco4,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_eco4,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_eco4,bench_record_latency_qclk,5
+bobwhite_cdr_eco4,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_eco4,bench_reset_after_run_write_dropped,0
+bobwhite_cdr_eco4,bench_reset_after_run_write_started,12
+bobwhite_cdr_eco4,bench_reset_at_restart_dropped,10
+bobwhite_cdr_eco4,bench_reset_at_restart_started,5
+bobwhite_cdr_eco4,bench_reset_both_dropped,6
+bobwhite_cdr_eco4,bench_reset_both_started,6
+bobwhite_cdr_eco4,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_eco4,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_eco4,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_eco4,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_eco4,bench_short_pulse_0_refused,0
+bobwhite_cdr_eco4,bench_short_pulse_0_served,0
+bobwhite_cdr_eco4,bench_short_pulse_1_refused,6
+bobwhite_cdr_eco4,bench_short_pulse_1_served,6
+bobwhite_cdr_eco4,bench_short_pulse_2_refused,12
+bobwhite_cdr_eco4,bench_short_pulse_2_served,0
+bobwhite_cdr_eco4,bench_short_pulse_3_refused,12
+bobwhite_cdr_eco4,bench_short_pulse_3_served,0
+bobwhite_cdr_eco4,bench_short_pulse_4_refused,8
+bobwhite_cdr_eco4,bench_short_pulse_4_served,4
+bobwhite_cdr_eco4,bench_short_pulses_shown,60
+bobwhite_cdr_eco4,bench_ui_per_sclk,3.9996
+bobwhite_cdr_eco4,cell_area_um2,3766.35
+bobwhite_cdr_eco4,core_area_um2,12325.6
+bobwhite_cdr_eco4,die_area_um2,13323.1
+bobwhite_cdr_eco4,excepted_endpoints,478
+bobwhite_cdr_eco4,exceptions,12
+bobwhite_cdr_eco4,hold_slack_ns,0.013802
+bobwhite_cdr_eco4,max_delays_ns,1
+bobwhite_cdr_eco4,period_ns,1
+bobwhite_cdr_eco4,power_mw,66.8456
+bobwhite_cdr_eco4,setup_slack_ns,0.076114
+bobwhite_cdr_eco4,synth_cells,19360
+bobwhite_cdr_eco4,timed_endpoints,25189
+bobwhite_cdr_eco4,wire_length_um,169740
 bobwhite_cdr_spares,bench_cycles,49965
 bobwhite_cdr_spares,bench_div_sync_after_reset_latency_sclk,20
 bobwhite_cdr_spares,bench_div_sync_phase0_latency_sclk,20
@@ -527,3 +641,104 @@ bobwhite_cdr_taps3_eco3,setup_slack_ns,0.064166
 bobwhite_cdr_taps3_eco3,synth_cells,17425
 bobwhite_cdr_taps3_eco3,timed_endpoints,23522
 bobwhite_cdr_taps3_eco3,wire_length_um,147573
+bobwhite_cdr_taps3_eco4,bench_cycles,50152
+bobwhite_cdr_taps3_eco4,bench_div_sync_after_reset_latency_sclk,20
+bobwhite_cdr_taps3_eco4,bench_div_sync_phase0_latency_sclk,20
+bobwhite_cdr_taps3_eco4,bench_div_sync_phase1_latency_sclk,20
+bobwhite_cdr_taps3_eco4,bench_div_sync_phase2_latency_sclk,20
+bobwhite_cdr_taps3_eco4,bench_div_sync_phase3_latency_sclk,20
+bobwhite_cdr_taps3_eco4,bench_early_pulse_edge_4_refused,6
+bobwhite_cdr_taps3_eco4,bench_early_pulse_edge_4_served,0
+bobwhite_cdr_taps3_eco4,bench_early_pulse_edge_5_refused,6
+bobwhite_cdr_taps3_eco4,bench_early_pulse_edge_5_served,0
+bobwhite_cdr_taps3_eco4,bench_early_pulse_edge_6_refused,6
+bobwhite_cdr_taps3_eco4,bench_early_pulse_edge_6_served,0
+bobwhite_cdr_taps3_eco4,bench_held_base_2p5_invalid_through_current,80
+bobwhite_cdr_taps3_eco4,bench_held_base_2p5_invalid_through_next,0
+bobwhite_cdr_taps3_eco4,bench_held_base_2p5_invalid_through_previous,20
+bobwhite_cdr_taps3_eco4,bench_held_base_2p5_slot3_beside_invalid_next,20
+bobwhite_cdr_taps3_eco4,bench_held_base_2p5_slot3_kept_valid,20
+bobwhite_cdr_taps3_eco4,bench_held_base_3p5_invalid_through_current,80
+bobwhite_cdr_taps3_eco4,bench_held_base_3p5_invalid_through_next,20
+bobwhite_cdr_taps3_eco4,bench_held_base_3p5_invalid_through_previous,0
+bobwhite_cdr_taps3_eco4,bench_held_base_3p5_slot3_beside_invalid_next,20
+bobwhite_cdr_taps3_eco4,bench_held_base_3p5_slot3_kept_valid,0
+bobwhite_cdr_taps3_eco4,bench_held_base_minus0p5_invalid_through_current,80
+bobwhite_cdr_taps3_eco4,bench_held_base_minus0p5_invalid_through_next,0
+bobwhite_cdr_taps3_eco4,bench_held_base_minus0p5_invalid_through_previous,20
+bobwhite_cdr_taps3_eco4,bench_held_base_minus0p5_slot0_beside_invalid_current,20
+bobwhite_cdr_taps3_eco4,bench_held_base_minus0p5_slot0_kept_valid,0
+bobwhite_cdr_taps3_eco4,bench_held_base_minus1p5_invalid_through_current,60
+bobwhite_cdr_taps3_eco4,bench_held_base_minus1p5_invalid_through_next,0
+bobwhite_cdr_taps3_eco4,bench_held_base_minus1p5_invalid_through_previous,40
+bobwhite_cdr_taps3_eco4,bench_held_base_minus1p5_slot0_beside_invalid_current,20
+bobwhite_cdr_taps3_eco4,bench_held_base_minus1p5_slot0_kept_valid,20
+bobwhite_cdr_taps3_eco4,bench_idle_end_ns,50136
+bobwhite_cdr_taps3_eco4,bench_idle_start_ns,47637
+bobwhite_cdr_taps3_eco4,bench_loop_latency_sclk_delay16_max,47
+bobwhite_cdr_taps3_eco4,bench_loop_latency_sclk_delay16_min,46
+bobwhite_cdr_taps3_eco4,bench_loop_latency_sclk_max,15
+bobwhite_cdr_taps3_eco4,bench_loop_latency_sclk_min,14
+bobwhite_cdr_taps3_eco4,bench_loop_latency_sclk_model_max,15
+bobwhite_cdr_taps3_eco4,bench_record_latency_after_reset_qclk,5
+bobwhite_cdr_taps3_eco4,bench_record_latency_qclk,5
+bobwhite_cdr_taps3_eco4,bench_record_latency_qclk_delay256,261
+bobwhite_cdr_taps3_eco4,bench_reset_after_run_write_dropped,0
+bobwhite_cdr_taps3_eco4,bench_reset_after_run_write_started,12
+bobwhite_cdr_taps3_eco4,bench_reset_at_restart_dropped,10
+bobwhite_cdr_taps3_eco4,bench_reset_at_restart_started,5
+bobwhite_cdr_taps3_eco4,bench_reset_both_dropped,6
+bobwhite_cdr_taps3_eco4,bench_reset_both_started,6
+bobwhite_cdr_taps3_eco4,bench_reset_release_phase0_record_latency_qclk,7
+bobwhite_cdr_taps3_eco4,bench_reset_release_phase1_record_latency_qclk,7
+bobwhite_cdr_taps3_eco4,bench_reset_release_phase2_record_latency_qclk,7
+bobwhite_cdr_taps3_eco4,bench_reset_release_phase3_record_latency_qclk,7
+bobwhite_cdr_taps3_eco4,bench_short_pulse_0_refused,0
+bobwhite_cdr_taps3_eco4,bench_short_pulse_0_served,0
+bobwhite_cdr_taps3_eco4,bench_short_pulse_1_refused,6
+bobwhite_cdr_taps3_eco4,bench_short_pulse_1_served,6
+bobwhite_cdr_taps3_eco4,bench_short_pulse_2_refused,12
+bobwhite_cdr_taps3_eco4,bench_short_pulse_2_served,0
+bobwhite_cdr_taps3_eco4,bench_short_pulse_3_refused,12
+bobwhite_cdr_taps3_eco4,bench_short_pulse_3_served,0
+bobwhite_cdr_taps3_eco4,bench_short_pulse_4_refused,8
+bobwhite_cdr_taps3_eco4,bench_short_pulse_4_served,4
+bobwhite_cdr_taps3_eco4,bench_short_pulses_shown,60
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator0_highest_i,3
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator0_lowest_i,-8
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator0_positions,12
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator1_highest_i,7
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator1_lowest_i,-4
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator1_positions,12
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator2_highest_i,11
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator2_lowest_i,0
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator2_positions,12
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator3_highest_i,15
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator3_lowest_i,4
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator3_positions,12
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator4_highest_i,1
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator4_lowest_i,-10
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator4_positions,12
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator5_highest_i,5
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator5_lowest_i,-6
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator5_positions,12
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator6_highest_i,9
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator6_lowest_i,-2
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator6_positions,12
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator7_highest_i,13
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator7_lowest_i,2
+bobwhite_cdr_taps3_eco4,bench_sweep_interpolator7_positions,12
+bobwhite_cdr_taps3_eco4,bench_ui_per_sclk,3.9996
+bobwhite_cdr_taps3_eco4,cell_area_um2,3391.89
+bobwhite_cdr_taps3_eco4,core_area_um2,11183.4
+bobwhite_cdr_taps3_eco4,die_area_um2,12134.5
+bobwhite_cdr_taps3_eco4,excepted_endpoints,478
+bobwhite_cdr_taps3_eco4,exceptions,12
+bobwhite_cdr_taps3_eco4,hold_slack_ns,0.010257
+bobwhite_cdr_taps3_eco4,max_delays_ns,1
+bobwhite_cdr_taps3_eco4,period_ns,1
+bobwhite_cdr_taps3_eco4,power_mw,66.3477
+bobwhite_cdr_taps3_eco4,setup_slack_ns,0.062003
+bobwhite_cdr_taps3_eco4,synth_cells,17447
+bobwhite_cdr_taps3_eco4,timed_endpoints,23522
+bobwhite_cdr_taps3_eco4,wire_length_um,151987
